@@ -39,7 +39,7 @@ RX_PAIR_LEF := $(PAIR_RESULTS)/rx_pair.lef
 RX_PAIR_LIBS := $(foreach corner,slow typ fast,$(PAIR_RESULTS)/rx_pair_$(corner).lib)
 RX_PAIR_ABSTRACT_SOURCE ?= 3_place
 
-.PHONY: rx_pair-synth rx_pair-gp rx_pair-place rx_pair-abstract
+.PHONY: rx_pair-synth rx_pair-gp rx_pair-place rx_pair-cts rx_pair-grt rx_pair-route rx_pair-final rx_pair-abstract
 rx_pair-synth:
 	$(STAGE) $(PAIR_WORK)/synth.sha256 $(PAIR_RESULTS)/1_synth.odb \
 	    rtl/lib rtl/pair flow/rx_pair/synth.mk constraints/rx_pair.sdc -- \
@@ -56,17 +56,45 @@ rx_pair-place: rx_pair-gp
 	    $(PAIR_WORK)/gp.sha256 -- \
 	    $(PAIR_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# Clock tree, with the port budgets sourced again once it is built and the
+# setup and hold repair after it (post_cts.tcl)
+rx_pair-cts: rx_pair-place
+	$(STAGE) $(PAIR_WORK)/cts.sha256 $(PAIR_RESULTS)/4_cts.odb \
+	    $(PAIR_WORK)/place.sha256 -- \
+	    $(PAIR_FLOW) do-cts
+
+# Global routing with the input diodes and antenna repair
+rx_pair-grt: rx_pair-cts
+	$(STAGE) $(PAIR_WORK)/grt.sha256 $(PAIR_RESULTS)/5_1_grt.odb \
+	    $(PAIR_WORK)/cts.sha256 -- \
+	    $(PAIR_FLOW) do-5_1_grt
+
+# Detailed routing and fill cells
+rx_pair-route: rx_pair-grt
+	$(STAGE) $(PAIR_WORK)/route.sha256 $(PAIR_RESULTS)/5_route.odb \
+	    $(PAIR_WORK)/grt.sha256 -- \
+	    $(PAIR_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, netlist, extracted parasitics and GDS
+rx_pair-final: rx_pair-route
+	$(STAGE) $(PAIR_WORK)/final.sha256 $(PAIR_RESULTS)/6_final.gds \
+	    $(PAIR_WORK)/route.sha256 -- \
+	    $(PAIR_FLOW) do-finish $(CURDIR)/$(PAIR_RESULTS)/6_final.gds
+
 # Abstract and one timing view per corner (flow/scripts/views.tcl), each
 # corner in a session of its own: with several corners loaded, every view
 # gets the slow corner's clock-to-output. The views are written in
-# functional mode with an ideal clock and an undriven clock port, as the
-# placed top is timed. Written from the placed database as ORFS writes them,
-# they carried the unbuffered clock net's 6 to 12 ns as the clock pin's
-# insertion and a reset-bypass setup on rst_n.
-rx_pair-abstract: rx_pair-place
+# functional mode. From the placed database (the default, for CI and the
+# placed top) they have an ideal clock and an undriven clock port, since
+# written as ORFS writes them they carried the unbuffered clock net's 6 to
+# 12 ns as the clock pin's insertion and a reset-bypass setup on rst_n. From
+# the final database (RX_PAIR_ABSTRACT_SOURCE=6_final, for the routed top)
+# they carry the built tree and the extracted parasitics.
+ABSTRACT_STAGE := $(if $(filter 6_final,$(RX_PAIR_ABSTRACT_SOURCE)),final,place)
+rx_pair-abstract: rx_pair-$(ABSTRACT_STAGE)
 	STAGE_SETTINGS=RX_PAIR_ABSTRACT_SOURCE RX_PAIR_ABSTRACT_SOURCE=$(RX_PAIR_ABSTRACT_SOURCE) \
 	$(STAGE) $(PAIR_WORK)/abstract.sha256 $(RX_PAIR_LEF) \
-	    $(PAIR_WORK)/place.sha256 flow/scripts/views.tcl constraints/rx_pair.sdc -- \
+	    $(PAIR_WORK)/$(ABSTRACT_STAGE).sha256 flow/scripts/views.tcl constraints/rx_pair.sdc -- \
 	    $(MAKE) --no-print-directory rx_pair-views
 
 PAIR_LOGS := $(PAIR_WORK)/logs/ihp-sg13g2/rx_pair/base
@@ -74,6 +102,7 @@ pair_view = LAYOUT_DB=$(PAIR_RESULTS)/$(RX_PAIR_ABSTRACT_SOURCE).odb \
 	    SDC_FILE=constraints/rx_pair.sdc \
 	    LIB_FILES="$(call pair_setting,$(2)_LIB_FILES)" \
 	    PLATFORM_DIR="$(call pair_setting,PLATFORM_DIR)" \
+	    SPEF=$(PAIR_RESULTS)/$(RX_PAIR_ABSTRACT_SOURCE).spef \
 	    VIEW=$(PAIR_RESULTS)/rx_pair_$(1).lib $(3) \
 	    $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(PAIR_LOGS)/views_$(1).log
 

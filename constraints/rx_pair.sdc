@@ -29,6 +29,14 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports {scan_en scan_mode}]
 }
 
+# Flow slew limit
+# The Liberty limit of 2.5 ns let placement repair leave 1 ns slews on the
+# config address fanout, which setup repair after the tree could not recover.
+# The flow works to a tighter limit, and sign-off holds the Liberty's.
+if {$mode eq "flow"} {
+    set_max_transition 0.6 [current_design]
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -59,10 +67,17 @@ set_output_delay {*}$outside -min -0.3 $data_outputs
 # Reset
 # An arrival on rst_n lets the bound below apply to it.
 set_input_delay {*}$outside 0.0 [get_ports rst_n]
-# rst_n is asynchronous and reaches only the reset synchronizer, or every
-# reset pin while scan_mode is set. Its delay from the pin is bounded to the
-# partition's share of a period instead of being timed against the clock.
-set_max_delay -ignore_clock_latency 4.5 -from [get_ports rst_n]
+# rst_n is asynchronous, so its delay from the pin is bounded instead of
+# being timed against the clock. In functional mode it reaches only the reset
+# synchronizer, within the partition's share of a period. With scan_mode set
+# it reaches every reset pin and clock-gate enable through the bypass, and the
+# tester moves it at the shift rate, so there the bound is a quarter of the
+# shift period. The flow leaves scan_mode free and takes the looser bound.
+set reset_bound 4.5
+if {$mode ne "func"} {
+    set reset_bound 10.0
+}
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n]
 # Reset assertion has no hold requirement against the clock.
 set_false_path -hold -from [get_ports rst_n]
 

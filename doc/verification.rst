@@ -71,7 +71,8 @@ before its first access.
        transmit streams, echo, NEXT and far echo on every pair, all
        adaptation on, 10,000 rows
      - every output against the case, decisions from row 3,000, ``PHASE``
-       and ``PAIR_STATUS`` during traffic, the three figures
+       and ``PAIR_STATUS`` during traffic, each pair's latencies, the three
+       figures
      - 9, 10
    * - ``phase_step``
      - the ``phase_step`` case: every sampling offset steps by +512 (T/8) at
@@ -313,8 +314,107 @@ pair's transmit symbol from row 302 on, which reaches the pair through
 from the reference gives the count. A departure before row 302 fails the
 run, since the segments must be identical until then.
 
+Each pair's counts are also printed on lines of their own, and the bench
+holds every pair to the values below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 46 18
+
+   * - Line
+     - Count
+     - Required
+   * - ``PAIR p sample_to_phase_cycles N``
+     - from the second segment of pair *p*
+     - 17
+   * - ``PAIR p tx_to_phase_cycles N``
+     - from the third segment, ``pcs_tx_symbol`` bit *p* + 1 through
+       partition *p*
+     - 17
+   * - ``PAIR p tx_arrival_cycles N``
+     - ``tx_to_phase`` - ``sample_to_phase`` + 3
+     - 3
+
+The partitions' transmit registers are not visible at the ports, so the
+arrival is derived. Behind the partition's input register the sample and the
+transmit symbol take the same stages, since ``z(n)`` and ``next(n)`` are both
+ready at edge *n* + 4, so the transmit count less the sample count gives the
+difference between their arrivals. The sample's own arrival is the
+3 registers of *Viterbo-RX interface*, Latency at the ports. A pair whose
+transmit station were one stage short would print 16, 2 and fail there,
+where the spread figure would show it only as a difference between pairs.
+
 The run also prints ``workload_start_ns`` and ``workload_end_ns``, which
 bound the sustained traffic for the power check.
+
+Checks beside the bench
+-----------------------
+
+Two scripts cover what the bench can't. Each prints a PASS or FAIL line,
+exits non-zero on a failure, and fails on a missing tool, model or log line
+it can't read. With ``--demo-bad`` each runs on a faulty input instead and
+passes only when the fault is caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 32 12
+
+   * - Check
+     - Stimulus
+     - Checks
+     - Review rows
+   * - ``tests/reset/run.sh``
+     - Icarus, four-state: both resets low with every input defined, then
+       400 core edges of PRBS traffic with one top and one partition read;
+       ``viterbo_rx``, and ``rx_pair`` alone with its far-echo window valid
+       from edge 60
+     - no output X or Z at any falling edge of either clock from 0.5 ns on,
+       every read completed; lists the flops without a reset and the
+       registers still unknown at the end
+     - 1, 2
+   * - ``tests/latency/check.py``
+     - the log of the ``workload`` run, or a run of its own
+     - every pair's sample-to-phase count within the specification's 18,
+       transmit arrival spread 0, the two figures equal to the pair lines
+     - 10
+
+The reset run reaches edge 400, past the rise of the ready bits at edge 310
+and of far-echo ready at edge 101, so the first reads of the swept echo
+tables and of the delay line are inside it. On the RTL both levels pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Output samples
+     - Unknown outputs
+     - Registers unknown at edge 400
+   * - ``rx_pair``
+     - 406
+     - 0
+     - 4 of 137
+   * - ``viterbo_rx``
+     - 570
+     - 0
+     - 18 of 678
+
+The unknown registers are the ``bypass_data`` words of the memory wrappers,
+which load only on a read that meets a write and are selected only then. The
+flops without a reset are those words, each wrapper's ``bypass_select``
+(known from its first read), and the APB slave's holding registers, which
+``apb_presetn`` must not clear (*Viterbo-RX design review*, row 4). Icarus
+writes no unpacked arrays to its VCD, so the unknown count covers scalar and
+packed registers only, while the Yosys list of flops without a reset covers
+all of them. Note also that four-state RTL takes the false branch of an
+``if`` on X, so an X that only meets a condition can stay hidden here.
+Sign-off's gate-level runs from random and all-ones starts are the check for
+that.
+
+The reset demo removes the reset of the APB slave's state register in a copy
+of the RTL, and ``apb_pready`` comes out X as soon as the APB side leaves
+reset. The latency demo doctors three copies of a passing log (pair D at
+19 cycles, a pair line missing, a pair line that doesn't parse), and each
+must fail.
 
 Readings of the specification
 -----------------------------
@@ -344,8 +444,9 @@ the ``all`` draw and 16 of 20 of the ``control`` draw in ``rx_pair``, and 25
 of 30 and 14 of 20 in ``viterbo_rx``. The top is one short of the bar of 26
 in the ``all`` draw. Each survivor was followed to the line it changes, and
 none of them changes anything that the ports of ``viterbo_rx`` show, so no
-check of this bench can catch it. Numbers are those of sign-off's mutant
-list at each level.
+check of this bench can catch it. An assertion in the RTL can't close the
+gap either, because the mutant check reads the RTL without its assertions.
+Numbers are those of sign-off's mutant list at each level.
 
 .. list-table::
    :header-rows: 1
@@ -354,12 +455,19 @@ list at each level.
    * - Mutants
      - Change
      - Why the ports never show it
-   * - ``rx_pair`` 10, 19, 93, 99; ``viterbo_rx`` 7, 90, 97, 98, 100
+   * - ``rx_pair`` 10, 19, 93, 99; ``viterbo_rx`` 7, 90, 97, 100
      - a coefficient clock gate held open (its test input inverted, its
-       update or write term stuck at 1, its reset term inverted, or its
-       update flag not reset)
+       update or write term stuck at 1, or its update flag not reset)
      - Without an update the step is 0, so an open gate reloads every
        coefficient with its own value.
+   * - ``viterbo_rx`` 98
+     - the reset term of pair D's third NEXT gate inverted
+     - After the reset the gate is open, as above. During the reset it is
+       shut, and the coefficients' own asynchronous reset clears them. A
+       run that started with the reset already low and no falling edge
+       would leave them at their start value, but the mutant runs start
+       every flop at 1, so the update flag opens the gate at the first
+       edge and the coefficients are cleared all the same.
    * - ``rx_pair`` 97
      - the echo table's write enable stuck at 1
      - The table rewrites its last write-back, with the same word, to the
@@ -377,9 +485,10 @@ list at each level.
        is unchanged.
    * - ``viterbo_rx`` 5
      - bit 4 of the sum inverted in one NEXT tap's upper limit compare
-     - A 17-bit sum passes +32767 only between 32752 and 32783, where that
-       bit flip moves it by 16 without crossing, so the compare never
-       changes.
+     - A 17-bit sum is above +32767 exactly when bit 16 is 0 and bit 15 is
+       1, so bit 4 never changes the compare (checked over all 131,072
+       values). The mutant is equivalent, but sign-off's proof doesn't
+       finish on the whole top.
    * - ``viterbo_rx`` 8
      - an extra delay-line write in slot 5
      - It writes the word being assembled, which slot 7 overwrites, and
@@ -420,3 +529,10 @@ Every failure prints ``BENCH FAIL`` with the time, the edge count since the
 last core reset and the values seen and expected, and a run stops after 20
 of them. A watchdog ends any run at 2 ms. All twelve runs take about 5 s
 together on RTL.
+
+``tests/latency/check.py`` without ``--log`` builds the bench this way, with
+the kit's own cell models (``sg13g2_stdcell.v`` and ``sg13g2_udp.v``) for
+the clock gate, and runs ``workload``. The build then takes about five
+minutes, so CI gives it the log of sign-off's ``workload`` run instead.
+``tests/reset/run.sh`` needs Icarus and Yosys and takes about 15 s for both
+levels.

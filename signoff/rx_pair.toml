@@ -46,6 +46,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; the ports exist in the RTL with outputs tied low"
 
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the top's synchronized core reset, asserted asynchronously and released through the partition's own two-flop synchronizer"
+
 # power over the sustained traffic of the workload run
 [power]
 workload = "test=workload"

@@ -88,6 +88,61 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the top's own chains are inserted after synthesis; the ports exist in the RTL with the top's outputs tied low"
 
+# structure
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[16]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "every register reads 0 in these bits, and only IDENTIFICATION has bits above 15"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are 16 bits wide and word aligned; a transfer starts in its setup phase on apb_psel, where APB3 fixes apb_penable"
+
+# crossings, functional mode
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_apb_slave.u_core_release_sync.first_stage", "u_apb_slave.u_core_release_sync.second_stage"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously, released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_apb_slave.core_reset_flag"]
+modes = ["func"]
+reason = "the core reset sets the APB side's core-reset flag asynchronously; the flag is read only through u_flag_sync in the APB domain and through the core's synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage"]
+modes = ["func"]
+reason = "APB reset, asserted asynchronously, released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.core_reset_flag", "u_apb_slave.request", "u_register_block.acknowledge"]
+reason = "the request, acknowledge and core-reset flag of the APB handshake, each a level held until seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_address", "u_apb_slave.request_data", "u_apb_slave.request_write"]
+reason = "held in the APB domain from before the request rises until the acknowledge is seen, and taken in the core domain only once the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_block.read_data"]
+reason = "held in the core domain while the acknowledge is high, and taken in the APB domain only once the synchronized acknowledge is high"
+
+# crossings, shift mode
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so both resets reach their registers directly; the tester holds them high while it shifts"
+
 # power over the sustained traffic of the workload run
 [power]
 workload = "test=workload"

@@ -1191,10 +1191,20 @@ module viterbo_rx_tb;
     return -1;
   endfunction
 
+  // The partitions' transmit registers are not visible at the ports, so a pair's arrival is
+  // its transmit count to afe_phase less the part behind the partition's input register,
+  // which is the sample count less the sample's own registers up to that input register.
+  localparam int SAMPLE_ARRIVAL = 3;
+  localparam int TX_ARRIVAL = 3;
+  localparam int LOOP_CYCLES = 17;
+
   task automatic measure_latency();
     int departure;
+    int count;
     int sample_latency;
+    int sample_cycles [4];
     int tx_latency [4];
+    int tx_arrival [4];
     int earliest;
     int latest;
     find_grid();
@@ -1214,15 +1224,24 @@ module viterbo_rx_tb;
         end else if (departure < CHANGE_ROW) begin
           fail($sformatf("pair %0d: afe_phase departs at row %0d, before the change at row %0d", pair, departure, CHANGE_ROW));
         end
-        if (kind == 1) begin
-          $display("pair %0d: sample to afe_phase in %0d cycles", pair, departure - CHANGE_ROW + 1);
-          if (departure - CHANGE_ROW + 1 > sample_latency)
-            sample_latency = departure - CHANGE_ROW + 1;
-        end else begin
-          tx_latency[pair] = departure - CHANGE_ROW + 1;
-          $display("pair %0d: pcs_tx_symbol of pair %0d to afe_phase through partition %0d in %0d cycles", pair, (pair + 1) % 4, pair, tx_latency[pair]);
-        end
+        count = departure - CHANGE_ROW + 1;
+        if (kind == 1)
+          sample_cycles[pair] = count;
+        else
+          tx_latency[pair] = count;
       end
+      if (sample_cycles[pair] > sample_latency)
+        sample_latency = sample_cycles[pair];
+      tx_arrival[pair] = tx_latency[pair] - sample_cycles[pair] + SAMPLE_ARRIVAL;
+
+      // pcs_tx_symbol of pair p+1 reaches afe_phase through partition p
+      $display("PAIR %0d sample_to_phase_cycles %0d", pair, sample_cycles[pair]);
+      $display("PAIR %0d tx_to_phase_cycles %0d", pair, tx_latency[pair]);
+      $display("PAIR %0d tx_arrival_cycles %0d", pair, tx_arrival[pair]);
+      if (sample_cycles[pair] != LOOP_CYCLES)
+        fail($sformatf("pair %0d: sample to afe_phase takes %0d cycles, the specification gives %0d", pair, sample_cycles[pair], LOOP_CYCLES));
+      if (tx_arrival[pair] != TX_ARRIVAL)
+        fail($sformatf("pair %0d: transmit symbols reach the partition in %0d cycles, the specification gives %0d", pair, tx_arrival[pair], TX_ARRIVAL));
     end
     earliest = tx_latency[0];
     latest = tx_latency[0];
@@ -1234,8 +1253,6 @@ module viterbo_rx_tb;
     end
     $display("FIGURE sample_to_phase_cycles %0d", sample_latency);
     $display("FIGURE tx_arrival_spread_cycles %0d", latest - earliest);
-    if (sample_latency != 17)
-      fail($sformatf("sample to afe_phase takes %0d cycles, the specification gives 17", sample_latency));
     if (latest != earliest)
       fail($sformatf("transmit symbols reach the partitions %0d to %0d cycles apart", earliest, latest));
   endtask

@@ -34,7 +34,7 @@ signoff_run() {
     [ $status -eq 0 ] && grep -q "^SIGNOFF \(PARTIAL\|PASS\|OPEN\)" "$log"
 }
 
-for tool in signoff openroad yosys verilator python3; do
+for tool in signoff openroad yosys verilator python3 iverilog vvp; do
     check "tool-$tool" command -v "$tool"
 done
 
@@ -48,6 +48,10 @@ check model-cases python3 model/gen_cases.py --verify
         --only lock,design,bench,coverage,mutants -j 4 --out "$out/viterbo_rx-function"
 ) > "$out/function.summary" 2>&1 &
 function_job=$!
+
+# four-state reset of both levels, and the same run on a copy with one reset removed
+check reset-x tests/reset/run.sh --out "$out/reset"
+check reset-x-fails-on-bad-input tests/reset/run.sh --out "$out/reset-demo" --demo-bad
 
 # partition through global placement, with its own checks
 check rx_pair-place make --no-print-directory rx_pair-place NUM_CORES=4
@@ -64,6 +68,11 @@ check viterbo_rx-early signoff_run "$out/viterbo_rx-early.signoff" signoff/viter
 
 wait $function_job
 cat "$out/function.summary"
+
+# per-pair latency from the top's workload run
+workload_log="$out/viterbo_rx-function/bench/run.test=workload.log"
+check latency python3 tests/latency/check.py --log "$workload_log"
+check latency-fails-on-bad-input python3 tests/latency/check.py --log "$workload_log" --demo-bad
 # count the check lines only, not signoff's own lines in the failure logs
 passed=$((passed + $(grep -c "^PASS [^ ]" "$out/function.summary")))
 failed=$((failed + $(grep -c "^FAIL [^ ]" "$out/function.summary")))

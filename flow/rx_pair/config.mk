@@ -60,7 +60,9 @@ export POST_DETAIL_PLACE_TCL = $(PAIR_FLOW_DIR)/place_repair.tcl
 # Clock tree
 # Liberty's fanout limit of 8 binds the tree as well.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# Buffers every 100 um gave a register tree 16 buffers deep (2.4 ns at the
+# slow corner) and clock gates 1.15 ns ahead of their enables' launch.
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PAIR_FLOW_DIR)/post_cts.tcl
 export PAIR_SDC_FILE = $(SDC_FILE)
@@ -69,3 +71,9 @@ export HOLD_SLACK_MARGIN = 0.08
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Every partition input gets an antenna diode, which the top's router can't
+# see through the abstract.
+export PRE_GLOBAL_ROUTE_TCL = $(PAIR_FLOW_DIR)/input_diodes.tcl
+# Fill cells only: the kit's decap cells break Metal1 spacing.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS = 1
