@@ -439,8 +439,8 @@ Shared resources
      - They never meet: write-backs start only for symbols captured at or
        after partition cycle 264, after the sweep has ended.
    * - A delay-line read and the word being written
-     - They never meet: the read address is at least three words behind the
-       word being assembled.
+     - They never meet: the read address is at least two words behind the
+       word being assembled, and three from a delay of 33.
    * - A write to ``FE_DELAY_p`` in mid-traffic
      - If the write takes effect at edge *w*, ``fe_valid`` follows the new
        delay from edge *w* + 3, and ``f(k) = b(k - D)`` holds again from

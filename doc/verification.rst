@@ -166,6 +166,19 @@ before its first access.
        high from it (checked from 48 edges after its write), decisions of
        every pair in rows 2,000 to 2,999
      - 2
+   * - ``gating`` (second bench)
+     - ``workload`` channel traffic for about 1,500 edges: coefficient
+       writes and reads during the sweep, pair A's stream constant in edges
+       420 to 559, a different set of units frozen in each pair with writes
+       and reads of frozen coefficients, then a core reset and a second
+       sweep
+     - each coefficient gate pulses once at the edge of each due update,
+       once for a write to a frozen unit and never otherwise, the echo
+       tables are swept to zero and then read and written only at the
+       addresses and edges of *Viterbo-RX datapath*, the delay line writes
+       each word once in order with the right symbols, and no memory has
+       both ports on one address
+     - 1, 11
 
 The writes in ``core_reset`` and ``apb_reset_traffic`` store the value that
 the register already holds, so they leave the case valid whether they are
@@ -181,6 +194,19 @@ test channel's own far echo a wrong far-echo symbol costs no decision, so
 the run scales that echo by four. The decisions then survive only when the
 far echo is cancelled: with the far-echo unit of one pair frozen, that pair
 makes about 160 errors in the 1,000 rows checked.
+
+The ``gating`` run belongs to a second bench, ``viterbo_rx_gating_tb`` in
+``tb/viterbo_rx_gating_tb.sv``, which looks inside the design. It binds a
+monitor to every ``sg13g2_slgcp_1`` cell and every memory macro and checks
+their pins against what the specification implies (a unit's coefficients
+change only on an update or a config write, a table is read only for a ready
+symbol, the delay line stores every symbol once). Binding by cell name is
+needed because the mutant check simulates a flattened netlist, where those
+cells are the only instances left and a hierarchical name such as
+``dut.u_pair_a`` doesn't exist. Sign-off lists the bench under
+``[[extra_bench]]``, so it counts for coverage and mutants but not at a
+release. Its run takes under half a second, on the RTL and on the mutant
+netlist.
 
 Coefficients in traffic
 -----------------------
@@ -448,6 +474,12 @@ check of this bench can catch it. An assertion in the RTL can't close the
 gap either, because the mutant check reads the RTL without its assertions.
 Numbers are those of sign-off's mutant list at each level.
 
+The second bench (``gating``) catches six of the top's survivors, which
+brings ``viterbo_rx`` to 28 of 30 and 17 of 20. Sign-off counts an extra
+bench only outside a release, so at a release the top still stands at 25 of
+30. The six are listed after the survivors below, with the check that
+fails first.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 34 44
@@ -455,19 +487,13 @@ Numbers are those of sign-off's mutant list at each level.
    * - Mutants
      - Change
      - Why the ports never show it
-   * - ``rx_pair`` 10, 19, 93, 99; ``viterbo_rx`` 7, 90, 97, 100
+   * - ``rx_pair`` 10, 19, 93, 99; ``viterbo_rx`` 97
      - a coefficient clock gate held open (its test input inverted, its
        update or write term stuck at 1, or its update flag not reset)
      - Without an update the step is 0, so an open gate reloads every
-       coefficient with its own value.
-   * - ``viterbo_rx`` 98
-     - the reset term of pair D's third NEXT gate inverted
-     - After the reset the gate is open, as above. During the reset it is
-       shut, and the coefficients' own asynchronous reset clears them. A
-       run that started with the reset already low and no falling edge
-       would leave them at their start value, but the mutant runs start
-       every flop at 1, so the update flag opens the gate at the first
-       edge and the coefficients are cleared all the same.
+       coefficient with its own value. The gating bench doesn't catch 97
+       either, because the flag is cleared at the first edge of a reset,
+       while the gate is open for the reset anyway.
    * - ``rx_pair`` 97
      - the echo table's write enable stuck at 1
      - The table rewrites its last write-back, with the same word, to the
@@ -489,19 +515,11 @@ Numbers are those of sign-off's mutant list at each level.
        1, so bit 4 never changes the compare (checked over all 131,072
        values). The mutant is equivalent, but sign-off's proof doesn't
        finish on the whole top.
-   * - ``viterbo_rx`` 8
-     - an extra delay-line write in slot 5
-     - It writes the word being assembled, which slot 7 overwrites, and
-       reads stay at least three words behind that word.
    * - ``viterbo_rx`` 17
      - bit 0 of the config bus's active pair inverted
      - It is loaded inverted with the request and toggles in every idle
        cycle, so at the capture six edges later it names the right pair. No
        second request comes in that time.
-   * - ``viterbo_rx`` 20
-     - pair C's echo table read enable stuck at 1
-     - The extra reads come during the sweep and before the first ready
-       symbol, and their words are never used.
    * - ``viterbo_rx`` 105
      - the far-echo byte of pair D also taken in an empty read slot
      - That update lands after the window has taken the byte, and the
@@ -511,6 +529,28 @@ The same change on pair A's byte would land before the window takes it.
 With the RTL changed that way by hand, ``fe_delays`` fails with 155 wrong
 decisions on pair A, while ``fe_max_delay`` and ``workload`` pass, because
 their four delays are equal and every pair reads the same word.
+
+These survivors of the first bench are caught by the gating bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Mutants
+     - Change
+     - First failure in ``gating``
+   * - ``viterbo_rx`` 7, 90, 98, 100
+     - a coefficient clock gate held open (pair C's DFE test input
+       inverted, pair D's FFE write term or pair B's FFE update term stuck
+       at 1, pair D's third NEXT reset term inverted)
+     - the gate pulses at edge 6, before any update is due
+   * - ``viterbo_rx`` 8
+     - an extra delay-line write in slot 5
+     - the word written at edge 7 doesn't hold the last eight symbols, and
+       the next write comes two edges later
+   * - ``viterbo_rx`` 20
+     - pair C's echo table read enable stuck at 1
+     - the tables are read at edge 1, during the sweep
 
 Building and running
 --------------------

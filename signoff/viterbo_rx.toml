@@ -148,3 +148,9 @@ reason = "test_mode bypasses the reset synchronizers, so both resets reach their
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# white-box bench of the clock gates and memory ports, for mutants and coverage
+[[extra_bench]]
+top = "viterbo_rx_gating_tb"
+files = ["tb/test_channel.sv", "tb/viterbo_rx_gating_tb.sv"]
+plusargs = ["+test=gating"]
