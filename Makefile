@@ -11,16 +11,24 @@ endif
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 NUM_CORES ?= 4
+# Detailed routing is most of a level's run time, and its result depends on
+# the thread count, so it runs at a fixed count of its own.
+ROUTE_CORES := 8
 STAGE := flow/scripts/stage.sh
 OPENROAD := openroad -exit -no_splash -threads $(NUM_CORES)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
 
-.PHONY: all check
+.PHONY: all check signoff
 all: rx_pair-abstract
 
 # Landing checks of both levels
 check:
 	bash tests/check.sh
+
+# Both levels from a clean checkout to GDS, sign-off of each and the
+# project's own checks on the final layouts (hours, outside CI)
+signoff:
+	bash tests/signoff.sh
 
 # rx_pair partition
 
@@ -73,7 +81,7 @@ rx_pair-grt: rx_pair-cts
 rx_pair-route: rx_pair-grt
 	$(STAGE) $(PAIR_WORK)/route.sha256 $(PAIR_RESULTS)/5_route.odb \
 	    $(PAIR_WORK)/grt.sha256 -- \
-	    $(PAIR_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	    $(PAIR_FLOW) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, netlist, extracted parasitics and GDS
 rx_pair-final: rx_pair-route
@@ -139,8 +147,9 @@ endef
 rx_pair-floorplan-check: rx_pair-place
 	$(call floorplan_check,$(FLOORPLAN_CHECK_DB),$(FLOORPLAN_CHECK_CONFIG))
 
+UTILIZATION_DB ?= $(PAIR_RESULTS)/3_place.odb
 rx_pair-utilization: rx_pair-place
-	LAYOUT_DB=$(PAIR_RESULTS)/3_place.odb $(OPENROAD) flow/scripts/utilization.tcl
+	LAYOUT_DB=$(UTILIZATION_DB) $(OPENROAD) flow/scripts/utilization.tcl
 
 # The floorplan check must fail on a rotated memory and on a signal layer
 # above the specification's.
@@ -154,6 +163,24 @@ rx_pair-check-demo: rx_pair-place
 	! $(call floorplan_check,$(PAIR_RESULTS)/3_place.odb,tests/flow/top_layer.mk) > $(DEMO_WORK)/top_layer.log
 	grep -q "^FAIL MAX_ROUTING_LAYER TopMetal1 is above Metal5" $(DEMO_WORK)/top_layer.log
 	@echo "floorplan check failed on both bad inputs, as it must"
+
+# Flat timing and clock insertion across both levels, read from each level's
+# sign-off run
+flat_libs = SLOW_LIB_FILES="$(call pair_setting,SLOW_LIB_FILES)" \
+	    TYP_LIB_FILES="$(call pair_setting,TYP_LIB_FILES)" \
+	    FAST_LIB_FILES="$(call pair_setting,FAST_LIB_FILES)" NUM_CORES=$(NUM_CORES)
+
+.PHONY: flat-timing flat-insertion flat-check-demo
+flat-timing:
+	$(flat_libs) tests/timing/flat.sh timing
+
+flat-insertion:
+	$(flat_libs) tests/timing/flat.sh insertion
+
+# Both scripts must fail on a missing SPEF, an unannotated net and an
+# insertion above a lowered cap.
+flat-check-demo:
+	$(flat_libs) tests/timing/flat.sh demo
 
 # Top level
 -include flow/viterbo_rx/rules.mk

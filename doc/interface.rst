@@ -109,8 +109,9 @@ Top-level ports
    * - ``scan_in[19:0]``
      - in
      - south
-     - scan chain inputs; bits 4p+3 to 4p go to pair *p*, bits 18 to 16 are
-       the top's ``core_clk`` chains and bit 19 its ``apb_pclk`` chain
+     - scan chain inputs; bit 4p+j is ``scan_in[j]`` of pair *p*, bits 18
+       to 16 are the top's ``core_clk`` chains and bit 19 its ``apb_pclk``
+       chain
    * - ``scan_out[19:0]``
      - out
      - south

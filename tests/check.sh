@@ -61,6 +61,12 @@ check rx_pair-floorplan-check-fails-on-bad-input make --no-print-directory rx_pa
 check rx_pair-early signoff_run "$out/rx_pair-early.signoff" signoff/rx_pair.toml \
     --early build/rx_pair/results/ihp-sg13g2/rx_pair/base/3_place.odb -j 4 --out "$out/rx_pair-early"
 
+# scan shift through the placed partition's chains, and a cut chain that it must find
+check rx_pair-scan tests/scan/run.sh --out "$out/rx_pair-scan" rx_pair \
+    build/rx_pair/results/ihp-sg13g2/rx_pair/base/3_place.odb
+check rx_pair-scan-fails-on-cut-chain tests/scan/run.sh --demo-broken --out "$out/rx_pair-scan-demo" rx_pair \
+    build/rx_pair/results/ihp-sg13g2/rx_pair/base/3_place.odb
+
 # top level from its synthesized netlist
 check viterbo_rx-synth make --no-print-directory viterbo_rx-synth NUM_CORES=4
 check viterbo_rx-early signoff_run "$out/viterbo_rx-early.signoff" signoff/viterbo_rx.toml \

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Full build of both levels to GDS, sign-off of each, and the project's own
+# checks on the final layouts. Prints one line per step and a closing count.
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${NUM_CORES:-4}
+out=build/signoff
+mkdir -p "$out/logs"
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$out/logs/$name.log" 2>&1; then
+        echo "PASS $name ($((SECONDS - start)) s)"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name ($((SECONDS - start)) s, log $out/logs/$name.log)"
+        tail -n 15 "$out/logs/$name.log"
+        failed=$((failed + 1))
+    fi
+}
+
+# SIGNOFF PASS signs a level off. OPEN (every miss pending) lets the next
+# steps run but still counts as a failure here.
+sign_off() {
+    local name=$1
+    signoff run "signoff/$name.toml" -j "$threads" --out "$out/$name"
+    local status=$?
+    [ $status -eq 0 ] && tail -n 1 "$out/logs/$name-signoff.log" | grep -q "^SIGNOFF PASS"
+}
+
+pair_results=build/rx_pair/results/ihp-sg13g2/rx_pair/base
+top_results=build/viterbo_rx/results/ihp-sg13g2/viterbo_rx/base
+
+# partition first, then the top on its final views
+step rx_pair-layout make --no-print-directory rx_pair-final NUM_CORES="$threads"
+step rx_pair-signoff sign_off rx_pair
+step viterbo_rx-layout make --no-print-directory viterbo_rx-final RX_PAIR_ABSTRACT_SOURCE=6_final NUM_CORES="$threads"
+step viterbo_rx-signoff sign_off viterbo_rx
+
+# own checks on the final netlists and layouts
+step rx_pair-scan tests/scan/run.sh --out "$out/scan/rx_pair" rx_pair "$pair_results/6_final.odb"
+step viterbo_rx-scan tests/scan/run.sh --out "$out/scan/viterbo_rx" viterbo_rx "$top_results/6_final.odb" "$pair_results/6_final.odb"
+step scan-fails-on-bad-input tests/scan/run.sh --demo-broken --out "$out/scan/demo" rx_pair "$pair_results/6_final.odb"
+step reset-x tests/reset/run.sh --out "$out/reset"
+step latency python3 tests/latency/check.py --log "$out/viterbo_rx/bench/run.test=workload.log"
+step flat-timing make --no-print-directory flat-timing NUM_CORES="$threads"
+step clock-insertion make --no-print-directory flat-insertion NUM_CORES="$threads"
+step flat-fails-on-bad-input make --no-print-directory flat-check-demo NUM_CORES="$threads"
+step rx_pair-utilization make --no-print-directory rx_pair-utilization UTILIZATION_DB="$pair_results/6_final.odb"
+step viterbo_rx-utilization make --no-print-directory viterbo_rx-utilization UTILIZATION_DB="$top_results/6_final.odb"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,137 @@
+#!/usr/bin/env bash
+# Flat timing and clock insertion of viterbo_rx with its four rx_pair copies
+
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+task=${1:-}
+
+# each level's signoff --out folder, with layout/final.v and parasitics/CORNER.spef
+top=${TOP_SIGNOFF:-build/signoff/viterbo_rx}
+pair=${PAIR_SIGNOFF:-build/signoff/rx_pair}
+out=${FLAT_OUT:-build/flat_timing}
+threads=${NUM_CORES:-4}
+
+# the specification's insertion cap to every flop and memory (Viterbo-RX
+# plan, Clock tree)
+insertion_cap=${INSERTION_CAP_NS:-5.1}
+
+for tool in sta signoff; do
+    if ! command -v $tool > /dev/null; then
+        echo "FAIL $tool is not on PATH"
+        exit 1
+    fi
+done
+
+# One sta session for one corner and mode. The Liberty files come from
+# SLOW_LIB_FILES, TYP_LIB_FILES or FAST_LIB_FILES as the partition flow sets
+# them, standard cells and memories without the partition's own view.
+session() {
+    local script=$1 corner=$2 mode=$3 name=$4
+    local role=${corner%%_*}
+    local libs_name=${role^^}_LIB_FILES
+    local folder=$out/$name
+    mkdir -p "$folder"
+    if [ -z "${!libs_name:-}" ]; then
+        echo "FAIL $corner $mode: $libs_name is not set"
+        return 1
+    fi
+    local start=$SECONDS
+    CORNER=$corner SIGNOFF_MODE=$mode LIB_FILES="${!libs_name}" \
+    TOP_NETLIST=${TOP_NETLIST:-$top/layout/final.v} \
+    PAIR_NETLIST=${PAIR_NETLIST:-$pair/layout/final.v} \
+    TOP_SPEF=${TOP_SPEF:-$top/parasitics/$corner.spef} \
+    PAIR_SPEF=${PAIR_SPEF:-$pair/parasitics/$corner.spef} \
+    REPORT_DIR=$folder INSERTION_CAP_NS=$insertion_cap \
+        sta -no_splash -exit -threads "$threads" "tests/timing/$script" > "$folder/sta.log" 2>&1
+    local status=$?
+    grep -E "^(FAIL|FLAT|INSERTION|note:)" "$folder/sta.log"
+    echo "$name: exit $status after $((SECONDS - start)) s, log $folder/sta.log"
+    # a session that ends without its verdict line has failed, whatever its status
+    if ! grep -qE "^(FLAT|INSERTION) " "$folder/sta.log"; then
+        return 1
+    fi
+    return $status
+}
+
+timing() {
+    local failed=0
+    for corner in slow_1p08V_125C fast_1p32V_m40C; do
+        for mode in func shift; do
+            session flat_timing.tcl $corner $mode timing_${corner}_$mode || failed=$((failed + 1))
+        done
+    done
+    echo "flat timing: $((4 - failed)) of 4 sessions passed"
+    [ $failed -eq 0 ]
+}
+
+# The tree is the same in both modes, so the functional mode serves.
+insertion() {
+    local failed=0
+    for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
+        session clock_insertion.tcl $corner func insertion_$corner || failed=$((failed + 1))
+    done
+    echo "clock insertion: $((3 - failed)) of 3 corners passed"
+    [ $failed -eq 0 ]
+}
+
+# Each check must fail on a bad input, and with the reason expected.
+expect_failure() {
+    local pattern=$1
+    shift
+    local log
+    log=$("$@")
+    local status=$?
+    echo "$log"
+    if [ $status -eq 0 ] || ! grep -qE "$pattern" <<< "$log"; then
+        echo "FAIL demo: no failure matching '$pattern'"
+        return 1
+    fi
+}
+
+demo() {
+    local failed=0
+    local corner=slow_1p08V_125C
+    local spef=$pair/parasitics/$corner.spef
+    local cut=$out/demo/one_net_removed.spef
+    mkdir -p "$out/demo"
+    rm -f "$out/demo/absent.spef"
+
+    # a missing SPEF
+    PAIR_SPEF=$out/demo/absent.spef expect_failure "FAIL .*missing file" \
+        session flat_timing.tcl $corner func demo_missing || failed=1
+
+    # the partition's SPEF without its first net that has a load
+    awk '
+        /^\*D_NET/ { held = $0 "\n"; holding = 1; next }
+        holding { held = held $0 "\n" }
+        holding && /^\*I .* I( |$)/ { loaded = 1 }
+        holding && /^\*END/ {
+            holding = 0
+            if (loaded && !dropped) { dropped = 1; loaded = 0; next }
+            loaded = 0
+            printf "%s", held
+            next
+        }
+        !holding { print }
+        END { if (!dropped) exit 1 }
+    ' "$spef" > "$cut" || { echo "FAIL demo: no loaded net in $spef"; return 1; }
+    PAIR_SPEF=$cut expect_failure "FAIL .*loaded nets without parasitics" \
+        session flat_timing.tcl $corner func demo_unannotated || failed=1
+
+    # an insertion cap below any tree
+    insertion_cap=0.05 expect_failure "FAIL .*above the cap" \
+        session clock_insertion.tcl $corner func demo_cap || failed=1
+
+    if [ $failed -eq 0 ]; then
+        echo "flat timing and insertion failed on every bad input, as they must"
+    fi
+    return $failed
+}
+
+case $task in
+    timing) timing ;;
+    insertion) insertion ;;
+    demo) demo ;;
+    *) echo "usage: $0 timing | insertion | demo"; exit 2 ;;
+esac
