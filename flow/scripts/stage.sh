@@ -22,6 +22,7 @@ if [[ $# -eq 0 ]]; then
 fi
 shift
 
+work=$(dirname "$stamp")
 files=()
 for input in "${inputs[@]}"; do
     if [[ -d $input ]]; then
@@ -39,7 +40,9 @@ done
 digest=$(
     {
         for file in "${files[@]}"; do
-            printf '%s %s\n' "$file" "$(sha256sum < "$file" | cut -d' ' -f1)"
+            # Files in the stage's own work folder go by their name there, so
+            # that a renamed or moved work folder keeps its results.
+            printf '%s %s\n' "${file#"$work"/}" "$(sha256sum < "$file" | cut -d' ' -f1)"
         done
         for name in ${STAGE_SETTINGS:-}; do
             printf '%s=%s\n' "$name" "${!name:-}"
