@@ -132,9 +132,9 @@ set_false_path -hold -from [get_ports apb_presetn]
 # to hold. The partition's release is then the synchronizer's own edge.
 set pair_resets [get_pins {u_pair_*/rst_n}]
 # partition reset, asynchronous: bounded to one core_clk period
-set_max_delay $core_period -ignore_clock_latency -to $pair_resets
+set_max_delay $core_period -ignore_clock_latency -through $pair_resets
 # partition reset, asynchronous: no removal check
-set_false_path -hold -to $pair_resets
+set_false_path -hold -through $pair_resets
 
 # APB and core crossings
 # The two clocks are asynchronous. Every path between them goes through one
@@ -143,45 +143,46 @@ set_false_path -hold -to $pair_resets
 # because a synchronizer or the handshake decides when the data is taken.
 set crossing_bound $core_period
 
+# The exceptions name the synchronizer inputs and the nets between the two
+# domains, not the launch registers, because the flow swaps those for scan
+# flops after reading this file and an exception on a swapped cell is lost.
+
 # APB to core: the level request, into the core's two-flop synchronizer
-set request_source [get_cells {u_apb_slave.request$*}]
 set request_sync [get_pins {u_register_block.u_request_sync.first_stage*/D}]
 # request into its synchronizer: bounded, so that it arrives within one edge
-set_max_delay $crossing_bound -ignore_clock_latency -from $request_source -to $request_sync
+set_max_delay $crossing_bound -ignore_clock_latency -to $request_sync
 # request into its synchronizer: no hold check across the clocks
-set_false_path -hold -from $request_source -to $request_sync
+set_false_path -hold -to $request_sync
 
 # APB to core: the core-reset flag, into the core's two-flop synchronizer
-set flag_source [get_cells {u_apb_slave.core_reset_flag$*}]
 set flag_sync [get_pins {u_register_block.u_flag_sync.first_stage*/D}]
 # core-reset flag into its synchronizer: bounded like the request
-set_max_delay $crossing_bound -ignore_clock_latency -from $flag_source -to $flag_sync
+set_max_delay $crossing_bound -ignore_clock_latency -to $flag_sync
 # core-reset flag into its synchronizer: no hold check across the clocks
-set_false_path -hold -from $flag_source -to $flag_sync
+set_false_path -hold -to $flag_sync
 
 # APB to core: address, data and direction holding registers, which feed only
 # the core's copy of them. The core copies them on the edge where the
 # synchronized request is first seen, two or more core_clk edges after they
 # were loaded, so one period leaves them settled.
-set holding_source [get_cells {u_apb_slave.request_address* u_apb_slave.request_data* u_apb_slave.request_write*}]
+set holding_nets [get_nets {request_address[*] request_data[*] request_write}]
 # holding registers into the core's copy: bounded like the request
-set_max_delay $crossing_bound -ignore_clock_latency -from $holding_source -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -through $holding_nets -to [get_clocks core_clk]
 # holding registers into the core's copy: stable while copied, no hold check
-set_false_path -hold -from $holding_source -to [get_clocks core_clk]
+set_false_path -hold -through $holding_nets -to [get_clocks core_clk]
 
 # Core to APB: the level acknowledge, into the APB side's synchronizer
-set acknowledge_source [get_cells {u_register_block.acknowledge*}]
 set acknowledge_sync [get_pins {u_apb_slave.u_acknowledge_sync.first_stage*/D}]
 # acknowledge into its synchronizer: bounded, so that it arrives within one edge
-set_max_delay $crossing_bound -ignore_clock_latency -from $acknowledge_source -to $acknowledge_sync
+set_max_delay $crossing_bound -ignore_clock_latency -to $acknowledge_sync
 # acknowledge into its synchronizer: no hold check across the clocks
-set_false_path -hold -from $acknowledge_source -to $acknowledge_sync
+set_false_path -hold -to $acknowledge_sync
 
 # Core to APB: read data, which feeds only the APB read register. It is
 # loaded before the acknowledge rises and taken when the synchronized
 # acknowledge is seen, two or more apb_clk edges later.
-set read_source [get_cells {u_register_block.read_data*}]
+set read_nets [get_nets {acknowledge_data[*]}]
 # read data into the APB side: bounded like the acknowledge
-set_max_delay $crossing_bound -ignore_clock_latency -from $read_source -to [get_clocks apb_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -through $read_nets -to [get_clocks apb_clk]
 # read data into the APB side: stable while taken, no hold check
-set_false_path -hold -from $read_source -to [get_clocks apb_clk]
+set_false_path -hold -through $read_nets -to [get_clocks apb_clk]

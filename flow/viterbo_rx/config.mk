@@ -8,52 +8,11 @@ TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
 FLOW_SCRIPTS_DIR = $(PROJECT_DIR)/flow/scripts
 
-# Partition views
-# The abstract and one timing view per corner come from the partition's
-# placed database. The Makefile passes their folder.
-RX_PAIR_VIEWS ?= $(PROJECT_DIR)/build/rx_pair/results/ihp-sg13g2/rx_pair/base
-RX_PAIR_LEF = $(RX_PAIR_VIEWS)/rx_pair.lef
-RX_PAIR_LIB = $(RX_PAIR_VIEWS)/rx_pair_$(1).lib
-
-# The top links the partition as a hard macro, so even its synthesis needs
-# these views.
-$(foreach view,$(RX_PAIR_LEF) $(foreach corner,slow typ fast,$(call RX_PAIR_LIB,$(corner))),\
-  $(if $(wildcard $(view)),,$(error viterbo_rx: partition view $(view) is missing)))
-
-# Delay-line memories
-SRAM_NAME = RM_IHPSG13_2P_256x32_c2_bm_bist
-SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef $(RX_PAIR_LEF)
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
-export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
-
-# Corners
-export CORNERS = slow fast
-export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib \
-                        $(call RX_PAIR_LIB,slow)
-export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib \
-                        $(call RX_PAIR_LIB,fast)
-export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                       $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib \
-                       $(call RX_PAIR_LIB,typ)
-
-# Synthesis
-# The top's own paths are long wires between registers, so ABC maps against
-# the slow corner where they bind. The partition stays a black box of its
-# RTL, because its Liberty cell lacks the RTL's parameter.
-export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/lib/*.sv)) \
-                        $(sort $(wildcard $(PROJECT_DIR)/rtl/pair/*.sv)) \
-                        $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
-export SYNTH_HDL_FRONTEND = slang
-export SYNTH_BLACKBOXES = rx_pair
-export LIB_FILES = $(filter-out $(call RX_PAIR_LIB,slow),$(SLOW_LIB_FILES))
-export SDC_FILE = $(PROJECT_DIR)/constraints/viterbo_rx.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 7500
-export ABC_AREA = 1
-export REMOVE_ABC_BUFFERS = 1
-export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW_DIR)/synth.tcl
+# Views, corners and synthesis, apart so that the later stages can change
+# without a new synthesis
+include $(TOP_FLOW_DIR)/synth.mk
+# The partition's GDS joins only for the merged GDS (RX_PAIR_GDS).
+ADDITIONAL_GDS += $(RX_PAIR_GDS)
 
 # Floorplan
 # The core holds the four partitions in a row with their channels, and below
@@ -80,6 +39,15 @@ export TAPCELL_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/regions.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
+# Scan
+# The top's own registers form four chains at scan_in and scan_out bits 16
+# to 19, each entry a clock port and its bit. Flops are swapped before the
+# power grid exists and stitched by location after global placement.
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_replace.tcl
+export TOP_SCAN_CHAINS = core_clk:16 core_clk:17 core_clk:18 apb_pclk:19
+# SDC_FILE is unset in the later stages, so the hooks read it by this name.
+export TOP_SDC_FILE = $(SDC_FILE)
+
 # Placement
 # The strip's congestion comes from the long buses, which spreading cells
 # can't relieve. Routability-driven placement inflated the cells by 127% on
@@ -90,10 +58,19 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # which reaches every register of the strip (RSZ-2008, wire step options
 # empty). The resizer after placement buffers the long nets instead.
 export GPL_TIMING_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/regions_release.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
+# Repair of slew and capacitance keeps 30% in hand, here and at global
+# routing. Without it, the extracted final layout had station outputs at
+# 0.41 pF against a limit of 0.30 pF.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
 
 # Routing
 # Signals may use TopMetal1, and TopMetal2 carries only the supplies.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
+# Clock tree, routing and finishing, apart so that they can change without a
+# new placement
+include $(TOP_FLOW_DIR)/route.mk

@@ -101,7 +101,9 @@ foreach pair [$block getInsts] {
 # below pair A's stations, so that the sample runs start and the phase
 # command ends at the west pins. Both are modules kept through synthesis,
 # so all their cells carry the module's name. The region's width gives the
-# members twice their own area.
+# members two and a half times their own area. At twice, the scan flops' pins
+# took the placer's own estimate of the region to 57% against a density of
+# 0.55, and the region diverged (GPL-0323) with its cells in one heap.
 set west_top [expr {$strip_top - $station_height - [ord::microns_to_dbu 3.78]}]
 set west_members {}
 set west_area 0
@@ -112,5 +114,5 @@ foreach inst [$block getInsts] {
     set west_area [expr {$west_area + double([$master getWidth]) * [$master getHeight]}]
   }
 }
-set west_width [expr {round(2 * $west_area / ($west_top - $strip_bottom))}]
+set west_width [expr {round(2.5 * $west_area / ($west_top - $strip_bottom))}]
 make_region west_end [list [$core xMin] $strip_bottom [expr {[$core xMin] + $west_width}] $west_top] $west_members

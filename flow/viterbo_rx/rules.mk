@@ -3,27 +3,77 @@
 TOP_CONFIG := flow/viterbo_rx/config.mk
 TOP_WORK ?= build/viterbo_rx
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/viterbo_rx/base
-TOP_FLOW := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP_WORK) \
-            RX_PAIR_VIEWS=$(CURDIR)/$(PAIR_RESULTS)
-TOP_FLOW_FILES := $(TOP_CONFIG) flow/viterbo_rx constraints/viterbo_rx.sdc \
-                  flow/scripts/tracks.tcl flow/scripts/fastroute.tcl
-TOP_VIEWS := $(RX_PAIR_LEF) $(RX_PAIR_LIBS)
 
-.PHONY: viterbo_rx-synth viterbo_rx-place viterbo_rx-utilization viterbo_rx-picture
+# Partition views. By default they are the partition's own, which the
+# partition's flow builds first. Another folder of views (RX_PAIR_VIEWS on
+# make's command line) is taken as it stands.
+RX_PAIR_VIEWS ?= $(CURDIR)/$(PAIR_RESULTS)
+TOP_VIEWS := $(RX_PAIR_VIEWS)/rx_pair.lef $(foreach corner,slow typ fast,$(RX_PAIR_VIEWS)/rx_pair_$(corner).lib)
+TOP_VIEWS_BUILD := $(if $(filter $(CURDIR)/$(PAIR_RESULTS),$(RX_PAIR_VIEWS)),rx_pair-abstract)
+
+TOP_FLOW := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP_WORK) \
+            RX_PAIR_VIEWS=$(RX_PAIR_VIEWS)
+TOP_HOOKS := flow/viterbo_rx
+TOP_PLACE_FILES := $(TOP_CONFIG) flow/viterbo_rx/synth.mk constraints/viterbo_rx.sdc \
+                   $(addprefix $(TOP_HOOKS)/,floorplan.tcl macro_place.tcl pins.tcl pdn.tcl regions.tcl \
+                   regions_release.tcl scan_replace.tcl scan_stitch.tcl place_repair.tcl rebuffer_chains.tcl) \
+                   flow/scripts/tracks.tcl flow/scripts/fastroute.tcl
+
+.PHONY: viterbo_rx-synth viterbo_rx-place viterbo_rx-cts viterbo_rx-grt viterbo_rx-route viterbo_rx-final \
+        viterbo_rx-gds viterbo_rx-utilization viterbo_rx-picture
 
 # The partition is a hard macro of the top, so its views come first.
-viterbo_rx-synth: rx_pair-abstract
+viterbo_rx-synth: $(TOP_VIEWS_BUILD)
 	$(STAGE) $(TOP_WORK)/synth.sha256 $(TOP_RESULTS)/1_synth.odb \
-	    rtl/lib rtl/pair rtl/top $(TOP_CONFIG) flow/viterbo_rx/synth.tcl \
+	    rtl/lib rtl/pair rtl/top flow/viterbo_rx/synth.mk flow/viterbo_rx/synth.tcl \
 	    constraints/viterbo_rx.sdc $(TOP_VIEWS) -- \
 	    $(TOP_FLOW) clean_synth synth
 
-# Floorplan, power grid and placement, with the setup repair of the placed
-# top in the detailed placement step
+# Floorplan with the scan flops, power grid and placement, with the scan
+# chains after global placement and the setup repair of the placed top in the
+# detailed placement step
 viterbo_rx-place: viterbo_rx-synth
 	$(STAGE) $(TOP_WORK)/place.sha256 $(TOP_RESULTS)/3_place.odb \
-	    $(TOP_WORK)/synth.sha256 $(TOP_FLOW_FILES) $(TOP_VIEWS) -- \
+	    $(TOP_WORK)/synth.sha256 $(TOP_PLACE_FILES) $(TOP_VIEWS) -- \
 	    $(TOP_FLOW) do-floorplan do-place
+
+# core_clk trunk and taps, the register trees below them, the tap arrivals,
+# and the setup and hold repair on the built tree
+viterbo_rx-cts: viterbo_rx-place
+	$(STAGE) $(TOP_WORK)/cts.sha256 $(TOP_RESULTS)/4_cts.odb \
+	    $(TOP_WORK)/place.sha256 \
+	    $(addprefix $(TOP_HOOKS)/,route.mk clock_trunk.tcl clock_balance.tcl post_cts.tcl) -- \
+	    $(TOP_FLOW) do-cts
+
+# Diodes at the partitions' outputs, global routing, repair and antenna
+# repair. Congestion is judged here, before the long detailed routing.
+viterbo_rx-grt: viterbo_rx-cts
+	$(STAGE) $(TOP_WORK)/grt.sha256 $(TOP_RESULTS)/5_1_grt.odb \
+	    $(TOP_WORK)/cts.sha256 $(TOP_HOOKS)/partition_diodes.tcl flow/scripts/fastroute.tcl -- \
+	    $(TOP_FLOW) do-5_1_grt
+
+# Detailed routing and fill cells
+viterbo_rx-route: viterbo_rx-grt
+	$(STAGE) $(TOP_WORK)/route.sha256 $(TOP_RESULTS)/5_route.odb \
+	    $(TOP_WORK)/grt.sha256 -- \
+	    $(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, netlist, extracted parasitics and report, then the merged
+# GDS with the four partitions
+viterbo_rx-final: viterbo_rx-route
+	$(STAGE) $(TOP_WORK)/final.sha256 $(TOP_RESULTS)/6_final.odb \
+	    $(TOP_WORK)/route.sha256 -- \
+	    $(TOP_FLOW) do-finish
+	$(MAKE) --no-print-directory viterbo_rx-gds
+
+# The partition's GDS comes from its own routed flow unless RX_PAIR_GDS names
+# another. Without it there is no merged GDS, and the rule stops.
+RX_PAIR_GDS ?= $(CURDIR)/$(PAIR_RESULTS)/6_final.gds
+viterbo_rx-gds:
+	@test -f $(RX_PAIR_GDS) || { echo "viterbo_rx-gds: no partition GDS $(RX_PAIR_GDS)" >&2; exit 1; }
+	$(STAGE) $(TOP_WORK)/gds.sha256 $(TOP_RESULTS)/6_final.gds \
+	    $(TOP_WORK)/final.sha256 $(RX_PAIR_GDS) -- \
+	    $(TOP_FLOW) RX_PAIR_GDS=$(RX_PAIR_GDS) do-gds
 
 # Utilization of the strip, standard cells and memories over the rows' area
 viterbo_rx-utilization: viterbo_rx-place
