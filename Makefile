@@ -89,6 +89,31 @@ rx_pair-final: rx_pair-route
 	    $(PAIR_WORK)/route.sha256 -- \
 	    $(PAIR_FLOW) do-finish $(CURDIR)/$(PAIR_RESULTS)/6_final.gds
 
+# Timing and fanout ECO on the routed database (flow/eco/rx_pair.tcl), as a
+# variant of its own: the final report and GDS are then written again from
+# it. Both corners take the flow's extracted parasitics.
+PAIR_ECO := $(PAIR_WORK)/results/ihp-sg13g2/rx_pair/eco
+PAIR_ECO_LOGS := $(PAIR_WORK)/logs/ihp-sg13g2/rx_pair/eco
+rx_pair-eco: rx_pair-final
+	$(STAGE) $(PAIR_WORK)/eco.sha256 $(PAIR_ECO)/6_final.gds \
+	    $(PAIR_WORK)/final.sha256 flow/eco/rx_pair.tcl -- \
+	    $(MAKE) --no-print-directory rx_pair-eco-run
+
+.PHONY: rx_pair-eco rx_pair-eco-run
+rx_pair-eco-run:
+	mkdir -p $(PAIR_ECO) $(PAIR_ECO_LOGS)
+	LAYOUT_DB=$(PAIR_RESULTS)/6_final.odb ECO_DB=$(PAIR_ECO)/6_1_fill.odb \
+	    SDC_FILE=constraints/rx_pair.sdc \
+	    SLOW_LIB_FILES="$(call pair_setting,SLOW_LIB_FILES)" \
+	    FAST_LIB_FILES="$(call pair_setting,FAST_LIB_FILES)" \
+	    SLOW_SPEF=$(PAIR_RESULTS)/6_final.spef FAST_SPEF=$(PAIR_RESULTS)/6_final.spef \
+	    PLATFORM_DIR="$(call pair_setting,PLATFORM_DIR)" RCX_RULES="$(call pair_setting,RCX_RULES)" \
+	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FASTROUTE_TCL=flow/scripts/fastroute.tcl \
+	    REPORT_DIR=$(PAIR_WORK)/reports/ihp-sg13g2/rx_pair/eco \
+	    openroad -exit -no_splash -threads $(ROUTE_CORES) flow/eco/rx_pair.tcl 2>&1 | tee $(PAIR_ECO_LOGS)/eco.log
+	cp $(PAIR_RESULTS)/6_final.sdc $(PAIR_ECO)/6_1_fill.sdc
+	$(PAIR_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
 # Abstract and one timing view per corner (flow/scripts/views.tcl), each
 # corner in a session of its own: with several corners loaded, every view
 # gets the slow corner's clock-to-output. The views are written in
@@ -98,7 +123,11 @@ rx_pair-final: rx_pair-route
 # 12 ns as the clock pin's insertion and a reset-bypass setup on rst_n. From
 # the final database (RX_PAIR_ABSTRACT_SOURCE=6_final, for the routed top)
 # they carry the built tree and the extracted parasitics.
-ABSTRACT_STAGE := $(if $(filter 6_final,$(RX_PAIR_ABSTRACT_SOURCE)),final,place)
+# The final views come from the routed database (RX_PAIR_FINAL=final) or from
+# its ECO (RX_PAIR_FINAL=eco).
+RX_PAIR_FINAL ?= final
+ABSTRACT_STAGE := $(if $(filter 6_final,$(RX_PAIR_ABSTRACT_SOURCE)),$(RX_PAIR_FINAL),place)
+ABSTRACT_RESULTS := $(if $(filter eco,$(ABSTRACT_STAGE)),$(PAIR_ECO),$(PAIR_RESULTS))
 rx_pair-abstract: rx_pair-$(ABSTRACT_STAGE)
 	STAGE_SETTINGS=RX_PAIR_ABSTRACT_SOURCE RX_PAIR_ABSTRACT_SOURCE=$(RX_PAIR_ABSTRACT_SOURCE) \
 	$(STAGE) $(PAIR_WORK)/abstract.sha256 $(RX_PAIR_LEF) \
@@ -106,11 +135,11 @@ rx_pair-abstract: rx_pair-$(ABSTRACT_STAGE)
 	    $(MAKE) --no-print-directory rx_pair-views
 
 PAIR_LOGS := $(PAIR_WORK)/logs/ihp-sg13g2/rx_pair/base
-pair_view = LAYOUT_DB=$(PAIR_RESULTS)/$(RX_PAIR_ABSTRACT_SOURCE).odb \
+pair_view = LAYOUT_DB=$(ABSTRACT_RESULTS)/$(RX_PAIR_ABSTRACT_SOURCE).odb \
 	    SDC_FILE=constraints/rx_pair.sdc \
 	    LIB_FILES="$(call pair_setting,$(2)_LIB_FILES)" \
 	    PLATFORM_DIR="$(call pair_setting,PLATFORM_DIR)" \
-	    SPEF=$(PAIR_RESULTS)/$(RX_PAIR_ABSTRACT_SOURCE).spef \
+	    SPEF=$(ABSTRACT_RESULTS)/$(RX_PAIR_ABSTRACT_SOURCE).spef \
 	    VIEW=$(PAIR_RESULTS)/rx_pair_$(1).lib $(3) \
 	    $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(PAIR_LOGS)/views_$(1).log
 

@@ -11,6 +11,11 @@ gds = "build/rx_pair/results/ihp-sg13g2/rx_pair/base/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The kit's main deck alone, as at a release of over 10,000 cells; the
+# extra rules ran for over 50 minutes on the partition.
+[decks]
+extra_rules = false
+
 # modes
 [[mode]]
 name = "func"

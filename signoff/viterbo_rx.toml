@@ -17,6 +17,11 @@ lef = "build/rx_pair/results/ihp-sg13g2/rx_pair/base/rx_pair.lef"
 gds = "build/rx_pair/results/ihp-sg13g2/rx_pair/base/6_final.gds"
 lib = { slow = "build/rx_pair/results/ihp-sg13g2/rx_pair/base/rx_pair_slow.lib", fast = "build/rx_pair/results/ihp-sg13g2/rx_pair/base/rx_pair_fast.lib", typical = "build/rx_pair/results/ihp-sg13g2/rx_pair/base/rx_pair_typ.lib" }
 
+# The kit's main deck alone, as at a release of over 10,000 cells; the
+# extra rules ran for over 50 minutes on the partition.
+[decks]
+extra_rules = false
+
 # modes
 [[mode]]
 name = "func"

@@ -53,7 +53,7 @@ step flat-timing make --no-print-directory flat-timing NUM_CORES="$threads"
 step clock-insertion make --no-print-directory flat-insertion NUM_CORES="$threads"
 step flat-fails-on-bad-input make --no-print-directory flat-check-demo NUM_CORES="$threads"
 step rx_pair-utilization make --no-print-directory rx_pair-utilization UTILIZATION_DB="$pair_results/6_final.odb"
-step viterbo_rx-utilization make --no-print-directory viterbo_rx-utilization UTILIZATION_DB="$top_results/6_final.odb"
+step viterbo_rx-utilization make --no-print-directory viterbo_rx-utilization TOP_UTILIZATION_DB="$top_results/6_final.odb"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

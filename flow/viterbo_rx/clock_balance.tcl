@@ -71,7 +71,7 @@ proc pad_tap {tap master} {
   set net [$input getNet]
   set name "[$tap getName]_delay_[incr ::balance_cells]"
   set cell [odb::dbInst_create $::balance_block $master $name]
-  set delayed [odb::dbNet_create $::balance_block $name]
+  set delayed [odb::dbNet_create $::balance_block ${name}_net]
   $delayed setSigType CLOCK
   $input disconnect
   $input connect $delayed

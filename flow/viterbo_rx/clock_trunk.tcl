@@ -68,8 +68,9 @@ proc new_buffer {master name x y} {
   return $inst
 }
 
+# A net never shares its cell's name, which Yosys can't read back.
 proc new_net {name} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   return $net
 }

@@ -23,7 +23,7 @@ foreach net [$block getNets] {
     set members [lrange $placed [expr {$group * $limit}] [expr {($group + 1) * $limit - 1}]]
     set name "[$driver getName]_split_$group"
     set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-    set branch [odb::dbNet_create $block $name]
+    set branch [odb::dbNet_create $block ${name}_net]
     $branch setSigType CLOCK
     set x 0
     set y 0

@@ -68,7 +68,7 @@ viterbo_rx-final: viterbo_rx-route
 
 # The partition's GDS comes from its own routed flow unless RX_PAIR_GDS names
 # another. Without it there is no merged GDS, and the rule stops.
-RX_PAIR_GDS ?= $(CURDIR)/$(PAIR_RESULTS)/6_final.gds
+RX_PAIR_GDS ?= $(CURDIR)/$(ABSTRACT_RESULTS)/6_final.gds
 viterbo_rx-gds:
 	@test -f $(RX_PAIR_GDS) || { echo "viterbo_rx-gds: no partition GDS $(RX_PAIR_GDS)" >&2; exit 1; }
 	$(STAGE) $(TOP_WORK)/gds.sha256 $(TOP_RESULTS)/6_final.gds \
@@ -76,13 +76,15 @@ viterbo_rx-gds:
 	    $(TOP_FLOW) RX_PAIR_GDS=$(RX_PAIR_GDS) do-gds
 
 # Utilization of the strip, standard cells and memories over the rows' area
+TOP_UTILIZATION_DB ?= $(TOP_RESULTS)/3_place.odb
 viterbo_rx-utilization: viterbo_rx-place
-	LAYOUT_DB=$(TOP_RESULTS)/3_place.odb $(OPENROAD) flow/viterbo_rx/strip_utilization.tcl
+	LAYOUT_DB=$(TOP_UTILIZATION_DB) $(OPENROAD) flow/viterbo_rx/strip_utilization.tcl
 
 # Picture of the placed top. The GUI's exit status is always 0, so the file
 # itself is checked.
+PICTURE_DB ?= $(TOP_RESULTS)/3_place.odb
 viterbo_rx-picture: viterbo_rx-place
-	rm -f $(TOP_WORK)/viterbo_rx_place.png
-	LAYOUT_DB=$(TOP_RESULTS)/3_place.odb PICTURE=$(TOP_WORK)/viterbo_rx_place.png \
+	rm -f $(TOP_WORK)/viterbo_rx.png
+	LAYOUT_DB=$(PICTURE_DB) PICTURE=$(TOP_WORK)/viterbo_rx.png \
 	    xvfb-run -a openroad -gui -no_init -no_splash flow/viterbo_rx/picture.tcl
-	test -s $(TOP_WORK)/viterbo_rx_place.png
+	test -s $(TOP_WORK)/viterbo_rx.png

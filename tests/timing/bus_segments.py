@@ -4,10 +4,12 @@
 import argparse
 import json
 import pathlib
+import re
 import sys
 
 PAIRS = "abcd"
 BUSES = ["sample", "symbol", "request", "far_echo", "error", "decision", "rdata"]
+REPEATER = re.compile(r"sg13g2_(buf|inv|dlygate)")
 
 
 def segment(report, name):
@@ -19,7 +21,15 @@ def segment(report, name):
     if not clock_path or "data_arrival_time" not in check:
         raise ValueError(f"{name}: path without its clock or data arrival")
     launch = clock_path[-1]["arrival"]
+    points = check.get("source_path", [])
+    length = sum(abs(b["x"] - a["x"]) + abs(b["y"] - a["y"]) for a, b in zip(points, points[1:])) * 1e6
+    inner = {p["instance"] for p in points[1:-1] if p.get("instance")} - {points[0].get("instance"), points[-1].get("instance")}
+    repeaters = {p["instance"] for p in points[1:-1]
+                 if p.get("instance") in inner and REPEATER.match(p.get("cell", ""))}
     return {
+        "length_um": length,
+        "repeaters": len(repeaters),
+        "logic": len(inner) - len(repeaters),
         "from": check["startpoint"],
         "to": check["endpoint"],
         "delay_ns": (check["data_arrival_time"] - launch) * 1e9,
@@ -46,10 +56,13 @@ def main():
                 continue
             rows.append((bus, pair, into, out_of))
 
-    print(f"{'bus':10} {'pair':4} {'into ns':>8} {'slack':>7} {'out ns':>8} {'slack':>7}")
+    print(f"{'bus':10} {'pair':4} {'into ns':>8} {'slack':>6} {'um':>6} {'rep':>4} "
+          f"{'out ns':>8} {'slack':>6} {'um':>6} {'rep':>4}")
     for bus, pair, into, out_of in rows:
-        print(f"{bus:10} {pair:4} {into['delay_ns']:8.2f} {into['slack_ns']:7.2f} "
-              f"{out_of['delay_ns']:8.2f} {out_of['slack_ns']:7.2f}")
+        print(f"{bus:10} {pair:4} {into['delay_ns']:8.2f} {into['slack_ns']:6.2f} "
+              f"{into['length_um']:6.0f} {into['repeaters']:4d} "
+              f"{out_of['delay_ns']:8.2f} {out_of['slack_ns']:6.2f} "
+              f"{out_of['length_um']:6.0f} {out_of['repeaters']:4d}")
     for failure in failures:
         print(f"FAIL {failure}")
     negative = [r for r in rows if min(r[2]["slack_ns"], r[3]["slack_ns"]) < 0]

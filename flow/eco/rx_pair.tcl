@@ -1,0 +1,178 @@
+# Timing and fanout ECO on the routed partition
+
+foreach name {LAYOUT_DB ECO_DB SDC_FILE SLOW_LIB_FILES FAST_LIB_FILES SLOW_SPEF FAST_SPEF
+              PLATFORM_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER REPORT_DIR} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "rx_pair.tcl: $name is not set"
+    }
+}
+foreach file [concat $::env(LAYOUT_DB) $::env(SDC_FILE) $::env(SLOW_SPEF) $::env(FAST_SPEF) \
+                  $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
+    if {![file exists $file]} {
+        error "rx_pair.tcl: no file $file"
+    }
+}
+file mkdir $::env(REPORT_DIR)
+
+# Both corners, with the extracted parasitics of each
+define_corners slow fast
+foreach file $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $file
+}
+foreach file $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $file
+}
+read_db $::env(LAYOUT_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef -corner slow $::env(SLOW_SPEF)
+read_spef -corner fast $::env(FAST_SPEF)
+set_dont_use {sg13g2_decap* sg13g2_fill* sg13g2_antennanp sg13g2_lgcp* sg13g2_sdf* sg13g2_dl*}
+
+proc report_state {label} {
+    puts "ECO $label"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    report_check_types -max_fanout -max_slew -max_capacitance -violators
+}
+report_state before
+
+# Cells and places before the edits
+set block [ord::get_db_block]
+array set before {}
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Clock buffers past the library's fanout limit of 8 get a level of buffers,
+# eight loads each in order along x. The tree builder left two gated roots
+# with 32 loads, where no buffer spacing applied inside a compact group.
+set split 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [$iterm getInst] ne $inst} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set sta_net [sta::find_net [$net getName]]
+    set ordered [lsort -command {apply {{a b} {
+        expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+    }}} $loads]
+    set group 0
+    for {set first 0} {$first < [llength $ordered]} {incr first 8} {
+        set members [lrange $ordered $first [expr {$first + 7}]]
+        set pins {}
+        foreach pin [get_pins -of_objects $sta_net] {
+            if {[sta::sta_to_db_pin $pin] in $members} {
+                lappend pins $pin
+            }
+        }
+        if {[llength $pins] != [llength $members]} {
+            error "rx_pair.tcl: [$net getName]: found [llength $pins] of [llength $members] load pins"
+        }
+        set x 0
+        set y 0
+        foreach iterm $members {
+            lassign [[$iterm getInst] getLocation] ix iy
+            set x [expr {$x + $ix}]
+            set y [expr {$y + $iy}]
+        }
+        set count [llength $members]
+        set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+        insert_buffer -buffer_cell sg13g2_buf_16 -net $sta_net -load_pins $pins \
+            -location $location -buffer_name eco_clksplit_${split}_$group -net_name eco_clksplit_${split}_$group
+        incr group
+    }
+    utl::info FLW 980 "[$net getName]: [llength $loads] loads split over $group buffers"
+    incr split
+}
+
+# Electrical limits, then setup at the slow corner and hold at the fast one.
+# Sign-off's maximum RC read 0.26 ns worse than this extraction on the
+# first routed partition, hence the setup margin.
+repair_design
+repair_timing -setup -setup_margin 0.25 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+
+# Only new and resized cells move in legalization
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement
+utl::info FLW 981 "[llength $changed] cells added or resized"
+
+# Nets whose pins moved or changed lose their wires and are routed again
+set rerouted 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+}
+utl::info FLW 982 "$rerouted wires removed for rerouting"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt \
+    -save_guide_updates -clean_patches -verbose 1
+
+# Antennas of the rerouted nets
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt \
+        -save_guide_updates -clean_patches -verbose 1
+}
+
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+global_connect
+check_placement
+write_db $::env(ECO_DB)
+
+# Slack on the kit's extraction, written after the database because
+# extraction drops the router's patches
+if {[info exists ::env(RCX_RULES)]} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    report_state after
+}
