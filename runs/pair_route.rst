@@ -78,7 +78,49 @@ delay cells on the operand's shared stem, where every bit's long path
 passes them. The two fanout misses are gated subtrees in a compact group,
 where no buffer spacing applied and the root drove 32 cluster buffers.
 
-The ECO on the routed database (``flow/eco/rx_pair.tcl``, run P9) removes
-the delay cells that sit on failing setup paths, splits every clock buffer
-over fanout 8, repairs setup with a 0.25 ns margin for the RC corner and
-then hold, and routes the changed nets again.
+The ECO on the routed database (``flow/eco/rx_pair.tcl``) splits every
+clock buffer over fanout 8, repairs slew, setup with a 0.25 ns margin for
+the RC corner, and hold, and routes the changed nets again. Its first
+version (run P9) also removed the 17 delay cells that sat on failing setup
+paths. That joined the echo operand's net across a memory, where the only
+way over is Metal5 under the memory's supply stripes, and the router left
+one short to VDD there after 64 iterations:
+
+.. code-block:: text
+
+    violation type: Short
+        srcs: net:echo_scaled_error\[6\] net:VDD
+        bbox = (382.1200, 897.9400) - (382.3200, 901.9400) on Layer Metal5
+
+Removing the delay cells gained nothing either (-0.122 ns against -0.119 ns
+without it, flow extraction), so the second version (run P10) leaves them.
+P10 routed clean, with three antenna rounds, and sign-off's timing,
+electrical, clock, routing and antenna checks on it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - P8
+     - P10
+   * - Setup, slow corner (ns, endpoints)
+     - -0.619, 75
+     - -0.273, 36
+   * - Hold, fast corner (ns, endpoints)
+     - -0.002, 1
+     - -0.008, 8
+   * - Fanout over 8
+     - 2 clock roots at 32
+     - none
+   * - Clock slew at the typical corner
+     - 171.7 ps on 2 pins
+     - 171.7 ps on 2 pins
+   * - Router markers, antennas
+     - 0, 0
+     - 0, 0
+
+The repair stopped on makeBufferedNet failures (RSZ-0075) on the memories'
+read data. The worst path is now the echo table's read data into the word
+registers. The top was built on P8, because P10 came too late for a second
+top run; P10 is the start of the next pass. Not done on P10: DRC, LVS,
+gatesim and equivalence.

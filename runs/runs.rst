@@ -80,6 +80,46 @@ detailed routing. Area is standard cells and memories over the core.
      -
      -
      - 47.0%, ``pair_placement``
+   * - P7
+     - rx_pair
+     - 668985f
+     - detailed routing, stopped
+     - -1.05 (global route)
+     - -34.1
+     - +0.08
+     - 0
+     - 1,773 at iteration 3
+     - ``pair_route``
+   * - P8
+     - rx_pair
+     - 668985f
+     - final, GDS, sign-off
+     - -0.62 (sign-off)
+     - -15.54
+     - -0.002 (sign-off)
+     - 0
+     - 0
+     - 50.9%, 49,909 cells, ``pair_route``
+   * - P9
+     - rx_pair
+     - 83b98d5
+     - ECO with delay-cell removal
+     - -0.12 (flow extraction)
+     - -0.19
+     - +0.05
+     -
+     - 1 short
+     - ``pair_route``
+   * - P10
+     - rx_pair
+     - 83b98d5 and later
+     - ECO, sign-off timing
+     - -0.27 (sign-off)
+     - -3.18
+     - -0.008 (sign-off)
+     -
+     - 0
+     - ``pair_route``
    * - T1
      - viterbo_rx
      - 3db0049
@@ -100,6 +140,16 @@ detailed routing. Area is standard cells and memories over the core.
      -
      -
      - strip 22.0%, ``top_placement``
+   * - T3 to T7
+     - viterbo_rx
+     - 86883fb
+     - placement to final, placed partition views
+     - +0.15 (T7, extracted)
+     - 0
+     - +0.13
+     - 0
+     - 0
+     - strip 25.6%, ``top_route``
    * - M1
      - both
      - e26fef0

@@ -70,11 +70,13 @@ rm -rf "$out/models" "$out/cut" "$out"/{scan_harness.svh,netlist.json,compile.lo
 
 # Netlists, written from a database where one is given
 netlists=()
+index=0
 for input in "$@"; do
+    index=$((index + 1))
     [ -f "$input" ] || fail "missing netlist $input"
     if [[ $input == *.odb ]]; then
         command -v openroad > /dev/null || fail "openroad is not on PATH"
-        netlist=$out/$(basename "$input" .odb).v
+        netlist=$out/netlist_${index}_$(basename "$input" .odb).v
         echo "read_db {$input}; write_verilog {$netlist}" > "$out/write_netlist.tcl"
         openroad -exit -no_splash -threads 4 "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1 \
             || fail "openroad could not write a netlist from $input (see $out/write_netlist.log)"

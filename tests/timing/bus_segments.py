@@ -46,13 +46,13 @@ def main():
     rows = []
     for bus in BUSES:
         for pair in PAIRS:
-            path = args.report_dir / f"{pair}_{bus}.json"
             try:
-                report = json.loads(path.read_text())
-                into = segment(report["into"], f"{pair}_{bus} into")
-                out_of = segment(report["out_of"], f"{pair}_{bus} out of")
+                reports = {side: json.loads((args.report_dir / f"{pair}_{bus}_{side}.json").read_text())
+                           for side in ("into", "out_of")}
+                into = segment(reports["into"], f"{pair}_{bus} into")
+                out_of = segment(reports["out_of"], f"{pair}_{bus} out of")
             except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
-                failures.append(f"{path.name}: {error}")
+                failures.append(f"{pair}_{bus}: {error}")
                 continue
             rows.append((bus, pair, into, out_of))
 

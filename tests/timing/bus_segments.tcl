@@ -21,6 +21,10 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
+# Scan shift paths leave every station too; only the functional ones count
+set_false_path -to [get_pins -hierarchical */SCD]
+set_false_path -to [get_ports {scan_out[*]}]
+
 # One path into and one out of each station, written as JSON for the table
 file mkdir $::env(REPORT_DIR)
 set stations 0
@@ -30,17 +34,13 @@ foreach pair {a b c d} {
         if {![llength $cells]} {
             error "bus_segments.tcl: no registers in u_station_${pair}_${bus}"
         }
-        set data_pins [get_pins -of_objects $cells -filter "direction == input && name == D"]
-        set clock_pins [get_pins -of_objects $cells -filter "name == CLK"]
-        with_output_to_variable into {
-            report_checks -to $data_pins -path_delay max -group_path_count 1 -format json
-        }
-        with_output_to_variable out_of {
-            report_checks -from $clock_pins -path_delay max -group_path_count 1 -format json
-        }
-        set channel [open $::env(REPORT_DIR)/${pair}_${bus}.json w]
-        puts $channel "{\"into\": $into, \"out_of\": $out_of}"
-        close $channel
+        set data_pins [get_pins -of_objects $cells -filter "lib_pin_name == D"]
+        set clock_pins [get_pins -of_objects $cells -filter "lib_pin_name == CLK"]
+        # JSON reports reach only a file, never a Tcl variable
+        report_checks -to $data_pins -path_delay max -group_path_count 1 -format json \
+            > $::env(REPORT_DIR)/${pair}_${bus}_into.json
+        report_checks -from $clock_pins -path_delay max -group_path_count 1 -format json \
+            > $::env(REPORT_DIR)/${pair}_${bus}_out_of.json
         incr stations
     }
 }

@@ -1,0 +1,97 @@
+Top-level clock trunk, scan and routing
+=======================================
+
+The top was taken from placement to a routed, filled database on the
+partition views written from the placed partition (runs T3 to T7, in a work
+folder of their own), and then once more on the views of the routed
+partition (run T8). Slack is at the slow corner for setup and the fast
+corner for hold, in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Reached
+     - Setup WNS / TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Finding
+   * - T3
+     - placement
+     - -15.11 / -2,737.77
+     -
+     -
+     -
+     - the west-end region at twice its members' area held the bigger scan
+       flops at 57% against a density of 0.55, and global placement
+       diverged (GPL-0323)
+   * - T4
+     - placement
+     - -0.29 / -1.92
+     -
+     -
+     -
+     - region at 2.5 times its members' area
+   * - T5
+     - clock tree
+     - -0.79 / -2.78
+     - +0.08
+     -
+     -
+     - repair strung 30 rebuffer cells on ``integral_shift`` to
+       ``integral[6]``; they are now removed after each repair
+   * - T6
+     - final
+     - +0.15 / 0
+     - -0.04 (extracted)
+     - 0
+     - 0
+     - ``scan_in[16]`` into the first chain flop had no port buffer
+   * - T7
+     - final
+     - +0.25 / 0 (flow); +0.15 extracted
+     - +0.13 (extracted)
+     - 0
+     - 2,245, then 0 after 3 antenna rounds
+     - scan port buffers added
+   * - T8
+     - final, routed partition views
+     - see the run table
+     -
+     - 0
+     - 0
+     - the final netlist named a net after its cell, which Yosys could not
+       read (``Cannot add cell clkbuf_0_apb_pclk_split_0``); new nets now
+       carry a ``_net`` suffix, and the tree stage ran again
+
+The trunk is a balanced tree of ``buf_16`` cells along the strip, one every
+700 um, whose four leaves sit under the partition clock pins. Each leaf
+drives a tap for its partition, one for the nearby delay-line memory and one
+for the strip's registers, and the tree builder grows only the register
+taps and ``apb_pclk`` (``clock_tree_synthesis -clk_nets``). A balance step
+then reads the partition's insertion from the ``max_clock_tree_path`` arc of
+the slow view it is given and puts delay cells in front of each tap until
+the registers reach the common target, the partition pins the target less
+the partition's insertion, and the memories the target less 0.7 ns. It was
+seen to stop on a missing view (FLW-0990) and on a view without the clock
+pin (FLW-0991).
+
+In run T7, with the flow's extraction at the slow corner, the top's flops
+were clocked at 3.23 to 3.47 ns (mean 3.38), the memories at 2.67 ns
+(0.71 ns before the flops) and the partition pins at 3.34 ns. The balance
+works from placement estimates, which put each trunk stage at 0.24 ns where
+extraction gives 0.10 ns; the error is common to the partition and register
+taps, which still landed within 0.04 ns of each other.
+
+The top's own chains are 409, 409, 410 (``core_clk``) and 24 (``apb_pclk``)
+flops in run T7, traced on the final database, with no chain ending on a
+synchronizer stage. In T7 the 47 launch registers of the clock crossings were
+kept out of the chains, because the crossing exceptions named them with
+``get_cells`` and an exception on a swapped cell is lost. The exceptions now
+name the synchronizer inputs and the nets between the domains, and those
+registers join the chains from run T8.
+
+Not checked in T3 to T7: the merged GDS, DRC and LVS, sign-off, IR drop and
+shift-mode timing on its own (the flow times its own mode, with
+``scan_en`` free).
