@@ -34,8 +34,8 @@ check passes.
        estimate is 0 and no write-back is issued. Sweep writes pass the
        forwarding compare.
      - ``core_reset``, the gate-level runs from random and all-ones starts
-       (signoff gatesim, not yet run), and the four-state reset simulation
-       (not yet built)
+       (signoff gatesim, passing at both levels, runs P8 and T8), and the
+       four-state reset simulation (``tests/reset/run.sh``, passing)
    * - 2
      - The delay line is never cleared. After a reset with a far-echo delay
        of 4,000, the 16-tap window holds old or power-up symbols for about
@@ -95,9 +95,11 @@ check passes.
      - In the placed top every station register, the far-echo stations
        included, is within 156 um of its partition pin, so every partition
        input meets the same short segment (run T1). Flat timing at both
-       corners in both modes with extracted parasitics of both levels (not
-       yet run), and the bus plan's measured segment delays for the four
-       positions (not yet measured)
+       corners in both modes with extracted parasitics of both levels
+       (``tests/timing/flat.sh``, runs P8 and T8: the only misses are the
+       partition's own), and the measured segment delays of *Viterbo-RX
+       bus plan*, 0.38 to 0.57 ns from every station to its partition pin
+       in all four positions
    * - 7
      - The top's grid (Metal1 rails, TopMetal1, TopMetal2) never crosses the
        upright Metal4 supply bars of the delay-line memories, so both
@@ -106,8 +108,8 @@ check passes.
      - serious
      - Metal5 stripes cross both memories and join the strip's TopMetal1.
        The buses pass in the band north of the memories.
-     - The top's signoff grid, macros and ir checks (not yet run), and the
-       global-route congestion map of the strip (not yet run)
+     - The top's sign-off grid and macros checks pass (run T8), and global
+       routing of the strip had no overflow (runs T7 and T8)
    * - 8
      - The timing detector sums one term for each enabled pair, so a loop
        gain set with one pair is four times larger with four. With 17 cycles
@@ -151,8 +153,9 @@ check passes.
        and the 5.3 ns read leaves only 1.3 ns.
      - minor
      - The memory clock pins are tapped about 0.7 ns before the flops.
-     - Placed and routed timing of both levels at both corners, and the
-       project's insertion and skew script (not yet run)
+     - Routed timing of both levels at both corners, and the project's
+       insertion script: the top's memories are clocked 0.65 ns before the
+       top's flops and hold passes at the top (run T8)
    * - 13
      - The write-back forwarding holds about 1,300 flops, more than the
        3,000-cell echo canceller estimate allowed, and puts the partition
@@ -166,8 +169,8 @@ check passes.
        echo canceller 5,689 with 1,177 flops, so the whole partition and
        not only the echo canceller is over its estimate (*Viterbo-RX plan*,
        Sizing). The outline was redone from these counts, and the placed
-       partition is at 47.0% (run P5). Utilization of the final layout
-       (not yet measured)
+       partition is at 47.0% (run P5). The routed partition is at 50.9%
+       (run P8)
    * - 14
      - Holding only the FFE main tap does not stop the FFE from absorbing a
        phase error. A T/8 phase move needs about 0.90 at the centre tap and
@@ -209,4 +212,4 @@ check passes.
        together. The partition forces the estimate to zero and stops the
        update while valid is low.
      - ``fe_max_delay`` and ``core_reset``, and the four-state reset
-       simulation (not yet built)
+       simulation (``tests/reset/run.sh``, passing)

@@ -173,8 +173,13 @@ the reset synchronizers, so in test the reset ports act on the flops
 directly. Only the ``func`` and ``shift`` modes are timed, and a capture
 cycle with ``test_mode`` at 1 is not timed on its own. In ``func`` the scan
 ports still carry a budget, 1.875 ns on the ``core_clk`` chains and 5 ns on
-the ``apb_pclk`` chain, so that none is left unconstrained. The chain
-lengths come with the stitched netlist.
+the ``apb_pclk`` chain, so that none is left unconstrained.
+
+In the routed netlists (runs P8 and T8) each partition's chains are 977,
+977, 977 and 974 flops (bits 4p to 4p+3), and the top's own chains are 415,
+415 and 416 flops on ``core_clk`` (bits 16 to 18) and 53 on ``apb_pclk``
+(bit 19), 16,919 scan flops in all. The synchronizer stages are plain flops
+and sit on no chain. The longest chain takes 977 shift cycles.
 
 Power and layers
 ----------------

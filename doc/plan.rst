@@ -636,6 +636,16 @@ tree would clock them early by an amount that nobody chose.
 ``apb_pclk`` has a small tree of its own in the middle of the strip, by the
 APB pins.
 
+On the routed design (runs P8 and T8, sign-off's slow corner with maximum
+RC, timed flat across both levels) the largest insertion is 4.29 ns, under
+the 5.1 ns cap. The top's flops are clocked at 3.65 to 3.92 ns (mean
+3.82 ns), the partitions' at 3.30 to 3.86 ns (mean 3.57 ns), and the top's
+two memories at 3.16 ns, 0.65 ns before the top's flops. The partitions'
+flops land 0.24 ns ahead of the top's, because the balance step works from
+placement estimates of the trunk. The partitions' own memories are clocked
+with their flops, at 3.60 to 4.09 ns, since the partition's stock tree does
+not tap them early. At the typical corner the largest insertion is 2.82 ns.
+
 Power
 -----
 
@@ -655,9 +665,9 @@ all.
 Targets
 -------
 
-The measured column names the run. Slack is from placement with ideal
-clocks, and the top's figure rests on the partition's placement-stage
-abstract.
+The measured column names the run. Routed figures are sign-off's, at its
+RC corners, and the top's slack rests on the routed partition's timing
+views (runs P8 and T8).
 
 .. list-table::
    :header-rows: 1
@@ -670,46 +680,49 @@ abstract.
    * - symbol clock
      - 7.5 ns (133.33 MHz), 40 ns in shift
      - as required
-     - placed WNS -0.37 ns in the partition (P5) and -4.87 ns at the top
-       (T1), routed timing not yet measured
+     - routed: partition setup -0.62 ns (P8; -0.27 ns after the ECO, P10),
+       top met in both modes (T8); flat across both levels -0.60 ns, the
+       partition's own paths
    * - APB clock
      - 20 ns, asynchronous, 40 ns in shift
      - as required
-     - not yet measured
+     - met (T8)
    * - corners
      - slow (1.08 V, 125 C) for setup and hold, fast (1.32 V, -40 C) for
        hold, 5% OCV early and late
      - typical (1.20 V, 25 C) for power and IR drop
-     - not yet measured
+     - all three timed, maximum RC at slow and minimum at fast (P8, T8)
    * - uncertainty
      - 0.25 ns setup, 0.05 ns hold
      - as required
-     - not yet measured
+     - as required (P8, T8)
    * - clock insertion
      - at most 5.1 ns to every flop and SRAM
      - about 3.6 ns at the slow corner, memories about 0.7 ns earlier
-     - not yet measured
+     - largest 4.29 ns at the slow corner, top memories 0.65 ns before the
+       top's flops (P8, T8)
    * - AFE ports
      - 3.0 ns input and output delay
      - ``sg13g2_buf_4`` drivers, 20 fF loads
-     - not yet measured
+     - met (T8)
    * - PCS ports
      - 3.4 ns input and output delay
      - as above
-     - not yet measured
+     - met (T8)
    * - APB ports
      - 10 ns input and output delay
      - as above
-     - not yet measured
+     - met (T8)
    * - scan ports
      - 10 ns in ``shift``
      - in ``func`` 3.0 ns at the partition, a quarter of the period at the
        top
-     - not yet measured
+     - met at both levels (P8, T8)
    * - partition ports
      - one budget for all four positions
      - 3.0 ns maximum, 0.2 ns and -0.3 ns minimum
-     - not yet measured
+     - station to pin 0.38 to 0.57 ns in every position (T8, *Viterbo-RX
+       bus plan*)
    * - sample to phase command
      - at most 18 cycles
      - 17 cycles
@@ -725,7 +738,8 @@ abstract.
    * - cells
      - about 17,000 a partition and 11,000 at the top
      - ``FFE_TAPS`` = 8
-     - 41,379 a partition (P2) and 7,119 at the top (T1)
+     - 41,379 a partition (P2), 49,909 routed (P8), and 9,745 routed at the
+       top (T8)
    * - outline
      - about three times as wide as tall
      - 5,742.72 um x 1,939.14 um
@@ -733,7 +747,7 @@ abstract.
    * - utilization
      - 52% in the partitions
      - 52% at the final layout
-     - 47.0% in the placed partition (P5), 22.0% in the strip (T1)
+     - 50.9% in the routed partition (P8), 24.9% in the strip (T8)
    * - channels
      - at most 40 um
      - 30 um between partitions, 40 um to the strip
@@ -742,12 +756,12 @@ abstract.
      - partitions to Metal5 with grid on Metal5 and TopMetal1, top to
        TopMetal1 with power on TopMetal2
      - as required
-     - not yet measured
+     - held by sign-off's routing check at both levels (P8, T8)
    * - static IR drop
      - 3% per rail
      - 2.0% in a partition plus 1.0% at the top
-     - not yet measured
+     - within both shares (sign-off ir, P8 and T8)
    * - sign-off
      - passes at both levels
      - ``signoff`` at ``rx_pair`` and ``viterbo_rx``
-     - not yet run
+     - not passed: every miss is in ``signoff/pending`` (P8, T8)

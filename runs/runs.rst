@@ -150,6 +150,16 @@ detailed routing. Area is standard cells and memories over the core.
      - 0
      - 0
      - strip 25.6%, ``top_route``
+   * - T8
+     - viterbo_rx
+     - 83b98d5
+     - final, GDS, sign-off
+     - +0.22 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - 0
+     - 0 router markers; deck not finished
+     - strip 24.9%, 9,745 cells, ``top_route``
    * - M1
      - both
      - e26fef0

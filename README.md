@@ -8,58 +8,85 @@ DFE tail. A timing loop at the top steers the ADC phase, and a deskew lines
 the four decision streams up for the PCS. The top level `viterbo_rx` holds
 four copies of the hardened partition `rx_pair` and 18 two-port SRAMs.
 
-![Placed top level](doc/viterbo_rx_placed.png)
+![Routed top level](doc/viterbo_rx_routed.png)
 
-The picture is the placed top (run T2): the four partitions as their
-abstracts along the north, and the strip with the two delay-line memories
-along the south. It is written by `make viterbo_rx-picture`.
+The picture is the routed top (run T8): the four partitions as their
+abstracts along the north, and the strip with its buses, the two delay-line
+memories and the cells along the south. It is written by `make
+viterbo_rx-picture PICTURE_DB=build/viterbo_rx/results/ihp-sg13g2/viterbo_rx/base/6_final.odb`.
 
-**The design is not signed off.** It has been taken through placement at
-both levels. No clock tree, routing, GDS or full `signoff run` exists yet.
-The one miss of the checks that CI runs, the top's mutant count, stands in
-`signoff/pending`, and the partition's size misses its estimate
-(*Viterbo-RX plan*, Sizing).
+**The design is not signed off.** Both levels are routed to GDS and have
+been through a full `signoff run` in both modes. Every miss stands in
+`signoff/pending` with its figure, and the largest is the partition's setup
+slack of -0.62 ns at the slow corner (run P8).
+
+## RTL freeze
+
+The RTL is frozen at the commit that carries this section. From here on the
+RTL of both levels changes only through a patch in `eco/`, and timing is
+closed by the flow and by ECOs on the routed database. The routed partition
+of run P8 holds 726,987 um2 of cells and 385,067 um2 of memory, 50.9% of its
+core. At 52% the outlines become:
+
+| Outline | Run P8 (built) | At 52% final utilization |
+|---|---|---|
+| partition die | 1,395.36 x 1,591.38 um | 1,395.36 x 1,561.14 um (409 rows) |
+| partition core | 1,385.76 x 1,576.26 um | 1,385.76 x 1,546.02 um |
+| top die | 5,742.72 x 1,939.14 um (2.96:1) | 5,742.72 x 1,908.90 um (3.01:1) |
+
+The width stays, so the channels and the strip are unchanged, and the
+height drops by 30.24 um (eight rows). The next layout uses these outlines.
+The partition's one timing miss is in the echo write-back sum, a ripple carry
+of about 20 gates behind a shared delay cell that hold repair put in
+(run record *Partition clock tree and routing*), which the ECO reduces but has not closed. If the flow
+can't close it, it is the one place where a datapath change may be asked
+for after the freeze.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Symbol clock | 7.5 ns, slow corner, 5% OCV, 0.25 ns uncertainty | placed WNS: rx_pair +0.06 ns, viterbo_rx -0.14 ns (9 endpoints) | P6, T2, b7a0547 |
-| Throughput | 1 symbol per pair per clock | 1000 per 1000 cycles, slowest pair | bench `workload`, M1, e26fef0 |
-| Sample to phase | at most 18 cycles, farthest pair | 17 | bench `workload`, M1, e26fef0 |
-| Transmit arrival | same cycle in every partition | spread 0 | bench `workload`, M1, e26fef0 |
-| Partition size | about 17,000 cells | 41,379 (FFE_TAPS = 8), not met | P2, 8242225 |
-| Top size | about 11,000 cells | 7,119 | T1, 3db0049 |
-| Outline | about 3:1 | 5,742.72 x 1,939.14 um (2.96:1) | T1, 3db0049 |
-| Channels between partitions | at most 40 um | 29.76 um | T1, 3db0049 |
-| Partition utilization | 52% final | 47.0% placed, before tree and repairs | P6, b7a0547 |
-| Clock insertion | at most 5.1 ns | not measured (no clock tree) | |
-| Hold, fast corner | met with 0.05 ns uncertainty | not measured | |
-| Static IR drop | 3% (2.0% partition, 1.0% top) | not measured | |
-| Bench, coverage, mutants | bars of `signoff` | bench and coverage pass at both levels; mutants 26 of 30 at rx_pair, 25 of 30 at viterbo_rx (bar 26, listed in `signoff/pending`) | CI run of aa3d609 |
-| Sign-off | SIGNOFF PASS at both levels | not run in full | |
+| Symbol clock, partition | 7.5 ns, slow corner, max RC, 5% OCV, 0.25 ns uncertainty | setup WNS -0.62 ns, 75 endpoints (sign-off); -0.12 ns after the ECO (flow extraction) | P8, P10 |
+| Hold, partition | fast corner, min RC, 0.05 ns uncertainty | -0.002 ns, one memory address pin (sign-off); +0.05 ns after the ECO | P8, P10 |
+| Symbol clock, top | as above, on the partition's Liberty views | setup WNS +0.22 ns at the slow corner, both modes (sign-off) | T8 |
+| Hold, top | as above | hold WNS +0.087 ns (sign-off) | T8 |
+| Flat timing across both levels | as above | setup -0.600 ns slow, hold -0.002 ns fast, both the partition's own misses; `shift` setup passes | P8, T8 |
+| Clock insertion | at most 5.1 ns at every corner | 4.29 ns slow, 2.82 ns typical, 1.99 ns fast (largest, flat) | P8, T8 |
+| Memory clock | about 0.7 ns before the flops | top memories 0.65 ns before the top's flops at the slow corner; the partitions' memories are clocked with their flops | T8 |
+| Throughput | 1 symbol per pair per clock | 1000 per 1000 cycles, slowest pair | bench `workload` |
+| Sample to phase | at most 18 cycles, farthest pair | 17 for every pair | bench `workload` |
+| Transmit arrival | same cycle in every partition | spread 0, arrival 3 for every pair | bench `workload` |
+| Partition size | about 17,000 cells | 41,379 synthesized (FFE_TAPS = 8), 49,909 placed and routed; estimate not met | P2, P8 |
+| Top size | about 11,000 cells | 9,745 placed and routed cells in the strip, size check passes | T8 |
+| Outline | about 3:1 | 5,742.72 x 1,939.14 um (2.96:1) | T1 |
+| Partition utilization | 52% final | 50.9% | P8 |
+| Routing, DRC, LVS, antennas | clean | partition: 0 router markers, DRC (main and extra rules), LVS and antennas pass; top: 0 router markers, LVS and antennas pass, DRC not finished when this was landed | P8, T8 |
+| Static IR drop | 2.0% partition, 1.0% top | within its share at both levels (sign-off ir) | P8, T8 |
+| Power | figure only | 115.6 mW a partition, 485.6 mW for the whole top on the workload | P8, T8 |
+| Bench, coverage, mutants | bars of `signoff` | pass at both levels; mutants 28 of 30 at the top with the white-box bench (25 without it) | commit fe9e9e5 |
+| Scan | every chain shifts | partition 977, 977, 977, 974 flops; top 415, 415, 416 (`core_clk`) and 53 (`apb_pclk`) flops | P8, T8 |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog: `lib/` wrappers (SRAM, clock gate, synchronizers), `pair/` the partition, `top/` the top level |
-| `tb/` | the self-checking top-level testbench and its test channel |
+| `tb/` | the self-checking top-level testbench, its test channel, and the white-box bench of the clock gates and memory ports |
 | `model/` | the bit-true reference model, the test channel and the case generator |
-| `tests/cases/` | generated cases (`python3 model/gen_cases.py`) |
-| `constraints/` | one SDC per level, both modes |
-| `flow/` | ORFS configurations and hooks of both levels, shared scripts |
-| `signoff/` | sign-off configurations and the locked limits |
+| `tests/` | generated cases (`python3 model/gen_cases.py`), the landing and sign-off scripts, and the project's own checks |
+| `constraints/` | one SDC per level, all modes |
+| `flow/` | ORFS configurations and hooks of both levels, the partition's ECO and shared scripts |
+| `signoff/` | sign-off configurations, the locked limits and the pending misses |
 | `designs/` | design descriptions for `signoff` |
-| `doc/` | plan, interface, datapath, reference model, verification, review, integration |
-| `runs/` | run table and records |
+| `doc/` | plan, interface, datapath, bus plan, reference model, verification, review, integration |
+| `runs/` | run table, run records and the recorded sign-off figures |
 
 ## Tools
 
 The project needs the `signoff` command, which is the project's sign-off,
 OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
-Verilator, KLayout, Python 3.11 with NumPy, GNU make, and the IHP SG13G2 PDK
-in `$PDK_ROOT`.
+Verilator, Icarus Verilog, KLayout (with `$PYTHON_EXE`), Python 3.11 with
+NumPy, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 ## Test
 
@@ -67,17 +94,47 @@ in `$PDK_ROOT`.
 
 runs, in about 30 minutes: the model's cases against the model, the bench,
 coverage and mutants at both levels through `signoff run --only
-lock,design,bench,coverage,mutants`, the partition flow through placement
-with its placement check and floorplan check (and the floorplan check on two
-bad inputs, where it must fail), and `signoff run --early` on the placed
-partition and on the top's synthesized netlist. It ends with a line
-`N passed, M failed`.
+lock,design,bench,coverage,mutants`, the four-state reset simulation of both
+levels and the per-pair latency check, the partition flow through placement
+with its placement check, floorplan check and scan shift simulation, and
+`signoff run --early` on the placed partition and on the top's synthesized
+netlist. Each of the project's own checks also runs once on a bad input,
+where it must fail. It ends with a line `N passed, M failed`.
 
-## Build
+## Build and sign-off
 
     make                       # partition through placement and its views
-    make viterbo_rx-place      # top through placement
-    make viterbo_rx-picture    # the picture above
+    make rx_pair-final         # partition routed, final database and GDS
+    make rx_pair-eco           # timing and fanout ECO on the routed partition
+    make viterbo_rx-final RX_PAIR_ABSTRACT_SOURCE=6_final
+                               # top on the routed partition's views, to GDS
+    make signoff               # both levels from scratch, sign-off of each
+                               # and the project's own checks (hours)
+
+`make signoff` (`tests/signoff.sh`) builds the partition, runs `signoff run`
+on it, writes its views from the routed database, builds the top, runs
+`signoff run` on the top, and then the scan shift simulation of both final
+netlists, the reset simulation, the latency check, flat timing in sta across
+both levels at the slow and fast corners in both modes, the clock insertion
+at every corner, and the utilization of each level. Only SIGNOFF PASS at both
+levels signs the design off; the misses stand in `signoff/pending`.
 
 Each stage keeps a sha256 of its inputs and reruns only when they change.
-Results go to `build/`, which is never committed.
+Detailed routing of the partition runs at a pinned 8 threads, and everything
+else at `NUM_CORES` (4). Results go to `build/`, which is never committed.
+
+## Checks of our own
+
+`signoff` is the project's sign-off and is not wrapped or repeated here.
+These scripts cover what it does not measure, and each is shown failing on a
+bad input.
+
+| Script | What it checks | Last result |
+|---|---|---|
+| `tests/scan/run.sh` | a marker and a pattern through every scan chain of a final netlist, in Icarus | all 20 chains pass (runs P8, T8) |
+| `tests/reset/run.sh` | no output of either level is X or Z after reset, in four-state Icarus | pass |
+| `tests/latency/check.py` | each pair's sample-to-phase latency and transmit arrival from the workload run | 17 cycles, arrival 3, every pair |
+| `tests/timing/flat.sh timing` | both levels timed flat in sta, slow and fast, `func` and `shift` | fails: setup -0.600 ns at slow `func` (TNS -59.99 ns, the partition's own miss in all four copies), hold -0.002 ns at fast; `shift` setup passes; no unannotated net (runs P8, T8) |
+| `tests/timing/flat.sh insertion` | clock insertion to every flop and memory of both levels against 5.1 ns | passes: largest 4.29 ns slow, 2.82 ns typical, 1.99 ns fast (runs P8, T8) |
+| `tests/timing/bus_segments.*` | delay into and out of every bus station | all 28 stations positive (run T8) |
+| `flow/scripts/utilization.tcl`, `flow/viterbo_rx/strip_utilization.tcl` | utilization of each level | partition 50.9%, strip 24.9% |
