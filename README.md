@@ -36,18 +36,18 @@ core. At 52% the outlines become:
 
 The width stays, so the channels and the strip are unchanged, and the
 height drops by 30.24 um (eight rows). The next layout uses these outlines.
-The partition's one timing miss is in the echo write-back sum, a ripple carry
-of about 20 gates behind a shared delay cell that hold repair put in
-(run record *Partition clock tree and routing*), which the ECO reduces but has not closed. If the flow
-can't close it, it is the one place where a datapath change may be asked
-for after the freeze.
+The partition's setup miss is in the echo write-back sum, a ripple carry of
+about 20 gates behind a shared delay cell that hold repair put in (run
+record *Partition clock tree and routing*), which the ECO reduces but has
+not closed. If the flow can't close it, it is the one place where a
+datapath change may be asked for after the freeze.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Symbol clock, partition | 7.5 ns, slow corner, max RC, 5% OCV, 0.25 ns uncertainty | setup WNS -0.62 ns, 75 endpoints (sign-off); -0.12 ns after the ECO (flow extraction) | P8, P10 |
-| Hold, partition | fast corner, min RC, 0.05 ns uncertainty | -0.002 ns, one memory address pin (sign-off); +0.05 ns after the ECO | P8, P10 |
+| Symbol clock, partition | 7.5 ns, slow corner, max RC, 5% OCV, 0.25 ns uncertainty | setup WNS -0.62 ns, 75 endpoints (sign-off); -0.27 ns, 36 endpoints after the ECO (sign-off timing only) | P8, P10 |
+| Hold, partition | fast corner, min RC, 0.05 ns uncertainty | -0.002 ns, one memory address pin (sign-off); -0.008 ns, 8 memory data pins after the ECO | P8, P10 |
 | Symbol clock, top | as above, on the partition's Liberty views | setup WNS +0.22 ns at the slow corner, both modes (sign-off) | T8 |
 | Hold, top | as above | hold WNS +0.087 ns (sign-off) | T8 |
 | Flat timing across both levels | as above | setup -0.600 ns slow, hold -0.002 ns fast, both the partition's own misses; `shift` setup passes | P8, T8 |
