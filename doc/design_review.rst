@@ -34,7 +34,7 @@ check passes.
        estimate is 0 and no write-back is issued. Sweep writes pass the
        forwarding compare.
      - ``core_reset``, the gate-level runs from random and all-ones starts
-       (signoff gatesim, passing at the partition, run P8), and the
+       (signoff gatesim, passing at both levels, runs P8 and T8), and the
        four-state reset simulation (``tests/reset/run.sh``, passing)
    * - 2
      - The delay line is never cleared. After a reset with a far-echo delay

@@ -63,7 +63,7 @@ datapath change may be asked for after the freeze.
 | Routing, DRC, LVS, antennas | clean | partition: 0 router markers, DRC (main and extra rules), LVS and antennas pass; top: 0 router markers, LVS and antennas pass, DRC not finished when this was landed | P8, T8 |
 | Static IR drop | 2.0% partition, 1.0% top | within its share at both levels (sign-off ir) | P8, T8 |
 | Power | figure only | 115.6 mW a partition, 485.6 mW for the whole top on the workload | P8, T8 |
-| Bench, coverage, mutants | bars of `signoff` | pass at both levels; mutants 28 of 30 at the top with the white-box bench (25 without it) | commit fe9e9e5 |
+| Bench, coverage, mutants, gate-level | bars of `signoff` | pass at both levels; mutants 28 of 30 at the top with the white-box bench (25 without it); gatesim, equivalence and RTL match pass on both final netlists | commit fe9e9e5, P8, T8 |
 | Scan | every chain shifts | partition 977, 977, 977, 974 flops; top 415, 415, 416 (`core_clk`) and 53 (`apb_pclk`) flops | P8, T8 |
 
 ## Layout of the repository
