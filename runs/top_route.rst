@@ -95,3 +95,21 @@ registers join the chains from run T8.
 Not checked in T3 to T7: the merged GDS, DRC and LVS, sign-off, IR drop and
 shift-mode timing on its own (the flow times its own mode, with
 ``scan_en`` free).
+
+Run T8 is the top on the views of the routed partition (run P8), with the
+merged GDS holding the four partitions. Sign-off's full run in both modes
+(``build/signoff/viterbo_rx``) passed lock, size, design, structure,
+equiv, rtl, crossings, grid, bench, coverage, gatesim, routing, placement,
+parasitics, slack (setup +0.220 ns, hold +0.087 ns), corners, power
+(485.6 mW with the four partitions), lvs, antenna, macros, ir, clocks,
+constrained, exceptions and sdc. It failed electrical on one pin:
+
+.. code-block:: text
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+         u_delay_line.u_memory_high.u_macro/B_DOUT[18] 64.23 fF (at most 64)
+
+The deck was still running its extra rules on the merged GDS when the work
+was landed, so drc, and the levels, goals and record checks that follow it,
+have no verdict from this run. The levels check cannot pass while the
+partition's own run fails.
