@@ -100,10 +100,9 @@ Run T8 is the top on the views of the routed partition (run P8), with the
 merged GDS holding the four partitions. Sign-off's full run in both modes
 (``build/signoff/viterbo_rx``) passed lock, size, design, structure,
 equiv, rtl, crossings, grid, bench, coverage, mutants, gatesim, routing,
-placement,
-parasitics, slack (setup +0.220 ns, hold +0.087 ns), corners, power
-(485.6 mW with the four partitions), lvs, antenna, macros, ir, clocks,
-constrained, exceptions and sdc. It failed electrical on one pin:
+placement, parasitics, slack (setup +0.220 ns, hold +0.087 ns), corners,
+power (485.6 mW with the four partitions), lvs, antenna, macros, ir,
+clocks, constrained, exceptions and sdc. It failed electrical on one pin:
 
 .. code-block:: text
 
