@@ -89,30 +89,46 @@ rx_pair-final: rx_pair-route
 	    $(PAIR_WORK)/route.sha256 -- \
 	    $(PAIR_FLOW) do-finish $(CURDIR)/$(PAIR_RESULTS)/6_final.gds
 
-# Timing and fanout ECO on the routed database (flow/eco/rx_pair.tcl), as a
-# variant of its own: the final report and GDS are then written again from
-# it. Both corners take the flow's extracted parasitics.
-PAIR_ECO := $(PAIR_WORK)/results/ihp-sg13g2/rx_pair/eco
-PAIR_ECO_LOGS := $(PAIR_WORK)/logs/ihp-sg13g2/rx_pair/eco
-rx_pair-eco: rx_pair-final
-	$(STAGE) $(PAIR_WORK)/eco.sha256 $(PAIR_ECO)/6_final.gds \
-	    $(PAIR_WORK)/final.sha256 flow/eco/rx_pair.tcl -- \
-	    $(MAKE) --no-print-directory rx_pair-eco-run
+# Timing and fanout ECO on the routed database (flow/eco/rx_pair.tcl), in two
+# rounds, each a variant of its own (eco, then eco2) from which the final
+# report and GDS are written again. Each round works on sign-off's own
+# extraction of the database before it, which reads 0.15 to 0.25 ns slower
+# than the flow's, and the second one mends what the first left after its
+# routing.
+PAIR_ECO := $(PAIR_WORK)/results/ihp-sg13g2/rx_pair/eco2
+define eco_round
+	$(STAGE) $(PAIR_WORK)/$(2)_parasitics.sha256 $(PAIR_WORK)/$(2)_parasitics/parasitics/slow_1p08V_125C.spef \
+	    $(PAIR_WORK)/$(3).sha256 -- \
+	    signoff run signoff/rx_pair.toml --only parasitics -D variant=$(1) -j 1 \
+	    --out $(PAIR_WORK)/$(2)_parasitics
+	$(STAGE) $(PAIR_WORK)/$(2).sha256 $(PAIR_WORK)/results/ihp-sg13g2/rx_pair/$(2)/6_final.gds \
+	    $(PAIR_WORK)/$(2)_parasitics.sha256 flow/eco/rx_pair.tcl -- \
+	    $(MAKE) --no-print-directory rx_pair-eco-run ECO_FROM=$(1) ECO_TO=$(2)
+endef
 
-.PHONY: rx_pair-eco rx_pair-eco-run
+.PHONY: rx_pair-eco rx_pair-eco1 rx_pair-eco-run
+rx_pair-eco1: rx_pair-final
+	$(call eco_round,base,eco,final)
+
+rx_pair-eco: rx_pair-eco1
+	$(call eco_round,eco,eco2,eco)
+
 rx_pair-eco-run:
-	mkdir -p $(PAIR_ECO) $(PAIR_ECO_LOGS)
-	LAYOUT_DB=$(PAIR_RESULTS)/6_final.odb ECO_DB=$(PAIR_ECO)/6_1_fill.odb \
+	mkdir -p $(PAIR_WORK)/results/ihp-sg13g2/rx_pair/$(ECO_TO) $(PAIR_WORK)/logs/ihp-sg13g2/rx_pair/$(ECO_TO)
+	LAYOUT_DB=$(PAIR_WORK)/results/ihp-sg13g2/rx_pair/$(ECO_FROM)/6_final.odb \
+	    ECO_DB=$(PAIR_WORK)/results/ihp-sg13g2/rx_pair/$(ECO_TO)/6_1_fill.odb \
 	    SDC_FILE=constraints/rx_pair.sdc \
 	    SLOW_LIB_FILES="$(call pair_setting,SLOW_LIB_FILES)" \
 	    FAST_LIB_FILES="$(call pair_setting,FAST_LIB_FILES)" \
-	    SLOW_SPEF=$(PAIR_RESULTS)/6_final.spef FAST_SPEF=$(PAIR_RESULTS)/6_final.spef \
+	    SLOW_SPEF=$(PAIR_WORK)/$(ECO_TO)_parasitics/parasitics/slow_1p08V_125C.spef \
+	    FAST_SPEF=$(PAIR_WORK)/$(ECO_TO)_parasitics/parasitics/fast_1p32V_m40C.spef \
 	    PLATFORM_DIR="$(call pair_setting,PLATFORM_DIR)" RCX_RULES="$(call pair_setting,RCX_RULES)" \
 	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FASTROUTE_TCL=flow/scripts/fastroute.tcl \
-	    REPORT_DIR=$(PAIR_WORK)/reports/ihp-sg13g2/rx_pair/eco \
-	    openroad -exit -no_splash -threads $(ROUTE_CORES) flow/eco/rx_pair.tcl 2>&1 | tee $(PAIR_ECO_LOGS)/eco.log
-	cp $(PAIR_RESULTS)/6_final.sdc $(PAIR_ECO)/6_1_fill.sdc
-	$(PAIR_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	    REPORT_DIR=$(PAIR_WORK)/reports/ihp-sg13g2/rx_pair/$(ECO_TO) \
+	    openroad -exit -no_splash -threads $(ROUTE_CORES) flow/eco/rx_pair.tcl 2>&1 \
+	    | tee $(PAIR_WORK)/logs/ihp-sg13g2/rx_pair/$(ECO_TO)/eco.log
+	cp $(PAIR_RESULTS)/6_final.sdc $(PAIR_WORK)/results/ihp-sg13g2/rx_pair/$(ECO_TO)/6_1_fill.sdc
+	$(PAIR_FLOW) FLOW_VARIANT=$(ECO_TO) do-6_report do-gds
 
 # Abstract and one timing view per corner (flow/scripts/views.tcl), each
 # corner in a session of its own: with several corners loaded, every view
@@ -123,15 +139,16 @@ rx_pair-eco-run:
 # 12 ns as the clock pin's insertion and a reset-bypass setup on rst_n. From
 # the final database (RX_PAIR_ABSTRACT_SOURCE=6_final, for the routed top)
 # they carry the built tree and the extracted parasitics.
-# The final views come from the routed database (RX_PAIR_FINAL=final) or from
-# its ECO (RX_PAIR_FINAL=eco).
-RX_PAIR_FINAL ?= final
+# The final views come from the partition's ECO (RX_PAIR_FINAL=eco) or from
+# the routed database before it (RX_PAIR_FINAL=final).
+RX_PAIR_FINAL ?= eco
 ABSTRACT_STAGE := $(if $(filter 6_final,$(RX_PAIR_ABSTRACT_SOURCE)),$(RX_PAIR_FINAL),place)
 ABSTRACT_RESULTS := $(if $(filter eco,$(ABSTRACT_STAGE)),$(PAIR_ECO),$(PAIR_RESULTS))
+ABSTRACT_STAMP := $(if $(filter eco,$(ABSTRACT_STAGE)),eco2,$(ABSTRACT_STAGE)).sha256
 rx_pair-abstract: rx_pair-$(ABSTRACT_STAGE)
 	STAGE_SETTINGS=RX_PAIR_ABSTRACT_SOURCE RX_PAIR_ABSTRACT_SOURCE=$(RX_PAIR_ABSTRACT_SOURCE) \
 	$(STAGE) $(PAIR_WORK)/abstract.sha256 $(RX_PAIR_LEF) \
-	    $(PAIR_WORK)/$(ABSTRACT_STAGE).sha256 flow/scripts/views.tcl constraints/rx_pair.sdc -- \
+	    $(PAIR_WORK)/$(ABSTRACT_STAMP) flow/scripts/views.tcl constraints/rx_pair.sdc -- \
 	    $(MAKE) --no-print-directory rx_pair-views
 
 PAIR_LOGS := $(PAIR_WORK)/logs/ihp-sg13g2/rx_pair/base

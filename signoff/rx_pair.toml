@@ -3,10 +3,14 @@ include = "signoff/rx_pair.limits.toml"
 design = "designs/rx_pair.json"
 patience = 4
 
+# the routed database (base) or its ECO rounds (eco, eco2)
+[vars]
+variant = "eco2"
+
 [files]
 synth = "build/rx_pair/results/ihp-sg13g2/rx_pair/base/1_2_yosys.v"
-odb = "build/rx_pair/results/ihp-sg13g2/rx_pair/base/6_final.odb"
-gds = "build/rx_pair/results/ihp-sg13g2/rx_pair/base/6_final.gds"
+odb = "build/rx_pair/results/ihp-sg13g2/rx_pair/$variant/6_final.odb"
+gds = "build/rx_pair/results/ihp-sg13g2/rx_pair/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
