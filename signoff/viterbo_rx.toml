@@ -3,10 +3,17 @@ include = "signoff/viterbo_rx.limits.toml"
 design = "designs/viterbo_rx.json"
 patience = 6
 
+# the top's work folder, and the routed databases (base) or their ECOs (eco;
+# eco2 for the partition's second round)
+[vars]
+work = "build/viterbo_rx"
+variant = "eco"
+pair = "eco2"
+
 [files]
-synth = "build/viterbo_rx/results/ihp-sg13g2/viterbo_rx/base/1_2_yosys.v"
-odb = "build/viterbo_rx/results/ihp-sg13g2/viterbo_rx/base/6_final.odb"
-gds = "build/viterbo_rx/results/ihp-sg13g2/viterbo_rx/base/6_final.gds"
+synth = "$work/results/ihp-sg13g2/viterbo_rx/base/1_2_yosys.v"
+odb = "$work/results/ihp-sg13g2/viterbo_rx/$variant/6_final.odb"
+gds = "$work/results/ihp-sg13g2/viterbo_rx/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -14,7 +21,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "rx_pair"
 lef = "build/rx_pair/results/ihp-sg13g2/rx_pair/base/rx_pair.lef"
-gds = "build/rx_pair/results/ihp-sg13g2/rx_pair/base/6_final.gds"
+gds = "build/rx_pair/results/ihp-sg13g2/rx_pair/$pair/6_final.gds"
 lib = { slow = "build/rx_pair/results/ihp-sg13g2/rx_pair/base/rx_pair_slow.lib", fast = "build/rx_pair/results/ihp-sg13g2/rx_pair/base/rx_pair_fast.lib", typical = "build/rx_pair/results/ihp-sg13g2/rx_pair/base/rx_pair_typ.lib" }
 
 # The kit's main deck alone, as at a release of over 10,000 cells; the

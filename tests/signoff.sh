@@ -34,13 +34,14 @@ sign_off() {
     [ $status -eq 0 ] && tail -n 1 "$out/logs/$name-signoff.log" | grep -q "^SIGNOFF PASS"
 }
 
-pair_results=build/rx_pair/results/ihp-sg13g2/rx_pair/base
-top_results=build/viterbo_rx/results/ihp-sg13g2/viterbo_rx/base
+pair_results=build/rx_pair/results/ihp-sg13g2/rx_pair/eco2
+top_results=build/viterbo_rx/results/ihp-sg13g2/viterbo_rx/eco
 
-# partition first, then the top on its final views
-step rx_pair-layout make --no-print-directory rx_pair-final NUM_CORES="$threads"
+# partition with its two ECO rounds first, then the top on its final views
+# and the top's ECO
+step rx_pair-layout make --no-print-directory rx_pair-eco NUM_CORES="$threads"
 step rx_pair-signoff sign_off rx_pair
-step viterbo_rx-layout make --no-print-directory viterbo_rx-final RX_PAIR_ABSTRACT_SOURCE=6_final NUM_CORES="$threads"
+step viterbo_rx-layout make --no-print-directory viterbo_rx-eco RX_PAIR_ABSTRACT_SOURCE=6_final NUM_CORES="$threads"
 step viterbo_rx-signoff sign_off viterbo_rx
 
 # own checks on the final netlists and layouts

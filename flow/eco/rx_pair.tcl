@@ -50,9 +50,10 @@ foreach inst [$block getInsts] {
 # The tree builder balanced the memories against the register tree with
 # chains of delay buffers, which clock them 0.5 to 0.7 ns after the flops at
 # the slow corner. That costs the read paths their setup and forced hold
-# delay cells onto the write data. Each chain between the memory's branch
-# point and its leaf buffer is taken out, so the memories are clocked about
-# 0.4 ns before the flops, as the top taps its own memories.
+# delay cells onto the write data. The chain of single-load delay buffers
+# right above each memory's leaf buffer is taken out, so the memories are
+# clocked about 0.4 ns before the flops, as the top taps its own memories.
+# The macro tree's root buffer stays.
 proc single_load_driver {iterm} {
     set net [$iterm getNet]
     set driver ""
@@ -77,7 +78,7 @@ set chain {}
 foreach memory $memories {
     foreach clock_pin {A_CLK B_CLK} {
         set iterm [$memory findITerm $clock_pin]
-        set taken 0
+        set leaf 1
         while {1} {
             lassign [single_load_driver $iterm] driver loads
             if {$driver eq "" || [[$driver getMaster] getName] ne "sg13g2_buf_16"} {
@@ -87,10 +88,10 @@ foreach memory $memories {
                 if {[$driver getName] ni $chain} {
                     lappend chain [$driver getName]
                 }
-                incr taken
-            } elseif {$taken > 0} {
+            } elseif {!$leaf} {
                 break
             }
+            set leaf 0
             set iterm [$driver findITerm A]
         }
     }

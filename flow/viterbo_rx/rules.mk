@@ -20,7 +20,7 @@ TOP_PLACE_FILES := $(TOP_CONFIG) flow/viterbo_rx/synth.mk constraints/viterbo_rx
                    flow/scripts/tracks.tcl flow/scripts/fastroute.tcl
 
 .PHONY: viterbo_rx-synth viterbo_rx-place viterbo_rx-cts viterbo_rx-grt viterbo_rx-route viterbo_rx-final \
-        viterbo_rx-gds viterbo_rx-utilization viterbo_rx-picture
+        viterbo_rx-gds viterbo_rx-eco-parasitics viterbo_rx-eco viterbo_rx-eco-run viterbo_rx-utilization viterbo_rx-picture
 
 # The partition is a hard macro of the top, so its views come first.
 viterbo_rx-synth: $(TOP_VIEWS_BUILD)
@@ -74,6 +74,46 @@ viterbo_rx-gds:
 	$(STAGE) $(TOP_WORK)/gds.sha256 $(TOP_RESULTS)/6_final.gds \
 	    $(TOP_WORK)/final.sha256 $(RX_PAIR_GDS) -- \
 	    $(TOP_FLOW) RX_PAIR_GDS=$(RX_PAIR_GDS) do-gds
+
+# Electrical and timing ECO on the routed database (flow/eco/viterbo_rx.tcl),
+# as a variant of its own, from which the final report, parasitics and
+# merged GDS are written again. It works on sign-off's own extraction of the
+# routed database, which reads about 12% more capacitance than the flow's.
+TOP_ECO := $(TOP_WORK)/results/ihp-sg13g2/viterbo_rx/eco
+TOP_ECO_LOGS := $(TOP_WORK)/logs/ihp-sg13g2/viterbo_rx/eco
+TOP_ECO_SPEF := $(TOP_WORK)/eco_parasitics/parasitics
+SLOW_SPEF ?= $(TOP_ECO_SPEF)/slow_1p08V_125C.spef
+FAST_SPEF ?= $(TOP_ECO_SPEF)/fast_1p32V_m40C.spef
+top_setting = $$($(TOP_FLOW) print-$(1) | sed -n 's/^$(1): //p')
+
+viterbo_rx-eco-parasitics: viterbo_rx-final
+	$(STAGE) $(TOP_WORK)/eco_parasitics.sha256 $(TOP_ECO_SPEF)/slow_1p08V_125C.spef \
+	    $(TOP_WORK)/final.sha256 -- \
+	    signoff run signoff/viterbo_rx.toml --only parasitics -D variant=base -D work=$(TOP_WORK) -j 1 \
+	    --out $(TOP_WORK)/eco_parasitics
+
+viterbo_rx-eco: viterbo_rx-eco-parasitics
+	$(STAGE) $(TOP_WORK)/eco.sha256 $(TOP_ECO)/6_final.gds \
+	    $(TOP_WORK)/eco_parasitics.sha256 flow/eco/viterbo_rx.tcl $(SLOW_SPEF) $(FAST_SPEF) $(RX_PAIR_GDS) -- \
+	    $(MAKE) --no-print-directory viterbo_rx-eco-run
+
+viterbo_rx-eco-run:
+	mkdir -p $(TOP_ECO) $(TOP_ECO_LOGS)
+	LAYOUT_DB=$(TOP_RESULTS)/6_final.odb ECO_DB=$(TOP_ECO)/6_1_fill.odb \
+	    SDC_FILE=constraints/viterbo_rx.sdc \
+	    SLOW_LIB_FILES="$(call top_setting,SLOW_LIB_FILES)" \
+	    FAST_LIB_FILES="$(call top_setting,FAST_LIB_FILES)" \
+	    SLOW_SPEF=$(SLOW_SPEF) FAST_SPEF=$(FAST_SPEF) \
+	    PLATFORM_DIR="$(call top_setting,PLATFORM_DIR)" RCX_RULES="$(call top_setting,RCX_RULES)" \
+	    DONT_USE_CELLS="$(call top_setting,DONT_USE_CELLS)" FILL_CELLS="$(call top_setting,FILL_CELLS)" \
+	    MIN_ROUTING_LAYER="$(call top_setting,MIN_ROUTING_LAYER)" \
+	    MAX_ROUTING_LAYER="$(call top_setting,MAX_ROUTING_LAYER)" \
+	    FASTROUTE_TCL=flow/scripts/fastroute.tcl \
+	    REPORT_DIR=$(TOP_WORK)/reports/ihp-sg13g2/viterbo_rx/eco \
+	    $(OPENROAD) flow/eco/viterbo_rx.tcl 2>&1 | tee $(TOP_ECO_LOGS)/eco.log
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_final.sdc
+	$(TOP_FLOW) FLOW_VARIANT=eco RX_PAIR_GDS=$(RX_PAIR_GDS) do-6_report do-gds
 
 # Utilization of the strip, standard cells and memories over the rows' area
 TOP_UTILIZATION_DB ?= $(TOP_RESULTS)/3_place.odb

@@ -1,0 +1,390 @@
+# Electrical ECO on the routed top level
+
+foreach name {LAYOUT_DB ECO_DB SDC_FILE SLOW_LIB_FILES FAST_LIB_FILES SLOW_SPEF FAST_SPEF
+              PLATFORM_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER FASTROUTE_TCL FILL_CELLS REPORT_DIR} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "viterbo_rx.tcl: $name is not set"
+    }
+}
+foreach file [concat $::env(LAYOUT_DB) $::env(SDC_FILE) $::env(SLOW_SPEF) $::env(FAST_SPEF) \
+                  $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES) $::env(FASTROUTE_TCL)] {
+    if {![file exists $file]} {
+        error "viterbo_rx.tcl: no file $file"
+    }
+}
+file mkdir $::env(REPORT_DIR)
+
+# Both corners, with the memories' and partitions' views
+define_corners slow fast
+foreach file $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $file
+}
+foreach file $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $file
+}
+read_db $::env(LAYOUT_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(DONT_USE_CELLS)]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Parasitics
+# Sign-off writes its SPEF with | between hierarchy levels, the flow with /.
+proc read_extraction {} {
+    foreach corner {slow fast} {
+        set spef $::env([string toupper $corner]_SPEF)
+        sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+        read_spef -corner $corner $spef
+    }
+    sta::set_path_divider /
+}
+read_extraction
+
+# A SPEF from another database leaves loaded nets without parasitics.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set unannotated [sta::redirect_string_end]
+set missing {}
+foreach line [split $unannotated \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+        continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [$pin net] eq "NULL"} {
+        continue
+    }
+    set pins [[$pin net] pin_iterator]
+    while {[$pins has_next]} {
+        if {[[$pins next] is_load]} {
+            lappend missing $name
+            break
+        }
+    }
+    $pins finish
+}
+if {[llength $missing]} {
+    error "viterbo_rx.tcl: [llength $missing] loaded nets have no parasitics in the SPEF, first [lindex $missing 0]"
+}
+
+# Sign-off's extraction puts more on a net than the flow's, so every driver
+# is held to 85% of its Liberty max_capacitance.
+set cap_ratio 0.85
+
+# The worst pin of a net against its capacitance limit at a corner, as
+# {pin load limit}, or nothing for a net without a limit
+proc cap_check {net corner} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -verbose -net $net -scenes $corner -digits 6
+    set text [sta::redirect_string_end]
+    if {![regexp {Pin (\S+)} $text -> pin]
+            || ![regexp {(?n)^max capacitance[ \t]+([0-9.eE+-]+)} $text -> limit]
+            || ![regexp {(?n)^capacitance[ \t]+([0-9.eE+-]+)} $text -> load]} {
+        return {}
+    }
+    return [list $pin [sta::capacitance_ui_sta $load] [sta::capacitance_ui_sta $limit]]
+}
+
+# Every driver over the ratio at either corner, as {ratio pin corner load limit}
+proc crowded_drivers {} {
+    set found {}
+    foreach db_net [[ord::get_db_block] getNets] {
+        if {[$db_net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [sta::find_net [$db_net getName]]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set worst {}
+        foreach corner {slow fast} {
+            set check [cap_check $net $corner]
+            if {$check eq ""} {
+                continue
+            }
+            lassign $check pin load limit
+            set ratio [expr {$load / $limit}]
+            if {$ratio > $::cap_ratio && ($worst eq "" || $ratio > [lindex $worst 0])} {
+                set worst [list $ratio $pin $corner $load $limit]
+            }
+        }
+        if {$worst ne ""} {
+            lappend found $worst
+        }
+    }
+    return [lsort -real -decreasing -index 0 $found]
+}
+
+proc report_state {label} {
+    puts "ECO $label"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    report_check_types -max_fanout -max_slew -max_capacitance -violators
+    foreach entry [crowded_drivers] {
+        lassign $entry ratio pin corner load limit
+        puts [format "over %.0f%%: %s %.2f fF of %.2f fF (%.1f%%) at %s" [expr {$::cap_ratio * 100}] \
+                  $pin [expr {$load * 1e15}] [expr {$limit * 1e15}] [expr {$ratio * 100}] $corner]
+    }
+}
+report_state before
+
+# Cells, places and connections before the edits
+set block [ord::get_db_block]
+array set before {}
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+array set connections {}
+foreach net [$block getNets] {
+    set connections([$net getName]) [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Standard cells near their limit
+# Each is sized up within its family until it is under the ratio. The
+# wires stay as routed, so the extraction still holds for their nets. One
+# that is still over at its family's largest size is buffered below.
+set dont_use {}
+if {[info exists ::env(DONT_USE_CELLS)]} {
+    set dont_use $::env(DONT_USE_CELLS)
+}
+set resized 0
+foreach entry [crowded_drivers] {
+    lassign $entry ratio pin_name corner
+    set pin [sta::find_pin $pin_name]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set db_net [[sta::sta_to_db_pin $pin] getNet]
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    if {[$db_net getSigType] eq "CLOCK" || [$inst isDoNotTouch]
+            || ![regexp {^(.*)_([0-9]+)$} $master -> family drive]} {
+        utl::warn FLW 952 "$pin_name ($master) is on a clock net, fixed or of one size, and stays as it is"
+        continue
+    }
+    set stronger {}
+    foreach cell [lsort -unique [lmap cell [get_lib_cells -quiet ${family}_*] {get_name $cell}]] {
+        if {![regexp "^${family}_(\[0-9\]+)\$" $cell -> size] || $size <= $drive} {
+            continue
+        }
+        set usable 1
+        foreach pattern $dont_use {
+            if {[string match $pattern $cell]} {
+                set usable 0
+            }
+        }
+        if {$usable} {
+            lappend stronger [list $size $cell]
+        }
+    }
+    set net [sta::find_net [$db_net getName]]
+    set new_ratio $ratio
+    foreach candidate [lsort -integer -index 0 $stronger] {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $candidate 1]]
+        set new_ratio 0
+        foreach check_corner {slow fast} {
+            lassign [cap_check $net $check_corner] check_pin load limit
+            set new_ratio [expr {max($new_ratio, $load / $limit)}]
+        }
+        if {$new_ratio <= $cap_ratio} {
+            break
+        }
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+        utl::info FLW 953 [format "%s: %.1f%% of its limit at the %s corner, %s now %s at %.1f%%" \
+                              $pin_name [expr {$ratio * 100}] $corner $master [[$inst getMaster] getName] \
+                              [expr {$new_ratio * 100}]]
+        incr resized
+    }
+}
+
+# New and changed nets take the placement estimate, and the others keep the
+# extraction, which is read again over the estimate. The size changes above
+# came outside the resizer, which would otherwise stop (EST-0104).
+estimate_parasitics -placement
+read_extraction
+
+# Macro outputs near their limit
+# A macro output can't be resized, so it gets a buffer right beside its pin,
+# just outside the macro's nearest edge, and the buffer drives the long wire.
+# So does a standard cell that sizing left over the ratio. A buf_4 loads the
+# pin little and can drive the whole wire.
+set pin_buffer sg13g2_buf_4
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set buffered {}
+foreach entry [crowded_drivers] {
+    lassign $entry ratio pin_name corner
+    set pin [sta::find_pin $pin_name]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set iterm [sta::sta_to_db_pin $pin]
+    set db_net [$iterm getNet]
+    if {[$db_net getSigType] eq "CLOCK" || [$inst isDoNotTouch]} {
+        continue
+    }
+    set net [sta::find_net [$db_net getName]]
+    set loads {}
+    set diodes 0
+    set pins [$net pin_iterator]
+    while {[$pins has_next]} {
+        set load [$pins next]
+        if {[$load is_load]} {
+            lappend loads $load
+            if {![$load is_top_level_port]
+                    && [[sta::sta_to_db_inst [$load instance]] getMaster] eq $diode_master} {
+                incr diodes
+            }
+        }
+    }
+    $pins finish
+
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {[[$inst getMaster] isBlock]} {
+        set macro_box [$inst getBBox]
+        set gap [ord::microns_to_dbu 1]
+        set edges [list \
+            [list [expr {$x - [$macro_box xMin]}] [expr {[$macro_box xMin] - $gap}] $y] \
+            [list [expr {[$macro_box xMax] - $x}] [expr {[$macro_box xMax] + $gap}] $y] \
+            [list [expr {$y - [$macro_box yMin]}] $x [expr {[$macro_box yMin] - $gap}]] \
+            [list [expr {[$macro_box yMax] - $y}] $x [expr {[$macro_box yMax] + $gap}]]]
+        lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+    }
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+
+    set net_option {}
+    if {[llength $loads] > 1} {
+        set net_option [list -net $net]
+    }
+    insert_buffer -buffer_cell $pin_buffer {*}$net_option -load_pins $loads \
+        -location $location -buffer_name eco_cap_ -net_name eco_cap_net_
+    lappend buffered [list $db_net $x $y $diodes]
+    utl::info FLW 954 [format "%s: %.1f%% of its limit at the %s corner, buffered at (%.2f, %.2f)" \
+                          $pin_name [expr {$ratio * 100}] $corner {*}$location]
+}
+utl::info FLW 955 "$resized drivers sized up, [llength $buffered] buffered"
+
+# Electrical limits with the same margin, then setup at the slow corner and
+# hold at the fast one
+repair_design -cap_margin [expr {round((1 - $cap_ratio) * 100)}]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+report_state repaired
+
+# A partition's abstract has no antenna values, so a buffer that a
+# partition output now drives gets a diode beside its input, as the
+# partition's other loads have. It is placed after the repair, which would
+# stop on a cell made outside the resizer.
+set count 0
+foreach entry $buffered {
+    lassign $entry db_net x y diodes
+    if {$diodes} {
+        set diode [odb::dbInst_create $block $diode_master eco_cap_diode_[incr count]]
+        [$diode findITerm A] connect $db_net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+    }
+}
+
+# Only new and resized cells move in legalization, and every other cell
+# keeps its placement status.
+set changed {}
+array set status {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+        set status($name) [$inst getPlacementStatus]
+        if {$status($name) ni {FIRM LOCKED COVER}} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach name [array names status] {
+    [$block findInst $name] setPlacementStatus $status($name)
+}
+check_placement
+utl::info FLW 956 "[llength $changed] cells added or resized"
+
+# Nets whose pins moved, changed or were joined to others lose their wires
+# and are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)]
+            && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend touched [$iterm getNet]
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![info exists connections($name)]
+            || $connections($name) ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+        lappend touched $net
+    }
+}
+set rerouted 0
+foreach net [lsort -unique $touched] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+utl::info FLW 957 "$rerouted wires removed for rerouting"
+
+# The router takes its layers from fastroute.tcl's set_routing_layers.
+set route_options [list -output_drc $::env(REPORT_DIR)/eco_drc.rpt -save_guide_updates -clean_patches -verbose 1]
+global_route -end_incremental
+detailed_route {*}$route_options
+
+# Antennas of the rerouted nets
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_options
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(ECO_DB)
+
+set report [open $::env(REPORT_DIR)/eco_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+if {$violations} {
+    error "viterbo_rx.tcl: $violations routing violations left, see $::env(REPORT_DIR)/eco_drc.rpt"
+}
+if {[check_antennas]} {
+    error "viterbo_rx.tcl: antenna violations left after three rounds of repair"
+}
+
+# Slack and loads on the kit's extraction, written after the database
+# because extraction drops the router's patches
+if {[info exists ::env(RCX_RULES)]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef [file join $::env(REPORT_DIR) eco.spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+    report_state after
+}
