@@ -120,6 +120,36 @@ detailed routing. Area is standard cells and memories over the core.
      -
      - 0
      - ``pair_route``
+   * - P11
+     - rx_pair
+     - 6c10c63
+     - ECO round 1 on P8, sign-off timing
+     - -0.014 (sign-off)
+     - -0.022
+     - +0.024 (sign-off)
+     -
+     - 0
+     - ``pair_eco``
+   * - P12
+     - rx_pair
+     - d2d0003
+     - ECO round 2 (all steps) on P11, full sign-off, dropped
+     - -0.567 (sign-off)
+     - -13.98
+     - -0.045 (sign-off)
+     -
+     - 0
+     - ``pair_eco``
+   * - P13
+     - rx_pair
+     - d50fd05
+     - ECO round 2 (timing only) on P11, full sign-off
+     - +0.025 (sign-off)
+     - 0
+     - +0.034 (sign-off)
+     -
+     - 0
+     - 50.7%, 49,929 cells, ``pair_eco``
    * - T1
      - viterbo_rx
      - 3db0049

@@ -113,3 +113,39 @@ The deck was still running its extra rules on the merged GDS when the work
 was landed, so drc, and the levels, goals and record checks that follow it,
 have no verdict from this run. The levels check cannot pass while the
 partition's own run fails.
+
+Run T9 is the top rebuilt on the views of the partition's first ECO round
+(run P11). Its netlist and its routed DEF are identical to T8's, since the
+views moved the partition's clock-pin insertion by less than the trunk's
+steps. The top's ECO (``flow/eco/viterbo_rx.tcl``) then works on sign-off's
+extraction of the routed top, where the memory output of T8 read 100.4% of
+its limit:
+
+.. code-block:: text
+
+    [INFO FLW-0953] output826/X: 99.4% of its limit at the slow corner, sg13g2_buf_1 now sg13g2_buf_2 at 49.7%
+    [INFO FLW-0954] u_delay_line.u_memory_high.u_macro/B_DOUT[18]: 100.4% of its limit at the slow corner, buffered at (2278.43, 160.65)
+    [INFO FLW-0955] 3 drivers sized up, 7 buffered
+    [INFO FLW-0957] 17 wires removed for rerouting
+    [INFO DRT-0199]   Number of violations = 0.
+
+A trial of the same ECO on T8 with the P8 views passed sign-off's
+electrical, slack (setup +0.175 ns, hold +0.083 ns), routing, antenna and
+clock checks; the worst memory output then reads 54 fF of its 64 fF. The
+full sign-off run of T9 with that ECO and the P12 views (T9E) passed 25
+checks, electrical and slack among them, and was stopped in its drc when
+its partition (run P12) was dropped. Its lvs had ended in an error, since
+no finished partition run on the same GDS existed yet:
+
+.. code-block:: text
+
+    ERROR lvs          11 of 12 items passed, 1079 s
+            error inside/rx_pair: nothing shows that this macro is clean: give its
+            SPICE as netlist, or give its gds and sign that off first
+
+The partition's run must end before the top's lvs starts.
+
+Each ECO round of the partition changes its timing views slightly (its
+area, and clock-to-output by under 0.4 ps), and the top's stages take the
+views as inputs, so run T10 builds the top again on the views of the
+partition's final round (run P13) before the top's ECO.
