@@ -15,10 +15,12 @@ abstracts along the north, and the strip with its buses, the two delay-line
 memories and the cells along the south. It is written by `make
 viterbo_rx-picture PICTURE_DB=build/viterbo_rx/results/ihp-sg13g2/viterbo_rx/base/6_final.odb`.
 
-**The design is not signed off.** Both levels are routed to GDS and have
-been through a full `signoff run` in both modes. Every miss stands in
-`signoff/pending` with its figure, and the largest is the partition's setup
-slack of -0.62 ns at the slow corner (run P8).
+**The design is not signed off.** The partition `rx_pair` is: its full
+`signoff run` in both modes gives SIGNOFF PASS on the routed database after
+its two ECO rounds (run P13). The top is routed to GDS with its own ECO, but
+no full `signoff run` of it has ended with SIGNOFF PASS yet: the kit's extra
+DRC rules on the merged GDS run for longer than a working session (see
+`signoff/pending`).
 
 ## RTL freeze
 
@@ -35,19 +37,20 @@ core. At 52% the outlines become:
 | top die | 5,742.72 x 1,939.14 um (2.96:1) | 5,742.72 x 1,908.90 um (3.01:1) |
 
 The width stays, so the channels and the strip are unchanged, and the
-height drops by 30.24 um (eight rows). The next layout uses these outlines.
-The partition's setup miss is in the echo write-back sum, a ripple carry of
-about 20 gates behind a shared delay cell that hold repair put in (run
-record *Partition clock tree and routing*), which the ECO reduces but has
-not closed. If the flow can't close it, it is the one place where a
-datapath change may be asked for after the freeze.
+height drops by 30.24 um (eight rows). The next layout uses these outlines;
+the layouts of runs P13 and T10 still have P8's. The partition's setup miss
+of P8 came from its echo-table memories, which the tree builder clocked 0.5
+to 0.7 ns after the flops, and from the hold delay cells that this put on
+their write data. The partition's ECO moves the memory clocks ahead of the
+flops and closes timing without a datapath change (run record *Partition
+ECO rounds*).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Symbol clock, partition | 7.5 ns, slow corner, max RC, 5% OCV, 0.25 ns uncertainty | setup WNS -0.62 ns, 75 endpoints (sign-off); -0.27 ns, 36 endpoints after the ECO (sign-off timing only) | P8, P10 |
-| Hold, partition | fast corner, min RC, 0.05 ns uncertainty | -0.002 ns, one memory address pin (sign-off); -0.008 ns, 8 memory data pins after the ECO | P8, P10 |
+| Symbol clock, partition | 7.5 ns, slow corner, max RC, 5% OCV, 0.25 ns uncertainty | setup WNS +0.025 ns, both modes (sign-off) | P13 |
+| Hold, partition | fast corner, min RC, 0.05 ns uncertainty | hold WNS +0.034 ns (sign-off) | P13 |
 | Symbol clock, top | as above, on the partition's Liberty views | setup WNS +0.22 ns at the slow corner, both modes (sign-off) | T8 |
 | Hold, top | as above | hold WNS +0.087 ns (sign-off) | T8 |
 | Flat timing across both levels | as above | setup -0.600 ns slow, hold -0.002 ns fast, both the partition's own misses; `shift` setup passes | P8, T8 |
@@ -56,10 +59,10 @@ datapath change may be asked for after the freeze.
 | Throughput | 1 symbol per pair per clock | 1000 per 1000 cycles, slowest pair | bench `workload` |
 | Sample to phase | at most 18 cycles, farthest pair | 17 for every pair | bench `workload` |
 | Transmit arrival | same cycle in every partition | spread 0, arrival 3 for every pair | bench `workload` |
-| Partition size | about 17,000 cells | 41,379 synthesized (FFE_TAPS = 8), 49,909 placed and routed; estimate not met | P2, P8 |
+| Partition size | about 17,000 cells | 41,379 synthesized (FFE_TAPS = 8), 49,929 placed and routed; estimate not met | P2, P13 |
 | Top size | about 11,000 cells | 9,745 placed and routed cells in the strip, size check passes | T8 |
 | Outline | about 3:1 | 5,742.72 x 1,939.14 um (2.96:1) | T1 |
-| Partition utilization | 52% final | 50.9% | P8 |
+| Partition utilization | 52% final | 50.7% | P13 |
 | Routing, DRC, LVS, antennas | clean | partition: 0 router markers, DRC (main and extra rules), LVS and antennas pass; top: 0 router markers, LVS and antennas pass, DRC not finished when this was landed | P8, T8 |
 | Static IR drop | 2.0% partition, 1.0% top | within its share at both levels (sign-off ir) | P8, T8 |
 | Power | figure only | 115.6 mW a partition, 485.6 mW for the whole top on the workload | P8, T8 |
@@ -75,7 +78,7 @@ datapath change may be asked for after the freeze.
 | `model/` | the bit-true reference model, the test channel and the case generator |
 | `tests/` | generated cases (`python3 model/gen_cases.py`), the landing and sign-off scripts, and the project's own checks |
 | `constraints/` | one SDC per level, all modes |
-| `flow/` | ORFS configurations and hooks of both levels, the partition's ECO and shared scripts |
+| `flow/` | ORFS configurations and hooks of both levels, the ECOs of both levels and shared scripts |
 | `signoff/` | sign-off configurations, the locked limits and the pending misses |
 | `designs/` | design descriptions for `signoff` |
 | `doc/` | plan, interface, datapath, bus plan, reference model, verification, review, integration |
@@ -105,19 +108,31 @@ where it must fail. It ends with a line `N passed, M failed`.
 
     make                       # partition through placement and its views
     make rx_pair-final         # partition routed, final database and GDS
-    make rx_pair-eco           # timing and fanout ECO on the routed partition
-    make viterbo_rx-final RX_PAIR_ABSTRACT_SOURCE=6_final
-                               # top on the routed partition's views, to GDS
+    make rx_pair-eco           # the partition's two ECO rounds on it
+    make viterbo_rx-eco RX_PAIR_ABSTRACT_SOURCE=6_final
+                               # top on the final partition views, to GDS,
+                               # and the top's ECO
     make signoff               # both levels from scratch, sign-off of each
                                # and the project's own checks (hours)
 
-`make signoff` (`tests/signoff.sh`) builds the partition, runs `signoff run`
-on it, writes its views from the routed database, builds the top, runs
-`signoff run` on the top, and then the scan shift simulation of both final
-netlists, the reset simulation, the latency check, flat timing in sta across
-both levels at the slow and fast corners in both modes, the clock insertion
-at every corner, and the utilization of each level. Only SIGNOFF PASS at both
-levels signs the design off; the misses stand in `signoff/pending`.
+Each ECO round first runs `signoff run --only parasitics` on the database
+before it, so that the repair works on sign-off's own extraction, which
+reads 0.15 to 0.25 ns slower than the flow's. The partition's first round
+moves its memory clocks, turns hold delay cells before memory pins into
+buffers, buffers far clock sinks and repairs slew, setup and hold; the
+second repairs timing alone. The top's ECO buffers or sizes up every driver
+above 85% of its load limit. Each ECO is a variant of its own (`eco`,
+`eco2`), and `signoff/*.toml` point at the last one.
+
+`make signoff` (`tests/signoff.sh`) builds the partition and its ECO rounds,
+runs `signoff run` on it, writes its views from the final database, builds
+the top and its ECO, runs `signoff run` on the top, and then the scan shift
+simulation of both final netlists, the reset simulation, the latency check,
+flat timing in sta across both levels at the slow and fast corners in both
+modes, the clock insertion at every corner, and the utilization of each
+level. Only SIGNOFF PASS at both levels signs the design off; the misses
+stand in `signoff/pending`. The partition's run must end before the top's,
+whose lvs and levels checks read it.
 
 Each stage keeps a sha256 of its inputs and reruns only when they change.
 Detailed routing of the partition runs at a pinned 8 threads, and everything
