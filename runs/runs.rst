@@ -190,6 +190,26 @@ detailed routing. Area is standard cells and memories over the core.
      - 0
      - 0 router markers; deck not finished
      - strip 24.9%, 9,745 cells, ``top_route``
+   * - T9
+     - viterbo_rx
+     - d2d0003
+     - final on P11's views, ECO, sign-off without drc
+     - +0.175 (sign-off)
+     - 0
+     - +0.083 (sign-off)
+     - 0
+     - 0 router markers
+     - same DEF as T8, ``top_route``
+   * - T10
+     - viterbo_rx
+     - d50fd05
+     - final on P13's views, ECO, sign-off
+     - +0.175 (sign-off)
+     - 0
+     - +0.083 (sign-off)
+     - 0
+     - 0 router markers; drc extra rules not ended
+     - strip 24.9%, 9,752 cells, ``top_route``
    * - M1
      - both
      - e26fef0

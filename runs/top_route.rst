@@ -149,3 +149,42 @@ Each ECO round of the partition changes its timing views slightly (its
 area, and clock-to-output by under 0.4 ps), and the top's stages take the
 views as inputs, so run T10 builds the top again on the views of the
 partition's final round (run P13) before the top's ECO.
+
+Run T10 is that build (``make viterbo_rx-eco`` in a fresh work folder). Its
+routed DEF is again identical to T8's, and the ECO made the same ten edits.
+Sign-off's full run in both modes (``build/signoff/viterbo_rx_t10e``,
+``--record``) passed 27 checks before its drc: lock, size, design,
+structure, equiv, placement, crossings, bench, antenna, routing, electrical,
+parasitics, slack, corners, coverage, grid, clocks, exceptions, constrained,
+sdc, gatesim, macros, power, rtl, ir, mutants and lvs. From its reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T8
+     - T10
+   * - Setup, slow corner
+     - +0.220 ns
+     - +0.175 ns
+   * - Hold, fast corner
+     - +0.087 ns
+     - +0.083 ns
+   * - Worst memory output load
+     - 64.23 fF of 64 (fails)
+     - passes
+   * - Static IR drop (VDD, VSS)
+     -
+     - 0.33%, 0.20%
+   * - Strip cells, utilization
+     - 9,745, 24.9%
+     - 9,752, 24.9%
+
+A separate ``--only levels`` run on T10 passes, now that the partition's
+own run (P13) passes on the same GDS. The drc check runs the kit's extra
+rules on the merged GDS, because the top counts fewer than 10,000 cells of
+its own. In T8's run two of the six extra groups, the front-end layer rules
+and the latch-up rules, each ran flat on one thread for over four hours
+without ending, while the main rules (front, back, wells) and the other
+four groups ended with 0 markers. T10's drc was still running when the work
+was landed, so its run has no report.json and no verdict.

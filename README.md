@@ -10,10 +10,14 @@ four copies of the hardened partition `rx_pair` and 18 two-port SRAMs.
 
 ![Routed top level](doc/viterbo_rx_routed.png)
 
-The picture is the routed top (run T8): the four partitions as their
-abstracts along the north, and the strip with its buses, the two delay-line
-memories and the cells along the south. It is written by `make
-viterbo_rx-picture PICTURE_DB=build/viterbo_rx/results/ihp-sg13g2/viterbo_rx/base/6_final.odb`.
+The picture is the routed top (run T8, whose layout runs T9 and T10 repeat
+before their ECO): the four partitions as their abstracts along the north,
+and the strip with its buses, the two delay-line memories and the cells
+along the south. It is written by `make viterbo_rx-picture
+RX_PAIR_ABSTRACT_SOURCE=6_final
+PICTURE_DB=build/viterbo_rx/results/ihp-sg13g2/viterbo_rx/eco/6_final.odb`;
+without `RX_PAIR_ABSTRACT_SOURCE=6_final` the rule's prerequisites write the
+placed partition's views over the final ones and synthesize the top again.
 
 **The design is not signed off.** The partition `rx_pair` is: its full
 `signoff run` in both modes gives SIGNOFF PASS on the routed database after
@@ -51,23 +55,23 @@ ECO rounds*).
 |---|---|---|---|
 | Symbol clock, partition | 7.5 ns, slow corner, max RC, 5% OCV, 0.25 ns uncertainty | setup WNS +0.025 ns, both modes (sign-off) | P13 |
 | Hold, partition | fast corner, min RC, 0.05 ns uncertainty | hold WNS +0.034 ns (sign-off) | P13 |
-| Symbol clock, top | as above, on the partition's Liberty views | setup WNS +0.22 ns at the slow corner, both modes (sign-off) | T8 |
-| Hold, top | as above | hold WNS +0.087 ns (sign-off) | T8 |
-| Flat timing across both levels | as above | setup -0.600 ns slow, hold -0.002 ns fast, both the partition's own misses; `shift` setup passes | P8, T8 |
-| Clock insertion | at most 5.1 ns at every corner | 4.29 ns slow, 2.82 ns typical, 1.99 ns fast (largest, flat) | P8, T8 |
-| Memory clock | about 0.7 ns before the flops | top memories 0.65 ns before the top's flops at the slow corner; the partitions' memories are clocked with their flops | T8 |
+| Symbol clock, top | as above, on the partition's Liberty views | setup WNS +0.175 ns at the slow corner, both modes (sign-off) | T10 |
+| Hold, top | as above | hold WNS +0.083 ns (sign-off) | T10 |
+| Flat timing across both levels | as above | setup +0.044 ns slow, hold +0.034 ns fast, `func` and `shift` | P13, T10 |
+| Clock insertion | at most 5.1 ns at every corner | 4.29 ns slow, 2.84 ns typical, 2.00 ns fast (largest, flat) | P13, T10 |
+| Memory clock | about 0.7 ns before the flops | all 18 memories 0.36 to 0.69 ns (mean 0.45 ns) before the mean of the `core_clk` flops at the slow corner, flat; the partitions' memories were 0.1 to 0.7 ns after their flops before the ECO | P13, T10 |
 | Throughput | 1 symbol per pair per clock | 1000 per 1000 cycles, slowest pair | bench `workload` |
 | Sample to phase | at most 18 cycles, farthest pair | 17 for every pair | bench `workload` |
 | Transmit arrival | same cycle in every partition | spread 0, arrival 3 for every pair | bench `workload` |
 | Partition size | about 17,000 cells | 41,379 synthesized (FFE_TAPS = 8), 49,929 placed and routed; estimate not met | P2, P13 |
-| Top size | about 11,000 cells | 9,745 placed and routed cells in the strip, size check passes | T8 |
+| Top size | about 11,000 cells | 9,752 placed and routed cells in the strip, size check passes | T10 |
 | Outline | about 3:1 | 5,742.72 x 1,939.14 um (2.96:1) | T1 |
 | Partition utilization | 52% final | 50.7% | P13 |
-| Routing, DRC, LVS, antennas | clean | partition: 0 router markers, DRC (main and extra rules), LVS and antennas pass; top: 0 router markers, LVS and antennas pass, DRC not finished when this was landed | P8, T8 |
-| Static IR drop | 2.0% partition, 1.0% top | within its share at both levels (sign-off ir) | P8, T8 |
-| Power | figure only | 115.6 mW a partition, 485.6 mW for the whole top on the workload | P8, T8 |
-| Bench, coverage, mutants, gate-level | bars of `signoff` | pass at both levels; mutants 28 of 30 at the top with the white-box bench (25 without it); gatesim, equivalence and RTL match pass on both final netlists | commit fe9e9e5, P8, T8 |
-| Scan | every chain shifts | partition 977, 977, 977, 974 flops; top 415, 415, 416 (`core_clk`) and 53 (`apb_pclk`) flops | P8, T8 |
+| Routing, DRC, LVS, antennas | clean | partition: 0 router markers, DRC main rules (P13; extra rules on P8), LVS and antennas pass; top: 0 router markers, LVS and antennas pass, DRC main rules and four of six extra groups pass (T8), two extra groups never ended | P13, T8, T10 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.18%, top 0.33% (sign-off ir) | P13, T10 |
+| Power | figure only | 115.1 mW a partition on the workload (P13); 485.6 mW for the whole top with the partitions of P8 (T8) | P13, T8 |
+| Bench, coverage, mutants, gate-level | bars of `signoff` | pass at both levels; mutants 28 of 30 at the top with the white-box bench (25 without it); gatesim, equivalence and RTL match pass on both final netlists | commit fe9e9e5, P13, T10 |
+| Scan | every chain shifts | partition 977, 977, 977, 974 flops; top 415, 415, 416 (`core_clk`) and 53 (`apb_pclk`) flops | P13, T10 |
 
 ## Layout of the repository
 
@@ -146,10 +150,10 @@ bad input.
 
 | Script | What it checks | Last result |
 |---|---|---|
-| `tests/scan/run.sh` | a marker and a pattern through every scan chain of a final netlist, in Icarus | all 20 chains pass (runs P8, T8) |
+| `tests/scan/run.sh` | a marker and a pattern through every scan chain of a final netlist, in Icarus | all 20 chains pass (runs P13, T10) |
 | `tests/reset/run.sh` | no output of either level is X or Z after reset, in four-state Icarus | pass |
 | `tests/latency/check.py` | each pair's sample-to-phase latency and transmit arrival from the workload run | 17 cycles, arrival 3, every pair |
-| `tests/timing/flat.sh timing` | both levels timed flat in sta, slow and fast, `func` and `shift` | fails: setup -0.600 ns at slow `func` (TNS -59.99 ns, the partition's own miss in all four copies), hold -0.002 ns at fast; `shift` setup passes; no unannotated net (runs P8, T8) |
-| `tests/timing/flat.sh insertion` | clock insertion to every flop and memory of both levels against 5.1 ns | passes: largest 4.29 ns slow, 2.82 ns typical, 1.99 ns fast (runs P8, T8) |
+| `tests/timing/flat.sh timing` | both levels timed flat in sta, slow and fast, `func` and `shift` | passes: setup +0.044 ns at slow `func`, hold +0.034 ns at fast, no unannotated net (runs P13, T10) |
+| `tests/timing/flat.sh insertion` | clock insertion to every flop and memory of both levels against 5.1 ns | passes: largest 4.29 ns slow, 2.84 ns typical, 2.00 ns fast (runs P13, T10) |
 | `tests/timing/bus_segments.*` | delay into and out of every bus station | all 28 stations positive (run T8) |
-| `flow/scripts/utilization.tcl`, `flow/viterbo_rx/strip_utilization.tcl` | utilization of each level | partition 50.9%, strip 24.9% |
+| `flow/scripts/utilization.tcl`, `flow/viterbo_rx/strip_utilization.tcl` | utilization of each level | partition 50.7%, strip 24.9% (runs P13, T10) |
