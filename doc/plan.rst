@@ -667,7 +667,7 @@ Targets
 
 The measured column names the run. Routed figures are sign-off's, at its
 RC corners, and the top's slack rests on the routed partition's timing
-views (runs P8 and T8).
+views (runs P13 and T10, after both levels' ECOs).
 
 .. list-table::
    :header-rows: 1
@@ -680,9 +680,9 @@ views (runs P8 and T8).
    * - symbol clock
      - 7.5 ns (133.33 MHz), 40 ns in shift
      - as required
-     - routed: partition setup -0.62 ns (P8; -0.27 ns after the ECO, P10),
-       top met in both modes (T8); flat across both levels -0.60 ns, the
-       partition's own paths
+     - routed: partition +0.025 ns setup, +0.034 ns hold (P13), top
+       +0.175 ns and +0.083 ns (T10), both modes; flat across both levels
+       +0.044 ns setup, +0.034 ns hold
    * - APB clock
      - 20 ns, asynchronous, 40 ns in shift
      - as required
@@ -699,8 +699,8 @@ views (runs P8 and T8).
    * - clock insertion
      - at most 5.1 ns to every flop and SRAM
      - about 3.6 ns at the slow corner, memories about 0.7 ns earlier
-     - largest 4.29 ns at the slow corner, top memories 0.65 ns before the
-       top's flops (P8, T8)
+     - largest 4.29 ns at the slow corner, all 18 memories 0.36 to
+       0.69 ns before the mean flop (P13, T10)
    * - AFE ports
      - 3.0 ns input and output delay
      - ``sg13g2_buf_4`` drivers, 20 fF loads
@@ -717,7 +717,7 @@ views (runs P8 and T8).
      - 10 ns in ``shift``
      - in ``func`` 3.0 ns at the partition, a quarter of the period at the
        top
-     - met at both levels (P8, T8)
+     - met at both levels (P13, T10)
    * - partition ports
      - one budget for all four positions
      - 3.0 ns maximum, 0.2 ns and -0.3 ns minimum
@@ -738,8 +738,8 @@ views (runs P8 and T8).
    * - cells
      - about 17,000 a partition and 11,000 at the top
      - ``FFE_TAPS`` = 8
-     - 41,379 a partition (P2), 49,909 routed (P8), and 9,745 routed at the
-       top (T8)
+     - 41,379 a partition (P2), 49,929 routed (P13), and 9,752 routed at
+       the top (T10)
    * - outline
      - about three times as wide as tall
      - 5,742.72 um x 1,939.14 um
@@ -747,7 +747,7 @@ views (runs P8 and T8).
    * - utilization
      - 52% in the partitions
      - 52% at the final layout
-     - 50.9% in the routed partition (P8), 24.9% in the strip (T8)
+     - 50.7% in the routed partition (P13), 24.9% in the strip (T10)
    * - channels
      - at most 40 um
      - 30 um between partitions, 40 um to the strip
@@ -756,12 +756,13 @@ views (runs P8 and T8).
      - partitions to Metal5 with grid on Metal5 and TopMetal1, top to
        TopMetal1 with power on TopMetal2
      - as required
-     - held by sign-off's routing check at both levels (P8, T8)
+     - held by sign-off's routing check at both levels (P13, T10)
    * - static IR drop
      - 3% per rail
      - 2.0% in a partition plus 1.0% at the top
-     - within both shares (sign-off ir, P8 and T8)
+     - 0.18% in the partition (P13), 0.33% at the top (T10)
    * - sign-off
      - passes at both levels
      - ``signoff`` at ``rx_pair`` and ``viterbo_rx``
-     - not passed: every miss is in ``signoff/pending`` (P8, T8)
+     - SIGNOFF PASS at ``rx_pair`` (P13); the top's run has no verdict,
+       since its drc did not end (T8, T10, ``signoff/pending``)
