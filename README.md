@@ -10,8 +10,8 @@ four copies of the hardened partition `rx_pair` and 18 two-port SRAMs.
 
 ![Routed top level](doc/viterbo_rx_routed.png)
 
-The picture is the routed top (run T8, whose layout runs T9 and T10 repeat
-before their ECO): the four partitions as their abstracts along the north,
+The picture is the routed top after its ECO (run T10): the four
+partitions as their abstracts along the north,
 and the strip with its buses, the two delay-line memories and the cells
 along the south. It is written by `make viterbo_rx-picture
 RX_PAIR_ABSTRACT_SOURCE=6_final
