@@ -187,4 +187,7 @@ its own. In T8's run two of the six extra groups, the front-end layer rules
 and the latch-up rules, each ran flat on one thread for over four hours
 without ending, while the main rules (front, back, wells) and the other
 four groups ended with 0 markers. T10's drc was still running when the work
-was landed, so its run has no report.json and no verdict.
+was landed, so its run has no report.json and no verdict. By then its main
+rules (front, back, wells) and three of the extra groups had ended, each
+with 0 markers in its report; the front-end, latch-up and one more extra
+group were still running after 50 minutes.

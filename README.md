@@ -68,7 +68,7 @@ ECO rounds*).
 | Top size | about 11,000 cells | 9,752 placed and routed cells in the strip, size check passes | T10 |
 | Outline | about 3:1 | 5,742.72 x 1,939.14 um (2.96:1) | T1 |
 | Partition utilization | 52% final | 50.7% | P13 |
-| Routing, DRC, LVS, antennas | clean | partition: 0 router markers, DRC main rules (P13; extra rules on P8), LVS and antennas pass; top: 0 router markers, LVS and antennas pass, DRC main rules and four of six extra groups pass (T8), two extra groups not ended after five hours | P13, T8, T10 |
+| Routing, DRC, LVS, antennas | clean | partition: 0 router markers, DRC main rules (P13; extra rules on P8), LVS and antennas pass; top: 0 router markers, LVS and antennas pass, DRC main rules with 0 markers (T8, T10) and four of six extra groups (T8), two extra groups not ended after five hours | P13, T8, T10 |
 | Static IR drop | 2.0% partition, 1.0% top | partition 0.18%, top 0.33% (sign-off ir) | P13, T10 |
 | Power | figure only | 115.1 mW a partition on the workload (P13); 485.6 mW for the whole top with the partitions of P8 (T8) | P13, T8 |
 | Bench, coverage, mutants, gate-level | bars of `signoff` | pass at both levels; mutants 28 of 30 at the top with the white-box bench (25 without it); gatesim, equivalence and RTL match pass on both final netlists | commit fe9e9e5, P13, T10 |
