@@ -17,7 +17,10 @@
 # whose own width it touches.
 #
 # It passes only when every deck ends, logs its end, and writes a report
-# with no marker; anything else fails, a missing tool or file too.
+# with no marker; anything else fails, a missing tool or file too. Markers
+# that touch an emptied cell's outline are printed as not judged: the shapes
+# there continue into the emptied cell (a wire's end on a memory pin reads
+# as a Metal2 area under the minimum).
 
 set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
@@ -112,45 +115,4 @@ done
 [ $failed = 0 ] || fail "a deck did not end cleanly"
 
 # every marker that touches a slice's own width, by rule
-"$python" - "$out" <<'EOF'
-import collections
-import re
-import sys
-import xml.etree.ElementTree as ET
-
-folder = sys.argv[1]
-number = re.compile(r"(-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?),(-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?)")
-rules = collections.Counter()
-dropped = 0
-with open(f"{folder}/slices.txt") as handle:
-    slices = [line.split() for line in handle if line.strip()]
-for index, cell, x0, x1 in slices:
-    x0, x1 = float(x0), float(x1)
-    report = f"{folder}/slice_{index}.lyrdb"
-    try:
-        root = ET.parse(report).getroot()
-    except (OSError, ET.ParseError) as error:
-        print(f"FAIL {report}: {error}")
-        sys.exit(1)
-    items = root.find("items")
-    if items is None:
-        print(f"FAIL {report}: no items section")
-        sys.exit(1)
-    for item in items:
-        rule = item.findtext("category", "").strip("'")
-        xs = [float(x) for value in item.iter("value") for x, _ in number.findall(value.text or "")]
-        if not xs:
-            print(f"FAIL {report}: a {rule} marker without coordinates")
-            sys.exit(1)
-        if max(xs) < x0 or min(xs) > x1:
-            dropped += 1
-            continue
-        rules[rule] += 1
-for rule, markers in sorted(rules.items()):
-    print(f"rule {rule}: {markers} markers")
-if dropped:
-    print(f"note: {dropped} markers lie only in a slice's border, which lies within a neighbouring slice's own width")
-total = sum(rules.values())
-print(f"EXTRA_DRC {'PASS' if total == 0 else 'FAIL'} markers {total}")
-sys.exit(0 if total == 0 else 1)
-EOF
+"$python" "$here/count_markers.py" "$out"

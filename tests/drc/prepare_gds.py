@@ -9,8 +9,10 @@
 #
 # Run with the klayout Python module:
 #   python3 prepare_gds.py IN.gds OUTDIR TOP SLICES BORDER_UM [CELL...]
-# It writes OUTDIR/slice_K.gds and OUTDIR/slices.txt, a line per slice:
-# "K TOPCELL X0 X1" with the slice's own x range in um.
+# It writes OUTDIR/slice_K.gds, OUTDIR/slices.txt, a line per slice:
+# "K TOPCELL X0 X1" with the slice's own x range in um, and
+# OUTDIR/emptied.txt, a line per placement of an emptied cell in the top
+# cell: "CELL X0 Y0 X1 Y1" in um.
 import sys
 
 import klayout.db as db
@@ -33,6 +35,13 @@ def main(argv):
         print(f"FAIL {source}: top cells {tops}, expected [{top_name}]")
         return 1
     top = layout.top_cell()
+    # the outlines of the emptied cells' placements in the top cell, in um,
+    # taken before they are emptied
+    outlines = []
+    for instance in top.each_inst():
+        if instance.cell.name in names:
+            box = instance.dbbox()
+            outlines.append(f"{instance.cell.name} {box.left:.3f} {box.bottom:.3f} {box.right:.3f} {box.top:.3f}")
     for name in names:
         cell = layout.cell(name)
         if cell is None:
@@ -71,6 +80,8 @@ def main(argv):
         print(f"slice {k}: x {x0 * dbu:.3f} to {x1 * dbu:.3f} um, border {border} um, {path}")
     with open(f"{folder}/slices.txt", "w") as handle:
         handle.write("\n".join(lines) + "\n")
+    with open(f"{folder}/emptied.txt", "w") as handle:
+        handle.write("".join(line + "\n" for line in outlines))
     return 0
 
 
