@@ -42,6 +42,24 @@ def main(argv):
         if instance.cell.name in names:
             box = instance.dbbox()
             outlines.append(f"{instance.cell.name} {box.left:.3f} {box.bottom:.3f} {box.right:.3f} {box.top:.3f}")
+    # the nearest other placement with devices (Activ, 1/0) in the top cell
+    # to each emptied one: front-end shapes of the emptied cell and of the
+    # rest can relate only across that gap
+    activ = layout.find_layer(1, 0)
+    emptied = [instance.bbox() for instance in top.each_inst() if instance.cell.name in names]
+    for box in emptied:
+        gap = None
+        for instance in top.each_inst():
+            other = instance.bbox()
+            if (instance.cell.name in names or activ is None
+                    or instance.cell.dbbox_per_layer(activ).empty()):
+                continue
+            dx = max(box.left - other.right, other.left - box.right, 0)
+            dy = max(box.bottom - other.top, other.bottom - box.top, 0)
+            distance = (dx * dx + dy * dy) ** 0.5
+            gap = distance if gap is None else min(gap, distance)
+        if gap is not None:
+            print(f"nearest cell with devices to the emptied placement at {box.to_dtype(layout.dbu)}: {gap * layout.dbu:.2f} um")
     for name in names:
         cell = layout.cell(name)
         if cell is None:
