@@ -94,7 +94,7 @@ viterbo_rx-eco-parasitics: viterbo_rx-final
 
 viterbo_rx-eco: viterbo_rx-eco-parasitics
 	$(STAGE) $(TOP_WORK)/eco.sha256 $(TOP_ECO)/6_final.gds \
-	    $(TOP_WORK)/eco_parasitics.sha256 flow/eco/viterbo_rx.tcl $(SLOW_SPEF) $(FAST_SPEF) $(RX_PAIR_GDS) -- \
+	    $(TOP_WORK)/eco_parasitics.sha256 flow/eco/viterbo_rx.tcl flow/scripts/trim_fill.tcl $(SLOW_SPEF) $(FAST_SPEF) $(RX_PAIR_GDS) -- \
 	    $(MAKE) --no-print-directory viterbo_rx-eco-run
 
 viterbo_rx-eco-run:
