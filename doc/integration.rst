@@ -198,18 +198,25 @@ Signals use Metal1 to TopMetal1 (the partitions only up to Metal5), and
 TopMetal2 carries power only. The block uses every layer over its whole area,
 so chip signals must be routed around it.
 
+Fill and density
+----------------
+
+The partitions' rows are filled end to end. In the top's strip, fill cells
+stand only within 5 um of the strip's cells along their rows, and the rest
+of its rows, about 1 mm2 (the 267,281 fill cells that run T11 took out),
+hold no cell: the kit's cells carry their own
+well and substrate ties, so nothing there needs them (run record *Top-level
+clock trunk, scan and routing*, Fill in the strip). The block's sign-off
+runs the kit's main and extra rules but not its density rules, so diffusion,
+poly and metal density, and the density fill that they call for, are left
+to the chip's own fill step, over the strip as over the channels.
+
 Not delivered yet
 -----------------
 
-* Both levels are placed, but neither has a clock tree or a routed layout
-  yet.
-* Sign-off has not run at either level, and flat timing across both levels
-  with extracted parasitics has not run.
-* The only views built so far are the partition's abstract and timing
-  views, written from its placed database with an ideal clock for placing
-  the top. None of the block's views listed above exists yet.
-* The bus plan's segment delays, the clock insertion and skew, the IR drop
-  and the power all wait for the first routed layout.
-* The partition's chains are stitched at placement. The top's own chains
-  (``scan_in[19:16]``) are not stitched yet, and ``scan_out[19:16]`` is tied
-  low until they are.
+* The GDS, the final netlists of both levels, their SPEF at each corner and
+  the SDC of both modes are built by the Makefile and signed off (runs P14
+  and T11F). The block's own LEF abstract and Liberty model of
+  ``viterbo_rx`` are not written yet; only the partition's are.
+* The outlines that 52% partition utilization gives (README, RTL freeze)
+  are not built yet: every layout so far has the outlines of run P8.

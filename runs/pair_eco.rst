@@ -169,3 +169,24 @@ It routed clean, and sign-off's full run in both modes
 The drc check ran the kit's main rules only (``extra_rules = false``, over
 10,000 cells). The extra rules last ran on P8, where they passed. The
 figures were recorded in ``runs/signoff.csv`` by this run (``--record``).
+
+Run P13X is signoff's drc on P13's GDS with the kit's extra rules on
+(``tests/drc/pair_extra.sh``: the partition's configuration written to the
+build folder without its ``extra_rules = false``, run with ``--only drc``
+at ``-j 6``, commit 42d83c3). It passed, 3 of 3 items, 0 markers, "ran 862
+KLayout rules" (590 without the extra rules), in 7,376 s. Its six extra
+groups ran side by side on one thread each; the front-end layer group took
+93 minutes and the abutted-tie latch-up group (LU.c, LU.c1) 118 minutes,
+the longest. P13's sign-off run stands as the partition's record; P13X adds
+only the drc item.
+
+Run P14 is P13 built again from an empty build folder on a fresh machine
+(``make rx_pair-eco NUM_CORES=4``, commit 3258b87, whose flow files are
+P13's). Each step printed P13's figures: the first round read -0.619 ns
+before its edits and made 474 edits with 712 wires rerouted, the second read
+-0.014 ns before and +0.028 ns after with 3 edits, and both routed with 0
+markers. Sign-off's full run in both modes (``build/signoff/rx_pair``) gives
+SIGNOFF PASS with 29 checks passed, setup +0.02454 ns and hold +0.034001 ns
+(P13: +0.034007 ns), and 115.05 mW on the workload. Its
+``record`` check passed without ``--record``, so ``runs/signoff.csv`` keeps
+P13's row.

@@ -150,6 +150,26 @@ detailed routing. Area is standard cells and memories over the core.
      -
      - 0
      - 50.7%, 49,929 cells, ``pair_eco``
+   * - P13X
+     - rx_pair
+     - 42d83c3
+     - signoff drc on P13 with the kit's extra rules on
+     -
+     -
+     -
+     -
+     - 0 (862 rules)
+     - ``pair_eco``
+   * - P14
+     - rx_pair
+     - 3258b87
+     - P13 built again from an empty build folder, full sign-off
+     - +0.025 (sign-off)
+     - 0
+     - +0.034 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS, ``pair_eco``
    * - T1
      - viterbo_rx
      - 3db0049
@@ -210,6 +230,46 @@ detailed routing. Area is standard cells and memories over the core.
      - 0
      - 0 router markers; drc extra rules not ended
      - strip 24.9%, 9,752 cells, ``top_route``
+   * - T10F
+     - viterbo_rx
+     - 42d83c3
+     - T10, full sign-off again
+     - +0.175 (sign-off)
+     - 0
+     - +0.083 (sign-off)
+     - 0
+     - main rules and four extra groups 0; two extra groups not ended
+     - ``top_route``
+   * - T11A
+     - viterbo_rx
+     - 1b936dd
+     - T10 built again from an empty build folder on P14's views, ECO with the first fill trim, full sign-off
+     - +0.175 (sign-off)
+     - 0
+     - +0.083 (sign-off)
+     - 0
+     - 1 marker (NW.b), 862 rules
+     - SIGNOFF OPEN (drc), ``top_route``
+   * - T11
+     - viterbo_rx
+     - ac994cf
+     - T11A with the fill trim's row ends aligned
+     - +0.244 (ECO, flow extraction)
+     -
+     - +0.073 (ECO)
+     - 0
+     - 0 router markers
+     - 34,739 fill cells of 302,020 kept, ``top_route``
+   * - T11F
+     - viterbo_rx
+     - ac994cf
+     - T11, full sign-off in both modes
+     - +0.175 (sign-off)
+     - 0
+     - +0.083 (sign-off)
+     - 0
+     - 0 markers, 862 rules (main and extra)
+     - SIGNOFF PASS, ``top_route``
    * - M1
      - both
      - e26fef0

@@ -53,14 +53,9 @@ step latency python3 tests/latency/check.py --log "$out/viterbo_rx/bench/run.tes
 step flat-timing make --no-print-directory flat-timing NUM_CORES="$threads"
 step clock-insertion make --no-print-directory flat-insertion NUM_CORES="$threads"
 step flat-fails-on-bad-input make --no-print-directory flat-check-demo NUM_CORES="$threads"
-# the stand-in for the top's drc extra rules (see signoff/pending): signoff's
-# drc on the partition with its extra rules on, then the kit's extra-rule
-# deck on the top's GDS with the partitions and memories emptied, in ten
-# slices side by side, and that check once on a bad input
+# signoff's drc on the partition with the kit's extra rules on, which its
+# own sign-off leaves out over 10,000 cells
 step rx_pair-extra-drc tests/drc/pair_extra.sh -j "$threads" --out build/drc/rx_pair_signoff
-step viterbo_rx-extra-drc tests/drc/extra_rules.sh --slices 10 --out build/drc/viterbo_rx_strip \
-    "$top_results/6_final.gds" viterbo_rx rx_pair RM_IHPSG13_2P_256x32_c2_bm_bist
-step extra-drc-fails-on-bad-input tests/drc/extra_rules.sh --demo-bad --out build/drc/demo
 step rx_pair-utilization make --no-print-directory rx_pair-utilization UTILIZATION_DB="$pair_results/6_final.odb"
 step viterbo_rx-utilization make --no-print-directory viterbo_rx-utilization TOP_UTILIZATION_DB="$top_results/6_final.odb"
 

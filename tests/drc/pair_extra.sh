@@ -2,9 +2,10 @@
 # signoff's drc on the partition with the kit's extra rules on: the
 # partition's sign-off configuration, written to the build folder without its
 # [decks] extra_rules = false, run with --only drc. This is signoff's own
-# check; it belongs to the stand-in for the top's extra rules
-# (tests/drc/extra_rules.sh), which checks the top with the partitions
-# emptied.
+# check. The partition's sign-off may leave the kit's extra rules out (over
+# 10,000 cells); the top's drc takes the partition as a black box that
+# passed in that run, so this run is the one that judges the partition's
+# inside by the extra rules.
 #
 #   tests/drc/pair_extra.sh [--out DIR] [-j N]
 

@@ -10,7 +10,7 @@ four copies of the hardened partition `rx_pair` and 18 two-port SRAMs.
 
 ![Routed top level](doc/viterbo_rx_routed.png)
 
-The picture is the routed top after its ECO (run T10): the four
+The picture is the routed top after its ECO (run T11): the four
 partitions as their abstracts along the north,
 and the strip with its buses, the two delay-line memories and the cells
 along the south. It is written by `make viterbo_rx-picture
@@ -19,13 +19,17 @@ PICTURE_DB=build/viterbo_rx/results/ihp-sg13g2/viterbo_rx/eco/6_final.odb`;
 without `RX_PAIR_ABSTRACT_SOURCE=6_final` the rule's prerequisites write the
 placed partition's views over the final ones and synthesize the top again.
 
-**The design is not signed off.** The partition `rx_pair` is: its full
-`signoff run` in both modes gives SIGNOFF PASS on the routed database after
-its two ECO rounds (run P13). The top is routed to GDS with its own ECO, but
-no full `signoff run` of it has ended yet: two groups of the kit's extra DRC
-rules, which run flat on the merged GDS of the whole die, had not ended
-after five hours in any run (see `signoff/pending`). Its other 27 checks
-pass, and levels passes in a run of its own (run T10).
+**Both levels are signed off.** The partition `rx_pair` gives SIGNOFF PASS
+in its full `signoff run` in both modes on the routed database after its two
+ECO rounds (run P13, built again from an empty build folder as run P14 with
+the same figures, hold aside, which reads 6 fs less), and its drc with the
+kit's extra rules on passes as well (run P13X). The top `viterbo_rx` gives SIGNOFF PASS in its full run
+in both modes, drc with the kit's main and extra rules included (run T11F),
+on the layout of run T11, whose ECO keeps fill cells only within 5 um of the
+strip's cells. Until then the top's fill (302,020 cells, 97% of its
+instances) had kept two groups of the extra rules running for over five
+hours in every run, and no run of the top had ended. `signoff/pending` is
+empty.
 
 ## RTL freeze
 
@@ -43,8 +47,8 @@ core. At 52% the outlines become:
 
 The width stays, so the channels and the strip are unchanged, and the
 height drops by 30.24 um (eight rows). The next layout uses these outlines;
-the layouts of runs P13 and T10 still have P8's. The partition's setup miss
-of P8 came from its echo-table memories, which the tree builder clocked 0.5
+the layouts of runs P13, P14, T10 and T11 still have P8's. The partition's
+setup miss of P8 came from its echo-table memories, which the tree builder clocked 0.5
 to 0.7 ns after the flops, and from the hold delay cells that this put on
 their write data. The partition's ECO moves the memory clocks ahead of the
 flops and closes timing without a datapath change (run record *Partition
@@ -56,10 +60,10 @@ ECO rounds*).
 |---|---|---|---|
 | Symbol clock, partition | 7.5 ns, slow corner, max RC, 5% OCV, 0.25 ns uncertainty | setup WNS +0.025 ns, both modes (sign-off) | P13 |
 | Hold, partition | fast corner, min RC, 0.05 ns uncertainty | hold WNS +0.034 ns (sign-off) | P13 |
-| Symbol clock, top | as above, on the partition's Liberty views | setup WNS +0.175 ns at the slow corner, both modes (sign-off) | T10 |
-| Hold, top | as above | hold WNS +0.083 ns (sign-off) | T10 |
-| Flat timing across both levels | as above | setup +0.044 ns slow, hold +0.034 ns fast, `func` and `shift` | P13, T10 |
-| Clock insertion | at most 5.1 ns at every corner | 4.29 ns slow, 2.84 ns typical, 2.00 ns fast (largest, flat) | P13, T10 |
+| Symbol clock, top | as above, on the partition's Liberty views | setup WNS +0.175 ns at the slow corner, both modes (sign-off) | T10, T11F |
+| Hold, top | as above | hold WNS +0.083 ns (sign-off) | T10, T11F |
+| Flat timing across both levels | as above | setup +0.044 ns slow, hold +0.034 ns fast, `func` and `shift` | P13, T10, T11 |
+| Clock insertion | at most 5.1 ns at every corner | 4.29 ns slow, 2.84 ns typical, 2.00 ns fast (largest, flat) | P13, T10, T11 |
 | Memory clock | about 0.7 ns before the flops | all 18 memories 0.36 to 0.69 ns (mean 0.45 ns) before the mean of the `core_clk` flops at the slow corner, flat; the partitions' memories were 0.1 to 0.7 ns after their flops before the ECO | P13, T10 |
 | Throughput | 1 symbol per pair per clock | 1000 per 1000 cycles, slowest pair | bench `workload` |
 | Sample to phase | at most 18 cycles, farthest pair | 17 for every pair | bench `workload` |
@@ -68,11 +72,11 @@ ECO rounds*).
 | Top size | about 11,000 cells | 9,752 placed and routed cells in the strip, size check passes | T10 |
 | Outline | about 3:1 | 5,742.72 x 1,939.14 um (2.96:1) | T1 |
 | Partition utilization | 52% final | 50.7% | P13 |
-| Routing, DRC, LVS, antennas | clean | partition: 0 router markers, DRC main rules (P13; extra rules on P8), LVS and antennas pass; top: 0 router markers, LVS and antennas pass, DRC main rules with 0 markers (T8, T10) and four of six extra groups (T8), two extra groups not ended after five hours | P13, T8, T10 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.18%, top 0.33% (sign-off ir) | P13, T10 |
-| Power | figure only | 115.1 mW a partition on the workload (P13); 485.6 mW for the whole top with the partitions of P8 (T8) | P13, T8 |
+| Routing, DRC, LVS, antennas | clean | partition: 0 router markers, DRC main rules (P14) and extra rules (P13X) with 0 markers, LVS and antennas pass; top: 0 router markers, DRC main and extra rules with 0 markers, LVS and antennas pass | P14, P13X, T11F |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.18%, top 0.33% (sign-off ir) | P13, T11F |
+| Power | figure only | 115.1 mW a partition on the workload (P13); 483.4 mW for the whole top, the partitions counted at that figure (T11F) | P13, T11F |
 | Bench, coverage, mutants, gate-level | bars of `signoff` | pass at both levels; mutants 28 of 30 at the top with the white-box bench (25 without it); gatesim, equivalence and RTL match pass on both final netlists | commit fe9e9e5, P13, T10 |
-| Scan | every chain shifts | partition 977, 977, 977, 974 flops; top 415, 415, 416 (`core_clk`) and 53 (`apb_pclk`) flops | P13, T10 |
+| Scan | every chain shifts | partition 977, 977, 977, 974 flops; top 415, 415, 416 (`core_clk`) and 53 (`apb_pclk`) flops | P13, T10, T11 |
 
 ## Layout of the repository
 
@@ -134,9 +138,10 @@ runs `signoff run` on it, writes its views from the final database, builds
 the top and its ECO, runs `signoff run` on the top, and then the scan shift
 simulation of both final netlists, the reset simulation, the latency check,
 flat timing in sta across both levels at the slow and fast corners in both
-modes, the clock insertion at every corner, and the utilization of each
-level. Only SIGNOFF PASS at both levels signs the design off; the misses
-stand in `signoff/pending`. The partition's run must end before the top's,
+modes, the clock insertion at every corner, signoff's drc on the partition
+with the kit's extra rules on (`tests/drc/pair_extra.sh`), and the
+utilization of each level. Only SIGNOFF PASS at both levels signs the design
+off; the misses stand in `signoff/pending`. The partition's run must end before the top's,
 whose lvs and levels checks read it.
 
 Each stage keeps a sha256 of its inputs and reruns only when they change.
@@ -151,10 +156,10 @@ bad input.
 
 | Script | What it checks | Last result |
 |---|---|---|
-| `tests/scan/run.sh` | a marker and a pattern through every scan chain of a final netlist, in Icarus | all 20 chains pass (runs P13, T10) |
+| `tests/scan/run.sh` | a marker and a pattern through every scan chain of a final netlist, in Icarus | all 20 chains pass (runs P13, T10, T11) |
 | `tests/reset/run.sh` | no output of either level is X or Z after reset, in four-state Icarus | pass |
 | `tests/latency/check.py` | each pair's sample-to-phase latency and transmit arrival from the workload run | 17 cycles, arrival 3, every pair |
-| `tests/timing/flat.sh timing` | both levels timed flat in sta, slow and fast, `func` and `shift` | passes: setup +0.044 ns at slow `func`, hold +0.034 ns at fast, no unannotated net (runs P13, T10) |
-| `tests/timing/flat.sh insertion` | clock insertion to every flop and memory of both levels against 5.1 ns | passes: largest 4.29 ns slow, 2.84 ns typical, 2.00 ns fast (runs P13, T10) |
+| `tests/timing/flat.sh timing` | both levels timed flat in sta, slow and fast, `func` and `shift` | passes: setup +0.044 ns at slow `func`, hold +0.034 ns at fast, no unannotated net (runs P13, T10, T11) |
+| `tests/timing/flat.sh insertion` | clock insertion to every flop and memory of both levels against 5.1 ns | passes: largest 4.29 ns slow, 2.84 ns typical, 2.00 ns fast (runs P13, T10, T11) |
 | `tests/timing/bus_segments.*` | delay into and out of every bus station | all 28 stations positive (run T8) |
 | `flow/scripts/utilization.tcl`, `flow/viterbo_rx/strip_utilization.tcl` | utilization of each level | partition 50.7%, strip 24.9% (runs P13, T10) |
