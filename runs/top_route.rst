@@ -339,6 +339,10 @@ minutes. From its report.json:
      - pass, 44,497 instances, 10,034 nets and 242 ports compared
 
 The drc row of ``signoff/pending`` had nothing under it and was taken out.
+The same command run again at commit 1ee6406, with ``signoff/pending``
+empty, gave SIGNOFF PASS with 30 checks passed and the same figures, drc
+ending 1,640 s after the run's start, and without the note on the pending
+row.
 T11F recorded the top's figures in ``runs/signoff.csv`` (``--record``). On
 T11's final databases the project's own checks gave T10's figures again:
 the scan shift simulation passes all 20 chains (1,057 shift cycles, 16,919
