@@ -190,3 +190,11 @@ SIGNOFF PASS with 29 checks passed, setup +0.02454 ns and hold +0.034001 ns
 (P13: +0.034007 ns), and 115.05 mW on the workload. Its
 ``record`` check passed without ``--record``, so ``runs/signoff.csv`` keeps
 P13's row.
+
+Run P14X is ``tests/drc/pair_extra.sh -j 6`` on P14 (started at commit
+3258b87). signoff's drc with the kit's extra rules on passed, 3 of 3
+items, "ran 862 KLayout rules", 0 markers, 7,644 s after its start; the
+abutted-tie latch-up group was again the last to end. The script's own
+closing lines did not run: its file was edited while it ran, and bash,
+which reads a script as it goes, stopped on the changed text (exit 2) after
+signoff had printed its result. The result above is signoff's own output.

@@ -170,6 +170,16 @@ detailed routing. Area is standard cells and memories over the core.
      - 0
      - 0
      - SIGNOFF PASS, ``pair_eco``
+   * - P14X
+     - rx_pair
+     - 3258b87
+     - signoff drc on P14 with the kit's extra rules on
+     -
+     -
+     -
+     -
+     - 0 (862 rules)
+     - ``pair_eco``
    * - T1
      - viterbo_rx
      - 3db0049

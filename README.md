@@ -23,7 +23,7 @@ placed partition's views over the final ones and synthesize the top again.
 in its full `signoff run` in both modes on the routed database after its two
 ECO rounds (run P13, built again from an empty build folder as run P14 with
 the same figures, hold aside, which reads 6 fs less), and its drc with the
-kit's extra rules on passes as well (run P13X). The top `viterbo_rx` gives SIGNOFF PASS in its full run
+kit's extra rules on passes as well (runs P13X, P14X). The top `viterbo_rx` gives SIGNOFF PASS in its full run
 in both modes, drc with the kit's main and extra rules included (run T11F),
 on the layout of run T11, whose ECO keeps fill cells only within 5 um of the
 strip's cells. Until then the top's fill (302,020 cells, 97% of its
@@ -72,7 +72,7 @@ ECO rounds*).
 | Top size | about 11,000 cells | 9,752 placed and routed cells in the strip, size check passes | T10 |
 | Outline | about 3:1 | 5,742.72 x 1,939.14 um (2.96:1) | T1 |
 | Partition utilization | 52% final | 50.7% | P13 |
-| Routing, DRC, LVS, antennas | clean | partition: 0 router markers, DRC main rules (P14) and extra rules (P13X) with 0 markers, LVS and antennas pass; top: 0 router markers, DRC main and extra rules with 0 markers, LVS and antennas pass | P14, P13X, T11F |
+| Routing, DRC, LVS, antennas | clean | partition: 0 router markers, DRC main rules (P14) and extra rules (P13X, P14X) with 0 markers, LVS and antennas pass; top: 0 router markers, DRC main and extra rules with 0 markers, LVS and antennas pass | P14, P14X, T11F |
 | Static IR drop | 2.0% partition, 1.0% top | partition 0.18%, top 0.33% (sign-off ir) | P13, T11F |
 | Power | figure only | 115.1 mW a partition on the workload (P13); 483.4 mW for the whole top, the partitions counted at that figure (T11F) | P13, T11F |
 | Bench, coverage, mutants, gate-level | bars of `signoff` | pass at both levels; mutants 28 of 30 at the top with the white-box bench (25 without it); gatesim, equivalence and RTL match pass on both final netlists | commit fe9e9e5, P13, T10 |
