@@ -27,3 +27,8 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# outline at 52% utilization of the partition's core
+[[goal]]
+figure = "die_area_um2"
+max = 2178400

@@ -70,3 +70,8 @@ max = 18
 [[goal]]
 figure = "bench_tx_arrival_spread_cycles"
 max = 0
+
+# die over the four partitions at 52% utilization, the channels and the strip
+[[goal]]
+figure = "die_area_um2"
+max = 10962300
