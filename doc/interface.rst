@@ -1,10 +1,15 @@
 Viterbo-RX interface
 ====================
 
-This document gives what is seen at the ports of ``viterbo_rx`` and of its
-partition ``rx_pair``, and at the APB registers. The arithmetic behind the
-outputs is in the datapath specification (see *Viterbo-RX datapath*). Every
-number that a testbench needs is given here or there, once.
+Viterbo-RX receives the four pairs of a long-reach Ethernet PHY. The top
+level ``viterbo_rx`` takes two T/2 samples of each pair from the AFE in each
+symbol clock, sends the ADC phase command back, and hands final decisions and
+pair status to the PCS. Its registers sit behind an APB3 slave. Each pair is
+detected in its own copy of the partition ``rx_pair``. This document gives
+what is seen at the ports of both levels and at the registers, so that either
+level can be verified from it. The arithmetic behind the outputs is in
+*Viterbo-RX datapath*. The numbers that a testbench needs are given here or
+there, once.
 
 Conventions
 -----------
@@ -12,190 +17,380 @@ Conventions
 A symbol is one bit, with 1 for +1 and 0 for -1. Samples, errors and
 coefficients are two's complement. Edges are rising edges of ``core_clk``.
 Edge 0 is the first edge at which ``core_rst_n`` is sampled high after a core
-reset, and every cycle count below is counted in those edges. An input that
-changes after edge *k*-1 and is stable before edge *k* is captured at edge
-*k*. An output that a register updates at edge *k* is read after edge *k*.
+reset, and cycle counts at the top are counted in those edges. An input
+that changes after edge *k* - 1 and is stable before edge *k* is captured at
+edge *k*. An output that a register updates at edge *k* is read after edge
+*k*.
+
+At the partition's own ports the edges are counted the same way from its
+``rst_n``. Inside ``viterbo_rx`` the partition's edge 0 is the top's edge 2,
+and the partition's cycle *q*, counted from 0 at the first edge that its
+registers see out of reset, is the top's edge *q* + 4.
+
+APB edges are rising edges of ``apb_pclk``. The setup phase of an access
+begins at the edge before the one that samples ``apb_psel`` high, and its
+edges are counted from there, so the first edge that samples ``apb_psel`` is
+edge 1.
 
 Top-level ports
 ---------------
 
+The AFE and PCS inputs go straight into registers and the AFE and PCS
+outputs come straight from registers. The reset value is what an output shows from
+the moment its reset is asserted until live data reaches it.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 8 10 62
+   :widths: 19 6 6 13 9 47
 
    * - Port
      - Dir
-     - Edge
-     - Function
+     - Width
+     - Clock
+     - Reset
+     - Meaning
    * - ``core_clk``
      - in
-     - west
-     - symbol clock, 133.33 MHz (7.5 ns)
+     - 1
+     -
+     -
+     - symbol clock, 133.33 MHz (7.5 ns), west edge
    * - ``core_rst_n``
      - in
-     - west
-     - core reset, asserted low, asynchronous assertion
-   * - ``afe_sample[79:0]``
+     - 1
+     - asynchronous
+     -
+     - core reset, asserted low, see Resets
+   * - ``afe_sample``
      - in
-     - west
-     - two T/2 samples a pair; pair *p* at bits 20p+19 to 20p, early sample
-       in bits 20p+9 to 20p, late sample in bits 20p+19 to 20p+10, 10 bits
-       signed each
-   * - ``afe_tx_symbol[3:0]``
+     - 80
+     - ``core_clk``
+     -
+     - two T/2 samples of each pair, 10 bits each. Pair *p* is in bits
+       20p+19 to 20p, with the early sample in bits 20p+9 to 20p and the
+       late sample in bits 20p+19 to 20p+10
+   * - ``afe_tx_symbol``
      - out
-     - west
+     - 4
+     - ``core_clk``
+     - 0
      - transmit symbols to the AFE, bit *p* for pair *p*
-   * - ``afe_phase[11:0]``
+   * - ``afe_phase``
      - out
-     - west
-     - ADC sampling phase command, unsigned, 4096 steps per symbol period,
-       a larger value samples later
-   * - ``pcs_tx_symbol[3:0]``
+     - 12
+     - ``core_clk``
+     - 0
+     - ADC sampling phase, unsigned, 4096 steps per symbol period. A larger
+       value samples later
+   * - ``pcs_tx_symbol``
      - in
-     - east
+     - 4
+     - ``core_clk``
+     -
      - transmit symbols from the PCS, bit *p* for pair *p*
-   * - ``pcs_rx_decision[3:0]``
+   * - ``pcs_rx_decision``
      - out
-     - east
-     - final decisions after deskew, bit *p* for pair *p*
+     - 4
+     - ``core_clk``
+     - 0
+     - final decisions after the deskew, bit *p* for pair *p*
    * - ``pcs_rx_valid``
      - out
-     - east
-     - 1 when all four pairs are ready
-   * - ``pcs_pair_status[7:0]``
+     - 1
+     - ``core_clk``
+     - 0
+     - 1 when the four ready bits that ``pcs_pair_status`` carries at the
+       same edge are all 1
+   * - ``pcs_pair_status``
      - out
-     - east
-     - bits 2p+1 and 2p are the far-echo ready and ready bits of pair *p*
+     - 8
+     - ``core_clk``
+     - 0
+     - bit 2p is ready and bit 2p+1 is far-echo ready of pair *p*, for the
+       decision on ``pcs_rx_decision[p]`` at the same edge
    * - ``apb_pclk``
      - in
-     - south
-     - APB clock, 50 MHz, asynchronous to ``core_clk``
+     - 1
+     -
+     -
+     - APB clock, 50 MHz (20 ns), asynchronous to ``core_clk``
    * - ``apb_presetn``
      - in
-     - south
-     - APB reset, asserted low, asynchronous assertion
-   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - 1
+     - asynchronous
+     -
+     - APB reset, asserted low, see Resets
+   * - ``apb_psel``
      - in
-     - south
-     - APB3 control
-   * - ``apb_paddr[11:0]``
+     - 1
+     - ``apb_pclk``
+     -
+     - APB select
+   * - ``apb_penable``
      - in
-     - south
-     - byte address, bits 1:0 ignored
-   * - ``apb_pwdata[31:0]``
+     - 1
+     - ``apb_pclk``
+     -
+     - not used, because the slave follows the access phase from its own
+       state
+   * - ``apb_pwrite``
      - in
-     - south
-     - write data
-   * - ``apb_prdata[31:0]``
+     - 1
+     - ``apb_pclk``
+     -
+     - 1 for a write
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``apb_pclk``
+     -
+     - byte address. Bits 1:0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``apb_pclk``
+     -
+     - write data. Bits 31:16 are ignored, since no field lies above bit 15
+   * - ``apb_prdata``
      - out
-     - south
-     - read data, valid while ``apb_pready`` is 1 in the access phase
+     - 32
+     - ``apb_pclk``
+     - 0
+     - data of the last read that completed without error. It is valid with
+       ``apb_pready`` in a read and holds its value otherwise
    * - ``apb_pready``
      - out
-     - south
-     - transfer done
+     - 1
+     - ``apb_pclk``
+     - 0
+     - 1 for exactly one cycle at the end of each access, and 0 between
+       accesses
    * - ``apb_pslverr``
      - out
-     - south
-     - transfer failed and was not performed
+     - 1
+     - ``apb_pclk``
+     - 0
+     - 1 together with ``apb_pready`` when the access failed because of a
+       core reset, and 0 otherwise
    * - ``scan_en``
      - in
-     - south
+     - 1
+     - static
+     -
      - scan shift enable, 0 in functional mode
    * - ``test_mode``
      - in
-     - south
-     - test mode, 0 in functional mode; bypasses the reset synchronizers
-   * - ``scan_in[19:0]``
+     - 1
+     - static
+     -
+     - test mode, 0 in functional mode. At 1 it bypasses the reset
+       synchronizers of both levels
+   * - ``scan_in``
      - in
-     - south
-     - scan chain inputs; bit 4p+j is ``scan_in[j]`` of pair *p*, bits 18
-       to 16 are the top's ``core_clk`` chains and bit 19 its ``apb_pclk``
-       chain
-   * - ``scan_out[19:0]``
+     - 20
+     - see Scan
+     -
+     - scan chain inputs
+   * - ``scan_out``
      - out
-     - south
-     - scan chain outputs, numbered as ``scan_in``
+     - 20
+     - see Scan
+     - last flop
+     - scan chain outputs, numbered as ``scan_in``. Each carries the last
+       flop of its chain, and the RTL ties them to 0
 
-Before the scan chains are stitched, ``scan_out`` is tied low in the RTL.
+The slave does not check ``apb_penable``. An access starts when ``apb_psel``
+is sampled high while the slave is idle, and the master must hold
+``apb_psel``, ``apb_pwrite``, ``apb_paddr`` and ``apb_pwdata`` until
+``apb_pready`` as APB requires. The slave copies them at edge 1.
+
+Scan
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``scan_in`` and ``scan_out``
+     - Chains
+     - Clock
+   * - 4p+3 to 4p
+     - the four chains of pair *p*
+     - ``core_clk``
+   * - 18 to 16
+     - the top's own chains
+     - ``core_clk``
+   * - 19
+     - the top's own chain
+     - ``apb_pclk``
+
+Shift runs with ``scan_en`` and ``test_mode`` at 1. The chain lengths come
+with the netlist (*Viterbo-RX integration notes*, Scan).
 
 Partition ports
 ---------------
 
-Every port of ``rx_pair`` is on its south edge and, apart from the clock,
-reset and scan ports, is registered inside the partition next to its pin.
+All ports of ``rx_pair`` are on its south edge. Apart from the clock, the
+reset and the scan ports, each port is registered inside the partition next
+to its pin. Symbol *n* is the one whose sample the partition captures at
+edge *n*.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 8 68
+   :widths: 17 6 6 11 8 52
 
    * - Port
      - Dir
-     - Function
+     - Width
+     - Clock
+     - Reset
+     - Meaning
    * - ``clk``
      - in
+     - 1
+     -
+     -
      - symbol clock
    * - ``rst_n``
      - in
-     - reset, asserted low; synchronized inside the partition
-   * - ``smp_sample[19:0]``
+     - 1
+     - asynchronous
+     -
+     - partition reset, asserted low, released through the partition's own
+       synchronizer
+   * - ``smp_sample``
      - in
-     - late sample in bits 19 to 10, early sample in bits 9 to 0
-   * - ``tx_symbol[3:0]``
+     - 20
+     - ``clk``
+     -
+     - late sample in bits 19:10, early sample in bits 9:0
+   * - ``tx_symbol``
      - in
-     - bit 0 is the own pair's transmit symbol, bits 1 to 3 the next three
+     - 4
+     - ``clk``
+     -
+     - bit 0 is the pair's own transmit symbol, bits 1 to 3 the next three
        pairs in cyclic order
    * - ``fe_symbol``
      - in
+     - 1
+     - ``clk``
+     -
      - own transmit symbol delayed by the pair's far-echo delay
    * - ``fe_valid``
      - in
-     - 1 when the far-echo window holds only symbols sent since the core
-       reset
-   * - ``cfg_sel``, ``cfg_write``
+     - 1
+     - ``clk``
+     -
+     - far-echo valid ``v(k)``, 1 when the 16 symbols of the far-echo
+       window were all sent since the core reset (see Latency at the
+       ports)
+   * - ``cfg_sel``
      - in
-     - config bus request and direction
-   * - ``cfg_addr[8:0]``
+     - 1
+     - ``clk``
+     -
+     - config request, one cycle for each request
+   * - ``cfg_write``
      - in
+     - 1
+     - ``clk``
+     -
+     - 1 for a write, 0 for a read
+   * - ``cfg_addr``
+     - in
+     - 9
+     - ``clk``
+     -
      - byte offset in the partition's register window
-   * - ``cfg_wdata[15:0]``
+   * - ``cfg_wdata``
      - in
+     - 16
+     - ``clk``
+     -
      - write data
-   * - ``cfg_rdata[15:0]``
+   * - ``cfg_rdata``
      - out
-     - read data
-   * - ``ted_error[10:0]``
+     - 16
+     - ``clk``
+     - 0
+     - data of the last read, held until the next read
+   * - ``ted_error``
      - out
-     - timing error of the current symbol
+     - 11
+     - ``clk``
+     - 0
+     - timing error ``te(n)`` of symbol *n*, from edge *n* + 9
    * - ``ted_decision``
      - out
-     - tentative decision of the same symbol
+     - 1
+     - ``clk``
+     - 0
+     - tentative decision ``a(n)`` of the same symbol
    * - ``dec_symbol``
      - out
-     - final decision
-   * - ``sts_ready``, ``sts_fe_ready``
+     - 1
+     - ``clk``
+     - 0
+     - final decision ``d(n)``, from edge *n* + 39
+   * - ``sts_ready``
      - out
-     - ready and far-echo ready of the symbol on ``dec_symbol``
-   * - ``scan_en``, ``scan_mode``
+     - 1
+     - ``clk``
+     - 0
+     - readiness of the symbol on ``dec_symbol``
+   * - ``sts_fe_ready``
+     - out
+     - 1
+     - ``clk``
+     - 0
+     - ``v(n)`` of the symbol on ``dec_symbol``
+   * - ``scan_en``
      - in
-     - scan shift enable and test mode (synchronizer bypass)
-   * - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - in, out
+     - 1
+     - static
+     -
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     -
+     - test mode, bypasses the partition's reset synchronizer
+   * - ``scan_in``
+     - in
+     - 4
+     - ``clk``
+     -
      - the partition's four scan chains
+   * - ``scan_out``
+     - out
+     - 4
+     - ``clk``
+     - last flop
+     - chain outputs, tied to 0 in the RTL
 
 The top connects ``tx_symbol[j]`` of pair *p* to the symbol of pair
 (*p* + *j*) mod 4, so pair C (p = 2) receives C, D, A and B in that order.
-Instances ``u_pair_a`` to ``u_pair_d`` are pairs 0 to 3.
+Instances ``u_pair_a`` to ``u_pair_d`` are pairs 0 to 3, and each
+partition's ``rst_n`` is the top's synchronized core reset.
 
 Config bus timing
 ~~~~~~~~~~~~~~~~~
 
-A request is one cycle with ``cfg_sel`` high, and a longer pulse performs
-it again. ``cfg_addr[1:0]`` is always 0. The partition captures ``cfg_sel``,
-``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` at edge *k*. A write is performed at edge *k* + 1. A read
-samples the register at edge *k* + 1 and drives the value on ``cfg_rdata``
-from edge *k* + 2 until the next read. An address with no register reads 0
-and ignores writes. The bus carries at most one request every four cycles.
+A request is one cycle with ``cfg_sel`` high, and a longer pulse performs it
+again in each cycle. The partition captures ``cfg_sel``, ``cfg_write``,
+``cfg_addr`` and ``cfg_wdata`` at edge *k*.
+
+* A write is performed at edge *k* + 1.
+* A read samples the register at edge *k* + 1, so it returns the value as
+  held after edge *k*. The value is on ``cfg_rdata`` from edge *k* + 2 until
+  the next read.
+* An offset with no register, or with bits 1:0 not 0, reads 0 and ignores
+  writes.
+
+The partition takes a request in each cycle, and a read directly after a
+write of the same register returns the written value. The top sends
+``cfg_addr[1:0]`` as 0 and at most one request for each APB access.
 
 Latency at the ports
 --------------------
@@ -216,208 +411,407 @@ edge *k* reaches the last register at edge *k* + count - 1, and what
      - 17
    * - ``pcs_tx_symbol`` to ``afe_tx_symbol``
      - 2
-   * - ``pcs_tx_symbol`` to every partition's transmit register
+   * - ``pcs_tx_symbol`` to each partition's transmit register
      - 3 (east input, transmit station, partition input)
    * - partition ``dec_symbol`` to ``pcs_rx_decision``
-     - 3 plus the pair's deskew delay
+     - 3 plus the pair's ``DESKEW_p``
    * - delay-line output to the partition's far-echo register
      - 2 (far-echo station, partition input)
 
 The transmit symbol captured by the partitions at edge *k* therefore left on
-``afe_tx_symbol`` at edge *k* - 1.
-
-Resets
-------
-
-``core_rst_n`` and ``apb_presetn`` are asserted asynchronously and released
-through a two-flop synchronizer in their own domain. Each partition releases
-its own reset through a second two-flop synchronizer, two edges after the
-top. With ``test_mode`` (``scan_mode`` in the partition) at 1 the
-synchronizers are bypassed.
-
-After a core reset released before edge 0, top registers first leave their
-reset values at edge 2 and partition registers at edge 4. The partition's
-cycle *q* is edge *q* + 4.
-
-Core reset alone
-~~~~~~~~~~~~~~~~
-
-A core reset clears every core register, in the top and in the partitions.
-While it is asserted and until the outputs are driven again from live data,
-every AFE and PCS output is 0. The echo tables and the delay line keep their
-contents, which are treated as unknown, and so do the read-data registers of
-the memory wrappers.
-
-After the reset each partition clears its four echo tables in partition
-cycles 0 to 255 and reports ``sts_ready`` = 0 for every symbol captured
-before partition cycle 264. The far-echo symbols stay invalid until enough
-symbols have been written since the reset (see *Viterbo-RX datapath*, far
-echo). All configuration returns to its reset value.
-
-``core_rst_n`` also sets a flag in the APB domain asynchronously. Every APB
-access that overlaps a core reset, from its setup phase to its last cycle,
-ends with ``apb_pslverr`` = 1 and is not performed. ``apb_pslverr`` = 1
-always means that the access was not performed. Because the APB side sees
-the end of a core reset through two-flop synchronizers in both domains, an
-access whose setup phase begins within five ``apb_pclk`` cycles after
-``core_rst_n`` rises may also end with ``apb_pslverr`` = 1. The setup phase
-begins at the ``apb_pclk`` edge before the one that samples ``apb_psel``
-high. An access may complete without
-error when ``core_rst_n`` falls within four ``apb_pclk`` cycles before the
-edge that ends it, and it was then performed before the reset, which clears
-its effect.
-
-After its reset the core performs a request only after it has seen the
-request low and the APB side has cleared its core-reset flag, so a request
-raised before or during the reset is never performed late.
-
-APB reset alone
-~~~~~~~~~~~~~~~
-
-An APB reset clears the APB slave and the APB half of the handshake. The
-core keeps running with its configuration. An access in flight at an APB
-reset is performed in full or not at all, and its acknowledge never
-completes a later access. The first access after the reset is performed
-normally.
+``afe_tx_symbol`` at edge *k* - 1. The partition captures ``fe_symbol`` with
+the matching transmit symbol: ``f(k) = b(k - D)`` for all ``k >= D + 12``
+and ``v(k) = 1`` exactly when ``k >= D + 27``, with *D* the pair's
+``FE_DELAY_p`` since the core reset (*Viterbo-RX datapath*, Far echo). A
+symbol captured at edge *n* reaches the PCS at edge *n* + 42 +
+``DESKEW_p``, so after a core reset ``pcs_rx_valid`` and the ready bits rise
+at edge 310, and the far-echo ready bit of pair *p* at edge *D* + 69, both
+with ``DESKEW_p`` = 0.
 
 APB access
 ----------
 
-The slave is APB3 with wait states. An access takes ``apb_pready`` low until
-the core has performed it. ``apb_pready`` is sampled high at the sixth rising
-edge after the setup phase begins for a top register, and at the eighth for a
-partition register. ``apb_pslverr`` is 1 only for an access that
-overlaps a core reset. An address with no register reads 0, ignores writes
-and completes without error.
+The slave is APB3 with wait states. It holds ``apb_pready`` low until the
+core has performed the access. A partition access is acknowledged only after
+the partition has performed it, so a write to a partition register is in
+place before its ``apb_pready``. One access is in the core at a time, and the
+slave raises the request of the next one only once the core has dropped the
+acknowledge of the last. With ``apb_pclk`` at 20 ns and ``core_clk`` at
+7.5 ns, ``apb_pready`` is sampled high at these edges:
 
-Two requests never meet inside the core, because the handshake allows one
-access at a time.
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Two or more idle cycles before it
+     - One idle cycle
+     - No idle cycle
+   * - top register, or an address without a register below 0x800
+     - 6
+     - 6 or 7
+     - 7 or 8
+   * - partition register, or an offset without a register in a window
+     - 8 or 9
+     - 8 or 9
+     - 9 or 10
+   * - an access that begins while the APB side holds the core-reset flag
+     - 2, with ``apb_pslverr``
+     - 2, with ``apb_pslverr``
+     - 2, with ``apb_pslverr``
+
+An idle cycle is an ``apb_pclk`` cycle with ``apb_psel`` low between the edge
+that ends one access and the setup phase of the next. Where two counts are
+given, the phase of the two clocks decides. For a partition access it is 8
+when the first ``core_clk`` edge after edge 1 comes within 5 ns of it. The
+first access after an APB reset takes up to four cycles more.
+
+``apb_pslverr`` is 1 only for an access that meets a core reset (see Core
+reset alone). An address without a register reads 0, ignores writes and
+completes without error.
 
 Register map
 ------------
 
-Top registers are 32 bits wide. Partition registers are 16 bits wide and
-read as zero-extended words. Bits that no field lists read 0 and ignore
-writes. Each stage of the timing loop uses ``TIMING_CTRL`` as held after the
-previous edge. Pair *p*'s window starts at 0x800 + 0x200 *p*.
+Top registers are 32 bits wide. Partition registers are 16 bits wide and read
+as zero-extended words. Bits that no field lists read 0 and ignore writes.
+The map is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte address
+     - Content
+   * - 0x000 to 0x02C
+     - top registers
+   * - 0x030 to 0x7FC
+     - no register
+   * - 0x800 + 0x200 *p* to 0x9FC + 0x200 *p*
+     - window of pair *p*, offset = address - 0x800 - 0x200 *p*
 
 Top registers
 ~~~~~~~~~~~~~
 
+All top registers are in the core domain. A write takes effect at one core
+edge, and each stage of the timing loop uses ``TIMING_CTRL`` as held after
+the edge before it.
+
 .. list-table::
    :header-rows: 1
-   :widths: 10 18 8 14 50
+   :widths: 9 15 8 7 13 48
 
-   * - Offset
-     - Name
+   * - Address
+     - Register
+     - Bits
      - Access
      - Reset
-     - Fields
+     - Meaning
    * - 0x000
      - ``ID``
+     - 31:0
      - RO
      - 0x5652_0001
      - identification
    * - 0x004
      - ``TIMING_CTRL``
+     - 0
      - RW
-     - 0x0000_A2F1
-     - [0] loop enable, [7:4] pair mask, [11:8] proportional shift
-       ``kp``, [15:12] integral shift ``ki``
+     - 1
+     - loop enable. At 0 the correlation of each pair is 0, so the integral
+       stops and the phase keeps moving by the integral in each cycle
+   * -
+     -
+     - 7:4
+     - RW
+     - 0xF
+     - pair mask, bit *p* for pair *p*. A write also sets the scale *K* from
+       the number of bits set (0 for none)
+   * -
+     -
+     - 11:8
+     - RW
+     - 2
+     - proportional shift ``kp``
+   * -
+     -
+     - 15:12
+     - RW
+     - 0xA
+     - integral shift ``ki``
    * - 0x008
      - ``PHASE``
+     - 11:0
      - RO
      - 0
-     - [11:0] current ``afe_phase``
+     - ``afe_phase`` at one edge during the access
    * - 0x00C
      - ``PAIR_STATUS``
+     - 3:0
      - RO
      - 0
-     - [3:0] ready and [7:4] far-echo ready of pairs A to D, the same
-       values that ``pcs_pair_status`` carries at the same edge
+     - ready bits of pairs A to D, as ``pcs_pair_status`` bits 6, 4, 2, 0
+       carry them at one edge during the access
+   * -
+     -
+     - 7:4
+     - RO
+     - 0
+     - far-echo ready bits of pairs A to D, as ``pcs_pair_status`` bits 7,
+       5, 3, 1
    * - 0x010 + 4p
      - ``DESKEW_p``
+     - 3:0
      - RW
      - 0
-     - [3:0] decision delay of pair *p* in cycles
+     - decision delay of pair *p* in cycles
    * - 0x020 + 4p
      - ``FE_DELAY_p``
+     - 11:0
      - RW
      - 32
-     - [11:0] far-echo delay of pair *p* in symbols; bits 11:0 of the write
-       data, read as unsigned, are clamped to 32 to 4000
+     - far-echo delay *D* of pair *p* in symbols. Bits 11:0 of the write
+       data, read as unsigned, are clamped to 32 to 4000, and the register
+       reads back the clamped value (a write of 5 reads 32)
+
+The whole ``TIMING_CTRL`` word resets to 0x0000_A2F1, and the scale *K* to
+64, the value for four pairs.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
 
 Offsets are within the pair's window and are the values on ``cfg_addr``.
+All partition registers return to their reset values in the partition's
+reset. Offsets not
+listed (0x014 to 0x03C, 0x060 to 0x07C with 8 FFE taps, 0x0A4 to 0x0BC and
+0x1C0 to 0x1FC) have no register.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 8 10 52
+   :widths: 15 15 7 7 9 47
 
    * - Offset
-     - Name
+     - Register
+     - Bits
      - Access
      - Reset
-     - Fields
+     - Meaning
    * - 0x000
      - ``PAIR_CTRL``
+     - 0
      - RW
-     - 0x003F
-     - adaptation enables: [0] FFE, [1] echo, [2] NEXT, [3] far echo,
-       [4] DFE; [5] main-tap hold enable
+     - 1
+     - FFE adaptation enable
+   * -
+     -
+     - 1
+     - RW
+     - 1
+     - echo adaptation enable
+   * -
+     -
+     - 2
+     - RW
+     - 1
+     - NEXT adaptation enable
+   * -
+     -
+     - 3
+     - RW
+     - 1
+     - far-echo adaptation enable
+   * -
+     -
+     - 4
+     - RW
+     - 1
+     - DFE adaptation enable
+   * -
+     -
+     - 5
+     - RW
+     - 1
+     - main-tap hold enable
    * - 0x004
      - ``STEP``
+     - 3:0
      - RW
-     - 0x6A86
-     - step shifts: [3:0] FFE, [7:4] echo, [11:8] NEXT, [15:12] DFE
+     - 6
+     - FFE step shift
+   * -
+     -
+     - 7:4
+     - RW
+     - 8
+     - echo step shift
+   * -
+     -
+     - 11:8
+     - RW
+     - 0xA
+     - NEXT step shift
+   * -
+     -
+     - 15:12
+     - RW
+     - 6
+     - DFE step shift
    * - 0x008
      - ``STEP_FE``
+     - 3:0
      - RW
-     - 0x0009
-     - [3:0] far-echo step shift
+     - 9
+     - far-echo step shift
    * - 0x00C
      - ``HOLD_AFTER``
+     - 15:0
      - RW
      - 0x1000
-     - symbols after ready until the FFE main tap is held
+     - ready symbols after which the timing error starts and, with
+       ``PAIR_CTRL[5]``, the main tap is held
    * - 0x010
      - ``STATUS``
+     - 0
      - RO
      - 0
-     - [0] ready, [1] far-echo ready, [2] main tap held
+     - ready, of the symbol captured at the same edge as the request
+   * -
+     -
+     - 1
+     - RO
+     - 0
+     - far-echo ready ``v(k)`` of that symbol
+   * -
+     -
+     - 2
+     - RO
+     - 0
+     - main tap held for that symbol
    * - 0x040 + 4k
      - ``FFE_k``
+     - 15:0
      - RW
-     - see datapath
-     - FFE coefficient *k*, k < ``FFE_TAPS``
+     - 0x0800 for k = 3, else 0
+     - FFE coefficient *k*, k = 0 to ``FFE_TAPS`` - 1
    * - 0x080
      - ``DFE_1``
+     - 15:0
      - RW
      - 0
      - DFE lag-1 coefficient
    * - 0x084 + 4(j-3)
      - ``DFE_j``
+     - 15:0
      - RW
      - 0
-     - DFE lag *j* coefficient, j = 3 to 10
+     - DFE lag-*j* coefficient, j = 3 to 10
    * - 0x0C0 + 4k
      - ``FE_k``
+     - 15:0
      - RW
      - 0
      - far-echo coefficient *k*, k = 0 to 15
    * - 0x100 + 0x40(j-1) + 4k
      - ``NEXT_j_k``
+     - 15:0
      - RW
      - 0
-     - NEXT coefficient *k* for ``tx_symbol[j]``, j = 1 to 3
+     - NEXT coefficient *k* for ``tx_symbol[j]``, j = 1 to 3, k = 0 to 15
 
-The echo tables are not visible on the bus. ``STATUS`` reads the state of the
-symbol most recently captured by the partition.
+The echo tables are not on the bus. Coefficients move by LMS while their
+unit's enable is set, so a read returns the value at one edge (see Config
+bus timing), and a later read may differ.
 
-Shared resources
-----------------
+Resets
+------
+
+``core_rst_n`` and ``apb_presetn`` are asserted asynchronously and released
+through a two-flop synchronizer in their own clock domain. Each partition
+releases its ``rst_n`` through a two-flop synchronizer of its own, which
+inside ``viterbo_rx`` is two edges after the top. Top registers therefore
+first leave their reset values at edge 2 and partition registers at edge 4.
+No order between the two resets is needed, but each clock must run for its
+release to take effect. With ``test_mode`` (``scan_mode`` in the partition)
+at 1 the synchronizers are bypassed, and the resets act on the flops
+directly in both directions.
+
+No port accepts a transfer while the logic behind it is in reset. The APB
+slave ignores ``apb_psel`` in an APB reset, an access that meets a core
+reset ends with ``apb_pslverr``, and the partition drops any request that
+its input register would capture before its edge 2.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset clears all core registers of the top and of the four
+partitions at once. The AFE and PCS outputs are 0 from the moment
+``core_rst_n`` falls until live data reaches them, and ``afe_phase`` starts
+again from 0. All configuration registers return to their reset values. The
+echo tables and the delay line keep their contents, which are treated as
+unknown, and so do the read-data registers of the memory wrappers.
+
+After the reset each partition clears its four echo tables, one word of
+each per cycle, with the last write at partition cycle 256. It reports
+the symbols captured before partition cycle 264 (top edge 268) as not
+ready, and the far-echo symbols stay invalid until edge *D* + 27. The outputs then follow from the latencies above: ready at the PCS
+from edge 310, far-echo ready from edge *D* + 69.
+
+``core_rst_n`` also sets a flag in the APB domain asynchronously. The APB
+side clears it, and the core accepts requests again, once both sides have
+seen the end of the reset through their synchronizers. With the APB clock
+running:
+
+* Every access that overlaps a core reset, from its setup phase until four
+  cycles before the edge that ends it, ends with ``apb_pslverr`` = 1.
+* An access whose setup phase begins within five cycles after
+  ``core_rst_n`` rises may also end with ``apb_pslverr`` = 1.
+* An access that ends within four cycles after ``core_rst_n`` falls may
+  complete without error. It was then performed before the reset, which
+  cleared its effect, and a read returns the value from before the reset.
+* An access that ended before the reset, or whose setup phase begins more
+  than five cycles after it, is performed normally.
+
+An access with ``apb_pslverr`` = 1 was either not performed or performed
+before the reset and cleared by it, and never performed after the reset. A
+request that was raised before or during the reset is not performed late,
+because after its reset the core takes a request only after it has seen the
+request low. Software repeats an access that failed in the window after a
+reset. The core performs no access before edge 7 after a core reset, so a
+partition request cannot reach a partition that is still in reset.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+An APB reset clears the APB slave and the APB half of the handshake at once:
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` go to 0. The core keeps
+running with its configuration, and the AFE and PCS ports are not disturbed.
+An access in flight at an APB reset is performed in full or not at all, and
+its acknowledge never completes a later access. The slave takes its first
+access at the third ``apb_pclk`` edge that samples ``apb_presetn`` high, or
+later. An access whose setup phase begins earlier waits for that edge, and
+the first access after the reset is performed normally, with up to four
+extra wait states.
+
+Partition reset alone
+~~~~~~~~~~~~~~~~~~~~~
+
+Inside ``viterbo_rx`` a partition is reset only with the core, since its
+``rst_n`` is the top's synchronized core reset. At the partition's own ports
+``rst_n`` does the following while ``clk`` keeps running and the inputs keep
+changing.
+
+* All registers of the partition are cleared at once, and the outputs are 0
+  until live data reaches them (``cfg_rdata`` until the next read).
+* All partition registers return to their reset values. A request presented
+  for an edge before edge 2 after the release is dropped, and one presented
+  for edge 2 or later is performed.
+* The echo table sweep starts again at partition cycle 0, and readiness,
+  ``HOLD_AFTER`` counting and the main-tap hold start again as after a core
+  reset. A write-back in flight when the reset is asserted is dropped, and
+  the sweep overwrites its address anyway.
+* ``fe_valid`` comes from the top and need not fall. The partition uses
+  ``fe_symbol`` as soon as ``fe_valid`` is 1 on a captured symbol.
+
+Requests on one address or resource
+-----------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -425,27 +819,103 @@ Shared resources
 
    * - Meeting
      - Outcome
-   * - A config write and an LMS update of the same coefficient in one cycle
-     - The written value is stored and that cycle's update is lost. Later
-       updates are added to the written value.
-   * - A config write to a coefficient whose unit is frozen
-     - The value is stored; the unit's clock gate opens for the write.
-   * - A table read and a write-back to the same address in one cycle
+   * - Two APB accesses
+     - They never meet. The slave holds ``apb_pready`` low until the core
+       has finished one access, and raises the next request only after the
+       core has dropped its acknowledge.
+   * - An APB access and a config write still in flight
+     - They never meet. A partition write is performed three core edges
+       after the config bus issues it, and the acknowledge follows four
+       edges later, so any later access, to any address, sees the written
+       value.
+   * - An APB reset across a partition write
+     - The core finishes the config-bus transfer it has started and takes
+       the next request only after it. An access right after the reset
+       therefore reads the final value, old or new, and that value does not
+       change later.
+   * - A core reset across a config write
+     - The write is lost or, if already performed, cleared with all other
+       registers. The APB side sees the outcome given in Core reset alone.
+   * - A config write and an LMS update of the same coefficient at one edge
+     - The written value is stored and that edge's update of that
+       coefficient is lost. The other coefficients of the unit are updated
+       as usual, and later updates are added to the written value.
+   * - A config read and an LMS update of the same coefficient at one edge
+     - The read returns the value as held before that edge.
+   * - A config write to a coefficient of a frozen unit
+     - The value is stored. The unit's clock gate opens for the write, and
+       the other coefficients keep their values.
+   * - The echo table sweep and a write-back
+     - They never meet. The sweep's last write lands at partition cycle
+       256, and the first write-back, that of the first ready symbol, at
+       cycle 274. Port A is not read before the first ready symbol. After a
+       partition reset in traffic the same holds from the new cycle 0.
+   * - An echo table read and a write-back to the same address in one cycle
      - The wrapper does not read the memory and returns the word being
        written.
    * - A write-back and an older pending write-back to the same address
      - The later write-back adds its increment to the pending word, so both
-       increments are kept.
-   * - The table sweep and a write-back
-     - They never meet: write-backs start only for symbols captured at or
-       after partition cycle 264, after the sweep has ended.
+       increments are kept (*Viterbo-RX datapath*, Echo canceller).
    * - A delay-line read and the word being written
-     - They never meet: the read address is at least two words behind the
-       word being assembled, and three from a delay of 33.
-   * - A write to ``FE_DELAY_p`` in mid-traffic
-     - If the write takes effect at edge *w*, ``fe_valid`` follows the new
-       delay from edge *w* + 3, and ``f(k) = b(k - D)`` holds again from
-       *k* = *w* + 26.
-   * - Two APB accesses
-     - They never meet: the slave holds ``apb_pready`` low until the core has
-       finished one access.
+     - They never meet, for any delay from 32 to 4000. The read address is
+       at least two words behind the word being assembled.
+   * - A write to ``FE_DELAY_p`` in traffic
+     - See below. The far-echo symbols are wrong for up to 22 symbols.
+   * - A write to ``DESKEW_p`` in traffic
+     - The new delay applies from the next edge. A longer delay repeats as
+       many decisions as it grew by, and a shorter one skips as many as it
+       shrank by, on ``pcs_rx_decision[p]`` and the pair's status bits
+       alike.
+   * - A write to ``TIMING_CTRL`` in traffic
+     - Each stage of the loop uses the new value from the edge after the
+       write. The integral and the phase are kept.
+
+Far-echo delay change in traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let a write of ``FE_DELAY_p`` take effect at edge *w*, changing *D* to *D'*.
+The delay line picks each pair's symbol from a window of 16 symbols, into
+which it shifts eight symbols read from the memory every eight cycles, so
+for a while the symbols that it hands out mix the two delays:
+
+* ``v(k)`` follows *D'* from edge *w* + 3.
+* ``f(k) = b(k - D')`` holds again from *k* = *w* + 25. For *k* from *w* + 3
+  to *w* + 24 ``f(k)`` may be a symbol of either delay or of neither.
+* Up to edge 4,099 after the core reset, ``v(k)`` is 1 exactly when
+  ``k >= D' + 27``. A larger delay can therefore take ``v`` low again until
+  the window has filled, and far-echo ready at the PCS falls with it. From
+  edge 4,100 on, the delay line has written all its 4,096 symbols once, and
+  ``v`` stays 1 whatever the delay.
+
+While ``v(k)`` is 1 the partition uses ``f(k)`` in the far-echo estimate and
+its update, so a change from edge 4,100 on costs up to 22 symbols of wrong
+far-echo estimate and trains the far-echo coefficients on them. To
+keep the coefficients, clear ``PAIR_CTRL[3]`` of that pair before the write
+and set it again no sooner than 50 cycles (375 ns) after the write has
+completed. The estimate itself is still wrong for those symbols. An
+example: pair B at *D* = 150 is moved to *D'* = 420 at edge *w* = 9,000.
+From edge 9,025 the partition sees ``f(k) = b(k - 420)`` again, and
+``v`` never falls.
+
+How this specification was checked
+-----------------------------------
+
+``tests/interface/run_checks.sh`` simulates the frozen RTL in Icarus with
+three benches of its own, which look inside the design: the partition's
+configuration port, the delay line alone, and the top with its APB port.
+They check the APB wait states of both kinds of register, the outcome of an
+APB access near a core reset and of a write cut by an APB reset, the
+partition port's first usable edge after reset, its write against a
+same-edge LMS update and its read of that edge, the echo sweep against the
+write-back, and the delay line's reads against its writes and its symbols
+after a delay change. With ``--demo-bad`` they run on a copy of the RTL in
+which a configuration write loses to the LMS update and the delay line reads
+one symbol late, and both faults must be found. ``make check`` runs both.
+
+The rest was read from the RTL and not simulated here: a deskew or timing
+control change in traffic, loop enable cleared, the echo table's bypass and
+forwarding (the main bench covers them), the core's first access after a
+core reset, ``test_mode`` and the scan ports, the unused ``apb_penable``,
+``apb_prdata`` holding its value, and the 50-cycle advice on far-echo
+adaptation. The figures assume exactly 20 ns and 7.5 ns clocks and ideal
+synchronizers, and the simulations are zero-delay.

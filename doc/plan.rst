@@ -33,112 +33,141 @@ into the delay line that gives each pair its far-echo window.
 Levels and units
 ----------------
 
-.. list-table:: Unit sizes
+.. list-table:: Partition units at ``FFE_TAPS`` = 8
    :header-rows: 1
-   :widths: 20 44 16 20
+   :widths: 18 40 12 15 15
 
    * - Unit
      - Function
      - Estimate, cells
      - Synthesis, cells
+     - of them flops
    * - ``ffe``
      - T/2-spaced FFE with ``FFE_TAPS`` taps (8, main tap 3), sign-data
        LMS, main-tap hold
-     - 500 a tap
+     - 4,000 (500 a tap)
      - 9,810
+     - 495
    * - ``echo_canceller``
      - four echo tables in SRAM, each for a group of eight own symbols
-       (span 32), LMS write-back with forwarding, reset sweep
+       (span 32), LMS write-back with forwarding, reset sweep, and the four
+       memory wrappers
      - 4,500 and 4 SRAMs
-     - 5,689
+     - 5,685
+     - 1,177
    * - ``next_canceller`` (three)
      - 16-tap binary-input filter on one other pair's transmit symbols
      - 4,000 for three
      - 15,214 for three
+     - 1,173
    * - ``far_echo``
      - 16-tap binary-input filter on the pair's own delayed symbols
      - 1,500
      - 5,059
+     - 391
    * - ``viterbi_pair``
      - two interleaved two-state detectors, survivor depth 16
      - 1,000
      - 598
+     - 99
    * - ``dfe_tail``
      - adaptive taps at lags 1 and 3 to 10 on tentative decisions
      - 1,000
      - 3,477
+     - 234
    * - ``pair_control``
      - config registers, error, step shifts, enables, ready and hold
        counters, status
      - 1,000
      - 1,436
+     - 252
    * - rest of ``rx_pair``
-     - logic outside the units
+     - port registers and the reset synchronizer
      -
      - 96
+     - 86
    * - ``rx_pair``
      - one partition
      - 17,000
-     - 41,379 (run P2)
-   * - ``viterbo_rx`` own logic
-     - APB slave, register block, config bus, transmit distribution, delay
-       line, timing detector, deskew, bus stations
-     - 11,000 and 2 SRAMs
-     - 7,119 (run T1)
-   * - whole design
-     - four partitions and the top
-     - 79,000 and 18 SRAMs
-     - 172,635 (four times P2 plus T1)
+     - 41,375
+     - 3,907
 
-The partition counts come from the flow's synthesis at 8 taps (run P2,
-*Partition sizing at the first synthesis*). They include 2,734 of ABC's
-buffers, which the flow removes before placement.
+The counts are those of the flow's synthesis of the signed-off partition
+(run P14, ``make rx_pair-synth``), taken from its hierarchical netlist
+``1_2_yosys.v`` by ``flow/scripts/unit_cells.py``. They leave out the 2,734
+buffers that ABC inserts and the flow removes before placement, and they
+include 12 tie cells and 13 delay cells. Sign-off's size check leaves those
+out as well and counts 41,350 (run P14). Run P2 counted 41,379 on the same
+RTL, four more in the echo canceller, and the difference is in the flow's
+synthesis. The unit estimates add up to the 17,000 of the partition
+at 8 taps.
 
-The top holds these units.
-
-.. list-table::
+.. list-table:: Top level
    :header-rows: 1
-   :widths: 20 64 16
+   :widths: 30 40 15 15
 
-   * - Unit
+   * - Part
      - Function
-     - Cells (RTL alone)
-   * - ``apb_slave``
-     - APB3 slave on ``apb_pclk``, with a level request and acknowledge into
-       the core domain
-     - 144
-   * - ``register_block``
-     - top registers in the core domain, and partition register access over
-       the config bus
-     - 512
-   * - ``config_bus``
-     - core-domain register bus to the four partitions, one select each, fixed
-       read latency
-     - 124
-   * - ``tx_distribution``
-     - transmit symbols to every partition in the same cycle, and to the AFE
-     - 8
-   * - ``delay_line``
-     - 512 words of 32 bits in two SRAMs (eight symbols of four pairs a
-       word), per-pair far-echo symbol and valid, delay 32 to 4,000 symbols
-     - 759
+     - Synthesis, cells
+     - of them flops
    * - ``timing_detector``
      - Mueller-Muller detector on each pair, pair mask, sum scaled by the
        number of enabled pairs, proportional-integral loop filter, phase
        command
-     - 2,513
+     - 3,220
+     - 203
+   * - ``bus_station`` (29)
+     - the west input register and 28 station groups on the long buses,
+       seven beside each partition's pins
+     - 416
+     - 416
+   * - rest of the strip
+     - APB slave, register block, config bus, transmit distribution,
+       delay line, deskew and reset synchronizers
+     - 3,059
+     - 689
+   * - ``viterbo_rx`` own logic
+     - estimate 11,000 and 2 SRAMs
+     - 6,695
+     - 1,308
+   * - whole design
+     - four partitions and the top, estimate 79,000 and 18 SRAMs
+     - 172,195
+     - 16,936
+
+The top's synthesis (run T11) keeps only the stations and the timing
+detector as modules of their own and merges the rest, so the rest of the
+strip is counted as one. The counts again leave out ABC's buffers (418 at
+the top) and include 2 tie cells, which sign-off's count of 6,693 leaves
+out. The top's units are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - ``apb_slave``
+     - APB3 slave on ``apb_pclk``, with a level request and acknowledge into
+       the core domain
+   * - ``register_block``
+     - top registers in the core domain, and partition register access over
+       the config bus
+   * - ``config_bus``
+     - core-domain register bus to the four partitions, one select each, fixed
+       read latency
+   * - ``tx_distribution``
+     - transmit symbols to every partition in the same cycle, and to the AFE
+   * - ``delay_line``
+     - 512 words of 32 bits in two SRAMs (eight symbols of four pairs a
+       word), per-pair far-echo symbol and valid, delay 32 to 4,000 symbols
+   * - ``timing_detector``
+     - as above
    * - ``deskew``
      - per-pair delay of 0 to 15 cycles on the final decisions, PCS outputs
-     - 476
    * - ``bus_station``
      - register groups on the long buses, one group beside each partition's
        pins
-     - 408 for 25 instances
-
-The top's unit counts come from Yosys on the top's RTL alone with the
-typical library, before the four far-echo stations were added. They are a
-guide only. The flow's synthesis of the current top, against the slow
-library, gives the 7,119 cells of run T1.
 
 Every SRAM, clock gate and synchronizer sits behind a wrapper module
 (``sram_2p_256x32``, ``clock_gate``, ``reset_sync`` and ``bit_sync``).
@@ -148,23 +177,95 @@ Sizing
 
 ``FFE_TAPS`` is the sizing parameter. The rule was to set it at the first
 synthesis to the even value from 8 to 16 that brings the partition nearest
-its 17,000-cell estimate. The first synthesis at 12 taps gave 51,524 cells
-(run P1), so ``FFE_TAPS`` is 8, the least allowed. At 8 taps the partition
-has 41,379 cells (run P2), split by unit as in the table above.
+its 17,000-cell estimate. The first synthesis at 12 taps gave 51,524 cells in
+Yosys's own count, which includes ABC's buffers and the four memories
+(run P1). The same count at 8 taps is 44,113, so ``FFE_TAPS`` is 8, the least
+allowed.
 
-The estimate is not met. The partition is 2.4 times 17,000 cells, and the
-whole design is about 173,000 cells against 79,000. The FFE, NEXT, far-echo
-and DFE units are 2.5 to 3.8 times their estimates. Each of the 81
-coefficients held in flops (8 FFE, 48 NEXT, 16 far echo and 9 DFE) is updated
-every symbol by a 16-bit saturating adder of its own, and each binary-input
-filter sums 16 terms of 12 bits in two cycles. The estimates left room for
-neither. Getting near 17,000 cells would take time-shared LMS updates or
-narrower coefficients, which change the arithmetic in *Viterbo-RX datapath*
-and the adaptation speed. We keep the arithmetic and size the floorplan from
-the counts (see Outline below).
+The estimate is not met. The partition has 41,375 cells, 2.4 times
+17,000, and the whole design about 172,000 against 79,000. The difference
+comes from the units as follows.
 
-The top's own logic comes to 7,119 cells (run T1), within its estimate of
-11,000.
+* ``ffe``, 9,810 against 4,000. Each tap has a 12 x 10 multiplier whose
+  22-bit product is registered, a 16-bit coefficient with its own 17-bit
+  saturating LMS adder that runs every symbol, the select that pairs it with
+  its mirror tap under the hold, and its share of a 26-bit adder tree. That
+  comes to about 1,200 cells and 62 flops a tap.
+* ``next_canceller``, 5,049 to 5,116 each against about 1,330. Each of the
+  16 taps has a 16-bit coefficient with its own saturating LMS adder and a
+  write select, and the estimate sums 16 terms of 12 bits in two stages.
+  Beyond its 391 flops a canceller has about 290 cells a tap. The three are
+  the same RTL, and ABC maps the first with 67 more cells.
+* ``far_echo``, 5,059 against 1,500. It is the NEXT filter again, with the
+  far-echo valid holding its estimate at 0, and is as large as a NEXT
+  canceller for the same reason.
+* ``dfe_tail``, 3,477 against 1,000. Its nine coefficients have the same
+  per-tap LMS adders as the NEXT taps. The stage before the detector adds
+  the FFE output, five canceller estimates and eight tail terms in one
+  20-bit tree, then forms and saturates the detector input for both values
+  of the last decision, and the timing error is a sum of its own.
+* ``pair_control``, 1,436 against 1,000. Each of the four step shifts is a
+  16-bit barrel shifter with its rounding bit, and the echo step a 32-bit
+  one. Its 252 flops include the 38-stage pipeline that carries far-echo
+  valid to ``sts_fe_ready`` and the registered increments of every unit.
+* ``echo_canceller``, 5,685 against 4,500. The estimate was raised from
+  3,000 to 4,500 for about 1,300 forwarding flops (*Viterbo-RX design
+  review*, row 13), and synthesis gives 1,177 flops. The four 32-bit
+  write-back subtractors, the seven address compares of each lane and the
+  bypass of each memory wrapper (33 flops, 752 cells for the four wrappers)
+  make up the rest.
+* ``viterbi_pair``, 598 against 1,000. The two detectors share one
+  add-compare-select and each keeps a single 13-bit metric difference, so
+  the unit is small. Most of its 99 flops hold the survivor paths.
+
+So the 81 coefficients held in flops (8 FFE, 48 NEXT, 16 far echo and 9 DFE)
+drive the size. Each of them is updated every symbol by its own saturating
+adder, and each binary-input filter sums 16 terms of 12 bits in two cycles.
+The estimates left room for neither. Getting near 17,000 cells would take
+time-shared LMS updates or narrower coefficients, which change the arithmetic
+in *Viterbo-RX datapath* and the adaptation speed. We keep the arithmetic and
+size the floorplan from the counts (see Outline below).
+
+The top's own logic comes to 6,695 cells, within its estimate of 11,000.
+Its largest unit is the timing detector, at 3,220 cells.
+
+Place and route adds to the synthesized partition. The routed partition
+(runs P13 and P14) has 49,929 cells without fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Synthesis
+     - Routed
+   * - flops
+     - 3,907
+     - 3,907
+   * - logic and inverters
+     - 37,436
+     - 37,758
+   * - buffers
+     - 2,734 (removed before placement)
+     - 6,307
+   * - delay cells
+     - 13
+     - 672
+   * - tie cells
+     - 12
+     - 1,153
+   * - antenna diodes
+     -
+     - 125
+   * - clock gates
+     - 7
+     - 7
+   * - total, without ABC's buffers
+     - 41,375
+     - 49,929
+
+The buffers are the clock tree's and those of the slew, fanout and timing
+repairs, and the delay cells come from hold repair. At the top the strip has
+9,752 routed cells (runs T10 and T11).
 
 With 8 taps the main tap is 3. Once the hold is on, every pair of taps
 within three of the main tap (taps 0 and 6, 1 and 5, 2 and 4) moves
@@ -738,8 +839,8 @@ views (runs P13 and T10, after both levels' ECOs).
    * - cells
      - about 17,000 a partition and 11,000 at the top
      - ``FFE_TAPS`` = 8
-     - 41,379 a partition (P2), 49,929 routed (P13), and 9,752 routed at
-       the top (T10)
+     - not met: 41,375 a partition at synthesis and 49,929 routed (P14),
+       6,695 at synthesis and 9,752 routed at the top (T11)
    * - outline
      - about three times as wide as tall
      - 5,742.72 um x 1,939.14 um
