@@ -21,6 +21,56 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
+# Parasitics
+# A loaded net without parasitics would time as a bare pin-to-pin wire. The
+# memories' unused read ports and the unread input bits drive no load, so
+# only loaded drivers count.
+proc has_load {pin} {
+  set loaded 0
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {$other ne $pin && [$other is_load]} {
+      set loaded 1
+    }
+  }
+  $connected finish
+  return $loaded
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set sections 0
+set unannotated {}
+foreach line [split $annotation \n] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {
+    incr sections
+    continue
+  }
+  if {[regexp {^ (\S+)$} $line -> name]} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "bus_segments.tcl: annotation report names an unknown pin $name"
+    }
+    if {[has_load $pin]} {
+      lappend unannotated $name
+    }
+    continue
+  }
+  error "bus_segments.tcl: unparsed line in the annotation report: $line"
+}
+if {$sections != 2} {
+  error "bus_segments.tcl: annotation report has $sections of its two sections"
+}
+if {[llength $unannotated]} {
+  error "bus_segments.tcl: [llength $unannotated] loaded nets without parasitics, e.g. [lrange $unannotated 0 2]"
+}
+puts "parasitics: every loaded net annotated"
+
 # Scan shift paths leave every station too; only the functional ones count
 set_false_path -to [get_pins -hierarchical */SCD]
 set_false_path -to [get_ports {scan_out[*]}]
