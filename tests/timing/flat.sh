@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Flat timing and clock insertion of viterbo_rx with its four rx_pair copies
+# Flat timing, clock insertion and skew of viterbo_rx with its four rx_pair copies
 
 set -uo pipefail
 cd "$(dirname "$0")/../.."
@@ -45,10 +45,10 @@ session() {
     REPORT_DIR=$folder INSERTION_CAP_NS=$insertion_cap \
         sta -no_splash -exit -threads "$threads" "tests/timing/$script" > "$folder/sta.log" 2>&1
     local status=$?
-    grep -E "^(FAIL|FLAT|INSERTION|note:)" "$folder/sta.log"
+    grep -E "^(FAIL|FLAT|INSERTION|SKEW|note:)" "$folder/sta.log"
     echo "$name: exit $status after $((SECONDS - start)) s, log $folder/sta.log"
     # a session that ends without its verdict line has failed, whatever its status
-    if ! grep -qE "^(FLAT|INSERTION) " "$folder/sta.log"; then
+    if ! grep -qE "^(FLAT|INSERTION|SKEW) " "$folder/sta.log"; then
         return 1
     fi
     return $status
@@ -72,6 +72,17 @@ insertion() {
         session clock_insertion.tcl $corner func insertion_$corner || failed=$((failed + 1))
     done
     echo "clock insertion: $((3 - failed)) of 3 corners passed"
+    [ $failed -eq 0 ]
+}
+
+# Skew at the bus stations and the edges, at the two timing corners
+skew() {
+    local failed=0
+    for corner in slow_1p08V_125C fast_1p32V_m40C; do
+        session skew.tcl $corner func skew_$corner || failed=$((failed + 1))
+        sed -n '/^worst skew/,/^$/p' "$out/skew_$corner/sta.log"
+    done
+    echo "clock skew: $((2 - failed)) of 2 corners passed, tables in $out/skew_*/skew.rpt"
     [ $failed -eq 0 ]
 }
 
@@ -129,9 +140,40 @@ demo() {
     return $failed
 }
 
+skew_demo() {
+    local failed=0
+    local corner=slow_1p08V_125C
+    local log
+    mkdir -p "$out/demo"
+    rm -f "$out/demo/absent.spef"
+
+    # a missing SPEF
+    PAIR_SPEF=$out/demo/absent.spef expect_failure "FAIL .*missing file" \
+        session skew.tcl $corner func demo_skew_missing || failed=1
+
+    # a station and an edge without registers: pair E does not exist, and
+    # scan_en reaches only scan enables
+    log=$(SKEW_STATIONS="u_station_a_sample u_station_e_sample" \
+        SKEW_EDGES="apb {south scan input} {scan_en}" \
+        expect_failure "FAIL .*no register in u_station_e_sample" \
+        session skew.tcl $corner func demo_skew_names) || failed=1
+    echo "$log"
+    if ! grep -qE "FAIL .*no register on the south scan inputs" <<< "$log"; then
+        echo "FAIL demo: no failure for the edge without registers"
+        failed=1
+    fi
+
+    if [ $failed -eq 0 ]; then
+        echo "skew check failed on every bad input, as it must"
+    fi
+    return $failed
+}
+
 case $task in
     timing) timing ;;
     insertion) insertion ;;
+    skew) skew ;;
     demo) demo ;;
-    *) echo "usage: $0 timing | insertion | demo"; exit 2 ;;
+    skew-demo) skew_demo ;;
+    *) echo "usage: $0 timing | insertion | skew | demo | skew-demo"; exit 2 ;;
 esac
