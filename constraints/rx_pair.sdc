@@ -23,10 +23,16 @@ set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 # Mode pins
 if {$mode eq "func"} {
     # Functional mode: scan shift off, reset synchronizer in use
-    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    set_case_analysis 0 [get_ports scan_mode]
+    # The timing views leave scan_en free, so that they carry its arcs for
+    # the top's shift mode.
+    if {![info exists ::scan_enable_free]} {
+        set_case_analysis 0 [get_ports scan_en]
+    }
 } elseif {$mode eq "shift"} {
-    # Shift mode: every scan flop on its chain, reset synchronizer bypassed
-    set_case_analysis 1 [get_ports {scan_en scan_mode}]
+    # Shift mode: reset synchronizer bypassed. scan_en stays a timed input,
+    # below.
+    set_case_analysis 1 [get_ports scan_mode]
 }
 
 # Flow slew limit
@@ -91,6 +97,10 @@ if {$mode eq "shift"} {
     # The top's station beside the pins keeps the partition's hold margin
     # in shift mode too.
     set_output_delay {*}$outside -min -0.3 $scan_outputs
+    # The tester moves scan_en between shift and capture with the same 10 ns
+    # budget, and it reaches every scan flop and clock-gate test input.
+    set_input_delay {*}$outside -max 10.0 [get_ports scan_en]
+    set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 } else {
     # The scan multiplexer sits inside each flop, so the chain ends stay timed
     # paths with scan_en low. They take the partition budget like any data

@@ -32,8 +32,9 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 if {$mode eq "shift"} {
-  # shift mode: every chain shifts and the reset synchronizers are bypassed
-  set_case_analysis 1 [get_ports {scan_en test_mode}]
+  # shift mode: the reset synchronizers are bypassed, and scan_en is timed
+  # as an input on the south edge
+  set_case_analysis 1 [get_ports test_mode]
 }
 
 # Drive and load
@@ -106,6 +107,16 @@ set_input_delay {*}$apb_outside -max $apb_scan_budget $apb_scan_inputs
 set_input_delay {*}$apb_outside -min 0.0 $apb_scan_inputs
 set_output_delay {*}$apb_outside -max $apb_scan_budget $apb_scan_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_scan_outputs
+# The tester moves scan_en with the same 10 ns budget in shift mode. It
+# reaches the chains of both clocks and the four partitions' scan_en pins,
+# and counts from core_clk alone. An apb_pclk arrival as well would be timed
+# into the core_clk flops, whose tree is about 3 ns longer, and miss hold
+# there by that much. From core_clk it reaches the apb_pclk chain later than
+# that clock, which loosens hold there.
+if {$mode eq "shift"} {
+  set_input_delay {*}$core_outside -max 10.0 [get_ports scan_en]
+  set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+}
 
 # Reset inputs
 # core_rst_n and apb_presetn are asserted asynchronously and released through

@@ -48,6 +48,12 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
+# scan enable from the tester, timed in shift mode only
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
 # scan added by the flow
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -88,6 +88,12 @@ name = "scan_out*"
 output_ns = [0.0, 10.0]
 modes = ["shift"]
 
+# scan enable from the tester, timed in shift mode only
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 10.0]
+modes = ["shift"]
+
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"

@@ -5,6 +5,15 @@
 # reaches it on a lower metal than its driver breaks the antenna rule in the
 # merged layout unseen. A diode beside the input's first cell protects each
 # input whatever the top routes. Sourced before global routing.
+
+# Scan enable nets released, since ODB refuses new pins on a dont_touch
+# net. The tree's cells stay dont_touch.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getName] eq "scan_en" || [string match scan_enable_* [$net getName]]} {
+        $net setDoNotTouch 0
+    }
+}
+
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 if {$diode_master eq "NULL"} {
     error "input_diodes.tcl: no sg13g2_antennanp in the library"

@@ -23,3 +23,6 @@ foreach bterm [$block getBTerms] {
 
 report_dft_plan
 execute_dft_plan
+
+# Scan enable tree
+source [file join [file dirname [info script]] .. scripts scan_enable_tree.tcl]

@@ -31,6 +31,8 @@ read_db $::env(LAYOUT_DB)
 # the view gives it a setup arc of several nanoseconds. The top is timed in
 # functional mode through these arcs.
 set ::env(SIGNOFF_MODE) func
+# scan_en keeps its arcs, which the top times in shift mode.
+set ::scan_enable_free 1
 
 # write_timing_model counts the clock port's driving cell into every arc, so
 # set_driving_cell reaches only the other inputs here.

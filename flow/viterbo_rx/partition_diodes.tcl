@@ -4,6 +4,15 @@
 # that a long top wire from a partition output ends on a gate, and the merged
 # layout breaks the antenna rule unseen. The partition protects its own
 # inputs. Sourced before global routing.
+
+# Scan enable nets released, since ODB refuses new pins on a dont_touch
+# net. The tree's cells stay dont_touch.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getName] eq "scan_en" || [string match scan_enable_* [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
+
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 if {$diode_master eq "NULL"} {
   utl::error FLW 960 "no sg13g2_antennanp in the library"

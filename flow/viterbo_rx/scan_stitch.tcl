@@ -227,3 +227,6 @@ dict for {port bits} $chains {
     utl::info FLW 987 "chain $bit on $port: [llength $order] flops"
   }
 }
+
+# Scan enable tree
+source [file join [file dirname [info script]] .. scripts scan_enable_tree.tcl]
