@@ -37,7 +37,8 @@ PAIR_WORK ?= build/rx_pair
 PAIR_RESULTS := $(PAIR_WORK)/results/ihp-sg13g2/rx_pair/base
 PAIR_FLOW := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(PAIR_CONFIG) WORK_HOME=$(CURDIR)/$(PAIR_WORK)
 PAIR_FLOW_FILES := $(PAIR_CONFIG) flow/rx_pair constraints/rx_pair.sdc \
-                   flow/scripts/tracks.tcl flow/scripts/fastroute.tcl
+                   flow/scripts/tracks.tcl flow/scripts/fastroute.tcl \
+                   flow/scripts/scan_enable_tree.tcl flow/scripts/clock_repair.tcl
 
 # One of the pair flow's settings, as ORFS resolves it (for recipes)
 pair_setting = $$($(PAIR_FLOW) print-$(1) | sed -n 's/^$(1): //p')
@@ -210,6 +211,19 @@ rx_pair-check-demo: rx_pair-place
 	grep -q "^FAIL MAX_ROUTING_LAYER TopMetal1 is above Metal5" $(DEMO_WORK)/top_layer.log
 	@echo "floorplan check failed on both bad inputs, as it must"
 
+# Memory clock lead against the flops' mean, and the delay cells before
+# memory pins, at the slow and fast corners on sign-off's extraction
+MEMORY_CLOCK_DB ?= $(PAIR_ECO)/6_final.odb
+MEMORY_CLOCK_SPEF ?= build/signoff/rx_pair/parasitics
+.PHONY: rx_pair-memory-clock
+rx_pair-memory-clock:
+	LAYOUT_DB=$(MEMORY_CLOCK_DB) SDC_FILE=constraints/rx_pair.sdc CORNER=slow_1p08V_125C \
+	    LIB_FILES="$(call pair_setting,SLOW_LIB_FILES)" SPEF=$(MEMORY_CLOCK_SPEF)/slow_1p08V_125C.spef \
+	    $(OPENROAD) tests/timing/memory_clock.tcl
+	LAYOUT_DB=$(MEMORY_CLOCK_DB) SDC_FILE=constraints/rx_pair.sdc CORNER=fast_1p32V_m40C \
+	    LIB_FILES="$(call pair_setting,FAST_LIB_FILES)" SPEF=$(MEMORY_CLOCK_SPEF)/fast_1p32V_m40C.spef \
+	    $(OPENROAD) tests/timing/memory_clock.tcl
+
 # Flat timing and clock insertion across both levels, read from each level's
 # sign-off run
 flat_libs = SLOW_LIB_FILES="$(call pair_setting,SLOW_LIB_FILES)" \
@@ -228,5 +242,38 @@ flat-insertion:
 flat-check-demo:
 	$(flat_libs) tests/timing/flat.sh demo
 
+# Clock skew at the bus stations and the port registers, flat at the slow
+# and fast corners. The check must fail on a missing SPEF and on a station
+# and an edge without registers.
+.PHONY: flat-skew flat-skew-demo
+flat-skew:
+	$(flat_libs) tests/timing/flat.sh skew
+
+flat-skew-demo:
+	$(flat_libs) tests/timing/flat.sh skew-demo
+
+# Routes, repeater interval, station segments and cycle counts of the long
+# buses, on the routed top and both levels' sign-off runs. The checks must
+# fail on a changed table entry, a bypassed station register and a station
+# net without parasitics.
+.PHONY: bus-routes bus-interval bus-segments bus-cycles bus-check-demo
+bus-routes:
+	$(flat_libs) tests/bus/run.sh routes
+
+bus-interval:
+	$(flat_libs) tests/bus/run.sh interval
+
+bus-segments:
+	$(flat_libs) tests/bus/run.sh segments
+
+bus-cycles:
+	$(flat_libs) tests/bus/run.sh cycles
+
+bus-check-demo:
+	$(flat_libs) tests/bus/run.sh demo
+
 # Top level
 -include flow/viterbo_rx/rules.mk
+
+# Hand-off views of both levels
+-include flow/handoff/handoff.mk

@@ -13,17 +13,15 @@ SHARED_FLOW_DIR = $(PROJECT_DIR)/flow/scripts
 include $(PAIR_FLOW_DIR)/synth.mk
 
 # Floorplan
-# Partition outline for 52% utilization of the final layout. The first
-# synthesis gives 603,000 um2 of cells without ABC's buffers, 56,000 more for
-# scan flops and 15% for the tree and repairs, and with the memories' 385,000
-# um2 that needs a core of about 2,198,000 um2. The shape keeps the die close
-# to three times as wide as tall: four partitions of width w with three 30 um
-# channels and the margins make the die 4w + 160 wide, and the strip, its
-# 40 um gap and the margins add 345 um to the height h. A core of 1,385.76 x
-# 1,576.26 um (417 rows, 2,184,000 um2) gives a die of 5,743 x 1,939 um, or
-# 2.96 to 1, at an estimated 52.3% final utilization.
-export DIE_AREA = 0 0 1395.36 1591.38
-export CORE_AREA = 4.80 7.56 1390.56 1583.82
+# Partition outline for 52% utilization of the final layout. The routed
+# partition of run P8 held 726,987 um2 of cells and 385,067 um2 of memory,
+# so 52% needs a core of about 2,138,600 um2. The width stays that of the
+# first outline (four partitions of width w with three 30 um channels and
+# the margins make the top's die 4w + 160 wide), and the core drops to 409
+# rows: 1,385.76 x 1,546.02 um, or 2,142,400 um2. The top's die is then
+# 5,742.72 x 1,908.90 um, 3.01 to 1.
+export DIE_AREA = 0 0 1395.36 1561.14
+export CORE_AREA = 4.80 7.56 1390.56 1553.58
 # ABC's buffers go before placement; repair puts back what is needed.
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(SHARED_FLOW_DIR)/tracks.tcl
@@ -63,6 +61,26 @@ export CTS_CLUSTER_SIZE = 8
 # Buffers every 100 um gave a register tree 16 buffers deep (2.4 ns at the
 # slow corner) and clock gates 1.15 ns ahead of their enables' launch.
 export CTS_BUF_DISTANCE = 200
+# The memories get a branch of their own from the clock port, built once
+# the tree is (memory_clock.tcl): a buf_16 at least every 700 um, and a
+# buf_8 below each memory's two clock pins. A buf_16 stage takes about
+# 0.2 ns at the slow corner, so the fewer stages, the earlier the farthest
+# memory; at 400 um it came 0.36 ns before the flops.
+export MEMORY_CLOCK_PORT = clk
+export MEMORY_BRANCH_BUFFER = sg13g2_buf_16
+export MEMORY_TAP_BUFFER = sg13g2_buf_8
+export MEMORY_BRANCH_SPACING = 700
+export MEMORY_CLOCK_LEAD = 0.7
+# Delay cells in front of the memory clock pins, about 0.55, 0.2 and 0.1 ns
+# each at the slow corner
+export MEMORY_CLOCK_PAD_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2
+# The partition's ECO of run P13 buffered nine nets of far clock sinks on
+# the routed database, at 0.16 ns at the slow corner on sign-off's
+# extraction (about 0.13 ns at the typical corner, against its 0.15 ns
+# limit). The placement estimate reads such wires faster, so the tree stage
+# takes them from 0.13 ns at the slow corner.
+export CLOCK_FAR_SLEW = 0.13
+export CLOCK_FAR_BUFFER = sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PAIR_FLOW_DIR)/post_cts.tcl
 export PAIR_SDC_FILE = $(SDC_FILE)

@@ -1,46 +1,7 @@
 # Tap arrivals, then port budgets and repair on the built tree
 
 # Tree buffers over the fanout limit
-# The tree builder gave the root of the small apb_pclk tree 16 loads, over
-# Liberty's limit of 8. Such a buffer's loads go behind new buffers of its
-# own kind, in groups by location, so that every load gains the same stage.
-set limit $::env(CTS_CLUSTER_SIZE)
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || [llength $loads] <= $limit} continue
-  set groups [expr {int(ceil(double([llength $loads]) / $limit))}]
-  set placed [lsort -integer -index 0 [lmap iterm $loads {concat [[$iterm getInst] getLocation] [list $iterm]}]]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $placed [expr {$group * $limit}] [expr {($group + 1) * $limit - 1}]]
-    set name "[$driver getName]_split_$group"
-    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-    set branch [odb::dbNet_create $block ${name}_net]
-    $branch setSigType CLOCK
-    set x 0
-    set y 0
-    foreach entry $members {
-      lassign $entry member_x member_y iterm
-      $iterm disconnect
-      $iterm connect $branch
-      incr x $member_x
-      incr y $member_y
-    }
-    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-  }
-  utl::info FLW 976 "[$driver getName]: [llength $loads] loads split behind $groups buffers"
-}
+source [file join [file dirname [info script]] .. scripts clock_repair.tcl]
 
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_balance.tcl]
