@@ -49,6 +49,10 @@ check model-cases python3 model/gen_cases.py --verify
 ) > "$out/function.summary" 2>&1 &
 function_job=$!
 
+# interface statements, and the same benches on a copy of the RTL with two faults
+check interface tests/interface/run_checks.sh
+check interface-fails-on-bad-input tests/interface/run_checks.sh --demo-bad
+
 # four-state reset of both levels, and the same run on a copy with one reset removed
 check reset-x tests/reset/run.sh --out "$out/reset"
 check reset-x-fails-on-bad-input tests/reset/run.sh --out "$out/reset-demo" --demo-bad
@@ -69,6 +73,9 @@ check rx_pair-scan-fails-on-cut-chain tests/scan/run.sh --demo-broken --out "$ou
 
 # top level from its synthesized netlist
 check viterbo_rx-synth make --no-print-directory viterbo_rx-synth NUM_CORES=4
+check viterbo_rx-place make --no-print-directory viterbo_rx-place NUM_CORES=4
+check viterbo_rx-floorplan-check make --no-print-directory viterbo_rx-floorplan-check NUM_CORES=4
+check viterbo_rx-floorplan-check-fails-on-bad-input make --no-print-directory viterbo_rx-check-demo NUM_CORES=4
 check viterbo_rx-early signoff_run "$out/viterbo_rx-early.signoff" signoff/viterbo_rx.toml \
     --early build/viterbo_rx/results/ihp-sg13g2/viterbo_rx/base/1_2_yosys.v -j 4 --out "$out/viterbo_rx-early"
 

@@ -53,11 +53,25 @@ step latency python3 tests/latency/check.py --log "$out/viterbo_rx/bench/run.tes
 step flat-timing make --no-print-directory flat-timing NUM_CORES="$threads"
 step clock-insertion make --no-print-directory flat-insertion NUM_CORES="$threads"
 step flat-fails-on-bad-input make --no-print-directory flat-check-demo NUM_CORES="$threads"
+step flat-skew make --no-print-directory flat-skew NUM_CORES="$threads"
+step flat-skew-fails-on-bad-input make --no-print-directory flat-skew-demo NUM_CORES="$threads"
+step bus-routes make --no-print-directory bus-routes NUM_CORES="$threads"
+step bus-segments make --no-print-directory bus-segments NUM_CORES="$threads"
+step bus-cycles make --no-print-directory bus-cycles NUM_CORES="$threads"
+step bus-fails-on-bad-input make --no-print-directory bus-check-demo NUM_CORES="$threads"
 # signoff's drc on the partition with the kit's extra rules on, which its
 # own sign-off leaves out over 10,000 cells
 step rx_pair-extra-drc tests/drc/pair_extra.sh -j "$threads" --out build/drc/rx_pair_signoff
+step rx_pair-memory-clock make --no-print-directory rx_pair-memory-clock NUM_CORES="$threads"
 step rx_pair-utilization make --no-print-directory rx_pair-utilization UTILIZATION_DB="$pair_results/6_final.odb"
 step viterbo_rx-utilization make --no-print-directory viterbo_rx-utilization TOP_UTILIZATION_DB="$top_results/6_final.odb"
+step viterbo_rx-floorplan make --no-print-directory viterbo_rx-floorplan-check TOP_FLOORPLAN_DB="$top_results/6_final.odb" NUM_CORES="$threads"
+step viterbo_rx-floorplan-fails-on-bad-input make --no-print-directory viterbo_rx-check-demo TOP_FLOORPLAN_DB="$top_results/6_final.odb" NUM_CORES="$threads"
+
+step pictures make --no-print-directory viterbo_rx-gds-picture rx_pair-picture
+step pictures-fail-on-bad-input make --no-print-directory pictures-demo
+step handoff make --no-print-directory handoff
+step handoff-fails-on-bad-input make --no-print-directory handoff-demo
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -363,11 +363,6 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 
 filler_placement $::env(FILL_CELLS)
-# Fill stays within 5 um of the cells of its row and comes out of the empty
-# rows and stretches, where it held 97% of the top's instances and made the
-# kit's front-end and latch-up decks run for hours (flow/scripts/trim_fill.tcl).
-source [file join [file dirname [info script]] .. scripts trim_fill.tcl]
-trim_fill $::env(FILL_CELLS) 5 5
 global_connect
 check_placement
 write_db $::env(ECO_DB)

@@ -45,21 +45,18 @@ proc pin_center {iterm} {
 }
 
 # Trunk height
-# The trunk runs in the band between the delay-line memories and the ten
-# station rows (37.8 um) under the partitions, clear of both.
+# The trunk runs in the middle of the logic rows below the ten station rows
+# (37.8 um) under the partitions.
 set strip_top [$core yMax]
-set memory_top [$core yMin]
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] eq "rx_pair"} {
+  if {[[$inst getMaster] getName] eq "rx_pair"} {
     set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
-  } elseif {[$master isBlock]} {
-    set memory_top [expr {max($memory_top, [[$inst getBBox] yMax])}]
   }
 }
 set strip_top [expr {$strip_top - [ord::microns_to_dbu $::env(STRIP_GAP)]}]
 set station_bottom [expr {$strip_top - [ord::microns_to_dbu 37.8]}]
-set ::trunk_y [expr {($memory_top + $station_bottom) / 2}]
+set band_bottom [expr {$station_bottom - $::env(STRIP_LOGIC_ROWS) * [ord::microns_to_dbu 3.78]}]
+set ::trunk_y [expr {($band_bottom + $station_bottom) / 2}]
 
 proc new_buffer {master name x y} {
   set inst [odb::dbInst_create $::block $master $name]
@@ -170,11 +167,11 @@ foreach {pair_pin leaf_net} $trunk_ends index {0 1 2 3} {
   [$tap findITerm X] connect $net
   move_sinks [list $pair_pin] $net
 
-  # Delay-line memory: a tap above its clock pins
+  # Delay-line memory: a tap above its clock pins, in the lowest logic row
   set sinks [lindex $memory_groups $index]
   if {[llength $sinks]} {
     lassign [mean_location $sinks] x y
-    set tap [new_buffer $tap_master clock_tap_memory_$letter $x [expr {$memory_top + [ord::microns_to_dbu 12]}]]
+    set tap [new_buffer $tap_master clock_tap_memory_$letter $x [expr {$band_bottom + [ord::microns_to_dbu 2]}]]
     [$tap findITerm A] connect $leaf_net
     set net [new_net clock_tap_memory_$letter]
     [$tap findITerm X] connect $net

@@ -19,8 +19,10 @@ ADDITIONAL_GDS += $(RX_PAIR_GDS)
 # them the gap and the strip. It is rounded up to whole sites and rows, with
 # a micron to spare on each side for the partitions' snap to the track grid,
 # and the die adds a margin of whole sites and rows.
+# The gap under the partitions is ten whole rows, so that it stays within
+# the 40 um channel limit once the rows are cut to it.
 export PAIR_CHANNEL = 30
-export STRIP_GAP = 40
+export STRIP_GAP = 37.8
 STRIP_HEIGHT = 260
 PAIR_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(RX_PAIR_LEF))
 PAIR_HEIGHT := $(shell awk '$$1 == "SIZE" {print $$4; exit}' $(RX_PAIR_LEF))
@@ -37,6 +39,11 @@ export MACRO_PLACE_HALO = 10 10
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/regions.tcl
+# The strip's rows cover the station boxes, the west end and a band of
+# STRIP_LOGIC_ROWS rows below the station rows for the rest of its logic.
+# Run T11 placed about 75,000 um2 of cells outside the stations and the west
+# end, which ten rows of 5,157 um (195,000 um2) hold at 38%.
+export STRIP_LOGIC_ROWS = 10
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
 # Scan

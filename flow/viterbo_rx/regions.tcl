@@ -100,7 +100,10 @@ foreach pair [$block getInsts] {
 # The sample input register and the timing detector sit at the west end,
 # below pair A's stations, so that the sample runs start and the phase
 # command ends at the west pins. Both are modules kept through synthesis,
-# so all their cells carry the module's name. The region's width gives the
+# so all their cells carry the module's name. The register block joins them,
+# since most of its fields steer the timing loop: placed with the logic band
+# by the APB slave, its loop settings reached the detector 1.2 ns late at
+# the placed top. Its cells carry the flattened prefix. The region's width gives the
 # members two and a half times their own area. At twice, the scan flops' pins
 # took the placer's own estimate of the region to 57% against a density of
 # 0.55, and the region diverged (GPL-0323) with its cells in one heap.
@@ -108,7 +111,8 @@ set west_top [expr {$strip_top - $station_height - [ord::microns_to_dbu 3.78]}]
 set west_members {}
 set west_area 0
 foreach inst [$block getInsts] {
-  if {[hierarchy_of [$inst getName]] in {u_sample_input u_timing_detector}} {
+  if {[hierarchy_of [$inst getName]] in {u_sample_input u_timing_detector}
+      || [string match u_register_block.* [$inst getName]]} {
     lappend west_members $inst
     set master [$inst getMaster]
     set west_area [expr {$west_area + double([$master getWidth]) * [$master getHeight]}]
@@ -116,3 +120,65 @@ foreach inst [$block getInsts] {
 }
 set west_width [expr {round(2.5 * $west_area / ($west_top - $strip_bottom))}]
 make_region west_end [list [$core xMin] $strip_bottom [expr {[$core xMin] + $west_width}] $west_top] $west_members
+
+# Strip logic
+# Every other cell of the top goes to a band of STRIP_LOGIC_ROWS rows right
+# below the station rows, east of the west end. Left to the top-level region
+# with the rows below, the global placer drove these cells to the strip's east
+# end and diverged (GPL-0305).
+set row_height [ord::microns_to_dbu 3.78]
+set station_bottom [expr {$strip_top - $station_height}]
+set band_bottom [expr {$station_bottom - $::env(STRIP_LOGIC_ROWS) * $row_height}]
+set west_box [list [$core xMin] $strip_bottom [expr {[$core xMin] + $west_width}] $west_top]
+set band_members {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst getGroup] ne "NULL"} continue
+  lappend band_members $inst
+}
+make_region strip_logic [list [lindex $west_box 2] $band_bottom [$core xMax] $station_bottom] $band_members
+
+# Rows where the strip's logic is placed
+# Rows stay over the station boxes, the logic band and the west end, and
+# nowhere else in the strip, where they would only take fill cells.
+proc keep_row_part {row x_min x_max} {
+  set box [$row getBBox]
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set x_min [expr {max($x_min, [$box xMin])}]
+  set x_max [expr {min($x_max, [$box xMax])}]
+  set x_min [expr {[$box xMin] + (($x_min - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+  set sites [expr {($x_max - $x_min) / $site_width}]
+  if {$sites <= 0} {
+    return 0
+  }
+  odb::dbRow_create [ord::get_db_block] "[$row getName]_$x_min" $site $x_min [$box yMin] \
+    [$row getOrient] [$row getDirection] $sites $site_width
+  return 1
+}
+
+set kept 0
+set parts 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [$box yMin]
+  if {$y >= $band_bottom && $y < $station_bottom} {
+    incr kept
+    continue
+  }
+  if {$y >= $station_bottom} {
+    foreach {module station_box} $station_boxes {
+      incr parts [keep_row_part $row [lindex $station_box 0] [lindex $station_box 2]]
+    }
+  } elseif {$y >= [lindex $west_box 1] && [$box yMax] <= [lindex $west_box 3]} {
+    incr parts [keep_row_part $row [lindex $west_box 0] [lindex $west_box 2]]
+  }
+  odb::dbRow_destroy $row
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+}
+utl::info FLW 936 [format "rows: %d across the logic band, %d parts over the stations and the west end, %.0f um2 in all" \
+  $kept $parts $row_area]

@@ -17,7 +17,7 @@ TOP_HOOKS := flow/viterbo_rx
 TOP_PLACE_FILES := $(TOP_CONFIG) flow/viterbo_rx/synth.mk constraints/viterbo_rx.sdc \
                    $(addprefix $(TOP_HOOKS)/,floorplan.tcl macro_place.tcl pins.tcl pdn.tcl regions.tcl \
                    regions_release.tcl scan_replace.tcl scan_stitch.tcl place_repair.tcl rebuffer_chains.tcl) \
-                   flow/scripts/tracks.tcl flow/scripts/fastroute.tcl
+                   flow/scripts/tracks.tcl flow/scripts/fastroute.tcl flow/scripts/scan_enable_tree.tcl
 
 .PHONY: viterbo_rx-synth viterbo_rx-place viterbo_rx-cts viterbo_rx-grt viterbo_rx-route viterbo_rx-final \
         viterbo_rx-gds viterbo_rx-eco-parasitics viterbo_rx-eco viterbo_rx-eco-run viterbo_rx-utilization viterbo_rx-picture
@@ -42,7 +42,8 @@ viterbo_rx-place: viterbo_rx-synth
 viterbo_rx-cts: viterbo_rx-place
 	$(STAGE) $(TOP_WORK)/cts.sha256 $(TOP_RESULTS)/4_cts.odb \
 	    $(TOP_WORK)/place.sha256 \
-	    $(addprefix $(TOP_HOOKS)/,route.mk clock_trunk.tcl clock_balance.tcl post_cts.tcl) -- \
+	    $(addprefix $(TOP_HOOKS)/,route.mk clock_trunk.tcl clock_balance.tcl post_cts.tcl) \
+	    flow/scripts/clock_repair.tcl -- \
 	    $(TOP_FLOW) do-cts
 
 # Diodes at the partitions' outputs, global routing, repair and antenna
@@ -94,7 +95,7 @@ viterbo_rx-eco-parasitics: viterbo_rx-final
 
 viterbo_rx-eco: viterbo_rx-eco-parasitics
 	$(STAGE) $(TOP_WORK)/eco.sha256 $(TOP_ECO)/6_final.gds \
-	    $(TOP_WORK)/eco_parasitics.sha256 flow/eco/viterbo_rx.tcl flow/scripts/trim_fill.tcl $(SLOW_SPEF) $(FAST_SPEF) $(RX_PAIR_GDS) -- \
+	    $(TOP_WORK)/eco_parasitics.sha256 flow/eco/viterbo_rx.tcl $(SLOW_SPEF) $(FAST_SPEF) $(RX_PAIR_GDS) -- \
 	    $(MAKE) --no-print-directory viterbo_rx-eco-run
 
 viterbo_rx-eco-run:
@@ -120,6 +121,35 @@ TOP_UTILIZATION_DB ?= $(TOP_RESULTS)/3_place.odb
 viterbo_rx-utilization: viterbo_rx-place
 	LAYOUT_DB=$(TOP_UTILIZATION_DB) $(OPENROAD) flow/viterbo_rx/strip_utilization.tcl
 
+# Partition row, channels, delay-line memories and port edges of the top
+TOP_FLOORPLAN_DB ?= $(TOP_RESULTS)/3_place.odb
+.PHONY: viterbo_rx-floorplan-check viterbo_rx-check-demo
+viterbo_rx-floorplan-check: viterbo_rx-place
+	LAYOUT_DB=$(TOP_FLOORPLAN_DB) $(OPENROAD) tests/flow/top_floorplan_check.tcl
+
+# The check must fail on pair A east of pair B, on a PCS port moved to the
+# west edge and on a delay-line memory turned back to R0. The same items must
+# pass on the database that the faults are made from, whose own verdict is
+# the rule above's.
+TOP_DEMO_WORK := $(TOP_WORK)/check-demo
+top_floorplan_fault = LAYOUT_DB=$(TOP_FLOORPLAN_DB) BAD_CASE=$(1) BAD_DB=$(TOP_DEMO_WORK)/$(1).odb \
+	$(OPENROAD) tests/flow/top_floorplan_bad.tcl > $(TOP_DEMO_WORK)/$(1)_copy.log && \
+	! LAYOUT_DB=$(TOP_DEMO_WORK)/$(1).odb $(OPENROAD) tests/flow/top_floorplan_check.tcl > $(TOP_DEMO_WORK)/$(1).log
+
+viterbo_rx-check-demo: viterbo_rx-place
+	mkdir -p $(TOP_DEMO_WORK)
+	-LAYOUT_DB=$(TOP_FLOORPLAN_DB) $(OPENROAD) tests/flow/top_floorplan_check.tcl > $(TOP_DEMO_WORK)/source.log
+	grep -q "^PASS partition order west to east is u_pair_a u_pair_b u_pair_c u_pair_d" $(TOP_DEMO_WORK)/source.log
+	grep -q "^PASS [0-9]* ports on the east edge" $(TOP_DEMO_WORK)/source.log
+	test "$$(grep -c '^PASS .* is MX with its [0-9]* signal pins on its north edge' $(TOP_DEMO_WORK)/source.log)" -eq 2
+	$(call top_floorplan_fault,order)
+	grep -q "^FAIL partition order west to east is u_pair_b u_pair_a u_pair_c u_pair_d" $(TOP_DEMO_WORK)/order.log
+	$(call top_floorplan_fault,port)
+	grep -q "^FAIL 1 of [0-9]* east ports off the east edge: pcs_rx_valid (west)" $(TOP_DEMO_WORK)/port.log
+	$(call top_floorplan_fault,memory)
+	grep -q "^FAIL .* is R0 with [0-9]* of [0-9]* signal pins off its north edge" $(TOP_DEMO_WORK)/memory.log
+	@echo "top floorplan check failed on all three bad copies, as it must"
+
 # Picture of the placed top. The GUI's exit status is always 0, so the file
 # itself is checked.
 PICTURE_DB ?= $(TOP_RESULTS)/3_place.odb
@@ -128,3 +158,35 @@ viterbo_rx-picture: viterbo_rx-place
 	LAYOUT_DB=$(PICTURE_DB) PICTURE=$(TOP_WORK)/viterbo_rx.png \
 	    xvfb-run -a openroad -gui -no_init -no_splash flow/viterbo_rx/picture.tcl
 	test -s $(TOP_WORK)/viterbo_rx.png
+
+# Pictures of the final layouts, drawn from their GDS by KLayout. The rules
+# build nothing first, so a missing GDS fails them.
+PICTURES := build/pictures
+PICTURE_TOP_GDS ?= $(TOP_ECO)/6_final.gds
+PICTURE_PAIR_GDS ?= $(PAIR_ECO)/6_final.gds
+PICTURE_SRAM_GDS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+PICTURE := $(PYTHON_EXE) flow/scripts/picture_gds.py
+
+.PHONY: viterbo_rx-gds-picture rx_pair-picture pictures-demo
+viterbo_rx-gds-picture:
+	mkdir -p $(PICTURES)
+	$(PICTURE) $(PICTURE_TOP_GDS) $(PICTURES)/viterbo_rx.png \
+	    --merge $(PICTURE_PAIR_GDS) --merge $(PICTURE_SRAM_GDS)
+
+rx_pair-picture:
+	mkdir -p $(PICTURES)
+	$(PICTURE) $(PICTURE_PAIR_GDS) $(PICTURES)/rx_pair.png --merge $(PICTURE_SRAM_GDS) \
+	    --layers rows --pins --width 1100
+	$(PICTURE) $(PICTURE_PAIR_GDS) $(PICTURES)/rx_pair_pins.png --merge $(PICTURE_SRAM_GDS) \
+	    --layers rows --south-pins --width 2000
+
+# The top with its partition emptied must fail, and pass again once the
+# partition's GDS is merged back in.
+pictures-demo:
+	mkdir -p $(PICTURES)/demo
+	! $(PICTURE) $(PICTURE_TOP_GDS) $(PICTURES)/demo/empty.png --fault empty-macro \
+	    > $(PICTURES)/demo/empty.log 2>&1
+	grep -q "^FAIL .* holds no layout for rx_pair$$" $(PICTURES)/demo/empty.log
+	$(PICTURE) $(PICTURE_TOP_GDS) $(PICTURES)/demo/merged.png --fault empty-macro \
+	    --merge $(PICTURE_PAIR_GDS) --merge $(PICTURE_SRAM_GDS)
+	@echo "picture check failed on the emptied partition, as it must"
