@@ -171,13 +171,15 @@ before its first access.
        writes and reads during the sweep, pair A's stream constant in edges
        420 to 559, a different set of units frozen in each pair with writes
        and reads of frozen coefficients, then a core reset and a second
-       sweep
+       sweep, and a read of an adapting DFE tap
      - each coefficient gate pulses once at the edge of each due update,
        once for a write to a frozen unit and never otherwise, the echo
        tables are swept to zero and then read and written only at the
        addresses and edges of *Viterbo-RX datapath*, the delay line writes
-       each word once in order with the right symbols, and no memory has
-       both ports on one address
+       each word once in order with the right symbols, no memory has both
+       ports on one address, and at the ports of every ``rx_pair``,
+       ``cfg_rdata`` holds the last read's value until the next read and
+       every output is 0 while ``rst_n`` is low
      - 1, 11
 
 The writes in ``core_reset`` and ``apb_reset_traffic`` store the value that
@@ -200,12 +202,14 @@ The ``gating`` run belongs to a second bench, ``viterbo_rx_gating_tb`` in
 monitor to every ``sg13g2_slgcp_1`` cell and every memory macro and checks
 their pins against what the specification implies (a unit's coefficients
 change only on an update or a config write, a table is read only for a ready
-symbol, the delay line stores every symbol once). Binding by cell name is
+symbol, the delay line stores every symbol once). It also binds a monitor
+to the ports of every ``rx_pair`` and a probe to the config bus (see
+Surviving mutants, Partition ports). Binding by cell name is
 needed because the mutant check simulates a flattened netlist, where those
 cells are the only instances left and a hierarchical name such as
 ``dut.u_pair_a`` doesn't exist. Sign-off lists the bench under
-``[[extra_bench]]``, so it counts for coverage and mutants but not at a
-release. Its run takes under half a second, on the RTL and on the mutant
+``[[extra_bench]]`` at both levels, so it counts for coverage and mutants
+but not at a release. Its run takes under half a second, on the RTL and on the mutant
 netlist.
 
 Coefficients in traffic
@@ -465,91 +469,176 @@ Where the specification leaves a choice, the bench takes these readings.
 Surviving mutants
 -----------------
 
-With these twelve runs sign-off's mutant check catches 26 of 30 mutants of
-the ``all`` draw and 16 of 20 of the ``control`` draw in ``rx_pair``, and 25
-of 30 and 14 of 20 in ``viterbo_rx``. The top is one short of the bar of 26
-in the ``all`` draw. Each survivor was followed to the line it changes, and
-none of them changes anything that the ports of ``viterbo_rx`` show, so no
-check of this bench can catch it. An assertion in the RTL can't close the
-gap either, because the mutant check reads the RTL without its assertions.
-Numbers are those of sign-off's mutant list at each level.
+Sign-off's mutant check draws 30 mutants over all modules (``all``) and 20
+more in control logic (``control``) at each level. Numbers are those of its
+mutant list. The twelve runs of this bench catch 26 of 30 and 16 of 20 in
+``rx_pair``, and 25 of 30 and 14 of 20 in ``viterbo_rx``. The gating bench,
+an extra bench at both levels, catches all eight survivors of ``rx_pair``
+(30 of 30 and 20 of 20) and six at the top (28 of 30 and 17 of 20).
+Sign-off counts an extra bench only outside a release, so at a release the
+top stands at 25 of 30, one short of the bar of 26. A better test of this
+bench can't close that gap, because none of the five survivors of its
+``all`` draw (5, 17, 7, 8 and 20 below) changes an output of ``viterbo_rx``.
+An assertion in the RTL can't close it either, because the mutant check
+reads the RTL without its assertions.
 
-The second bench (``gating``) catches six of the top's survivors, which
-brings ``viterbo_rx`` to 28 of 30 and 17 of 20. Sign-off counts an extra
-bench only outside a release, so at a release the top still stands at 25 of
-30. The six are listed after the survivors below, with the check that
-fails first.
+Partition ports
+~~~~~~~~~~~~~~~
+
+At the partition level the mutant is in all four instances of ``rx_pair``,
+and the bench is this top-level bench, so a mutant must reach the ports of
+``viterbo_rx`` to be caught. Three survivors of ``rx_pair`` change its own
+ports but never the top's, because the top reads ``cfg_rdata`` only at the
+config bus's fixed latency and holds everything in reset while the
+partitions reset. They break two rules of *Viterbo-RX interface* (Config bus
+timing, and Partition reset alone) that the gating bench now checks at the
+ports of every ``rx_pair``:
+
+* ``cfg_rdata`` holds the value of the last read from edge *k* + 2 until the
+  next read, and 0 from the reset to the first read.
+* Every output is 0 from 0.1 ns after ``rst_n`` falls until it rises,
+  because a reset clears all registers of the partition at once.
+
+The mutant check flattens the whole top into one module, so in the top's
+mutant netlist no partition port is left to watch. The bench therefore
+requires all four partition monitors wherever the top's own modules exist
+(it binds a probe to the config bus) and none where they don't. On the RTL
+it checks about 1,480 edges and one or two reads at each partition's ports.
+
+Survivors of ``rx_pair``
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 34 44
+   :widths: 12 28 40 20
 
    * - Mutants
      - Change
-     - Why the ports never show it
-   * - ``rx_pair`` 10, 19, 93, 99; ``viterbo_rx`` 97
-     - a coefficient clock gate held open (its test input inverted, its
-       update or write term stuck at 1, or its update flag not reset)
+     - Why the top's ports never show it
+     - First failure in ``gating``
+   * - 9
+     - the second stage of the partition's reset synchronizer is not reset
+     - The partition's reset starts at the first edge after ``rst_n`` falls
+       instead of at once. That edge moves only state that the reset then
+       clears, with every input from the top already 0, and the top's
+       registers behind the partition are in reset. An echo table may take
+       one more write-back, but the tables are swept after every reset.
+     - ``sts_ready`` of every pair still 1 at 0.1 ns after ``rst_n`` falls
+       in the core reset in traffic
+   * - 18
+     - bit 5 of the control registers' read register set at every edge
+       without a read
+     - ``cfg_rdata`` carries the read value at edge *k* + 2 only, and that
+       is the value that the return station passes to the config bus's
+       capture. The bus ignores ``cfg_rdata`` at every other edge.
+     - ``cfg_rdata`` of every pair goes from 0x0000 to 0x0020 at edge 5,
+       before any read
+   * - 110
+     - the DFE's read register loaded at every edge, not only on a read
+     - ``cfg_rdata`` then follows the DFE coefficient at the address on the
+       bus, which may move or change after the read. The capture argument
+       of 18 applies.
+     - ``cfg_rdata`` of every pair changes at edge 774, when a write to
+       pair A's ``DFE_4`` puts a DFE address on the bus
+   * - 10, 19, 93, 99
+     - a coefficient clock gate held open (NEXT 2's test input inverted,
+       NEXT 3's update flag stuck at 1, the far echo's or NEXT 2's write
+       term stuck at 1)
      - Without an update the step is 0, so an open gate reloads every
-       coefficient with its own value. The gating bench doesn't catch 97
-       either, because the flag is cleared at the first edge of a reset,
-       while the gate is open for the reset anyway.
-   * - ``rx_pair`` 97
-     - the echo table's write enable stuck at 1
-     - The table rewrites its last write-back, with the same word, to the
-       same address, and the read bypass and the forwarding return that
-       word anyway.
-   * - ``rx_pair`` 18, 110; ``viterbo_rx`` 106
-     - a unit's read register changes after the read (bit 5 set, or the
-       register following the addressed coefficient)
-     - ``cfg_rdata`` changes only after the top has captured it, at the
-       config bus's fixed latency.
-   * - ``rx_pair`` 9
-     - the second stage of the partition's reset synchronizer not reset
-     - The partition's reset then starts one edge after ``rst_n`` falls.
-       The top holds ``rst_n`` low for at least two edges, and the release
-       is unchanged.
-   * - ``viterbo_rx`` 5
-     - bit 4 of the sum inverted in one NEXT tap's upper limit compare
+       coefficient with its own value. No register changes anywhere.
+     - the gate pulses at edge 6, before any update is due
+   * - 97
+     - the echo tables' write enable stuck at 1
+     - Port B rewrites, at every edge without a write-back, the word last
+       written to the address last written. That word is the newest value
+       of the address, so the table, the read bypass and the words in
+       flight that compare against the write all keep their values.
+     - port B writes word 0 twice during the sweep, at edge 1
+
+Survivors of ``viterbo_rx``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+None of these changes an output of ``viterbo_rx``, and none changes a pin of
+a clock gate or memory, which is all that the gating bench sees of the
+flattened top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 54
+
+   * - Mutants
+     - Change
+     - Why no output shows it
+   * - 5
+     - bit 4 of the sum inverted in the upper limit compare of one tap of
+       pair A's NEXT 2
      - A 17-bit sum is above +32767 exactly when bit 16 is 0 and bit 15 is
        1, so bit 4 never changes the compare (checked over all 131,072
        values). The mutant is equivalent, but sign-off's proof doesn't
        finish on the whole top.
-   * - ``viterbo_rx`` 17
+   * - 17
      - bit 0 of the config bus's active pair inverted
-     - It is loaded inverted with the request and toggles in every idle
-       cycle, so at the capture six edges later it names the right pair. No
-       second request comes in that time.
-   * - ``viterbo_rx`` 105
-     - the far-echo byte of pair D also taken in an empty read slot
-     - That update lands after the window has taken the byte, and the
-       pair's own read replaces it before the window takes the next.
+     - It is loaded inverted with the request and toggles at every edge
+       after it, so at the capture six edges later it names the right pair.
+       The register block issues its next request only after the capture,
+       and the active pair selects nothing else.
+   * - 97
+     - pair C's far-echo update flag is not reset
+     - The flag only opens the coefficient gate, whose enable is forced to 1
+       while the partition is in reset. At the first edge in reset the flag
+       takes the cleared update flag of the pair control, and the reset
+       lasts at least two edges, so the flag is 0 when it ends.
+   * - 105
+     - pair D's far-echo byte also taken in an empty read slot
+     - Pair D's own read lands at the edge that leaves phase 4 of the
+       eight-edge frame (``count[2:0]``), and the window takes it at the
+       edge that leaves phase 6. The extra load comes at the edge that
+       leaves phase 0, after the window has taken the byte, and the next
+       own read replaces it before the next shift.
+   * - 106
+     - pair A's FFE read register loaded at every edge, not only on a read
+     - As ``rx_pair`` 110. At the partition level the port check above
+       catches this kind of mutant, but the flattened top has no partition
+       ports.
 
-The same change on pair A's byte would land before the window takes it.
-With the RTL changed that way by hand, ``fe_delays`` fails with 155 wrong
-decisions on pair A, while ``fe_max_delay`` and ``workload`` pass, because
-their four delays are equal and every pair reads the same word.
+The same change as 105 on pair A's byte would land at the edge that leaves
+phase 5, before the window takes it. With the RTL changed that way by hand,
+``fe_delays`` fails with 155 wrong decisions on pair A, while
+``fe_max_delay`` and ``workload`` pass, because their four delays are equal
+and every pair reads the same word.
 
-These survivors of the first bench are caught by the gating bench.
+Caught only by the gating bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the top the gating bench catches these survivors of the top-level bench.
+None of them changes an output of ``viterbo_rx`` either, which is why the
+top stands at 25 of 30 at a release.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 34 44
+   :widths: 12 30 30 28
 
    * - Mutants
      - Change
+     - Why no output shows it
      - First failure in ``gating``
-   * - ``viterbo_rx`` 7, 90, 98, 100
+   * - 7, 90, 98, 100
      - a coefficient clock gate held open (pair C's DFE test input
        inverted, pair D's FFE write term or pair B's FFE update term stuck
        at 1, pair D's third NEXT reset term inverted)
+     - as ``rx_pair`` 10
      - the gate pulses at edge 6, before any update is due
-   * - ``viterbo_rx`` 8
+   * - 8
      - an extra delay-line write in slot 5
+     - It writes the word being assembled, which the write in slot 7
+       overwrites, and every read stays at least two words behind that word.
      - the word written at edge 7 doesn't hold the last eight symbols, and
        the next write comes two edges later
-   * - ``viterbo_rx`` 20
+   * - 20
      - pair C's echo table read enable stuck at 1
+     - The extra reads come during the sweep and before the first ready
+       symbol. Their words give no estimate and no write-back, and from the
+       first ready symbol on the tables are read at every edge anyway.
      - the tables are read at edge 1, during the sweep
 
 Building and running

@@ -74,3 +74,10 @@ reason = "the top's synchronized core reset, asserted asynchronously and release
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# white-box bench of the clock gates, memory ports and partition ports, for
+# mutants and coverage; it needs the top's RTL around the partition
+[[extra_bench]]
+top = "viterbo_rx_gating_tb"
+files = ["rtl/top/apb_slave.sv", "rtl/top/bus_station.sv", "rtl/top/config_bus.sv", "rtl/top/delay_line.sv", "rtl/top/deskew.sv", "rtl/top/register_block.sv", "rtl/top/timing_detector.sv", "rtl/top/tx_distribution.sv", "rtl/top/viterbo_rx.sv", "tb/test_channel.sv", "tb/viterbo_rx_gating_tb.sv"]
+plusargs = ["+test=gating"]

@@ -1,6 +1,7 @@
 `timescale 1ns / 1ps
 
-// White-box testbench of viterbo_rx: coefficient clock gates and memory ports
+// White-box testbench of viterbo_rx: coefficient clock gates, memory ports
+// and partition ports
 module viterbo_rx_gating_tb;
 
   logic        core_clk;
@@ -109,6 +110,8 @@ module viterbo_rx_gating_tb;
   int    edge_count;
   int    gates_found [4][UNITS] = '{default: '{default: 0}};
   int    memories_found [MEMORIES] = '{default: 0};
+  int    partitions_found = 0;
+  int    hierarchy_found = 0;
 
   // PAIR_CTRL by pair, and the edges between which its last write landed
   localparam int NEVER = 1 << 30;
@@ -137,6 +140,8 @@ module viterbo_rx_gating_tb;
   int         checked_reads;
   int         checked_writes;
   int         checked_gate_edges;
+  int         partition_reads [4];
+  int         partition_edges;
 
   task automatic fail(input string message);
     failures++;
@@ -287,6 +292,12 @@ module viterbo_rx_gating_tb;
   task automatic pair_write(input int pair, input logic [8:0] offset, input logic [15:0] data);
     logic [15:0] ignored;
     pair_access(pair, 1'b1, offset, data, ignored);
+  endtask
+
+  // a read whose value the bench can't predict, judged at the partition's ports
+  task automatic pair_read(input int pair, input logic [8:0] offset);
+    logic [15:0] ignored;
+    pair_access(pair, 1'b0, offset, 16'd0, ignored);
   endtask
 
   task automatic pair_expect(input int pair, input logic [8:0] offset, input logic [15:0] expected);
@@ -620,6 +631,8 @@ module viterbo_rx_gating_tb;
     checked_reads = 0;
     checked_writes = 0;
     checked_gate_edges = 0;
+    partition_reads = '{default: 0};
+    partition_edges = 0;
     for (int pair = 0; pair < 4; pair++) begin
       clear_pair_ctrl(pair);
       access_busy[pair] = 1'b0;
@@ -649,6 +662,13 @@ module viterbo_rx_gating_tb;
     for (int memory = 0; memory < MEMORIES; memory++)
       if (memories_found[memory] != 1)
         fail($sformatf("%0d memories found for memory %0d", memories_found[memory], memory));
+
+    // The mutant check flattens the whole top into one module, and then no
+    // partition port is left to watch. Anywhere else all four must be.
+    if (hierarchy_found > 0 && partitions_found != 4)
+      fail($sformatf("%0d partitions found", partitions_found));
+    if (hierarchy_found == 0 && partitions_found != 0)
+      fail($sformatf("%0d partitions found in a flattened top", partitions_found));
 
     // before the first ready symbol: a coefficient write in the sweep, reads
     wait_edge(60);
@@ -682,6 +702,9 @@ module viterbo_rx_gating_tb;
     pair_write(2, STEP_OFFSET, 16'h6A86);
     pair_write(3, FAR_ECHO_OFFSET + 9'h03C, 16'h8000);
     pair_expect(3, FAR_ECHO_OFFSET + 9'h03C, 16'h8000);
+
+    // a DFE tap of pair C while it adapts, whose read value must still hold
+    pair_read(2, DFE_OFFSET);
     wait_edge(edge_count + 100);
 
     // a core reset in traffic, with the tables and the line full of old words
@@ -694,7 +717,14 @@ module viterbo_rx_gating_tb;
     traffic_on = 1'b0;
     if (checked_reads < 1000 || checked_writes < 1000 || checked_gate_edges < 10000)
       fail($sformatf("too little checked: %0d reads, %0d writes, %0d gate edges", checked_reads, checked_writes, checked_gate_edges));
+    if (partitions_found > 0 && partition_edges < 4 * 1000)
+      fail($sformatf("too little checked at the partition ports: %0d edges", partition_edges));
+    for (int pair = 0; pair < partitions_found; pair++)
+      if (partition_reads[pair] == 0)
+        fail($sformatf("no read seen at the ports of %s", pair_name(pair)));
     $display("GATING %0d memory reads, %0d memory writes and %0d gate edges checked", checked_reads, checked_writes, checked_gate_edges);
+    $display("GATING %0d partitions: %0d %0d %0d %0d reads and %0d edges checked at their ports", partitions_found, partition_reads[0],
+             partition_reads[1], partition_reads[2], partition_reads[3], partition_edges);
     if (failures == 0)
       $display("BENCH PASS");
     else
@@ -836,3 +866,111 @@ bind RM_IHPSG13_2P_256x32_c2_bm_bist viterbo_rx_memory_monitor u_gating_monitor 
   .B_ADDR(B_ADDR),
   .B_DIN(B_DIN)
 );
+
+// Watches the ports of one partition. A read captured at edge k drives
+// cfg_rdata from edge k + 2 until the next read, and every output is 0 from
+// the moment rst_n falls (Viterbo-RX interface, Config bus timing and
+// Partition reset alone).
+module viterbo_rx_partition_monitor (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        cfg_sel,
+  input logic        cfg_write,
+  input logic [15:0] cfg_rdata,
+  input logic [10:0] ted_error,
+  input logic        ted_decision,
+  input logic        dec_symbol,
+  input logic        sts_ready,
+  input logic        sts_fe_ready
+);
+
+  int          pair;
+  logic        armed;
+  logic [15:0] held;
+  logic [3:0]  loads;
+
+  initial begin
+    string place;
+    place = $sformatf("%m");
+    pair = -1;
+    for (int index = 0; index < 4; index++)
+      if (has(place, $sformatf("u_pair_%s.", string'(8'("a") + 8'(index)))))
+        pair = index;
+    if (pair < 0)
+      viterbo_rx_gating_tb.fail({"partition in an unknown place: ", place});
+    else
+      viterbo_rx_gating_tb.partitions_found++;
+    armed = 1'b0;
+    held = '0;
+    loads = '0;
+  end
+
+  // The first reset starts from unknown flops, so the checks start once it ends.
+  always @(posedge rst_n)
+    armed = 1'b1;
+
+  // outputs in reset
+  always @(negedge rst_n or negedge clk)
+    if (armed && pair >= 0 && rst_n === 1'b0) begin
+      #0.1;
+      if (rst_n === 1'b0 && {cfg_rdata, ted_error, ted_decision, dec_symbol, sts_ready, sts_fe_ready} !== '0)
+        viterbo_rx_gating_tb.fail($sformatf("%s outputs with rst_n low: cfg_rdata 0x%04h ted_error 0x%03h ted_decision %b dec_symbol %b sts_ready %b sts_fe_ready %b",
+                                            viterbo_rx_gating_tb.pair_name(pair), cfg_rdata, ted_error, ted_decision, dec_symbol, sts_ready, sts_fe_ready));
+    end
+
+  // Read data is judged after each edge. Bit 0 of loads marks the edge that
+  // brings a read's value, and a read seen before edge k sets bit 3.
+  always @(negedge clk)
+    if (armed && pair >= 0) begin
+      if (rst_n !== 1'b1) begin
+        held = '0;
+        loads = '0;
+      end else begin
+        loads = loads >> 1;
+        if (loads[0]) begin
+          held = cfg_rdata;
+        end else if (cfg_rdata !== held) begin
+          viterbo_rx_gating_tb.fail($sformatf("%s cfg_rdata changed from 0x%04h to 0x%04h with no read", viterbo_rx_gating_tb.pair_name(pair),
+                                              held, cfg_rdata));
+          held = cfg_rdata;
+        end
+        viterbo_rx_gating_tb.partition_edges++;
+        if (cfg_sel === 1'b1 && cfg_write === 1'b0) begin
+          loads[3] = 1'b1;
+          viterbo_rx_gating_tb.partition_reads[pair]++;
+        end
+      end
+    end
+
+  function automatic logic has(input string text, input string part);
+    for (int at = 0; at + part.len() <= text.len(); at++)
+      if (text.substr(at, at + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+endmodule
+
+// Present only where the top keeps its own modules, which is everywhere but
+// in the mutant check's flattened netlist of the top.
+module viterbo_rx_hierarchy_probe;
+
+  initial
+    viterbo_rx_gating_tb.hierarchy_found++;
+
+endmodule
+
+bind rx_pair viterbo_rx_partition_monitor u_gating_monitor (
+  .clk(clk),
+  .rst_n(rst_n),
+  .cfg_sel(cfg_sel),
+  .cfg_write(cfg_write),
+  .cfg_rdata(cfg_rdata),
+  .ted_error(ted_error),
+  .ted_decision(ted_decision),
+  .dec_symbol(dec_symbol),
+  .sts_ready(sts_ready),
+  .sts_fe_ready(sts_fe_ready)
+);
+
+bind config_bus viterbo_rx_hierarchy_probe u_gating_probe ();
