@@ -252,6 +252,22 @@ flat-skew:
 flat-skew-demo:
 	$(flat_libs) tests/timing/flat.sh skew-demo
 
+# Summaries of the flat timing sessions, and the partition's port budgets
+# measured flat in all four positions. The demos must fail on damaged copies
+# of a clean run's reports and on a group without a timed path.
+.PHONY: flat-summary flat-summary-demo flat-budgets flat-budgets-demo
+flat-summary:
+	$(flat_libs) tests/timing/flat.sh summary
+
+flat-summary-demo:
+	$(flat_libs) tests/timing/flat.sh summary-demo
+
+flat-budgets:
+	$(flat_libs) tests/timing/flat.sh budgets
+
+flat-budgets-demo:
+	$(flat_libs) tests/timing/flat.sh budgets-demo
+
 # Routes, repeater interval, station segments and cycle counts of the long
 # buses, on the routed top and both levels' sign-off runs. The checks must
 # fail on a changed table entry, a bypassed station register and a station

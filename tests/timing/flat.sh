@@ -45,10 +45,10 @@ session() {
     REPORT_DIR=$folder INSERTION_CAP_NS=$insertion_cap \
         sta -no_splash -exit -threads "$threads" "tests/timing/$script" > "$folder/sta.log" 2>&1
     local status=$?
-    grep -E "^(FAIL|FLAT|INSERTION|SKEW|note:)" "$folder/sta.log"
+    grep -E "^(FAIL|FLAT|INSERTION|SKEW|BUDGETS|note:)" "$folder/sta.log"
     echo "$name: exit $status after $((SECONDS - start)) s, log $folder/sta.log"
     # a session that ends without its verdict line has failed, whatever its status
-    if ! grep -qE "^(FLAT|INSERTION|SKEW) " "$folder/sta.log"; then
+    if ! grep -qE "^(FLAT|INSERTION|SKEW|BUDGETS) " "$folder/sta.log"; then
         return 1
     fi
     return $status
@@ -63,6 +63,27 @@ timing() {
     done
     echo "flat timing: $((4 - failed)) of 4 sessions passed"
     [ $failed -eq 0 ]
+}
+
+# Summaries of the four sessions, to be committed under runs/flat_timing
+summary() {
+    python3 tests/timing/flat_summary.py "${FLAT_SUMMARY:-$out/summary}" --reports "$out" \
+        --label "${FLAT_LABEL:-}"
+}
+
+# Top-side segments at the partition pins against the partition budgets, the
+# maximum side at the slow corner and the minimum side at the fast one
+budgets() {
+    local failed=0
+    for corner in slow_1p08V_125C fast_1p32V_m40C; do
+        for mode in func shift; do
+            session budget_table.tcl $corner $mode budgets_${corner}_$mode || failed=$((failed + 1))
+        done
+    done
+    echo "partition budgets: $((4 - failed)) of 4 sessions passed"
+    [ $failed -eq 0 ] || return 1
+    python3 tests/timing/budget_table.py "$out/budgets.rst" --reports "$out" \
+        --source "${BUDGET_SOURCE:-the final layouts}"
 }
 
 # The tree is the same in both modes, so the functional mode serves.
@@ -169,11 +190,31 @@ skew_demo() {
     return $failed
 }
 
+# The summary and the budget table need the reports of a clean run first.
+summary_demo() {
+    python3 tests/timing/flat_summary.py --demo --reports "$out"
+}
+
+budgets_demo() {
+    local failed=0
+    BUDGET_DEMO=1 expect_failure "FAIL .*no timed max path at u_pair_a demo scan mode" \
+        session budget_table.tcl slow_1p08V_125C func demo_budgets || failed=1
+    python3 tests/timing/budget_table.py --demo --reports "$out" || failed=1
+    if [ $failed -eq 0 ]; then
+        echo "budget table failed on every bad input, as it must"
+    fi
+    return $failed
+}
+
 case $task in
     timing) timing ;;
     insertion) insertion ;;
     skew) skew ;;
     demo) demo ;;
     skew-demo) skew_demo ;;
-    *) echo "usage: $0 timing | insertion | skew | demo | skew-demo"; exit 2 ;;
+    summary) summary ;;
+    summary-demo) summary_demo ;;
+    budgets) budgets ;;
+    budgets-demo) budgets_demo ;;
+    *) echo "usage: $0 timing | insertion | skew | demo | skew-demo | summary | summary-demo | budgets | budgets-demo"; exit 2 ;;
 esac

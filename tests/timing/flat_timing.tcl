@@ -22,6 +22,32 @@ report_checks -path_delay min_max -group_path_count 5 -fields {slew cap fanout} 
 report_checks -path_delay min_max -group_path_count 200 -slack_max 0 -format end -digits 3 \
   > $reports/violators.rpt
 
+# Endpoints and ten worst paths of each group, for the hand-off summary
+# A group name can hold a space (path delay), so each is passed as a list.
+set file [open $reports/groups.tsv w]
+foreach group [sta::path_group_names] {
+  if {$group eq "unconstrained"} {
+    continue
+  }
+  foreach {check side} {setup max hold min} {
+    set ends [find_timing_paths -path_group [list $group] -path_delay $side \
+      -group_path_count 10000000 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      continue
+    }
+    puts $file [join [list $check $group endpoints [llength $ends]] \t]
+    set worst [find_timing_paths -path_group [list $group] -path_delay $side \
+      -group_path_count 10 -endpoint_path_count 1]
+    foreach end $worst {
+      puts $file [join [list $check $group path \
+        [format %.3f [get_property $end slack]] \
+        [get_full_name [get_property $end startpoint]] \
+        [get_full_name [get_property $end endpoint]]] \t]
+    }
+  }
+}
+close $file
+
 # Constraints
 check_setup -verbose > $reports/check_setup.rpt
 set file [open $reports/check_setup.rpt]
