@@ -90,12 +90,11 @@ rx_pair-final: rx_pair-route
 	    $(PAIR_WORK)/route.sha256 -- \
 	    $(PAIR_FLOW) do-finish $(CURDIR)/$(PAIR_RESULTS)/6_final.gds
 
-# Timing and fanout ECO on the routed database (flow/eco/rx_pair.tcl), in two
-# rounds, each a variant of its own (eco, then eco2) from which the final
-# report and GDS are written again. Each round works on sign-off's own
-# extraction of the database before it, which reads 0.15 to 0.25 ns slower
-# than the flow's. The second round repairs only the timing that the first
-# left after its routing.
+# Timing ECO on the routed database (flow/eco/rx_pair.tcl), in two rounds,
+# each a variant of its own (eco, then eco2) from which the final report and
+# GDS are written again. Each round works on sign-off's own extraction of the
+# database before it, which reads 0.15 to 0.25 ns slower than the flow's, and
+# the second repairs what the first left after its routing.
 PAIR_ECO := $(PAIR_WORK)/results/ihp-sg13g2/rx_pair/eco2
 define eco_round
 	$(STAGE) $(PAIR_WORK)/$(2)_parasitics.sha256 $(PAIR_WORK)/$(2)_parasitics/parasitics/slow_1p08V_125C.spef \
@@ -112,7 +111,7 @@ rx_pair-eco1: rx_pair-final
 	$(call eco_round,base,eco,final)
 
 rx_pair-eco: rx_pair-eco1
-	$(call eco_round,eco,eco2,eco,ECO_TIMING_ONLY=1)
+	$(call eco_round,eco,eco2,eco)
 
 rx_pair-eco-run:
 	mkdir -p $(PAIR_WORK)/results/ihp-sg13g2/rx_pair/$(ECO_TO) $(PAIR_WORK)/logs/ihp-sg13g2/rx_pair/$(ECO_TO)
@@ -125,7 +124,7 @@ rx_pair-eco-run:
 	    FAST_SPEF=$(PAIR_WORK)/$(ECO_TO)_parasitics/parasitics/fast_1p32V_m40C.spef \
 	    PLATFORM_DIR="$(call pair_setting,PLATFORM_DIR)" RCX_RULES="$(call pair_setting,RCX_RULES)" \
 	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FASTROUTE_TCL=flow/scripts/fastroute.tcl \
-	    REPORT_DIR=$(PAIR_WORK)/reports/ihp-sg13g2/rx_pair/$(ECO_TO) $(if $(ECO_TIMING_ONLY),ECO_TIMING_ONLY=1) \
+	    REPORT_DIR=$(PAIR_WORK)/reports/ihp-sg13g2/rx_pair/$(ECO_TO) \
 	    openroad -exit -no_splash -threads $(ROUTE_CORES) flow/eco/rx_pair.tcl 2>&1 \
 	    | tee $(PAIR_WORK)/logs/ihp-sg13g2/rx_pair/$(ECO_TO)/eco.log
 	cp $(PAIR_RESULTS)/6_final.sdc $(PAIR_WORK)/results/ihp-sg13g2/rx_pair/$(ECO_TO)/6_1_fill.sdc

@@ -69,6 +69,13 @@ to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
 modes = ["func"]
 reason = "the top's synchronized core reset, asserted asynchronously and released through the partition's own two-flop synchronizer"
 
+# crossings, shift mode
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizer, so rst_n reaches every register directly; the tester holds it high while it shifts"
+
 # power over the sustained traffic of the workload run
 [power]
 workload = "test=workload"

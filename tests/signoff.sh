@@ -6,6 +6,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${NUM_CORES:-4}
+# The top and every rule that reaches its placement take the partition's
+# final views, never views written again from the placed partition.
+export RX_PAIR_ABSTRACT_SOURCE=6_final
 out=build/signoff
 mkdir -p "$out/logs"
 passed=0

@@ -48,22 +48,25 @@ foreach inst [$block getInsts] {
 }
 
 # The clock tree stays as built: the memories' early branch, the fanout
-# splits and the far sinks are made in the tree stage. The second round
-# (ECO_TIMING_ONLY) repairs timing alone. The electrical repair of the
-# first round, run again on its result, buffered long nets on estimates
-# that sign-off's extraction read 0.5 ns slower (run P12).
-set structural [expr {![info exists ::env(ECO_TIMING_ONLY)]}]
+# splits and the far sinks are made in the tree stage. Each round repairs
+# timing alone. An electrical repair here buffered long nets with cells
+# sized on wire-load estimates, since its new nets have no extracted
+# parasitics (EST-0027), and after routing one such buf_1 drove 14 loads at
+# 1.56 ns of slew into a clock-gate enable, -0.68 ns on sign-off's
+# extraction (first try of run P15). Sign-off holds the Liberty's 2.5 ns
+# slew limit, which the routed partition meets with 1.1 ns at most.
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Electrical limits, then setup at the slow corner and hold at the fast one,
-# on sign-off's own extraction of the routed database
-if {$structural} {
-    repair_design
-}
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+# Setup at the slow corner and hold at the fast one, on sign-off's own
+# extraction of the routed database. Setup repair sizes and swaps pins only:
+# its buffer moves build their trees from the global routes, and one routed
+# net's route reached only one of its two loads there (RSZ-0074 on
+# u_echo/_3080_ in run P15).
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose \
+    -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin 0.03 -verbose
 report_state repaired
 
