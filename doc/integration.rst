@@ -37,8 +37,18 @@ Views
      - clocks, case analysis and port budgets
      - mode (``func``, ``shift``)
 
-Every view is to be built by the Makefile from a clean checkout with the
-installed tools.
+``make handoff`` writes every view of both levels into ``build/handoff``
+from the signed-off databases, checks that each input is the one that its
+level's sign-off read, reads each view back once (LEF and GDS in OpenROAD
+and KLayout, Liberty and SDC in sta with the netlist, SPEF with no
+unannotated net), and lists every file with its sha256 in
+``manifest.sha256``. The block's Liberty and abstract are written like the
+partition's, one corner to an OpenROAD session, since with several corners
+loaded the fast view gets the slow delays. The SDC of each mode is written
+out in plain SDC with each port budget's reference register named, because
+the source constraints need the ``signoff`` command to resolve the budgets.
+The partition's own views are handed off beside the block's, for a chip
+that wants to time the partitions inside it.
 
 Clocks
 ------
@@ -168,6 +178,12 @@ Scan
      - ``apb_pclk``
 
 Shift runs at 25 MHz on both clocks with ``scan_en`` and ``test_mode`` at 1.
+In ``shift`` the tester's ``scan_en`` is timed as an input with the same 10
+ns budget as the scan ports, counted from ``core_clk``, to every scan flop
+and clock-gate test input of both levels; ``test_mode`` is a case. Its
+distribution is a buffer tree of its own at each level
+(``flow/scripts/scan_enable_tree.tcl``), built after scan stitching with at
+most eight loads per buffer.
 In functional use both must be tied or driven to 0. ``test_mode`` bypasses
 the reset synchronizers, so in test the reset ports act on the flops
 directly. Only the ``func`` and ``shift`` modes are timed, and a capture
@@ -175,7 +191,7 @@ cycle with ``test_mode`` at 1 is not timed on its own. In ``func`` the scan
 ports still carry a budget, 1.875 ns on the ``core_clk`` chains and 5 ns on
 the ``apb_pclk`` chain, so that none is left unconstrained.
 
-In the routed netlists (runs P8 and T8) each partition's chains are 977,
+In the routed netlists (runs P15 and T12, as in P8 and T8) each partition's chains are 977,
 977, 977 and 974 flops (bits 4p to 4p+3), and the top's own chains are 415,
 415 and 416 flops on ``core_clk`` (bits 16 to 18) and 53 on ``apb_pclk``
 (bit 19), 16,919 scan flops in all. The synchronizer stages are plain flops
@@ -201,22 +217,305 @@ so chip signals must be routed around it.
 Fill and density
 ----------------
 
-The partitions' rows are filled end to end. In the top's strip, fill cells
-stand only within 5 um of the strip's cells along their rows, and the rest
-of its rows, about 1 mm2 (the 267,281 fill cells that run T11 took out),
-hold no cell: the kit's cells carry their own
-well and substrate ties, so nothing there needs them (run record *Top-level
-clock trunk, scan and routing*, Fill in the strip). The block's sign-off
-runs the kit's main and extra rules but not its density rules, so diffusion,
-poly and metal density, and the density fill that they call for, are left
-to the chip's own fill step, over the strip as over the channels.
+The partitions' rows are filled end to end. The top's strip has rows only
+where its logic stands: over the bus stations, in a band of ten rows under
+them across the strip, and at the west end, 438,923 um2 in all, and those
+rows are filled end to end as well (run T12). The rest of the strip and the
+channels hold no rows and no cells. The block's sign-off runs the kit's main
+and extra rules but not its density rules, so diffusion, poly and metal
+density, and the density fill that they call for, are left to the chip's
+own fill step, over the strip as over the channels.
 
-Not delivered yet
+Partition budgets
 -----------------
 
-* The GDS, the final netlists of both levels, their SPEF at each corner and
-  the SDC of both modes are built by the Makefile and signed off (runs P14
-  and T11F). The block's own LEF abstract and Liberty model of
-  ``viterbo_rx`` are not written yet; only the partition's are.
-* The outlines that 52% partition utilization gives (README, RTL freeze)
-  are not built yet: every layout so far has the outlines of run P8.
+One set of budgets serves all four partitions: 3.0 ns of the 7.5 ns period
+in and out for the data ports, 10 ns for the scan ports and ``scan_en`` in
+``shift``, and the reset bound. The table gives, for each port group, the
+top's own segment at each of the four positions and what it leaves of the
+budget.
+
+Measured in flat timing of both levels on the layouts of runs P15 and T12 (``make flat-budgets``), at
+slow_1p08V_125C for the maximum delays and at fast_1p32V_m40C for the minimum
+ones. Each figure is the worst pin of its group. The segment of an input is
+its latest arrival at the partition pin, and that of an output is the time the
+top needs from the pin to its register. Both count from the partition's own
+clock arrival, as its budgets do. The slack is what is left of the budget, in
+ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 6 7 12 10 10 10 10
+
+   * - Port group
+     - Ports
+     - Direction
+     - Mode
+     - Budget (ns)
+     - ``u_pair_a`` segment / slack
+     - ``u_pair_b`` segment / slack
+     - ``u_pair_c`` segment / slack
+     - ``u_pair_d`` segment / slack
+   * - samples
+     - ``smp_*``
+     - in
+     - both
+     - 3.0
+     - 0.92 / 2.08
+     - 0.85 / 2.15
+     - 0.94 / 2.06
+     - 1.12 / 1.88
+   * - transmit symbols
+     - ``tx_*``
+     - in
+     - both
+     - 3.0
+     - 0.89 / 2.11
+     - 0.78 / 2.22
+     - 0.90 / 2.10
+     - 0.81 / 2.19
+   * - far echo
+     - ``fe_*``
+     - in
+     - both
+     - 3.0
+     - 0.92 / 2.08
+     - 0.78 / 2.22
+     - 0.84 / 2.16
+     - 0.73 / 2.27
+   * - config request
+     - ``cfg_sel`` ``cfg_write`` ``cfg_addr[*]`` ``cfg_wdata[*]``
+     - in
+     - both
+     - 3.0
+     - 0.92 / 2.08
+     - 0.81 / 2.19
+     - 0.90 / 2.10
+     - 0.78 / 2.22
+   * - config read data
+     - ``cfg_rdata[*]``
+     - out
+     - both
+     - 3.0
+     - 0.28 / 2.72
+     - 0.22 / 2.78
+     - 0.14 / 2.86
+     - 0.25 / 2.75
+   * - timing error
+     - ``ted_*``
+     - out
+     - both
+     - 3.0
+     - 0.26 / 2.74
+     - 0.22 / 2.78
+     - 0.15 / 2.85
+     - 0.23 / 2.77
+   * - decisions and status
+     - ``dec_*`` ``sts_*``
+     - out
+     - both
+     - 3.0
+     - 0.22 / 2.78
+     - 0.21 / 2.79
+     - 0.14 / 2.86
+     - 0.22 / 2.78
+   * - scan in
+     - ``scan_in[*]``
+     - in
+     - func
+     - 3.0
+     - 2.88 / 0.12
+     - 2.37 / 0.63
+     - 3.07 / -0.07
+     - 3.25 / -0.26
+   * - scan in
+     - ``scan_in[*]``
+     - in
+     - shift
+     - 10.0
+     - 11.00 / -1.00
+     - 10.50 / -0.50
+     - 11.19 / -1.19
+     - 11.38 / -1.38
+   * - scan out
+     - ``scan_out[*]``
+     - out
+     - func
+     - 3.0
+     - 3.00 / -0.00
+     - 2.36 / 0.64
+     - 2.88 / 0.12
+     - 3.36 / -0.36
+   * - scan out
+     - ``scan_out[*]``
+     - out
+     - shift
+     - 10.0
+     - 11.12 / -1.12
+     - 10.48 / -0.48
+     - 11.00 / -1.00
+     - 11.49 / -1.49
+   * - scan enable
+     - ``scan_en``
+     - in
+     - shift
+     - 10.0
+     - 12.21 / -2.21
+     - 12.49 / -2.49
+     - 12.34 / -2.34
+     - 12.28 / -2.28
+   * - reset
+     - ``rst_n``
+     - in
+     - func
+     - 3.0 (period less the partition's bound)
+     - 3.44 / -0.44
+     - 4.21 / -1.21
+     - 3.34 / -0.34
+     - 3.67 / -0.67
+   * - reset
+     - ``rst_n``
+     - in
+     - shift
+     - 30.0 (period less the partition's bound)
+     - 3.69 / 26.31
+     - 4.46 / 25.54
+     - 3.59 / 26.41
+     - 3.92 / 26.08
+   * - clock
+     - ``clk``
+     - in
+     - both
+     - 3.10 (insertion cap less the partition's own tree)
+     - 2.40 / 0.71
+     - 2.39 / 0.71
+     - 2.37 / 0.73
+     - 2.38 / 0.72
+
+The top exceeds the maximum budget for scan in (``func``, ``u_pair_c``,
+``u_pair_d``); scan in (``shift``, every pair); scan out (``func``,
+``u_pair_d``); scan out (``shift``, every pair); scan enable (``shift``, every
+pair); reset (``func``, every pair).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 8 14 12 12 12 12
+
+   * - Port group
+     - Direction
+     - Mode
+     - Minimum delay (ns)
+     - ``u_pair_a`` slack
+     - ``u_pair_b`` slack
+     - ``u_pair_c`` slack
+     - ``u_pair_d`` slack
+   * - samples
+     - in
+     - both
+     - 0.2
+     - 0.02
+     - 0.04
+     - 0.05
+     - 0.03
+   * - transmit symbols
+     - in
+     - both
+     - 0.2
+     - 0.14
+     - 0.03
+     - 0.05
+     - 0.03
+   * - far echo
+     - in
+     - both
+     - 0.2
+     - 0.14
+     - 0.04
+     - 0.06
+     - 0.03
+   * - config request
+     - in
+     - both
+     - 0.2
+     - 0.01
+     - 0.01
+     - 0.06
+     - 0.03
+   * - config read data
+     - out
+     - both
+     - -0.3
+     - 0.23
+     - 0.23
+     - 0.18
+     - 0.21
+   * - timing error
+     - out
+     - both
+     - -0.3
+     - 0.23
+     - 0.22
+     - 0.18
+     - 0.22
+   * - decisions and status
+     - out
+     - both
+     - -0.3
+     - 0.22
+     - 0.22
+     - 0.18
+     - 0.21
+   * - scan in
+     - in
+     - func
+     - 0.2
+     - 0.03
+     - -0.10
+     - 0.01
+     - 0.04
+   * - scan in
+     - in
+     - shift
+     - 0.0
+     - 0.23
+     - 0.10
+     - 0.21
+     - 0.24
+   * - scan out
+     - out
+     - both
+     - -0.3
+     - 0.59
+     - 0.42
+     - 0.51
+     - 0.69
+   * - scan enable
+     - in
+     - shift
+     - 0.0
+     - 0.73
+     - 0.85
+     - 0.78
+     - 0.76
+
+The top exceeds the minimum delay for scan in (``func``, ``u_pair_b``).
+
+Known limits
+------------
+
+* Neither level is signed off at the final outlines (runs P15 and T12). The
+  partition misses setup by 0.115 ns on two echo-table write-data paths and
+  slew by 0.1 ps at one memory address pin; the top misses setup by 0.285 ns on four far-echo delay paths from the register block into the delay line, and flat timing misses hold by 0.044 ns at ``pcs_tx_symbol[1]`` at the fast corner. The layouts of runs
+  P14 and T11, at the first outlines, are the last signed-off ones.
+* The partition's budgets do not leave room for the top's own segment on
+  the scan ports, where the top passes the tester's full 10 ns on in
+  ``shift`` (by up to 1.49 ns), on ``scan_en`` in ``shift`` (2.49 ns) and on
+  ``rst_n`` in ``func`` (1.21 ns), and the scan input's minimum delay is
+  exceeded at ``u_pair_b`` (Partition budgets). The partition uses far less
+  than its share on these paths, so flat timing does not miss on them, but
+  a partition timed alone against these budgets is not a proof for them.
+* The top's ``max_clock_tree_path`` in its Liberty follows the partitions'
+  clock pins, not the insertion to the top's own flops; take the insertion
+  from this document.
+* Supply pins are TopMetal2 straps across the whole die, and the IR-drop
+  figures assume every strap held at the supply along its length.

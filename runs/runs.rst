@@ -280,6 +280,36 @@ detailed routing. Area is standard cells and memories over the core.
      - 0
      - 0 markers, 862 rules (main and extra)
      - SIGNOFF PASS, ``top_route``
+   * - P15
+     - rx_pair
+     - 6b6d86b
+     - 52% outline, early memory branch in the tree stage, scan_en tree, two timing-only ECO rounds, full sign-off
+     - -0.115 (sign-off)
+     - -0.148
+     - +0.039 (sign-off)
+     - 0
+     - 0
+     - 51.3%, 49,024 cells, SIGNOFF FAIL (slack, one slew), ``closure``
+   * - P15X
+     - rx_pair
+     - 6b6d86b
+     - signoff drc on P15 with the kit's extra rules on
+     -
+     -
+     -
+     -
+     - 0 (862 rules)
+     - ``closure``
+   * - T12
+     - viterbo_rx
+     - 6b6d86b
+     - on P15's views, rows cut at the floorplan, scan_en tree, ECO, full sign-off
+     - -0.285 (sign-off)
+     - -0.604
+     - met (sign-off)
+     - 0
+     - 0 router markers; drc not ended at landing
+     - strip 41.6% of its rows, 9,926 cells, 72,586 fill cells, setup miss pending, ``closure``
    * - M1
      - both
      - e26fef0

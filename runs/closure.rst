@@ -1,0 +1,197 @@
+Closure at the final outlines
+=============================
+
+Both levels were built again at the outlines of 52% partition utilization
+(README, RTL freeze): the partition as run P15 and the top on its final
+views as run T12. Every stage of both levels ran again, from synthesis on,
+because the constraints changed, but the build folder was not emptied first.
+This record sets each class of violation of the first pass (partition run
+P14, top run T11, both on run P8's outlines) beside this pass, with its
+cause and the fix. Figures are sign-off's unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Class
+     - First pass (P14, T11)
+     - This pass (P15, T12)
+     - Cause and fix
+   * - Setup, partition
+     - -0.619 ns on the routed database before the ECO, +0.025 ns after two rounds
+     - -0.158 ns before the ECO (2 endpoints), -0.115 ns after two rounds (2 of 8,027 endpoints); **pending**
+     - Cause of the first pass: the late memory clocks. Fixed by the early branch, which leaves two echo-table write-data paths; the second round met +0.057 ns on the extraction of the first round's layout and its own reroute took it back
+   * - Hold, partition
+     - -0.083 ns before the ECO, +0.034 ns after
+     - +0.038 ns before the ECO, +0.039 ns after
+     - The memories are clocked ahead of their write data, so hold repair no longer pads it (below)
+   * - Slew, partition
+     - 48 pins over the flow's 0.6 ns before the ECO; sign-off passes
+     - 60 pins over 0.6 ns before the ECO (worst 1.11 ns, under the Liberty's 2.5 ns); sign-off: one memory address pin at 0.5953 ns against its own 0.5952 ns; **pending**
+     - The ECO's electrical repair is gone (ECO of the partition, below); no step yet sizes the drivers of memory pins against the memory's own limit
+   * - Capacitance, fanout, partition
+     - 3 fanout over 8 before the ECO (the resizer counts diodes); sign-off passes
+     - 11 before the ECO by the resizer's count; sign-off passes (antenna diodes aside)
+     - No fix needed: sign-off counts the router's diodes as capacitance, not fanout
+   * - Clock slew, partition
+     - 9 nets of far sinks buffered on the routed database; 124.6 ps at typical
+     - 5 nets of far sinks buffered and 2 gated roots split in the tree stage; 138.0 ps at typical (limit 150 ps)
+     - Made in the tree stage (``flow/scripts/clock_repair.tcl``) from 0.13 ns at slow on the placement estimate
+   * - Memory clock lead
+     - 0.05 to 0.51 ns after the flops before the ECO, 0.39 to 0.68 ns ahead after it (slow)
+     - 0.70 to 0.78 ns ahead at slow and 0.31 to 0.36 ns at fast, no ECO
+     - Early branch built in the tree stage
+   * - Delay cells before memory pins
+     - 407 of 1,081 delay cells before the ECO, made plain buffers by it
+     - 143 of 320, none touched by the ECO
+     - Hold repair sees the memories' own clock from the tree stage on
+   * - Router markers, antennas
+     - 0 and 0 at both levels
+     - partition 0 and 0; top 0 and 0
+     - None needed
+   * - DRC
+     - partition 0 markers, main rules and extra rules (P14X); top 0 markers, 862 rules (T11F), after the fill trim
+     - partition 0 markers, main rules; extra rules 0 markers, 862 rules (``tests/drc/pair_extra.sh``, run P15X); top not ended at landing (35 minutes in) with 72,586 fill cells, where T11 needed the trim to end at all
+     - The strip's rows follow the floorplan, so fill stays where the cells are
+   * - LVS
+     - pass at both levels
+     - partition pass; top pass
+     - None needed
+   * - Static IR drop
+     - partition 0.18%, top 0.33% (limits 2.0% and 1.0%)
+     - partition 0.21%, top 0.53% VDD and 0.50% VSS (sign-off ir log)
+     - None needed
+   * - Setup and hold, top
+     - +0.175 ns, +0.083 ns
+     - setup -0.285 ns on 4 of 2,935 endpoints, ``u_register_block.fe_delay`` into ``u_delay_line.read_word`` (-0.968 ns before the ECO); hold met; **pending**
+     - Rows cut to the floorplan, register block at the west end
+   * - Slew, capacitance, fanout, top
+     - ECO sized 3 drivers and buffered 7 above 85% of their limit; sign-off passes
+     - ECO sized 22 drivers and buffered 8; sign-off passes (19 of 19)
+     - Unchanged ECO step
+   * - Clock slew, top
+     - 106.1 ps at typical
+     - sign-off clocks check passes (16 of 16)
+     - None needed
+   * - Fill cells, top
+     - 302,020 placed, 267,281 taken out again by the gap rule, 34,739 kept
+     - 72,586 placed on 438,923 um2 of rows, none taken out
+     - Rows at the floorplan where the logic is
+   * - ``scan_en``
+     - held by case analysis, not timed; one port buffer driving 1,303 loads at the top
+     - timed in ``shift`` at both levels; trees of 596 cells (partition) and 5 levels with 6 buf_8 repeaters for 1,303 loads (top), at most 8 loads each
+     - Designed tree, 10 ns tester budget
+
+The pictures ``runs/rx_pair_layout.png`` and ``runs/rx_pair_pins.png``
+(the partition with its memories, rows and south-edge pins) and
+``doc/viterbo_rx.png`` are written from the final GDS of P15 and T12 by
+``make rx_pair-picture`` and ``make viterbo_rx-gds-picture``.
+
+Memory clocks
+-------------
+
+The tree builder balances every macro sink against the register tree, so
+with its default it padded the four echo-table memories with chains of
+delay buffers and clocked them 0.05 to 0.51 ns after the flops at the slow
+corner (P14 before its ECO, on sign-off's extraction). Hold repair then put
+407 delay cells on the memories' write data, address and enables, and the
+first pass undid both on the routed database: its ECO took 26 delay buffers
+out, made the 407 cells plain buffers, and started its setup repair from
+-0.619 ns.
+
+The tree stage now builds the memories' branch itself
+(``flow/rx_pair/memory_clock.tcl``). Once the tree is built it finds the
+memory clock pins by their Liberty clock flag, takes them off the tree,
+removes the 30 tree cells left without loads, and clocks them from a buf_16
+spine that runs from the clock port up the east side of the memory column,
+one buffer at least every 700 um, with a buf_8 tap below each memory's pins.
+Delay cells in front of each pin then bring it to 0.7 ns before the flops'
+mean on the placement estimate (6 cells in P15). A first try at 400 um
+spacing left the farthest memory only 0.36 ns ahead, because each buf_16
+stage costs about 0.2 ns at the slow corner. The routed database needs no
+clock edit, and the ECO makes none.
+
+On P15's sign-off extraction (``make rx_pair-memory-clock``) the eight
+memory clock pins lead the flops' mean by 0.70 to 0.78 ns at the slow corner
+and 0.31 to 0.36 ns at the fast one, and 143 of the 320 delay cells in the
+partition feed memory pins. Flat, the top's clock insertion check puts all
+18 memories 0.36 to 0.79 ns ahead of the ``core_clk`` flops' mean at the
+slow corner (run T12).
+
+Scan enable
+-----------
+
+``scan_en`` was held by case analysis in both modes, so its distribution to
+about 17,000 scan flops was never timed. In ``shift`` it is now an input with
+the tester's 10 ns budget at both levels and in the flat run, counted from
+``core_clk``; ``scan_mode`` and ``test_mode`` stay a case. Counted from
+``apb_pclk`` as well, it missed hold by 1.7 ns on run T11's layout, because
+that clock's tree is about 3 ns shorter than ``core_clk``'s. Its tree is
+designed by ``flow/scripts/scan_enable_tree.tcl`` after scan stitching:
+the loads are clustered by location into leaves of at most 8, each level is
+built the same way up to a port buffer, spans over 700 um get buf_8
+repeaters, and the cells stay dont_touch through placement, the tree and
+global routing. In P15 the partition's tree has 5 levels and 596 cells for
+3,912 loads, with 0.32 ns worst transition on the placement estimate. With
+the reset synchronizer bypassed in ``shift``, sign-off's crossing search now
+follows ``rst_n`` to every register there, which the partition's
+configuration lists as a test-mode crossing, as the top's already did.
+
+At the top (T12) the tree has 5 levels with 6 buf_8 repeaters for 1,303
+loads, the four partition pins among them. Flat, ``shift`` closes with
++22.8 ns of setup at the slow corner.
+
+Strip rows and fill
+-------------------
+
+The strip had rows over 1.27 mm2 for 9,752 cells, and the top's ECO took
+267,281 of its 302,020 fill cells out again by a gap rule
+(``trim_fill.tcl``), because the kit's front-end and latch-up decks ran for
+hours on them. The rows are now cut at the floorplan to where the top's
+logic goes: the station boxes, a band of ten rows under the station rows
+across the strip, and the west end (``flow/viterbo_rx/regions.tcl``). With
+the rest of the logic left to the top-level region on so few rows, the
+global placer drove it to the strip's east end and diverged (GPL-0305), so
+it goes to a region on the logic band. The register block then sat by the
+APB slave and reached the timing detector 1.2 ns late at the placed top, so
+it joins the west end, whose timing loop it steers. The clock trunk and the
+delay-line memory taps moved into the band, and the gap under the
+partitions became ten whole rows (37.8 um), since at 40 um the rows cut to
+it left 41.58 um. The ECO fills the rows as they are, and ``trim_fill.tcl``
+is gone.
+
+In T12 the strip's 9,926 cells cover 182,462 um2 of its 438,923 um2 of
+rows (41.6%), and routing placed 72,586 fill cells, none removed. The rows
+brought a cost: the register block's far-echo delay fields now reach the
+delay line from the west end, and the top misses setup by 0.285 ns on four
+of those paths (``signoff/pending``). Those fields need a place by the delay
+line, apart from the loop fields.
+
+ECO of the partition
+--------------------
+
+The first pass's partition ECO also repaired slew and fanout
+(``repair_design``) against the flow's 0.6 ns slew target. Tried again on
+P15, it left a buf_1 driving 14 loads at 1.56 ns of slew into a clock-gate
+enable after routing, -0.68 ns on sign-off's extraction; the nets it creates
+carry no extracted parasitics (EST-0027, wire-load estimates). Sign-off
+holds the Liberty's 2.5 ns slew limit, and the routed partition stays under
+1.1 ns, so both rounds now repair timing alone. Their setup repair sizes
+and swaps pins but inserts no buffers, because a buffer move builds its tree
+from the global routes and one net's route reached only one of its two
+loads (RSZ-0074 on ``u_echo/_3080_``).
+
+Not checked here
+----------------
+
+* Both levels' builds reran every stage but did not start from an empty
+  build folder.
+* The partition's ECO reroutes only the nets of resized cells; the nets of
+  its pin swaps (5 and 3 instances) were left to the detailed router, whose
+  markers went to 0, and sign-off's lvs passes.
+* The flat run finds a hold miss of 0.044 ns at the fast corner from
+  ``pcs_tx_symbol[1]``, which the top's own sign-off, with the partitions as
+  their Liberty views, does not see.
+* The top's drc had not ended at landing, so its full sign-off has no
+  verdict line yet.
+* The hand-off views were not written from these layouts.

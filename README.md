@@ -8,75 +8,80 @@ DFE tail. A timing loop at the top steers the ADC phase, and a deskew lines
 the four decision streams up for the PCS. The top level `viterbo_rx` holds
 four copies of the hardened partition `rx_pair` and 18 two-port SRAMs.
 
-![Routed top level](doc/viterbo_rx_routed.png)
+![Viterbo-RX layout](doc/viterbo_rx.png)
 
-The picture is the routed top after its ECO (run T11): the four
-partitions as their abstracts along the north,
-and the strip with its buses, the two delay-line memories and the cells
-along the south. It is written by `make viterbo_rx-picture
-RX_PAIR_ABSTRACT_SOURCE=6_final
-PICTURE_DB=build/viterbo_rx/results/ihp-sg13g2/viterbo_rx/eco/6_final.odb`;
-without `RX_PAIR_ABSTRACT_SOURCE=6_final` the rule's prerequisites write the
-placed partition's views over the final ones and synthesize the top again.
+The picture is drawn from the top's final GDS (run T12) by `make
+viterbo_rx-gds-picture`: the four partitions along the north with their
+echo-table memories (amber), standard cells (blue) and routing, and the
+strip with its two delay-line memories along the south. Fill cells and
+TopMetal2 are left out. `runs/rx_pair_layout.png` shows the partition alone,
+with its memories, rows and pins.
 
-**Both levels are signed off.** The partition `rx_pair` gives SIGNOFF PASS
-in its full `signoff run` in both modes on the routed database after its two
-ECO rounds (run P13, built again from an empty build folder as run P14 with
-the same figures, hold aside, which reads 6 fs less), and its drc with the
-kit's extra rules on passes as well (runs P13X, P14X). The top `viterbo_rx` gives SIGNOFF PASS in its full run
-in both modes, drc with the kit's main and extra rules included (run T11F),
-on the layout of run T11, whose ECO keeps fill cells only within 5 um of the
-strip's cells. Until then the top's fill (302,020 cells, 97% of its
-instances) had kept two groups of the extra rules running for over five
-hours in every run, and no run of the top had ended. `signoff/pending` is
-empty.
+## Status
+
+Both levels are built at the final outlines of 52% partition utilization
+(runs P15 and T12), with the memories' early clock branch built in the
+partition's tree stage, `scan_en` timed in shift mode through a designed
+buffer tree, and the strip's rows cut at the floorplan to where its logic
+sits. **Neither level is signed off at these outlines.** The partition's
+full sign-off (run P15) passes 27 checks, die-area goal, drc, lvs, mutants
+(30 of 30) and IR drop among them, and misses two: setup by 0.115 ns on 2
+of 8,027 endpoints at the slow corner, and slew by 0.1 ps at one memory
+address pin. Both stand in `signoff/pending`. The top's full sign-off (run T12) passes lvs, electrical, clocks, IR drop, mutants and the rest that had ended at landing, and misses setup by 0.285 ns on four far-echo delay paths from the register block, which now stands at the west end, into the delay line (`signoff/pending`). Its levels check cannot pass while the partition does not, and its drc, with 72,586 fill cells, had not ended at landing. The layouts of
+runs P14 and T11, at run P8's outlines, gave SIGNOFF PASS at both levels
+(runs P14 and T11F) and remain the last signed-off layouts. The closure
+record (`runs/closure.rst`) gives each class of violation before and after.
 
 ## RTL freeze
 
 The RTL is frozen at the commit that carries this section. From here on the
 RTL of both levels changes only through a patch in `eco/`, and timing is
 closed by the flow and by ECOs on the routed database. The routed partition
-of run P8 holds 726,987 um2 of cells and 385,067 um2 of memory, 50.9% of its
+of run P8 held 726,987 um2 of cells and 385,067 um2 of memory, 50.9% of its
 core. At 52% the outlines become:
 
-| Outline | Run P8 (built) | At 52% final utilization |
+| Outline | Run P8 | At 52% final utilization (runs P15, T12) |
 |---|---|---|
 | partition die | 1,395.36 x 1,591.38 um | 1,395.36 x 1,561.14 um (409 rows) |
 | partition core | 1,385.76 x 1,576.26 um | 1,385.76 x 1,546.02 um |
-| top die | 5,742.72 x 1,939.14 um (2.96:1) | 5,742.72 x 1,908.90 um (3.01:1) |
+| top die | 5,742.72 x 1,939.14 um (2.96:1) | 5,742.72 x 1,905.12 um (3.01:1) |
 
-The width stays, so the channels and the strip are unchanged, and the
-height drops by 30.24 um (eight rows). The next layout uses these outlines;
-the layouts of runs P13, P14, T10 and T11 still have P8's. The partition's
-setup miss of P8 came from its echo-table memories, which the tree builder clocked 0.5
-to 0.7 ns after the flops, and from the hold delay cells that this put on
-their write data. The partition's ECO moves the memory clocks ahead of the
-flops and closes timing without a datapath change (run record *Partition
-ECO rounds*).
+The width stays, so the channels and the strip are unchanged. The
+partition drops by eight rows, and the gap under the partitions by one row
+to 37.8 um, so that the channel stays within 40 um once the rows are cut to
+it. The top die is therefore 3.78 um shorter than the 1,908.90 um first
+derived here.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Symbol clock, partition | 7.5 ns, slow corner, max RC, 5% OCV, 0.25 ns uncertainty | setup WNS +0.025 ns, both modes (sign-off) | P13 |
-| Hold, partition | fast corner, min RC, 0.05 ns uncertainty | hold WNS +0.034 ns (sign-off) | P13 |
-| Symbol clock, top | as above, on the partition's Liberty views | setup WNS +0.175 ns at the slow corner, both modes (sign-off) | T10, T11F |
-| Hold, top | as above | hold WNS +0.083 ns (sign-off) | T10, T11F |
-| Flat timing across both levels | as above | setup +0.044 ns slow, hold +0.034 ns fast, `func` and `shift` | P13, T10, T11 |
-| Clock insertion | at most 5.1 ns at every corner | 4.29 ns slow, 2.84 ns typical, 2.00 ns fast (largest, flat) | P13, T10, T11 |
-| Memory clock | about 0.7 ns before the flops | all 18 memories 0.36 to 0.69 ns (mean 0.45 ns) before the mean of the `core_clk` flops at the slow corner, flat; the partitions' memories were 0.1 to 0.7 ns after their flops before the ECO | P13, T10 |
-| Throughput | 1 symbol per pair per clock | 1000 per 1000 cycles, slowest pair | bench `workload` |
-| Sample to phase | at most 18 cycles, farthest pair | 17 for every pair | bench `workload` |
-| Transmit arrival | same cycle in every partition | spread 0, arrival 3 for every pair | bench `workload` |
-| Partition size | about 17,000 cells | 41,379 synthesized (FFE_TAPS = 8), 49,929 placed and routed; estimate not met | P2, P13 |
-| Top size | about 11,000 cells | 9,752 placed and routed cells in the strip, size check passes | T10 |
-| Outline | about 3:1 | 5,742.72 x 1,939.14 um (2.96:1) | T1 |
-| Partition utilization | 52% final | 50.7% | P13 |
-| Routing, DRC, LVS, antennas | clean | partition: 0 router markers, DRC main rules (P14) and extra rules (P13X, P14X) with 0 markers, LVS and antennas pass; top: 0 router markers, DRC main and extra rules with 0 markers, LVS and antennas pass | P14, P14X, T11F |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.18%, top 0.33% (sign-off ir) | P13, T11F |
-| Power | figure only | 115.1 mW a partition on the workload (P13); 483.4 mW for the whole top, the partitions counted at that figure (T11F) | P13, T11F |
-| Bench, coverage, mutants, gate-level | bars of `signoff` | pass at both levels; mutants 28 of 30 at the top with the white-box bench (25 without it); gatesim, equivalence and RTL match pass on both final netlists | commit fe9e9e5, P13, T10 |
-| Scan | every chain shifts | partition 977, 977, 977, 974 flops; top 415, 415, 416 (`core_clk`) and 53 (`apb_pclk`) flops | P13, T10, T11 |
+Figures are from each level's full sign-off (`signoff run`, both modes)
+unless the row says otherwise. Runs P15 (partition) and T12 (top) were
+built at commit 6b6d86b; their run records are `runs/closure.rst` and
+`runs/runs.rst`.
+
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Symbol clock, partition | 7.5 ns, slow corner, max RC, 5% OCV, 0.25 ns uncertainty | setup WNS -0.115 ns at slow `func` (2 of 8,027 endpoints), +2.46 ns at slow `shift`; **not met** | P15 | 6b6d86b |
+| Hold, partition | fast corner, min RC, 0.05 ns uncertainty | hold WNS +0.039 ns, both modes | P15 | 6b6d86b |
+| Symbol clock, top | as above, on the partition's Liberty views | setup WNS -0.285 ns at slow `func` (4 of 2,935 endpoints, far-echo delay fields of the register block into the delay line); **not met** | T12 | 6b6d86b |
+| Hold, top | as above | hold WNS met (sign-off slack check: only the setup item fails) | T12 | 6b6d86b |
+| Flat timing across both levels | as above, `scan_en` timed in `shift` | setup -0.285 ns at slow `func` (the top's path above), +22.8 ns at slow `shift`; hold +0.053 ns at slow, -0.044 ns at fast in both modes at `pcs_tx_symbol[1]`; **not met**; no unannotated net | P15, T12 | 6b6d86b |
+| Clock insertion | at most 5.1 ns to every flop and SRAM at every corner | 4.42 ns slow, 2.90 ns typical, 2.05 ns fast (largest, flat); passes | P15, T12 | 6b6d86b |
+| Memory clock | about 0.7 ns before the flops | partition: 0.70 to 0.78 ns (mean 0.74 ns) before the flops' mean at slow, 0.31 to 0.36 ns at fast, sign-off's extraction (`make rx_pair-memory-clock`) | P15 | 6b6d86b |
+| Station skew | little margin under the cap (known risk) | stations -0.526 to +0.493 ns at slow, -0.235 to +0.153 ns at fast; AFE 0.163, PCS 0.162, APB 0.050 ns at slow (worst, flat) | P15, T12 | 6b6d86b |
+| Throughput | 1 symbol per pair per clock | 1000 per 1000 cycles, slowest pair | bench `workload` | 6b6d86b |
+| Sample to phase | at most 18 cycles, farthest pair | 17 for every pair | bench `workload` | 6b6d86b |
+| Transmit arrival | same cycle in every partition | spread 0, arrival 3 for every pair | bench `workload` | 6b6d86b |
+| Partition size | about 17,000 cells | 41,375 synthesized (FFE_TAPS = 8, ABC's 2,734 buffers aside), 49,024 placed and routed; estimate not met, reasons by unit in the plan, Sizing | P15 | 6b6d86b |
+| Top size | about 11,000 cells | 6,695 synthesized, 9,926 placed and routed in the strip | T12 | 6b6d86b |
+| Outline | about 3:1 | 5,742.72 x 1,905.12 um (3.01:1); die-area goals: partition 2,178,352 of 2,178,400 um2, top 10,940,571 of 10,962,300 um2 | P15, T12 | 6b6d86b |
+| Partition utilization | 52% | 51.3% (sign-off: cells and memories over the core) | P15 | 6b6d86b |
+| Channels | at most 40 um | 29.76 to 30.24 um between partitions, 37.8 um to the strip (top floorplan check) | T12 | 6b6d86b |
+| Routing, DRC, LVS, antennas | clean | partition: 0 router markers, drc main rules 0 markers, lvs and antennas pass; extra rules 0 markers, 862 rules (run P15X, 4,958 s); top: 0 router markers, lvs and antennas pass, drc see Status | P15, T12 | 6b6d86b |
+| Static IR drop | 3% per rail, shared 2.0% partition and 1.0% top | partition 0.21%, top see the closure record | P15, T12 | 6b6d86b |
+| Power | figure only | 114.5 mW a partition on the workload; see the closure record for the whole top | P15, T12 | 6b6d86b |
+| Bench, coverage, mutants, gate-level | bars of `signoff` | pass at both levels; mutants 30 of 30 and 20 of 20 in the partition, 28 of 30 with the white-box bench (25 of 30 with the main bench alone; every survivor changes no output of `viterbo_rx`) at the top; gatesim, equivalence and RTL match pass | P15, T12 | 6b6d86b |
+| Scan | every chain shifts | partition 977, 977, 977, 974 flops; top 415, 415, 416 (`core_clk`) and 53 (`apb_pclk`) flops; 16,919 in all | P15, T12 | 6b6d86b |
 
 ## Layout of the repository
 
@@ -104,14 +109,16 @@ NumPy, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
     make check
 
-runs, in about 30 minutes: the model's cases against the model, the bench,
+runs, in about 40 minutes: the model's cases against the model, the bench,
 coverage and mutants at both levels through `signoff run --only
-lock,design,bench,coverage,mutants`, the four-state reset simulation of both
-levels and the per-pair latency check, the partition flow through placement
-with its placement check, floorplan check and scan shift simulation, and
-`signoff run --early` on the placed partition and on the top's synthesized
-netlist. Each of the project's own checks also runs once on a bad input,
-where it must fail. It ends with a line `N passed, M failed`.
+lock,design,bench,coverage,mutants`, the interface simulations, the
+four-state reset simulation of both levels and the per-pair latency check,
+the partition flow through placement with its placement check, floorplan
+check and scan shift simulation, the top placed on the placed partition's
+views with the top floorplan check, and `signoff run --early` on the placed
+partition and on the top's synthesized netlist. Each of the project's own
+checks also runs once on a bad input, where it must fail. It ends with a
+line `N passed, M failed`.
 
 ## Build and sign-off
 
@@ -121,28 +128,28 @@ where it must fail. It ends with a line `N passed, M failed`.
     make viterbo_rx-eco RX_PAIR_ABSTRACT_SOURCE=6_final
                                # top on the final partition views, to GDS,
                                # and the top's ECO
+    make handoff               # hand-off views of both levels, each read
+                               # back, with a manifest (build/handoff)
     make signoff               # both levels from scratch, sign-off of each
                                # and the project's own checks (hours)
 
-Each ECO round first runs `signoff run --only parasitics` on the database
-before it, so that the repair works on sign-off's own extraction, which
-reads 0.15 to 0.25 ns slower than the flow's. The partition's first round
-moves its memory clocks, turns hold delay cells before memory pins into
-buffers, buffers far clock sinks and repairs slew, setup and hold; the
-second repairs timing alone. The top's ECO buffers or sizes up every driver
-above 85% of its load limit. Each ECO is a variant of its own (`eco`,
-`eco2`), and `signoff/*.toml` point at the last one.
+The partition's memories get their early clock branch in the tree stage
+(`flow/rx_pair/memory_clock.tcl`), and the fanout splits and far clock
+sinks are buffered there too (`flow/scripts/clock_repair.tcl`), so no ECO
+edits a clock tree. Each partition ECO round first runs `signoff run --only
+parasitics` on the database before it and repairs timing alone on that
+extraction, which reads 0.15 to 0.25 ns slower than the flow's. The top's
+ECO buffers or sizes up every driver above 85% of its load limit. Each ECO
+is a variant of its own (`eco`, `eco2`), and `signoff/*.toml` point at the
+last one.
 
 `make signoff` (`tests/signoff.sh`) builds the partition and its ECO rounds,
 runs `signoff run` on it, writes its views from the final database, builds
-the top and its ECO, runs `signoff run` on the top, and then the scan shift
-simulation of both final netlists, the reset simulation, the latency check,
-flat timing in sta across both levels at the slow and fast corners in both
-modes, the clock insertion at every corner, signoff's drc on the partition
-with the kit's extra rules on (`tests/drc/pair_extra.sh`), and the
-utilization of each level. Only SIGNOFF PASS at both levels signs the design
-off; the misses stand in `signoff/pending`. The partition's run must end before the top's,
-whose lvs and levels checks read it.
+the top and its ECO, runs `signoff run` on the top, and then the project's
+own checks below on the final layouts, the pictures and the hand-off. Only
+SIGNOFF PASS at both levels signs the design off; the misses stand in
+`signoff/pending`. The partition's run must end before the top's, whose lvs
+and levels checks read it.
 
 Each stage keeps a sha256 of its inputs and reruns only when they change.
 Detailed routing of the partition runs at a pinned 8 threads, and everything
@@ -156,10 +163,17 @@ bad input.
 
 | Script | What it checks | Last result |
 |---|---|---|
-| `tests/scan/run.sh` | a marker and a pattern through every scan chain of a final netlist, in Icarus | all 20 chains pass (runs P13, T10, T11) |
+| `tests/scan/run.sh` | a marker and a pattern through every scan chain of a final netlist, in Icarus | all 20 chains pass, 16,919 flops (runs P15, T12) |
 | `tests/reset/run.sh` | no output of either level is X or Z after reset, in four-state Icarus | pass |
 | `tests/latency/check.py` | each pair's sample-to-phase latency and transmit arrival from the workload run | 17 cycles, arrival 3, every pair |
-| `tests/timing/flat.sh timing` | both levels timed flat in sta, slow and fast, `func` and `shift` | passes: setup +0.044 ns at slow `func`, hold +0.034 ns at fast, no unannotated net (runs P13, T10, T11) |
-| `tests/timing/flat.sh insertion` | clock insertion to every flop and memory of both levels against 5.1 ns | passes: largest 4.29 ns slow, 2.84 ns typical, 2.00 ns fast (runs P13, T10, T11) |
-| `tests/timing/bus_segments.*` | delay into and out of every bus station | all 28 stations positive (run T8) |
-| `flow/scripts/utilization.tcl`, `flow/viterbo_rx/strip_utilization.tcl` | utilization of each level | partition 50.7%, strip 24.9% (runs P13, T10) |
+| `tests/interface/run_checks.sh` | the interface specification's statements on APB wait states, resets, the partition port and the delay line, in Icarus | 6 runs pass |
+| `tests/timing/flat.sh timing` | both levels timed flat in sta, slow and fast, `func` and `shift` | setup -0.285 ns at slow `func` (the top's path above), +22.8 ns at slow `shift`; hold +0.053 ns at slow, -0.044 ns at fast in both modes at `pcs_tx_symbol[1]`; **not met**; no unannotated net |
+| `tests/timing/flat.sh insertion` | clock insertion to every flop and memory of both levels against 5.1 ns | 4.42 ns slow, 2.90 ns typical, 2.05 ns fast (largest, flat); passes |
+| `tests/timing/flat.sh skew` | clock skew between every bus station and the registers on both sides of it, and at the AFE, PCS and APB port registers, flat at slow and fast | stations -0.526 to +0.493 ns at slow, -0.235 to +0.153 ns at fast; AFE 0.163, PCS 0.162, APB 0.050 ns at slow (worst, flat) |
+| `tests/timing/flat.sh budgets` | the top-side segment at every partition pin against the partition's budgets, in all four positions | data ports keep 1.88 ns or more of their 3.0 ns; the scan ports (by up to 1.49 ns), `scan_en` in `shift` (2.49 ns) and `rst_n` in `func` (1.21 ns) take more than the partition leaves the top (runs P15, T12; integration notes, Partition budgets) |
+| `tests/timing/memory_clock.tcl` | the partition's memory clock lead against the flops' mean, and the delay cells before memory pins | lead 0.70 to 0.78 ns slow, 0.31 to 0.36 ns fast; 143 of 320 delay cells before memory pins (run P15; P14 before its ECO: memories up to 0.51 ns late, 407 cells) |
+| `tests/flow/top_floorplan_check.tcl` | partition row and order, channels, delay-line memories and port edges of the top | all items pass: channels 29.76 to 30.24 um and 37.8 um to the strip (run T12) |
+| `tests/bus/run.sh cycles` | registers on every long bus between its end register and the partition register, in both final netlists, against the bus plan's table | pass: 9 buses in four positions (run T12) |
+| `tests/bus/run.sh segments` | delay into and out of every bus station on sign-off's extraction at the slow corner | all 28 stations positive, tightest 0.47 ns (run T12) |
+| `tests/bus/run.sh routes` | layers, repeaters and lengths of every long bus on the routed top | 64 legs measured (run T12) |
+| `flow/scripts/utilization.tcl`, `flow/viterbo_rx/strip_utilization.tcl` | utilization of each level | partition 51.3%, strip 182,462 um2 of cells on 438,923 um2 of rows (41.6%) (runs P15, T12) |
