@@ -79,7 +79,11 @@ set_input_delay {*}$outside 0.0 [get_ports rst_n]
 # it reaches every reset pin and clock-gate enable through the bypass, and the
 # tester moves it at the shift rate, so there the bound is a quarter of the
 # shift period. The flow leaves scan_mode free and takes the looser bound.
-set reset_bound 4.5
+# The functional bound leaves the top 4.5 ns of the period from its own
+# reset synchronizer to this pin, of which the widest partition position
+# needs 4.21 ns in flat timing (run T12, Partition budgets in the
+# integration notes); at 4.5 ns here it needed 1.21 ns more than it had.
+set reset_bound 3.0
 if {$mode ne "func"} {
     set reset_bound 10.0
 }
@@ -88,25 +92,36 @@ set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Scan chain ends
+# The budgets leave the top what its scan ports and their wiring to the
+# four positions need. In shift mode the top takes 10 ns at its own ports
+# and up to 2.5 ns more to the partition pins (flat timing of run T12), so
+# the chain ends and scan_en take 14 ns of the 40 ns shift period here. In
+# functional mode the chain ends take 4.0 ns, where the top needs up to
+# 3.36 ns; the flow places and repairs the partition against 3.0 ns there,
+# and every chain end of run P15 keeps more than 1.4 ns at 4.0 ns.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 if {$mode eq "shift"} {
-    set_input_delay {*}$outside -max 10.0 $scan_inputs
+    set_input_delay {*}$outside -max 14.0 $scan_inputs
     set_input_delay {*}$outside -min 0.0 $scan_inputs
-    set_output_delay {*}$outside -max 10.0 $scan_outputs
+    set_output_delay {*}$outside -max 14.0 $scan_outputs
     # The top's station beside the pins keeps the partition's hold margin
     # in shift mode too.
     set_output_delay {*}$outside -min -0.3 $scan_outputs
-    # The tester moves scan_en between shift and capture with the same 10 ns
-    # budget, and it reaches every scan flop and clock-gate test input.
-    set_input_delay {*}$outside -max 10.0 [get_ports scan_en]
+    # The tester moves scan_en between shift and capture, and it reaches
+    # every scan flop and clock-gate test input.
+    set_input_delay {*}$outside -max 14.0 [get_ports scan_en]
     set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 } else {
     # The scan multiplexer sits inside each flop, so the chain ends stay timed
-    # paths with scan_en low. They take the partition budget like any data
-    # port rather than a false path, which would leave them unconstrained.
-    set_input_delay {*}$outside -max 3.0 $scan_inputs
+    # paths with scan_en low. They take a budget like any data port rather
+    # than a false path, which would leave them unconstrained.
+    set scan_budget 4.0
+    if {$mode eq "flow"} {
+        set scan_budget 3.0
+    }
+    set_input_delay {*}$outside -max $scan_budget $scan_inputs
     set_input_delay {*}$outside -min 0.2 $scan_inputs
-    set_output_delay {*}$outside -max 3.0 $scan_outputs
+    set_output_delay {*}$outside -max $scan_budget $scan_outputs
     set_output_delay {*}$outside -min -0.3 $scan_outputs
 }

@@ -24,9 +24,9 @@ set port_groups [list \
   "config read data" {cfg_rdata[*]} output $data_outputs \
   "timing error" {ted_*} output $data_outputs \
   "decisions and status" {dec_* sts_*} output $data_outputs \
-  "scan in" {scan_in[*]} input {func {3.0 0.2} shift {10.0 0.0}} \
-  "scan out" {scan_out[*]} output {func {3.0 -0.3} shift {10.0 -0.3}} \
-  "scan enable" {scan_en} input {shift {10.0 0.0}} \
+  "scan in" {scan_in[*]} input {func {4.0 0.2} shift {14.0 0.0}} \
+  "scan out" {scan_out[*]} output {func {4.0 -0.3} shift {14.0 -0.3}} \
+  "scan enable" {scan_en} input {shift {14.0 0.0}} \
 ]
 
 # Demo: scan_mode is held in both modes, so a group on it must fail for want
@@ -37,7 +37,7 @@ if {[info exists ::env(BUDGET_DEMO)] && $::env(BUDGET_DEMO) ne ""} {
 
 # The partition bounds rst_n from its pin, and the top bounds the whole path
 # through the pin to one core_clk period.
-set reset_bounds {func 4.5 shift 10.0}
+set reset_bounds {func 3.0 shift 10.0}
 
 # Uncertainty of core_clk in both SDCs
 set setup_uncertainty 0.25
