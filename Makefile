@@ -90,12 +90,14 @@ rx_pair-final: rx_pair-route
 	    $(PAIR_WORK)/route.sha256 -- \
 	    $(PAIR_FLOW) do-finish $(CURDIR)/$(PAIR_RESULTS)/6_final.gds
 
-# Timing ECO on the routed database (flow/eco/rx_pair.tcl), in two rounds,
-# each a variant of its own (eco, then eco2) from which the final report and
-# GDS are written again. Each round works on sign-off's own extraction of the
-# database before it, which reads 0.15 to 0.25 ns slower than the flow's, and
-# the second repairs what the first left after its routing.
-PAIR_ECO := $(PAIR_WORK)/results/ihp-sg13g2/rx_pair/eco2
+# Timing ECO on the routed database (flow/eco/rx_pair.tcl), in three rounds,
+# each a variant of its own (eco, eco2, then eco3) from which the final
+# report and GDS are written again. Each round works on sign-off's own
+# extraction of the database before it, which reads 0.15 to 0.25 ns slower
+# than the flow's, and repairs what the round before left after its
+# routing: in run P15 the second round's reroute took its two endpoints
+# from +0.057 ns back to -0.115 ns.
+PAIR_ECO := $(PAIR_WORK)/results/ihp-sg13g2/rx_pair/eco3
 define eco_round
 	$(STAGE) $(PAIR_WORK)/$(2)_parasitics.sha256 $(PAIR_WORK)/$(2)_parasitics/parasitics/slow_1p08V_125C.spef \
 	    $(PAIR_WORK)/$(3).sha256 -- \
@@ -106,12 +108,15 @@ define eco_round
 	    $(MAKE) --no-print-directory rx_pair-eco-run ECO_FROM=$(1) ECO_TO=$(2) $(4)
 endef
 
-.PHONY: rx_pair-eco rx_pair-eco1 rx_pair-eco-run
+.PHONY: rx_pair-eco rx_pair-eco1 rx_pair-eco2 rx_pair-eco-run
 rx_pair-eco1: rx_pair-final
 	$(call eco_round,base,eco,final)
 
-rx_pair-eco: rx_pair-eco1
+rx_pair-eco2: rx_pair-eco1
 	$(call eco_round,eco,eco2,eco)
+
+rx_pair-eco: rx_pair-eco2
+	$(call eco_round,eco2,eco3,eco2)
 
 rx_pair-eco-run:
 	mkdir -p $(PAIR_WORK)/results/ihp-sg13g2/rx_pair/$(ECO_TO) $(PAIR_WORK)/logs/ihp-sg13g2/rx_pair/$(ECO_TO)
@@ -144,7 +149,7 @@ rx_pair-eco-run:
 RX_PAIR_FINAL ?= eco
 ABSTRACT_STAGE := $(if $(filter 6_final,$(RX_PAIR_ABSTRACT_SOURCE)),$(RX_PAIR_FINAL),place)
 ABSTRACT_RESULTS := $(if $(filter eco,$(ABSTRACT_STAGE)),$(PAIR_ECO),$(PAIR_RESULTS))
-ABSTRACT_STAMP := $(if $(filter eco,$(ABSTRACT_STAGE)),eco2,$(ABSTRACT_STAGE)).sha256
+ABSTRACT_STAMP := $(if $(filter eco,$(ABSTRACT_STAGE)),eco3,$(ABSTRACT_STAGE)).sha256
 rx_pair-abstract: rx_pair-$(ABSTRACT_STAGE)
 	STAGE_SETTINGS=RX_PAIR_ABSTRACT_SOURCE RX_PAIR_ABSTRACT_SOURCE=$(RX_PAIR_ABSTRACT_SOURCE) \
 	$(STAGE) $(PAIR_WORK)/abstract.sha256 $(RX_PAIR_LEF) \

@@ -3,9 +3,9 @@ include = "signoff/rx_pair.limits.toml"
 design = "designs/rx_pair.json"
 patience = 4
 
-# the routed database (base) or its ECO rounds (eco, eco2)
+# the routed database (base) or its ECO rounds (eco, eco2, eco3)
 [vars]
-variant = "eco2"
+variant = "eco3"
 
 [files]
 synth = "build/rx_pair/results/ihp-sg13g2/rx_pair/base/1_2_yosys.v"

@@ -4,11 +4,11 @@ design = "designs/viterbo_rx.json"
 patience = 6
 
 # the top's work folder, and the routed databases (base) or their ECOs (eco;
-# eco2 for the partition's second round)
+# eco3 for the partition's third round)
 [vars]
 work = "build/viterbo_rx"
 variant = "eco"
-pair = "eco2"
+pair = "eco3"
 
 [files]
 synth = "$work/results/ihp-sg13g2/viterbo_rx/base/1_2_yosys.v"

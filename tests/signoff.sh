@@ -37,7 +37,7 @@ sign_off() {
     [ $status -eq 0 ] && tail -n 1 "$out/logs/$name-signoff.log" | grep -q "^SIGNOFF PASS"
 }
 
-pair_results=build/rx_pair/results/ihp-sg13g2/rx_pair/eco2
+pair_results=build/rx_pair/results/ihp-sg13g2/rx_pair/eco3
 top_results=build/viterbo_rx/results/ihp-sg13g2/viterbo_rx/eco
 
 # partition with its two ECO rounds first, then the top on its final views

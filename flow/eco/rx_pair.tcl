@@ -40,11 +40,21 @@ proc report_state {label} {
 }
 report_state before
 
-# Cells and places before the edits
+# Cells, places and pin connections before the edits
 set block [ord::get_db_block]
+proc instance_state {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend pins [[$iterm getMTerm] getName] [$net getName]
+        }
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+}
 array set before {}
 foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+    set before([$inst getName]) [instance_state $inst]
 }
 
 # The clock tree stays as built: the memories' early branch, the fanout
@@ -60,13 +70,92 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# Memory input pins. The macro's Liberty limits the slew at its inputs to
+# 0.5952 ns, below the flow's 0.6 ns, and the echo tables' address fanout
+# buffers (buf_1 with eight loads) reached 0.5953 ns on sign-off's
+# extraction (run P15). Each driver of a memory input whose slew at the
+# slow corner exceeds 0.50 ns takes the next drive strength of its own cell
+# family, until every such pin is below it or its driver is the family's
+# largest.
+set memory_pin_slew 0.50
+proc memory_input_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
+}
+proc next_drive {cell} {
+    if {![regexp {^(.*)_([0-9]+)$} $cell -> family size]} {
+        return ""
+    }
+    set best ""
+    set best_size 0
+    foreach lib_cell [get_lib_cells ${family}_*] {
+        set other [string range [get_name $lib_cell] [string length ${family}_] end]
+        if {[string is digit -strict $other] && $other > $size && ($best eq "" || $other < $best_size)} {
+            set best [get_name $lib_cell]
+            set best_size $other
+        }
+    }
+    return $best
+}
+set memory_pins [memory_input_pins]
+set upsized 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set drivers {}
+    foreach pin $memory_pins {
+        if {[get_property $pin slew_max] <= $memory_pin_slew} {
+            continue
+        }
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[lsearch -exact $drivers [get_full_name $cell]] < 0} {
+            lappend drivers [get_full_name $cell]
+        }
+    }
+    set sized 0
+    foreach name $drivers {
+        set cell [get_cells $name]
+        set larger [next_drive [get_property $cell ref_name]]
+        if {$larger ne ""} {
+            replace_cell $cell $larger
+            incr sized
+        }
+    }
+    incr upsized $sized
+    if {$sized == 0} {
+        break
+    }
+}
+set worst 0.0
+foreach pin $memory_pins {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+}
+utl::info FLW 983 "$upsized memory input drivers upsized, worst memory input slew [format %.4f $worst] ns"
+
 # Setup at the slow corner and hold at the fast one, on sign-off's own
-# extraction of the routed database. Setup repair sizes and swaps pins only:
-# its buffer moves build their trees from the global routes, and one routed
+# extraction of the routed database. Setup repair sizes cells only. Its
+# buffer moves build their trees from the global routes, and one routed
 # net's route reached only one of its two loads there (RSZ-0074 on
-# u_echo/_3080_ in run P15).
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose \
-    -skip_buffering -skip_buffer_removal -skip_gate_cloning
+# u_echo/_3080_ in run P15). Its pin swaps leave the swapped nets'
+# extracted parasitics on pins they no longer reach, and read too fast: in
+# run P15 the second round's three swaps repaired -0.173 ns to +0.057 ns by
+# its own reckoning and gave -0.115 ns on sign-off's extraction of the
+# routed result. A resized cell keeps its nets and their parasitics, and
+# the margin covers the reroute of its moved neighbours.
+repair_timing -setup -setup_margin 0.10 -repair_tns 100 -verbose \
+    -skip_pin_swap -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin 0.03 -verbose
 report_state repaired
 
@@ -91,11 +180,13 @@ foreach inst [$block getInsts] {
 check_placement
 utl::info FLW 981 "[llength $changed] cells added or resized"
 
-# Nets whose pins moved or changed lose their wires and are routed again
+# Nets whose pins moved, changed or were swapped lose their wires and are
+# routed again. A pin swap alone leaves the wires ending on the old pins,
+# and the layout then keeps the old connection.
 set rerouted 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[info exists before($name)] && $before($name) eq [instance_state $inst]} {
         continue
     }
     foreach iterm [$inst getITerms] {

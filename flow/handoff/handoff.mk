@@ -6,7 +6,7 @@
 # (parasitics/CORNER.spef). HANDOFF_BUILD moves all of them at once, for
 # example to an archived build.
 HANDOFF_BUILD ?= build
-HANDOFF_PAIR_GDS ?= $(HANDOFF_BUILD)/rx_pair/results/ihp-sg13g2/rx_pair/eco2/6_final.gds
+HANDOFF_PAIR_GDS ?= $(HANDOFF_BUILD)/rx_pair/results/ihp-sg13g2/rx_pair/eco3/6_final.gds
 HANDOFF_PAIR_VIEWS ?= $(HANDOFF_BUILD)/rx_pair/results/ihp-sg13g2/rx_pair/base
 HANDOFF_PAIR_SIGNOFF ?= $(HANDOFF_BUILD)/signoff/rx_pair
 HANDOFF_TOP_DB ?= $(HANDOFF_BUILD)/viterbo_rx/results/ihp-sg13g2/viterbo_rx/eco/6_final.odb
