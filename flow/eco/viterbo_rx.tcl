@@ -282,10 +282,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Electrical limits with the same margin, then setup at the slow corner and
-# hold at the fast one
+# hold at the fast one. The hold margin covers flat timing across both
+# levels, which counts the port budgets from the mean clock arrival of every
+# register, the partitions' included, and read hold at pcs_tx_symbol[1]
+# 0.096 ns tighter than the top's own sign-off (-0.044 against +0.052 ns,
+# run T12).
 repair_design -cap_margin [expr {round((1 - $cap_ratio) * 100)}]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
+repair_timing -hold -hold_margin 0.15 -verbose
 report_state repaired
 
 # A partition's abstract has no antenna values, so a buffer that a

@@ -100,10 +100,15 @@ foreach pair [$block getInsts] {
 # The sample input register and the timing detector sit at the west end,
 # below pair A's stations, so that the sample runs start and the phase
 # command ends at the west pins. Both are modules kept through synthesis,
-# so all their cells carry the module's name. The register block joins them,
-# since most of its fields steer the timing loop: placed with the logic band
-# by the APB slave, its loop settings reached the detector 1.2 ns late at
-# the placed top. Its cells carry the flattened prefix. The region's width gives the
+# so all their cells carry the module's name. The register block's loop
+# fields join them, since they steer the timing loop: placed with the logic
+# band by the APB slave, the loop settings reached the detector 1.2 ns late
+# at the placed top. Its far-echo and deskew delays (fe_delay,
+# deskew_delay) stay in the band, where the placer takes them to the delay
+# line and the deskew they steer: from the west end, fe_delay reached the
+# delay line's read address 0.285 ns late on sign-off's extraction (run
+# T12). The register block's flops carry the flattened prefix, its other
+# cells generated names, which leave them in the band. The region's width gives the
 # members two and a half times their own area. At twice, the scan flops' pins
 # took the placer's own estimate of the region to 57% against a density of
 # 0.55, and the region diverged (GPL-0323) with its cells in one heap.
@@ -111,8 +116,11 @@ set west_top [expr {$strip_top - $station_height - [ord::microns_to_dbu 3.78]}]
 set west_members {}
 set west_area 0
 foreach inst [$block getInsts] {
-  if {[hierarchy_of [$inst getName]] in {u_sample_input u_timing_detector}
-      || [string match u_register_block.* [$inst getName]]} {
+  set name [$inst getName]
+  if {[hierarchy_of $name] in {u_sample_input u_timing_detector}
+      || ([string match u_register_block.* $name]
+          && ![string match u_register_block.fe_delay* $name]
+          && ![string match u_register_block.deskew_delay* $name])} {
     lappend west_members $inst
     set master [$inst getMaster]
     set west_area [expr {$west_area + double([$master getWidth]) * [$master getHeight]}]
