@@ -230,8 +230,14 @@ Partition budgets
 -----------------
 
 One set of budgets serves all four partitions: 3.0 ns of the 7.5 ns period
-in and out for the data ports, 10 ns for the scan ports and ``scan_en`` in
-``shift``, and the reset bound. The table gives, for each port group, the
+in and out for the data ports; 4.0 ns for the scan chain ends in ``func``
+and 14 ns of the 40 ns shift period for them and ``scan_en`` in ``shift``;
+and for ``rst_n`` a bound inside the partition of 3.0 ns in ``func`` (to its
+reset synchronizer) and 10 ns in ``shift`` (to every reset pin through the
+bypass), which leaves the top the rest of the period. The scan and reset
+budgets were set from the top's segments measured on runs P15 and T12,
+where the earlier 3.0 ns, 10 ns and 4.5 ns had left the top less than it
+needed; the data budgets are unchanged. The table gives, for each port group, the
 top's own segment at each of the four positions and what it leaves of the
 budget.
 

@@ -101,13 +101,16 @@ foreach pair [$block getInsts] {
 # below pair A's stations, so that the sample runs start and the phase
 # command ends at the west pins. Both are modules kept through synthesis,
 # so all their cells carry the module's name. The register block's loop
-# fields join them, since they steer the timing loop: placed with the logic
-# band by the APB slave, the loop settings reached the detector 1.2 ns late
-# at the placed top. Its far-echo and deskew delays (fe_delay,
-# deskew_delay) stay in the band, where the placer takes them to the delay
-# line and the deskew they steer: from the west end, fe_delay reached the
-# delay line's read address 0.285 ns late on sign-off's extraction (run
-# T12). The register block's flops carry the flattened prefix, its other
+# fields (loop_enable, pair_mask, scale_select, proportional_shift,
+# integral_shift) join them, since they steer the timing loop: placed with
+# the logic band by the APB slave, the loop settings reached the detector
+# 1.2 ns late at the placed top. The rest of the register block stays in
+# the band with the APB slave, the delay line and the deskew that it
+# serves: with the whole block at the west end, its far-echo delays reached
+# the delay line's read address 0.285 ns late on sign-off's extraction (run
+# T12), and with its bus side and read data still there and the delays in
+# the band, its read data missed by 1.48 ns before the ECO. The register
+# block's flops carry the flattened prefix and the field's name, its other
 # cells generated names, which leave them in the band. The region's width gives the
 # members two and a half times their own area. At twice, the scan flops' pins
 # took the placer's own estimate of the region to 57% against a density of
@@ -118,9 +121,7 @@ set west_area 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[hierarchy_of $name] in {u_sample_input u_timing_detector}
-      || ([string match u_register_block.* $name]
-          && ![string match u_register_block.fe_delay* $name]
-          && ![string match u_register_block.deskew_delay* $name])} {
+      || [regexp {^u_register_block\.(loop_enable|pair_mask|scale_select|proportional_shift|integral_shift)\M} $name]} {
     lappend west_members $inst
     set master [$inst getMaster]
     set west_area [expr {$west_area + double([$master getWidth]) * [$master getHeight]}]

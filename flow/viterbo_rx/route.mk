@@ -33,5 +33,9 @@ export HOLD_SLACK_MARGIN = 0.15
 # Routing
 # A diode at every top gate that a partition output drives
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/partition_diodes.tcl
-# Fill cells only: the kit's decap cells break Metal1 spacing.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Fill cells only: the kit's decap cells break Metal1 spacing. The wider
+# fill cells come first, so that the strip's rows take fewer cells: with
+# fill_1 and fill_2 alone they took 72,586 (run T12), and sign-off's drc,
+# whose extra rules run flat on the whole die, had not ended after 50
+# minutes.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -124,7 +124,7 @@ line `N passed, M failed`.
 
     make                       # partition through placement and its views
     make rx_pair-final         # partition routed, final database and GDS
-    make rx_pair-eco           # the partition's two ECO rounds on it
+    make rx_pair-eco           # the partition's three ECO rounds on it
     make viterbo_rx-eco RX_PAIR_ABSTRACT_SOURCE=6_final
                                # top on the final partition views, to GDS,
                                # and the top's ECO
@@ -135,13 +135,18 @@ line `N passed, M failed`.
 
 The partition's memories get their early clock branch in the tree stage
 (`flow/rx_pair/memory_clock.tcl`), and the fanout splits and far clock
-sinks are buffered there too (`flow/scripts/clock_repair.tcl`), so no ECO
-edits a clock tree. Each partition ECO round first runs `signoff run --only
-parasitics` on the database before it and repairs timing alone on that
-extraction, which reads 0.15 to 0.25 ns slower than the flow's. The top's
-ECO buffers or sizes up every driver above 85% of its load limit. Each ECO
-is a variant of its own (`eco`, `eco2`), and `signoff/*.toml` point at the
-last one.
+sinks are buffered there too (`flow/scripts/clock_repair.tcl`). Each
+partition ECO round first runs `signoff run --only parasitics` on the
+database before it and repairs timing alone on that extraction, which reads
+0.15 to 0.25 ns slower than the flow's: it sizes up the drivers of memory
+inputs above 0.50 ns of slew, sizes cells for setup (no pin swaps, no new
+buffers), and where sizing leaves a setup miss it makes clock buffers with
+only flops below them one size smaller on the failing endpoint's clock
+path, each step kept only if the flops below keep their hold and setup
+margins. It edits no other clock cell. The top's ECO buffers or sizes up
+every driver above 85% of its load limit. Each ECO round is a variant of
+its own (`eco`, `eco2`, `eco3` for the partition, `eco` for the top), and
+`signoff/*.toml` point at the last one.
 
 `make signoff` (`tests/signoff.sh`) builds the partition and its ECO rounds,
 runs `signoff run` on it, writes its views from the final database, builds
