@@ -310,6 +310,16 @@ detailed routing. Area is standard cells and memories over the core.
      - 0
      - 0 router markers; drc not ended at landing
      - strip 41.6% of its rows, 9,926 cells, 72,586 fill cells, setup miss pending, ``closure``
+   * - P16
+     - rx_pair
+     - 3ef8a0c
+     - from an empty build folder (a fresh clone), same outlines and flow as P15 up to the routed database; three ECO rounds that size memory-input drivers, size cells for setup and size down clock buffers above flops; full sign-off with ``--record``
+     - +0.127 (sign-off)
+     - 0
+     - +0.039 (sign-off)
+     - 0
+     - 0
+     - 51.3%, 49,024 cells, SIGNOFF PASS (28 checks), ``closure``
    * - M1
      - both
      - e26fef0

@@ -4,19 +4,19 @@ rx_pair,bench_sample_to_phase_cycles,17
 rx_pair,bench_tx_arrival_spread_cycles,0
 rx_pair,bench_workload_end_ns,106320
 rx_pair,bench_workload_start_ns,38813
-rx_pair,cell_area_um2,713404
+rx_pair,cell_area_um2,713431
 rx_pair,core_area_um2,2.14241e+06
 rx_pair,die_area_um2,2.17835e+06
 rx_pair,excepted_endpoints,7594
 rx_pair,exceptions,5
-rx_pair,hold_slack_ns,0.039265
-rx_pair,max_delays_ns,14.5
+rx_pair,hold_slack_ns,0.039353
+rx_pair,max_delays_ns,13
 rx_pair,period_ns,7.5
-rx_pair,power_mw,114.499
-rx_pair,setup_slack_ns,-0.115339
+rx_pair,power_mw,114.476
+rx_pair,setup_slack_ns,0.12657
 rx_pair,synth_cells,44109
 rx_pair,timed_endpoints,27596
-rx_pair,wire_length_um,2.09818e+06
+rx_pair,wire_length_um,2.09817e+06
 viterbo_rx,bench_pair_symbols_per_kcycle,1000
 viterbo_rx,bench_sample_to_phase_cycles,17
 viterbo_rx,bench_tx_arrival_spread_cycles,0

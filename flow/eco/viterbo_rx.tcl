@@ -287,8 +287,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 # register, the partitions' included, and read hold at pcs_tx_symbol[1]
 # 0.096 ns tighter than the top's own sign-off (-0.044 against +0.052 ns,
 # run T12).
+# Setup repair swaps no pins: a swap leaves the swapped nets' extracted
+# parasitics on pins they no longer reach, and reads too fast (the
+# partition's second ECO round of run P15).
 repair_design -cap_margin [expr {round((1 - $cap_ratio) * 100)}]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose -skip_pin_swap
 repair_timing -hold -hold_margin 0.15 -verbose
 report_state repaired
 
@@ -365,14 +368,56 @@ foreach net [lsort -unique $touched] {
 utl::info FLW 957 "$rerouted wires removed for rerouting"
 
 # The router takes its layers from fastroute.tcl's set_routing_layers.
-set route_options [list -output_drc $::env(REPORT_DIR)/eco_drc.rpt -save_guide_updates -clean_patches -verbose 1]
+# Each call stops after three search-and-repair iterations. On the top of a
+# trial on run P15's views the router's next iteration, which it starts
+# once fewer than about sixty markers are left, ran single-threaded for
+# more than 30 minutes on about twenty Metal1 spacing markers between the
+# rails and pins of clock buffers and did not end; a second full call left
+# 102 markers. Instead, the nets of every marker left lose their wires and
+# are routed again from their global routes, up to five times.
+set route_options [list -output_drc $::env(REPORT_DIR)/eco_drc.rpt -save_guide_updates -clean_patches \
+                       -verbose 1 -droute_end_iter 2]
+proc marker_nets {} {
+    set report [open $::env(REPORT_DIR)/eco_drc.rpt]
+    set text [read $report]
+    close $report
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set name [string map {\\ {}} $name]
+        if {$name ni {VDD VSS} && [lsearch -exact $nets $name] < 0} {
+            lappend nets $name
+        }
+    }
+    return [list [regexp -all -line {^violation type:} $text] $nets]
+}
+proc route_clean {route_options label} {
+    detailed_route {*}$route_options
+    for {set round 1} {$round <= 5} {incr round} {
+        lassign [marker_nets] markers nets
+        if {$markers == 0} {
+            return
+        }
+        global_route -start_incremental
+        set removed 0
+        foreach name $nets {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr removed
+            }
+        }
+        utl::info FLW 958 "$label, round $round: $markers markers, $removed of [llength $nets] nets routed again"
+        global_route -end_incremental
+        detailed_route {*}$route_options
+    }
+}
 global_route -end_incremental
-detailed_route {*}$route_options
+route_clean $route_options "ECO routing"
 
 # Antennas of the rerouted nets
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
-    detailed_route {*}$route_options
+    route_clean $route_options "antenna repair $round"
 }
 
 filler_placement $::env(FILL_CELLS)
