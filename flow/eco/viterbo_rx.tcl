@@ -368,15 +368,17 @@ foreach net [lsort -unique $touched] {
 utl::info FLW 957 "$rerouted wires removed for rerouting"
 
 # The router takes its layers from fastroute.tcl's set_routing_layers.
-# Each call stops after three search-and-repair iterations. On the top of a
-# trial on run P15's views the router's next iteration, which it starts
-# once fewer than about sixty markers are left, ran single-threaded for
-# more than 30 minutes on about twenty Metal1 spacing markers between the
-# rails and pins of clock buffers and did not end; a second full call left
-# 102 markers. Instead, the nets of every marker left lose their wires and
-# are routed again from their global routes, up to five times.
+# The nets of any marker that a full call leaves lose their wires and are
+# routed again from their global routes, up to five times. Markers left
+# after that fail the ECO. On the trial top on run P15's views the router
+# read 22 markers on the routed database before any edit (20 Metal1
+# spacings between the rails and pins of the top's clock-tap buffers), and
+# its stubborn-tile iteration, which it starts once fewer than about sixty
+# markers are left, ran single-threaded for more than 30 minutes on them;
+# calls stopped after three iterations did not converge (51, 59, 67
+# markers).
 set route_options [list -output_drc $::env(REPORT_DIR)/eco_drc.rpt -save_guide_updates -clean_patches \
-                       -verbose 1 -droute_end_iter 2]
+                       -verbose 1]
 proc marker_nets {} {
     set report [open $::env(REPORT_DIR)/eco_drc.rpt]
     set text [read $report]
