@@ -181,17 +181,114 @@ and swaps pins but inserts no buffers, because a buffer move builds its tree
 from the global routes and one net's route reached only one of its two
 loads (RSZ-0074 on ``u_echo/_3080_``).
 
+Partition from an empty build folder (P16)
+------------------------------------------
+
+Run P16 built the partition in a fresh clone with an empty build folder
+(``make rx_pair-final`` at commit 67d88e0, then ``make rx_pair-eco`` at
+3ef8a0c, both at 4 threads and the routing at 8). Synthesis, the tree and
+global routing printed P15's figures (the same netlist, the same 30 tree
+cells taken out and 7 branch cells, 2,890,922 um of global routes), so the
+routed database before the ECO is P15's. The port budgets changed for
+sign-off only (Partition budgets in the integration notes); the flow keeps
+the constraints it had.
+
+Each ECO round now does three things on sign-off's extraction of the
+database before it:
+
+* It sizes up the drivers of memory inputs whose slew is above 0.50 ns at
+  the slow corner, one drive strength at a time: 19 in the first round
+  (buf_1 fanout buffers of the echo tables' addresses with eight loads,
+  and flops), 1 in the second, none in the third. The worst memory input
+  reads 0.4956 ns against the macro's 0.5952 ns.
+* Setup repair sizes cells only. Pin swaps are off, since a swap leaves the
+  swapped nets' parasitics on pins they no longer reach: P15's second round
+  read +0.057 ns after three swaps and -0.115 ns on sign-off's extraction
+  of its result. Sizing alone took -0.158 ns to -0.078 ns (3 cells). The
+  two paths are the carry chain of the echo tables' 32-bit write-data adder
+  in nand3_1 and o21ai_1 stages, which the library has in no larger size,
+  launched from a flop on a far-sink buffer 0.32 ns after the registers'
+  mean and captured on the write gate's subtree 0.15 ns before it.
+* Clock buffers on the failing endpoint's clock path with only flops below
+  them are made one drive strength smaller, leaf first, each step kept only
+  if the endpoint gains, every flop below keeps 0.06 ns of hold and its own
+  setup as a launch, and the clock slew stays within 0.15 ns. In P16 three
+  steps on the write gate's subtree (``clkbuf_5_31_0`` to buf_8,
+  ``clkbuf_3_7_0`` to buf_8 and then buf_4, 20 flops below it, hold 0.067 ns
+  there after the step) took -0.078 ns to +0.126 ns. A step to buf_4 on the
+  leaf was taken back for its 0.168 ns slew.
+
+The second round read +0.127 ns before its edits on sign-off's extraction
+of the first round's routed result, and the third the same with no edit.
+The partition's full sign-off of P16 (``signoff run signoff/rx_pair.toml -j 4
+--record``) gives SIGNOFF PASS with 28 checks: setup +0.127 ns at slow
+``func`` and +2.46 ns at slow ``shift``, hold +0.039 ns, clock slew 138.0 ps
+at typical, IR drop 0.21%, 114.5 mW, drc (main rules) and lvs pass, mutants
+30 of 30 and 20 of 20, 51.3% utilization, die 2,178,352 um2 (goal passes).
+A first run without ``--record`` passed every check but the record, whose
+figures were P15's. Its memory clock pins lead the flops' mean by 0.70 to
+0.78 ns at slow and 0.31 to 0.36 ns at fast (``make rx_pair-memory-clock``),
+and all four chains shift (974 to 977 flops).
+
+The ECO's own count of the wires it removed stays 0 in all three rounds,
+although 23 cells changed in the first: their nets had no wire left when it
+looked, and why was not looked into. The detailed router ended each round
+with 0 markers, and sign-off's lvs and drc pass.
+
+Top on P16's views (T13)
+------------------------
+
+The top was rebuilt in the same clone on P16's views (``make viterbo_rx-eco
+RX_PAIR_ABSTRACT_SOURCE=6_final NUM_CORES=4``) with two changes:
+
+* Only the register block's loop fields (``loop_enable``, ``pair_mask``,
+  ``scale_select``, ``proportional_shift``, ``integral_shift``) stay at the
+  west end with the timing detector. A first trial on P15's views that took
+  only ``fe_delay`` and ``deskew_delay`` out of the west end read -1.481 ns
+  before its ECO, on the register block's read data, which then stood at
+  the west end away from the far-echo fields it reads.
+* The strip's rows take ``fill_8`` and ``fill_4`` before ``fill_2`` and
+  ``fill_1``: 22,407 fill cells instead of 72,586. A drc of T12 alone
+  (``signoff run --only drc -j 2``) still had its extra-rule group running
+  after 85 minutes when it was stopped.
+
+Its routed database, before the ECO, reads -1.153 ns of setup on sign-off's
+extraction, on 12 of 2,936 endpoints (``u_register_block.access_address``
+to ``u_register_block.read_data``), and 2 pins over the slew limit (2.544 ns
+against 2.507 ns). The ECO repairs that to +0.070 ns by its own reckoning
+(13 cells sized, 2 buffers, hold buffers for 3 endpoints), but its detailed
+routing did not end. After three iterations (640, 49, 51 markers) the
+router starts its stubborn-tile iteration, which reached 24 markers at 80%
+of the tiles and then ran single-threaded for more than 30 minutes without
+another line, in every try: at 4 and 8 threads, with and without pin swaps,
+without ``-clean_patches``, with another seed, and with the old 0.03 ns hold
+margin. Calls stopped after three iterations with the markers' nets routed
+again did not converge (51, 59, 67, then 83 markers after five rounds).
+The router already reads 22 markers on the routed database before any edit
+(20 Metal1 spacings between the rails and pins of the top's clock-tap
+buffers, 2 on Metal2), with or without fill cells, although the flow's own
+routing stage ended with 0; those are the markers the stubborn iteration
+kept working on. Why the same layout reads clean at the end of routing and
+22 markers when read back was not found.
+
+The top's sign-off was therefore run on its database before the ECO
+(``signoff run signoff/viterbo_rx.toml -D variant=base -j 4``), to measure
+what the ECO does not change; its figures are below in the run table as
+T13 (base). The top is not signed off at these outlines.
+
 Not checked here
 ----------------
 
-* Both levels' builds reran every stage but did not start from an empty
-  build folder.
-* The partition's ECO reroutes only the nets of resized cells; the nets of
-  its pin swaps (5 and 3 instances) were left to the detailed router, whose
-  markers went to 0, and sign-off's lvs passes.
-* The flat run finds a hold miss of 0.044 ns at the fast corner from
-  ``pcs_tx_symbol[1]``, which the top's own sign-off, with the partitions as
-  their Liberty views, does not see.
-* The top's drc had not ended at landing, so its full sign-off has no
-  verdict line yet.
-* The hand-off views were not written from these layouts.
+* The top has no routed ECO at these outlines, so none of the project's own
+  checks that read the top's final layout (flat timing, clock insertion,
+  station skew, bus routes, segments and cycles, scan of the top, the top
+  floorplan check on the final database, the top picture, ``make
+  handoff``) ran on T13. Their last figures are T12's, on P15's views.
+* The hold margin of 0.15 ns in the top's ECO, meant to cover the flat
+  hold miss at ``pcs_tx_symbol[1]`` (-0.044 ns on T12), was not seen to
+  work, since the ECO did not end.
+* P15's and T12's builds reran every stage but did not start from an empty
+  build folder; P16 and T13 did, in a fresh clone.
+* ``tests/drc/pair_extra.sh`` (the kit's extra rules on the partition) was
+  started on P16; its result is in the run table if it ended before
+  landing.

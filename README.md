@@ -19,18 +19,28 @@ with its memories, rows and pins.
 
 ## Status
 
-Both levels are built at the final outlines of 52% partition utilization
-(runs P15 and T12), with the memories' early clock branch built in the
-partition's tree stage, `scan_en` timed in shift mode through a designed
-buffer tree, and the strip's rows cut at the floorplan to where its logic
-sits. **Neither level is signed off at these outlines.** The partition's
-full sign-off (run P15) passes 27 checks, die-area goal, drc, lvs, mutants
-(30 of 30) and IR drop among them, and misses two: setup by 0.115 ns on 2
-of 8,027 endpoints at the slow corner, and slew by 0.1 ps at one memory
-address pin. Both stand in `signoff/pending`. The top's full sign-off (run T12) passes lvs, electrical, clocks, IR drop, mutants and the rest that had ended at landing, and misses setup by 0.285 ns on four far-echo delay paths from the register block, which now stands at the west end, into the delay line (`signoff/pending`). Its levels check cannot pass while the partition does not, and its drc, with 72,586 fill cells, had not ended at landing. The layouts of
-runs P14 and T11, at run P8's outlines, gave SIGNOFF PASS at both levels
-(runs P14 and T11F) and remain the last signed-off layouts. The closure
-record (`runs/closure.rst`) gives each class of violation before and after.
+**The partition is signed off at the final outlines; the top is not.** Run
+P16 built the partition in a fresh clone with an empty build folder, at the
+outlines of 52% utilization, with the memories' early clock branch built in
+the tree stage and `scan_en` timed in shift mode through a designed tree.
+Its ECO sizes the drivers of memory inputs against the macro's own slew
+limit, sizes cells for setup, and where sizing cannot reach makes clock
+buffers above the failing flops one size smaller. Its full sign-off gives
+**SIGNOFF PASS** (28 checks): setup +0.127 ns, hold +0.039 ns, drc, lvs and
+mutants among them.
+
+The top was rebuilt on P16's views (run T13) with only the register block's
+loop fields left at the west end and wider fill cells in the strip. Its
+ECO repairs the routed database's -1.153 ns to +0.070 ns by its own
+reckoning, but the ECO's detailed routing did not end: the router's
+stubborn-tile iteration worked for more than 30 minutes, in every try, on
+markers that it already reads on the routed database before any edit. The
+top's sign-off run on the database before the ECO passes lvs, IR drop,
+clocks, bench and the rest that the ECO does not change, and misses setup
+and slew (`signoff/pending`). Run T12 (on P15's views, with its ECO) missed
+setup by 0.285 ns and had no drc verdict. The closure record
+(`runs/closure.rst`) gives each class of violation before and after, and
+what was tried on the top's routing.
 
 ## RTL freeze
 
@@ -55,19 +65,22 @@ derived here.
 ## Targets and results
 
 Figures are from each level's full sign-off (`signoff run`, both modes)
-unless the row says otherwise. Runs P15 (partition) and T12 (top) were
-built at commit 6b6d86b; their run records are `runs/closure.rst` and
-`runs/runs.rst`.
+unless the row says otherwise. Partition rows come from run P16 (a fresh
+clone with an empty build folder, flow at commit 3ef8a0c). The top has no
+full sign-off at these outlines with its ECO: its rows come from run T12
+(on P15's views, commit 6b6d86b) where they name it, and from run T13's
+sign-off of its routed database before the ECO (commit 07b3e98) where they
+name that. The run records are `runs/closure.rst` and `runs/runs.rst`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Symbol clock, partition | 7.5 ns, slow corner, max RC, 5% OCV, 0.25 ns uncertainty | setup WNS -0.115 ns at slow `func` (2 of 8,027 endpoints), +2.46 ns at slow `shift`; **not met** | P15 | 6b6d86b |
-| Hold, partition | fast corner, min RC, 0.05 ns uncertainty | hold WNS +0.039 ns, both modes | P15 | 6b6d86b |
+| Symbol clock, partition | 7.5 ns, slow corner, max RC, 5% OCV, 0.25 ns uncertainty | setup WNS +0.127 ns at slow `func`, +2.46 ns at slow `shift`; SIGNOFF PASS | P16 | 3ef8a0c |
+| Hold, partition | fast corner, min RC, 0.05 ns uncertainty | hold WNS +0.039 ns, both modes | P16 | 3ef8a0c |
 | Symbol clock, top | as above, on the partition's Liberty views | setup WNS -0.285 ns at slow `func` (4 of 2,935 endpoints, far-echo delay fields of the register block into the delay line); **not met** | T12 | 6b6d86b |
 | Hold, top | as above | hold WNS met (sign-off slack check: only the setup item fails) | T12 | 6b6d86b |
 | Flat timing across both levels | as above, `scan_en` timed in `shift` | setup -0.285 ns at slow `func` (the top's path above), +22.8 ns at slow `shift`; hold +0.053 ns at slow, -0.044 ns at fast in both modes at `pcs_tx_symbol[1]`; **not met**; no unannotated net | P15, T12 | 6b6d86b |
 | Clock insertion | at most 5.1 ns to every flop and SRAM at every corner | 4.42 ns slow, 2.90 ns typical, 2.05 ns fast (largest, flat); passes | P15, T12 | 6b6d86b |
-| Memory clock | about 0.7 ns before the flops | partition: 0.70 to 0.78 ns (mean 0.74 ns) before the flops' mean at slow, 0.31 to 0.36 ns at fast, sign-off's extraction (`make rx_pair-memory-clock`) | P15 | 6b6d86b |
+| Memory clock | about 0.7 ns before the flops | partition: 0.70 to 0.78 ns (mean 0.74 ns) before the flops' mean at slow, 0.31 to 0.36 ns at fast, sign-off's extraction (`make rx_pair-memory-clock`) | P16 | 3ef8a0c |
 | Station skew | little margin under the cap (known risk) | stations -0.526 to +0.493 ns at slow, -0.235 to +0.153 ns at fast; AFE 0.163, PCS 0.162, APB 0.050 ns at slow (worst, flat) | P15, T12 | 6b6d86b |
 | Throughput | 1 symbol per pair per clock | 1000 per 1000 cycles, slowest pair | bench `workload` | 6b6d86b |
 | Sample to phase | at most 18 cycles, farthest pair | 17 for every pair | bench `workload` | 6b6d86b |
@@ -75,7 +88,7 @@ built at commit 6b6d86b; their run records are `runs/closure.rst` and
 | Partition size | about 17,000 cells | 41,375 synthesized (FFE_TAPS = 8, ABC's 2,734 buffers aside), 49,024 placed and routed; estimate not met, reasons by unit in the plan, Sizing | P15 | 6b6d86b |
 | Top size | about 11,000 cells | 6,695 synthesized, 9,926 placed and routed in the strip | T12 | 6b6d86b |
 | Outline | about 3:1 | 5,742.72 x 1,905.12 um (3.01:1); die-area goals: partition 2,178,352 of 2,178,400 um2, top 10,940,571 of 10,962,300 um2 | P15, T12 | 6b6d86b |
-| Partition utilization | 52% | 51.3% (sign-off: cells and memories over the core) | P15 | 6b6d86b |
+| Partition utilization | 52% | 51.3% (sign-off: cells and memories over the core; `make rx_pair-utilization` 51.3%) | P16 | 3ef8a0c |
 | Channels | at most 40 um | 29.76 to 30.24 um between partitions, 37.8 um to the strip (top floorplan check) | T12 | 6b6d86b |
 | Routing, DRC, LVS, antennas | clean | partition: 0 router markers, drc main rules 0 markers, lvs and antennas pass; extra rules 0 markers, 862 rules (run P15X, 4,958 s); top: 0 router markers, lvs and antennas pass, drc see Status | P15, T12 | 6b6d86b |
 | Static IR drop | 3% per rail, shared 2.0% partition and 1.0% top | partition 0.21%, top see the closure record | P15, T12 | 6b6d86b |
@@ -168,17 +181,17 @@ bad input.
 
 | Script | What it checks | Last result |
 |---|---|---|
-| `tests/scan/run.sh` | a marker and a pattern through every scan chain of a final netlist, in Icarus | all 20 chains pass, 16,919 flops (runs P15, T12) |
+| `tests/scan/run.sh` | a marker and a pattern through every scan chain of a final netlist, in Icarus | partition: 4 chains of 974 to 977 flops pass (run P16); top: all 20 chains pass, 16,919 flops (runs P15, T12) |
 | `tests/reset/run.sh` | no output of either level is X or Z after reset, in four-state Icarus | pass |
 | `tests/latency/check.py` | each pair's sample-to-phase latency and transmit arrival from the workload run | 17 cycles, arrival 3, every pair |
 | `tests/interface/run_checks.sh` | the interface specification's statements on APB wait states, resets, the partition port and the delay line, in Icarus | 6 runs pass |
 | `tests/timing/flat.sh timing` | both levels timed flat in sta, slow and fast, `func` and `shift` | setup -0.285 ns at slow `func` (the top's path above), +22.8 ns at slow `shift`; hold +0.053 ns at slow, -0.044 ns at fast in both modes at `pcs_tx_symbol[1]`; **not met**; no unannotated net |
 | `tests/timing/flat.sh insertion` | clock insertion to every flop and memory of both levels against 5.1 ns | 4.42 ns slow, 2.90 ns typical, 2.05 ns fast (largest, flat); passes |
 | `tests/timing/flat.sh skew` | clock skew between every bus station and the registers on both sides of it, and at the AFE, PCS and APB port registers, flat at slow and fast | stations -0.526 to +0.493 ns at slow, -0.235 to +0.153 ns at fast; AFE 0.163, PCS 0.162, APB 0.050 ns at slow (worst, flat) |
-| `tests/timing/flat.sh budgets` | the top-side segment at every partition pin against the partition's budgets, in all four positions | data ports keep 1.88 ns or more of their 3.0 ns; the scan ports (by up to 1.49 ns), `scan_en` in `shift` (2.49 ns) and `rst_n` in `func` (1.21 ns) take more than the partition leaves the top (runs P15, T12; integration notes, Partition budgets) |
-| `tests/timing/memory_clock.tcl` | the partition's memory clock lead against the flops' mean, and the delay cells before memory pins | lead 0.70 to 0.78 ns slow, 0.31 to 0.36 ns fast; 143 of 320 delay cells before memory pins (run P15; P14 before its ECO: memories up to 0.51 ns late, 407 cells) |
+| `tests/timing/flat.sh budgets` | the top-side segment at every partition pin against the partition's budgets, in all four positions | every group keeps its maximum budget in all four positions (data ports 1.88 ns or more of 3.0 ns, reset 0.29 ns, `scan_en` in `shift` 1.51 ns); the scan input's minimum delay is missed by 0.096 ns at `u_pair_b` in `func` (runs P15, T12, with the budgets of commit 67d88e0; integration notes, Partition budgets) |
+| `tests/timing/memory_clock.tcl` | the partition's memory clock lead against the flops' mean, and the delay cells before memory pins | lead 0.70 to 0.78 ns slow, 0.31 to 0.36 ns fast; 143 of 320 delay cells before memory pins (runs P15 and P16; P14 before its ECO: memories up to 0.51 ns late, 407 cells) |
 | `tests/flow/top_floorplan_check.tcl` | partition row and order, channels, delay-line memories and port edges of the top | all items pass: channels 29.76 to 30.24 um and 37.8 um to the strip (run T12) |
 | `tests/bus/run.sh cycles` | registers on every long bus between its end register and the partition register, in both final netlists, against the bus plan's table | pass: 9 buses in four positions (run T12) |
 | `tests/bus/run.sh segments` | delay into and out of every bus station on sign-off's extraction at the slow corner | all 28 stations positive, tightest 0.47 ns (run T12) |
 | `tests/bus/run.sh routes` | layers, repeaters and lengths of every long bus on the routed top | 64 legs measured (run T12) |
-| `flow/scripts/utilization.tcl`, `flow/viterbo_rx/strip_utilization.tcl` | utilization of each level | partition 51.3%, strip 182,462 um2 of cells on 438,923 um2 of rows (41.6%) (runs P15, T12) |
+| `flow/scripts/utilization.tcl`, `flow/viterbo_rx/strip_utilization.tcl` | utilization of each level | partition 51.3% (runs P15, P16), strip 182,462 um2 of cells on 438,923 um2 of rows (41.6%) (run T12) |
