@@ -271,10 +271,26 @@ routing stage ended with 0; those are the markers the stubborn iteration
 kept working on. Why the same layout reads clean at the end of routing and
 22 markers when read back was not found.
 
+A last try (commit 3fecb1b) stops each call after three iterations, leaves
+Metal1 spacing markers between a pin and a rail or its own cell to
+sign-off's drc, and routes the nets of every other marker again: round 1
+read 31 other markers and 20 pin markers, round 2 40 and 40, so it did not
+converge either. ``make viterbo_rx-eco`` now ends with an error after five
+rounds instead of running on.
+
 The top's sign-off was therefore run on its database before the ECO
 (``signoff run signoff/viterbo_rx.toml -D variant=base -j 4``), to measure
-what the ECO does not change; its figures are below in the run table as
-T13 (base). The top is not signed off at these outlines.
+what the ECO does not change. It passes 26 checks: drc with the kit's 862
+rules, main and extra groups, 0 markers (the 22,407 fill cells took it to
+an end within the 1,978 s run, where T12's 72,586 had not ended in 85
+minutes), lvs, IR drop 0.44% VDD and 0.29% VSS, clocks (84.0 ps slew at
+typical), hold +0.093 ns, recovery +2.06 ns, mutants 28 of 30, bench,
+gatesim and the partition's levels entry (P16 says PASS). It misses setup
+(-1.153 ns, 12 of 2,936 endpoints) and slew on two pins (2.544 ns against
+2.507 ns), which the ECO repairs by its own reckoning, and the record,
+whose figures are T11F's. The levels check also flagged the then pending
+row for the partition as no longer needed, and the row is gone. The top is
+not signed off at these outlines.
 
 Not checked here
 ----------------

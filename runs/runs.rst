@@ -322,13 +322,13 @@ detailed routing. Area is standard cells and memories over the core.
      - 51.3%, 49,024 cells, SIGNOFF PASS (28 checks), ``closure``
    * - T13
      - viterbo_rx
-     - 07b3e98
+     - 07b3e98, 3fecb1b
      - on P16's views in the same clone, loop fields alone at the west end, fill_8 and fill_4 first; routed (0 router markers), the ECO's detailed routing did not end; sign-off on the database before the ECO (``-D variant=base``)
      - -1.153 (sign-off, before the ECO)
      - -5.273
      - met (sign-off)
      - 0
-     - see ``closure``
+     - 0 markers, 862 rules (sign-off, before the ECO)
      - 22,407 fill cells, not signed off, ``closure``
    * - M1
      - both

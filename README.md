@@ -76,8 +76,8 @@ name that. The run records are `runs/closure.rst` and `runs/runs.rst`.
 |---|---|---|---|---|
 | Symbol clock, partition | 7.5 ns, slow corner, max RC, 5% OCV, 0.25 ns uncertainty | setup WNS +0.127 ns at slow `func`, +2.46 ns at slow `shift`; SIGNOFF PASS | P16 | 3ef8a0c |
 | Hold, partition | fast corner, min RC, 0.05 ns uncertainty | hold WNS +0.039 ns, both modes | P16 | 3ef8a0c |
-| Symbol clock, top | as above, on the partition's Liberty views | setup WNS -0.285 ns at slow `func` (4 of 2,935 endpoints, far-echo delay fields of the register block into the delay line); **not met** | T12 | 6b6d86b |
-| Hold, top | as above | hold WNS met (sign-off slack check: only the setup item fails) | T12 | 6b6d86b |
+| Symbol clock, top | as above, on the partition's Liberty views | T13 before its ECO (which did not end): setup -1.153 ns at slow `func` (12 of 2,936 endpoints, register block read data), +22.4 ns at slow `shift`; T12 with its ECO: -0.285 ns; **not met** | T13, T12 | 07b3e98, 6b6d86b |
+| Hold, top | as above | hold WNS +0.093 ns, both modes (T13 before its ECO) | T13 | 07b3e98 |
 | Flat timing across both levels | as above, `scan_en` timed in `shift` | setup -0.285 ns at slow `func` (the top's path above), +22.8 ns at slow `shift`; hold +0.053 ns at slow, -0.044 ns at fast in both modes at `pcs_tx_symbol[1]`; **not met**; no unannotated net | P15, T12 | 6b6d86b |
 | Clock insertion | at most 5.1 ns to every flop and SRAM at every corner | 4.42 ns slow, 2.90 ns typical, 2.05 ns fast (largest, flat); passes | P15, T12 | 6b6d86b |
 | Memory clock | about 0.7 ns before the flops | partition: 0.70 to 0.78 ns (mean 0.74 ns) before the flops' mean at slow, 0.31 to 0.36 ns at fast, sign-off's extraction (`make rx_pair-memory-clock`) | P16 | 3ef8a0c |
@@ -86,15 +86,15 @@ name that. The run records are `runs/closure.rst` and `runs/runs.rst`.
 | Sample to phase | at most 18 cycles, farthest pair | 17 for every pair | bench `workload` | 6b6d86b |
 | Transmit arrival | same cycle in every partition | spread 0, arrival 3 for every pair | bench `workload` | 6b6d86b |
 | Partition size | about 17,000 cells | 41,375 synthesized (FFE_TAPS = 8, ABC's 2,734 buffers aside), 49,024 placed and routed; estimate not met, reasons by unit in the plan, Sizing | P15 | 6b6d86b |
-| Top size | about 11,000 cells | 6,695 synthesized, 9,926 placed and routed in the strip | T12 | 6b6d86b |
-| Outline | about 3:1 | 5,742.72 x 1,905.12 um (3.01:1); die-area goals: partition 2,178,352 of 2,178,400 um2, top 10,940,571 of 10,962,300 um2 | P15, T12 | 6b6d86b |
+| Top size | about 11,000 cells | 6,693 synthesized, 9,851 placed and routed in the strip (T13 before its ECO) | T13 | 07b3e98 |
+| Outline | about 3:1 | 5,742.72 x 1,905.12 um (3.01:1); die-area goals: partition 2,178,352 of 2,178,400 um2, top 10,940,571 of 10,962,300 um2 | P16, T13 | 3ef8a0c, 07b3e98 |
 | Partition utilization | 52% | 51.3% (sign-off: cells and memories over the core; `make rx_pair-utilization` 51.3%) | P16 | 3ef8a0c |
 | Channels | at most 40 um | 29.76 to 30.24 um between partitions, 37.8 um to the strip (top floorplan check) | T12 | 6b6d86b |
-| Routing, DRC, LVS, antennas | clean | partition: 0 router markers, drc main rules 0 markers, lvs and antennas pass; extra rules 0 markers, 862 rules (run P15X, 4,958 s); top: 0 router markers, lvs and antennas pass, drc see Status | P15, T12 | 6b6d86b |
-| Static IR drop | 3% per rail, shared 2.0% partition and 1.0% top | partition 0.21%, top see the closure record | P15, T12 | 6b6d86b |
-| Power | figure only | 114.5 mW a partition on the workload; see the closure record for the whole top | P15, T12 | 6b6d86b |
-| Bench, coverage, mutants, gate-level | bars of `signoff` | pass at both levels; mutants 30 of 30 and 20 of 20 in the partition, 28 of 30 with the white-box bench (25 of 30 with the main bench alone; every survivor changes no output of `viterbo_rx`) at the top; gatesim, equivalence and RTL match pass | P15, T12 | 6b6d86b |
-| Scan | every chain shifts | partition 977, 977, 977, 974 flops; top 415, 415, 416 (`core_clk`) and 53 (`apb_pclk`) flops; 16,919 in all | P15, T12 | 6b6d86b |
+| Routing, DRC, LVS, antennas | clean | partition: 0 router markers, drc main rules 0 markers, lvs and antennas pass (P16); extra rules 0 markers, 862 rules (run P15X, 4,958 s); top before its ECO: 0 router markers at the end of routing, drc 862 rules (main and extra) 0 markers, lvs and antennas pass (T13); the top's ECO routing did not end | P16, P15X, T13 | 3ef8a0c, 6b6d86b, 07b3e98 |
+| Static IR drop | 3% per rail, shared 2.0% partition and 1.0% top | partition 0.21% (P16); top 0.44% VDD, 0.29% VSS (T13 before its ECO) | P16, T13 | 3ef8a0c, 07b3e98 |
+| Power | figure only | 114.5 mW a partition on the workload (P16); 482.2 mW the whole top (T13 before its ECO) | P16, T13 | 3ef8a0c, 07b3e98 |
+| Bench, coverage, mutants, gate-level | bars of `signoff` | pass at both levels; mutants 30 of 30 and 20 of 20 in the partition, 28 of 30 with the white-box bench (25 of 30 with the main bench alone; every survivor changes no output of `viterbo_rx`) at the top; gatesim, equivalence and RTL match pass | P16, T13 | 3ef8a0c, 07b3e98 |
+| Scan | every chain shifts | partition 977, 977, 977, 974 flops (P16); top 415, 415, 416 (`core_clk`) and 53 (`apb_pclk`) flops, 16,919 in all (T12) | P16, T12 | 3ef8a0c, 6b6d86b |
 
 ## Layout of the repository
 
@@ -140,7 +140,9 @@ line `N passed, M failed`.
     make rx_pair-eco           # the partition's three ECO rounds on it
     make viterbo_rx-eco RX_PAIR_ABSTRACT_SOURCE=6_final
                                # top on the final partition views, to GDS,
-                               # and the top's ECO
+                               # and the top's ECO (at present the ECO's
+                               # routing does not converge and the rule
+                               # fails; see Status)
     make handoff               # hand-off views of both levels, each read
                                # back, with a manifest (build/handoff)
     make signoff               # both levels from scratch, sign-off of each
