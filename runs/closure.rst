@@ -269,7 +269,10 @@ The router already reads 22 markers on the routed database before any edit
 buffers, 2 on Metal2), with or without fill cells, although the flow's own
 routing stage ended with 0; those are the markers the stubborn iteration
 kept working on. Why the same layout reads clean at the end of routing and
-22 markers when read back was not found.
+22 markers when read back was not found. A route of the same global routes
+with ``-disable_via_gen`` ended with 0 markers and read the same 20 Metal1
+and 2 Metal2 markers when read back, so the router's generated vias are not
+the cause.
 
 A last try (commit 3fecb1b) stops each call after three iterations, leaves
 Metal1 spacing markers between a pin and a rail or its own cell to
