@@ -309,5 +309,6 @@ Not checked here
 * P15's and T12's builds reran every stage but did not start from an empty
   build folder; P16 and T13 did, in a fresh clone.
 * ``tests/drc/pair_extra.sh`` (the kit's extra rules on the partition) was
-  started on P16; its result is in the run table if it ended before
-  landing.
+  started on P16 and had not ended at landing, after more than two hours
+  on a loaded machine (P15X took 4,958 s). The last extra-rule result of
+  the partition is P15X's, before P16's ECO edits.
