@@ -26,7 +26,13 @@ read_db $::env(LAYOUT_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The top flow's wire and via values (flow/viterbo_rx/layer_rc.tcl) for the
+# estimate of new and changed nets
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+    source $::env(LAYER_PARASITICS_FILE)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
 if {[info exists ::env(DONT_USE_CELLS)]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }

@@ -33,6 +33,8 @@ CORE_Y = 22.68
 export DIE_AREA = 0 0 $(shell awk 'BEGIN {print $(CORE_WIDTH) + 2 * $(CORE_X), $(CORE_HEIGHT) + 2 * $(CORE_Y)}')
 export CORE_AREA = $(CORE_X) $(CORE_Y) $(shell awk 'BEGIN {print $(CORE_X) + $(CORE_WIDTH), $(CORE_Y) + $(CORE_HEIGHT)}')
 export MAKE_TRACKS = $(FLOW_SCRIPTS_DIR)/tracks.tcl
+# Wire and via parasitics set against sign-off's extraction (see the file)
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS_DIR)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = 10 10
@@ -60,6 +62,12 @@ export TOP_SDC_FILE = $(SDC_FILE)
 # can't relieve. Routability-driven placement inflated the cells by 127% on
 # that estimate and then diverged (GPL-0307), so it is off.
 export PLACE_DENSITY = 0.55
+# Setup repair at placement, after the tree and after global routing aims
+# 0.2 ns above the period: with the platform's wire values the routed top
+# read 1.1 ns worse on sign-off's extraction than the global route's
+# estimate (run T13), and the rest of the gap once the wire values follow
+# sign-off's (layer_rc.tcl) is the detailed routes' detours.
+export SETUP_SLACK_MARGIN = 0.2
 export GPL_ROUTABILITY_DRIVEN = 0
 # Timing-driven placement stops in its virtual repair on the core reset net,
 # which reaches every register of the strip (RSZ-2008, wire step options

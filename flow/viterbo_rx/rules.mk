@@ -15,7 +15,7 @@ TOP_FLOW := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(
             RX_PAIR_VIEWS=$(RX_PAIR_VIEWS)
 TOP_HOOKS := flow/viterbo_rx
 TOP_PLACE_FILES := $(TOP_CONFIG) flow/viterbo_rx/synth.mk constraints/viterbo_rx.sdc \
-                   $(addprefix $(TOP_HOOKS)/,floorplan.tcl macro_place.tcl pins.tcl pdn.tcl regions.tcl \
+                   $(addprefix $(TOP_HOOKS)/,layer_rc.tcl floorplan.tcl macro_place.tcl pins.tcl pdn.tcl regions.tcl \
                    regions_release.tcl scan_replace.tcl scan_stitch.tcl place_repair.tcl rebuffer_chains.tcl) \
                    flow/scripts/tracks.tcl flow/scripts/fastroute.tcl flow/scripts/scan_enable_tree.tcl
 
@@ -95,7 +95,7 @@ viterbo_rx-eco-parasitics: viterbo_rx-final
 
 viterbo_rx-eco: viterbo_rx-eco-parasitics
 	$(STAGE) $(TOP_WORK)/eco.sha256 $(TOP_ECO)/6_final.gds \
-	    $(TOP_WORK)/eco_parasitics.sha256 flow/eco/viterbo_rx.tcl $(SLOW_SPEF) $(FAST_SPEF) $(RX_PAIR_GDS) -- \
+	    $(TOP_WORK)/eco_parasitics.sha256 flow/eco/viterbo_rx.tcl $(TOP_HOOKS)/layer_rc.tcl $(SLOW_SPEF) $(FAST_SPEF) $(RX_PAIR_GDS) -- \
 	    $(MAKE) --no-print-directory viterbo_rx-eco-run
 
 viterbo_rx-eco-run:
@@ -105,7 +105,8 @@ viterbo_rx-eco-run:
 	    SLOW_LIB_FILES="$(call top_setting,SLOW_LIB_FILES)" \
 	    FAST_LIB_FILES="$(call top_setting,FAST_LIB_FILES)" \
 	    SLOW_SPEF=$(SLOW_SPEF) FAST_SPEF=$(FAST_SPEF) \
-	    PLATFORM_DIR="$(call top_setting,PLATFORM_DIR)" RCX_RULES="$(call top_setting,RCX_RULES)" \
+	    PLATFORM_DIR="$(call top_setting,PLATFORM_DIR)" LAYER_PARASITICS_FILE=$(TOP_HOOKS)/layer_rc.tcl \
+	    RCX_RULES="$(call top_setting,RCX_RULES)" \
 	    DONT_USE_CELLS="$(call top_setting,DONT_USE_CELLS)" FILL_CELLS="$(call top_setting,FILL_CELLS)" \
 	    MIN_ROUTING_LAYER="$(call top_setting,MIN_ROUTING_LAYER)" \
 	    MAX_ROUTING_LAYER="$(call top_setting,MAX_ROUTING_LAYER)" \
