@@ -28,11 +28,16 @@ step() {
     fi
 }
 
+# RELEASE=1 runs each level's sign-off with --release, where nothing may
+# be open.
+release=()
+[ "${RELEASE:-0}" = 1 ] && release=(--release)
+
 # SIGNOFF PASS signs a level off. OPEN (every miss pending) lets the next
 # steps run but still counts as a failure here.
 sign_off() {
     local name=$1
-    signoff run "signoff/$name.toml" -j "$threads" --out "$out/$name"
+    signoff run "signoff/$name.toml" "${release[@]}" -j "$threads" --out "$out/$name"
     local status=$?
     [ $status -eq 0 ] && tail -n 1 "$out/logs/$name-signoff.log" | grep -q "^SIGNOFF PASS"
 }
@@ -44,6 +49,13 @@ top_results=build/viterbo_rx/results/ihp-sg13g2/viterbo_rx/eco
 # and the top's ECO
 step rx_pair-layout make --no-print-directory rx_pair-eco NUM_CORES="$threads"
 step rx_pair-signoff sign_off rx_pair
+# signoff's drc on the partition with the kit's extra rules on, which its
+# own sign-off leaves out over 10,000 cells. It reads only the partition's
+# final layout and takes one to two hours (runs P14X, P15X), so it runs
+# beside the top's steps and is waited for at the end.
+extra_start=$SECONDS
+tests/drc/pair_extra.sh -j "$threads" --out build/drc/rx_pair_signoff > "$out/logs/rx_pair-extra-drc.log" 2>&1 &
+extra_pid=$!
 step viterbo_rx-layout make --no-print-directory viterbo_rx-eco RX_PAIR_ABSTRACT_SOURCE=6_final NUM_CORES="$threads"
 step viterbo_rx-signoff sign_off viterbo_rx
 
@@ -66,9 +78,6 @@ step bus-routes make --no-print-directory bus-routes NUM_CORES="$threads"
 step bus-segments make --no-print-directory bus-segments NUM_CORES="$threads"
 step bus-cycles make --no-print-directory bus-cycles NUM_CORES="$threads"
 step bus-fails-on-bad-input make --no-print-directory bus-check-demo NUM_CORES="$threads"
-# signoff's drc on the partition with the kit's extra rules on, which its
-# own sign-off leaves out over 10,000 cells
-step rx_pair-extra-drc tests/drc/pair_extra.sh -j "$threads" --out build/drc/rx_pair_signoff
 step rx_pair-memory-clock make --no-print-directory rx_pair-memory-clock NUM_CORES="$threads"
 step rx_pair-utilization make --no-print-directory rx_pair-utilization UTILIZATION_DB="$pair_results/6_final.odb"
 step viterbo_rx-utilization make --no-print-directory viterbo_rx-utilization TOP_UTILIZATION_DB="$top_results/6_final.odb"
@@ -79,6 +88,15 @@ step pictures make --no-print-directory viterbo_rx-gds-picture rx_pair-picture
 step pictures-fail-on-bad-input make --no-print-directory pictures-demo
 step handoff make --no-print-directory handoff
 step handoff-fails-on-bad-input make --no-print-directory handoff-demo
+
+if wait "$extra_pid"; then
+    echo "PASS rx_pair-extra-drc ($((SECONDS - extra_start)) s)"
+    passed=$((passed + 1))
+else
+    echo "FAIL rx_pair-extra-drc ($((SECONDS - extra_start)) s, log $out/logs/rx_pair-extra-drc.log)"
+    tail -n 15 "$out/logs/rx_pair-extra-drc.log"
+    failed=$((failed + 1))
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

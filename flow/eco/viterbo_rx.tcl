@@ -374,85 +374,87 @@ foreach net [lsort -unique $touched] {
 utl::info FLW 957 "$rerouted wires removed for rerouting"
 
 # The router takes its layers from fastroute.tcl's set_routing_layers.
-# On the top of run T13 the router reads 22 markers on the routed database
-# before any edit, although the routing stage ended with 0: 20 Metal1
-# spacings between the rails and pins of the top's clock-tap buffers, 2 on
-# Metal2, with or without fill cells, and on the database straight out of
-# routing too. Sign-off's drc (the kit's 862 rules) finds no marker there.
-# Once fewer than about sixty markers are left, the router's stubborn-tile
-# iteration worked on them single-threaded for more than 30 minutes in
-# every try and did not end. Each routing call therefore stops after three
-# iterations. Metal1 spacing markers between a pin and a supply rail or the
-# cell's own shapes are left to sign-off's drc; the nets of every other marker lose their wires and are
-# routed again from their global routes, up to five times, and any such
-# marker left after that fails the ECO.
+# The upper levels of the clock trees carry the tree builder's non-default
+# rule (twice the spacing). In routing, the router tapers such a net to the
+# default width and spacing at its pins; read back from the database, the
+# tapered pieces are held to the rule's spacing. On the top of run T13 the
+# router therefore read 22 markers on its own routed database before any
+# edit (20 on Metal1 between clock-tap buffer pins and the cells' supply
+# shapes, 2 on Metal2 between a clock net and a signal wire), which sign-off's
+# drc does not find, and its last iterations did not end on them. With the
+# rule taken off its 16 nets, the router read the same database with no
+# marker. The ECO edits no clock net, so the rule comes off every net for
+# the routing, which then checks the kept clock wires against the default
+# rules, and goes back on before the database is written.
+set ndr_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend ndr_nets [list $net $rule]
+        $net setNonDefaultRule NULL
+    }
+}
+utl::info FLW 959 "non-default rule taken off [llength $ndr_nets] nets for the routing"
+
+# Each routing call stops after three iterations. On T13's ECO edits
+# (36 cells, 63 nets), with the rule off, they ended at 623, 31 and 28
+# markers (shorts and spacings in the strip's crowded rows), and the next
+# iteration, on tiles around the guides, ran for more than 30 minutes
+# without output. The signal nets of the markers left lose their wires and
+# are routed again from their global routes, up to five times, and any
+# marker left after that fails the ECO. Clock nets keep theirs.
 set route_options [list -output_drc $::env(REPORT_DIR)/eco_drc.rpt -save_guide_updates -clean_patches \
                        -verbose 1 -droute_end_iter 2]
-# Markers of the last call: {rail-pin markers} {other markers} {their nets}
+# Markers of the last call: {count} {their signal nets}
 proc route_markers {} {
     set report [open $::env(REPORT_DIR)/eco_drc.rpt]
     set text [read $report]
     close $report
-    set rail 0
-    set other 0
     set nets {}
-    foreach marker [lrange [regexp -all -inline -indices -line {^violation type:.*$} $text] 0 end] {
-        lappend starts [lindex $marker 0]
-    }
-    if {![info exists starts]} {
-        return [list 0 0 {}]
-    }
-    lappend starts [string length $text]
-    for {set k 0} {$k < [llength $starts] - 1} {incr k} {
-        set block [string range $text [lindex $starts $k] [expr {[lindex $starts [expr {$k + 1}]] - 1}]]
-        set names [lmap {match name} [regexp -all -inline {net:(\S+)} $block] {string map {\\ {}} $name}]
-        set supply [llength [lsearch -all -inline -regexp $names {^(VDD|VSS)$}]]
-        if {[regexp {Metal Spacing} $block] && [regexp {on Layer Metal1} $block]
-            && ($supply > 0 || [regexp {inst:} $block])} {
-            incr rail
-            continue
-        }
-        incr other
-        foreach name $names {
-            if {$name ni {VDD VSS} && [lsearch -exact $nets $name] < 0} {
-                lappend nets $name
-            }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set name [string map {\\ {}} $name]
+        if {$name ni {VDD VSS} && [lsearch -exact $nets $name] < 0} {
+            lappend nets $name
         }
     }
-    return [list $rail $other $nets]
+    return [list [regexp -all -line {^violation type:} $text] $nets]
 }
 proc route_clean {route_options label} {
     detailed_route {*}$route_options
     for {set round 1} {1} {incr round} {
-        lassign [route_markers] rail other nets
-        if {$other == 0} {
-            utl::info FLW 959 "$label: $rail Metal1 pin spacing markers left to sign-off's drc, no other marker"
-            return
-        }
-        if {$round > 5} {
-            error "viterbo_rx.tcl: $label: $other routing markers left after five rounds, see $::env(REPORT_DIR)/eco_drc.rpt"
+        lassign [route_markers] markers nets
+        if {$markers == 0 || $round > 5} {
+            return $markers
         }
         global_route -start_incremental
         set removed 0
         foreach name $nets {
             set net [[ord::get_db_block] findNet $name]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
                 incr removed
             }
         }
-        utl::info FLW 958 "$label, round $round: $other markers and $rail Metal1 pin spacing markers, $removed of [llength $nets] nets routed again"
+        utl::info FLW 958 "$label, round $round: $markers markers, $removed of [llength $nets] nets routed again"
         global_route -end_incremental
         detailed_route {*}$route_options
     }
 }
 global_route -end_incremental
-route_clean $route_options "ECO routing"
-
-# Antennas of the rerouted nets
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    route_clean $route_options "antenna repair $round"
+if {$rerouted == 0 && [llength $changed] == 0} {
+    utl::info FLW 960 "no cell and no net changed, no routing"
+    set markers 0
+} else {
+    set markers [route_clean $route_options "ECO routing"]
+    # Antennas of the rerouted nets
+    for {set round 0} {$round < 3 && $markers == 0 && [check_antennas]} {incr round} {
+        repair_antennas
+        set markers [route_clean $route_options "antenna repair $round"]
+    }
+}
+foreach entry $ndr_nets {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
 }
 
 filler_placement $::env(FILL_CELLS)
@@ -460,9 +462,8 @@ global_connect
 check_placement
 write_db $::env(ECO_DB)
 
-lassign [route_markers] rail violations nets
-if {$violations} {
-    error "viterbo_rx.tcl: $violations routing violations left, see $::env(REPORT_DIR)/eco_drc.rpt"
+if {$markers} {
+    error "viterbo_rx.tcl: $markers routing markers left, see $::env(REPORT_DIR)/eco_drc.rpt"
 }
 if {[check_antennas]} {
     error "viterbo_rx.tcl: antenna violations left after three rounds of repair"
