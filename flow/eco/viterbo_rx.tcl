@@ -396,15 +396,17 @@ foreach net [$block getNets] {
 }
 utl::info FLW 959 "non-default rule taken off [llength $ndr_nets] nets for the routing"
 
-# Each routing call stops after three iterations. On T13's ECO edits
-# (36 cells, 63 nets), with the rule off, they ended at 623, 31 and 28
-# markers (shorts and spacings in the strip's crowded rows), and the next
-# iteration, on tiles around the guides, ran for more than 30 minutes
-# without output. The signal nets of the markers left lose their wires and
-# are routed again from their global routes, up to five times, and any
-# marker left after that fails the ECO. Clock nets keep theirs.
-set route_options [list -output_drc $::env(REPORT_DIR)/eco_drc.rpt -save_guide_updates -clean_patches \
-                       -verbose 1 -droute_end_iter 2]
+# The routing calls take the router's own iterations and no other option,
+# as the flow's routing stage does. On run T14's ECO edits (22 hold buffers)
+# they read 136, 24 and 14 markers, and the iteration on tiles around the
+# guides ended at 0. With -save_guide_updates and -clean_patches added, that
+# iteration ran for more than 30 minutes without output on T13's ECO edits,
+# and calls stopped after three iterations, with the marked nets routed
+# again in between, went 14, 22, 22, 26 markers on T14's. Should markers
+# be left, the signal nets of those markers lose their wires and are routed
+# again from their global routes, up to five times, and any marker left
+# after that fails the ECO. Clock nets keep theirs.
+set route_options [list -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1]
 # Markers of the last call: {count} {their signal nets}
 proc route_markers {} {
     set report [open $::env(REPORT_DIR)/eco_drc.rpt]
