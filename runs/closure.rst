@@ -295,6 +295,78 @@ whose figures are T11F's. The levels check also flagged the then pending
 row for the partition as no longer needed, and the row is gone. The top is
 not signed off at these outlines.
 
+Top with wire values from sign-off's extraction (T14)
+-----------------------------------------------------
+
+Cause of T13's setup and slew misses. T13's globally routed top read
+-0.02 ns and its routed database -1.153 ns on sign-off's extraction. A fit
+of sign-off's SPEF of T13 against the routed wires of each net
+(``flow/scripts/layer_rc_fit.py``, least squares over the nets of 20 um or
+more, with the SPEF's C_UNIT applied) gives 0.218 fF/um on Metal5 (0.228
+fF/um median of the nets that run on Metal5 alone), where 649 mm of the
+top's 1,437 mm of wire run, against the platform's 0.086 fF/um; Metal3
+0.187 fF/um (0.189 median) against 0.19 used now. Sign-off also sets ten
+times the platform's via resistance on the cuts (20 ohm on Via1 to Via4).
+The flow therefore sized the drivers of long Metal5 wires for a third of
+their load (an a21o_1 into 207 fF, 1.07 ns of slew on T13).
+
+Fix. The top's flow and ECO take ``flow/viterbo_rx/layer_rc.tcl``
+(LAYER_PARASITICS_FILE): Metal3 and Metal5 at the fit, Metal2 and Metal4 at
+the platform's larger values, the vias at sign-off's resistance, signal
+wires in placement at 0.209 fF/um; setup repair aims 0.2 ns above the
+period (SETUP_SLACK_MARGIN). The partition keeps the platform's values.
+
+Cause of the ECO's routing that did not end. The router read 22 markers on
+T13's routed top before any edit, all on the 16 clock nets with the tree
+builder's non-default rule (CTS_NDR): read back, their tapered pieces at
+pins are held to the rule's double spacing. With the rule taken off, the
+same database read 0 markers (test on T13's ``5_2_route.odb``). The ECO now
+takes the rule off for its own routing and puts it back before it writes
+the database. Its routing calls keep the router's own iterations, without
+``-save_guide_updates`` and ``-clean_patches``: with those options the
+guides-tile iteration hung on T13 and reroute rounds read 14, 22, 22 and 26
+markers on T14's edits; without them 136, 24, 14 and 0.
+
+Run T14 (a fresh clone at commit 8ed602f for the base flow, ECO at commit
+6713309; the top on P16's final views, ``NUM_CORES=4``, routing at 8
+threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - T13 (before its ECO)
+     - T14
+   * - Setup, sign-off's extraction, slow ``func``
+     - -1.153 ns, 12 endpoints
+     - +0.243 ns on the routed database before the ECO (``signoff run --only
+       timing -D variant=base``)
+   * - Hold, sign-off's extraction
+     - +0.093 ns
+     - +0.095 ns before the ECO
+   * - Slew, capacitance, fanout
+     - 2 pins over the slew limit
+     - pass before the ECO (same run)
+   * - Flow's own timing after routing
+     - -
+     - +0.38 ns (flow RCX), before the ECO
+   * - Router markers
+     - 0 at the end of routing, 22 read back
+     - 0 at the end of routing; ECO routing 136, 24, 14, then 0
+   * - ECO
+     - did not end
+     - 22 hold buffers (hold margin 0.15 ns), no driver sized; after it
+       +0.373 ns setup and +0.155 ns hold (flow RCX); GDS written in 672 s
+   * - Flat timing (T14 before its ECO, P16)
+     - -
+     - slow ``func`` setup +0.157 ns, hold +0.226 ns; slow ``shift`` setup
+       +22.385 ns; fast ``func`` setup +2.915 ns, hold +0.050 ns
+
+The machine that held T14 was shut down before the top's full sign-off on
+the ECO's database had run, and its build folder was lost. The full
+sign-off of both levels is therefore the release run (Release 1.0 in the
+README), which rebuilds both levels from an empty build folder.
+
 Not checked here
 ----------------
 

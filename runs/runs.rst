@@ -330,6 +330,16 @@ detailed routing. Area is standard cells and memories over the core.
      - 0
      - 0 markers, 862 rules (sign-off, before the ECO)
      - 22,407 fill cells, not signed off, ``closure``
+   * - T14
+     - viterbo_rx
+     - 8ed602f, 6713309
+     - on P16's views, wire and via values from sign-off's extraction, setup margin 0.2 ns; ECO with the clock nets' non-default rule off while routing; timing sign-off on the database before the ECO (``--only timing -D variant=base``); the build was lost before the full sign-off
+     - +0.243 (sign-off, before the ECO); +0.373 (flow, after the ECO)
+     - 0
+     - +0.095 (sign-off, before the ECO)
+     - 0
+     - 0 router markers, ECO routing ended at 0
+     - not signed off in full, ``closure``
    * - M1
      - both
      - e26fef0
