@@ -32,6 +32,11 @@ step() {
 # be open.
 release=()
 [ "${RELEASE:-0}" = 1 ] && release=(--release)
+# RECORD=1 writes each level's figures to runs/signoff.csv (signoff's
+# --record), for a run whose figures are to be the new record; the file is
+# then committed. Without it, the check 'record' compares the run with the
+# committed figures.
+[ "${RECORD:-0}" = 1 ] && release+=(--record)
 
 # SIGNOFF PASS signs a level off. OPEN (every miss pending) lets the next
 # steps run but still counts as a failure here.
