@@ -521,5 +521,17 @@ Known limits
 * The top's ``max_clock_tree_path`` in its Liberty follows the partitions'
   clock pins, not the insertion to the top's own flops; take the insertion
   from this document.
+* The top's flow and ECO take wire and via values from sign-off's
+  extraction (``flow/viterbo_rx/layer_rc.tcl``, fit on run T13); the
+  partition's flow keeps the kit platform's values, whose Metal5
+  capacitance is about a third of the extraction's, and its ECO rounds
+  repair on sign-off's extraction instead. A change of the routing layers
+  or of the extraction rules needs the fit run again
+  (``flow/scripts/layer_rc_fit.py``).
+* The top's ECO takes the clock tree's non-default rule off its 16 clock
+  nets while it routes, since the router reads the rule's double spacing
+  against the tapered wire at pins as markers, and puts the rule back
+  before it writes the database. The clock nets keep the wires that the
+  flow's routing gave them under the rule.
 * Supply pins are TopMetal2 straps across the whole die, and the IR-drop
   figures assume every strap held at the supply along its length.
