@@ -22,16 +22,16 @@ viterbo_rx,bench_sample_to_phase_cycles,17
 viterbo_rx,bench_tx_arrival_spread_cycles,0
 viterbo_rx,bench_workload_end_ns,106320
 viterbo_rx,bench_workload_start_ns,38813
-viterbo_rx,cell_area_um2,176512
-viterbo_rx,core_area_um2,1.07446e+07
-viterbo_rx,die_area_um2,1.11359e+07
-viterbo_rx,excepted_endpoints,2662
+viterbo_rx,cell_area_um2,185775
+viterbo_rx,core_area_um2,1.05515e+07
+viterbo_rx,die_area_um2,1.09406e+07
+viterbo_rx,excepted_endpoints,2666
 viterbo_rx,exceptions,18
-viterbo_rx,hold_slack_ns,0.083226
+viterbo_rx,hold_slack_ns,0.147854
 viterbo_rx,max_delays_ns,67.5
 viterbo_rx,period_ns,7.5
-viterbo_rx,power_mw,483.43
-viterbo_rx,setup_slack_ns,0.175331
+viterbo_rx,power_mw,482.452
+viterbo_rx,setup_slack_ns,0.243089
 viterbo_rx,synth_cells,7113
-viterbo_rx,timed_endpoints,8444
-viterbo_rx,wire_length_um,1.2664e+06
+viterbo_rx,timed_endpoints,9749
+viterbo_rx,wire_length_um,1.47547e+06

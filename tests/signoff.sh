@@ -9,6 +9,24 @@ threads=${NUM_CORES:-4}
 # The top and every rule that reaches its placement take the partition's
 # final views, never views written again from the placed partition.
 export RX_PAIR_ABSTRACT_SOURCE=6_final
+# RELEASE=1 runs each level's sign-off with --release, where nothing may
+# be open.
+release=()
+[ "${RELEASE:-0}" = 1 ] && release=(--release)
+# RECORD=1 writes each level's figures to runs/signoff.csv (signoff's
+# --record), for a run whose figures are to be the new record; the file is
+# then committed. Without it, the check 'record' compares the run with the
+# committed figures.
+# signoff refuses --record in a release run, which compares with the
+# committed record, so the two are not taken together.
+if [ "${RECORD:-0}" = 1 ]; then
+    if [ "${RELEASE:-0}" = 1 ]; then
+        echo "FAIL RECORD=1 with RELEASE=1: a release compares with the committed record; record in a run of its own" >&2
+        exit 1
+    fi
+    release+=(--record)
+fi
+
 out=build/signoff
 mkdir -p "$out/logs"
 passed=0
@@ -27,16 +45,6 @@ step() {
         failed=$((failed + 1))
     fi
 }
-
-# RELEASE=1 runs each level's sign-off with --release, where nothing may
-# be open.
-release=()
-[ "${RELEASE:-0}" = 1 ] && release=(--release)
-# RECORD=1 writes each level's figures to runs/signoff.csv (signoff's
-# --record), for a run whose figures are to be the new record; the file is
-# then committed. Without it, the check 'record' compares the run with the
-# committed figures.
-[ "${RECORD:-0}" = 1 ] && release+=(--record)
 
 # SIGNOFF PASS signs a level off. OPEN (every miss pending) lets the next
 # steps run but still counts as a failure here.
