@@ -6,9 +6,8 @@ ports alone. It was written from *Viterbo-RX interface* and *Viterbo-RX
 datapath*, and it plays the cases of the reference model (see *Viterbo-RX
 reference model*, Case files). The bench is ``tb/viterbo_rx_tb.sv``, with the
 test channel in ``tb/test_channel.sv``. It instantiates the design once, as
-``dut``, overrides no parameter and reads nothing but its ports, the
-files in ``tests/cases`` and the write port of the delay line's two
-memories, which a monitor bound to the memory macro watches (below).
+``dut``, overrides no parameter and reads nothing but its ports and the
+files in ``tests/cases``.
 
 How the bench drives the design
 -------------------------------
@@ -46,14 +45,6 @@ In every row of a case the bench checks the following.
   ``FE_DELAY`` + 69 and high from it.
 * While ``core_rst_n`` is low every AFE and PCS output is 0, from 0.1 ns
   after it falls.
-
-At the pins of the delay line's two memories the bench checks, from the
-first write after each core reset, that a word is written every eight edges
-and in address order over both memories (512 words of eight symbols of four
-pairs, *Viterbo-RX plan*, Levels and units). A run fails when the monitor
-finds other than these two memories, or sees no write. This is the bench's
-one look inside the design: mutant 8 of the top (below) writes an extra word
-that every later read skips, so no output shows it.
 
 ``PHASE``, ``PAIR_STATUS`` and ``STATUS`` change while they are read, so a
 read of one passes when its value was on the ports, or due for the partition,
@@ -481,17 +472,23 @@ Surviving mutants
 Sign-off's mutant check draws 30 mutants over all modules (``all``) and 20
 more in control logic (``control``) at each level. Numbers are those of its
 mutant list. The twelve runs of this bench catch 26 of 30 and 16 of 20 in
-``rx_pair``, and 26 of 30 and 14 of 20 in ``viterbo_rx`` (sign-off's
-``--only bench,mutants,coverage,gatesim`` on the layouts of run R1, with
-the bench of the release commit). The gating bench, an extra bench at both
-levels, catches all eight survivors of ``rx_pair`` (30 of 30 and 20 of 20)
-and five more at the top (28 of 30 and 17 of 20). Sign-off counts an extra
-bench only outside a release, where the bars are 26 of 30 and 14 of 20, so
-the top meets them at a release with no margin. Before the delay line's
-write check above, this bench caught 25 of 30 at the top (run R1). None of
-the four survivors of its ``all`` draw (5, 17, 7 and 20 below) changes an
-output of ``viterbo_rx``, and an assertion in the RTL can't catch them,
-because the mutant check reads the RTL without its assertions.
+``rx_pair``, and 25 of 30 and 14 of 20 in ``viterbo_rx``. The gating bench,
+an extra bench at both levels, catches all eight survivors of ``rx_pair``
+(30 of 30 and 20 of 20) and six at the top (28 of 30 and 17 of 20).
+Sign-off counts an extra bench only outside a release, so at a release the
+top stands at 25 of 30, one short of the bar of 26. A better test of this
+bench can't close that gap, because none of the five survivors of its
+``all`` draw (5, 17, 7, 8 and 20 below) changes an output of ``viterbo_rx``.
+An assertion in the RTL can't close it either, because the mutant check
+reads the RTL without its assertions. A check of the delay line's writes at
+its memory pins, bound into the memory macro from this bench, catches
+mutant 8 (``fe_delays`` fails at edge 8 with a write two edges after the
+last one), but sign-off's design check refuses a bench that reaches inside
+the design (``bench/inside``), so that check stays in the gating bench.
+Sign-off would replace mutant 5, which is equivalent, and set aside 8 and
+20, which change only memory pins, if its analysis finished. Each proof
+runs under a CPU limit of 20 s, which ``patience`` does not raise, and on
+the flattened top none of the three ends within it (run R1).
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -622,9 +619,8 @@ Caught only by the gating bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At the top the gating bench catches these survivors of the top-level bench.
-None of them changes an output of ``viterbo_rx`` either. Mutant 8 is caught
-by the top-level bench's delay-line check too (``fe_delays`` fails at edge 8:
-a write two edges after the last one).
+None of them changes an output of ``viterbo_rx`` either, which is why the
+top stands at 25 of 30 at a release.
 
 .. list-table::
    :header-rows: 1

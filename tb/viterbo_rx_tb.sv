@@ -137,63 +137,6 @@ module viterbo_rx_tb;
   always @(posedge apb_pready)
     pready_rise_time = $realtime;
 
-  // Delay line writes, seen at the memories' pins by viterbo_rx_line_monitor
-  // below: one word every eight edges, in address order over both memories
-  // (Viterbo-RX plan, Levels and units: eight symbols of four pairs a word).
-  // The count restarts at each core reset, and the first reset ends before
-  // anything is judged.
-  int   core_edges;
-  int   line_last_write;
-  int   line_last_word;
-  int   line_writes;
-  int   line_memories_found;
-  logic line_armed;
-
-  initial begin
-    core_edges = 0;
-    line_last_write = -1;
-    line_last_word = -1;
-    line_writes = 0;
-    line_memories_found = 0;
-    line_armed = 1'b0;
-  end
-
-  always @(posedge core_clk)
-    core_edges++;
-
-  always @(negedge core_rst_n) begin
-    line_last_write = -1;
-    line_last_word = -1;
-  end
-
-  always @(posedge core_rst_n)
-    line_armed = 1'b1;
-
-  // called at the falling edge before the rising edge that writes
-  task automatic line_write(input logic high, input logic [7:0] address);
-    int at;
-    int word;
-    if (!line_armed || core_rst_n !== 1'b1)
-      return;
-    at = core_edges + 1;
-    word = {high, address};
-    if (line_last_write >= 0 && at - line_last_write != 8)
-      fail($sformatf("delay line written %0d edges after its last write, not 8", at - line_last_write));
-    if (line_last_word >= 0 && word != (line_last_word + 1) % 512)
-      fail($sformatf("delay line writes word %0d after word %0d", word, line_last_word));
-    line_last_write = at;
-    line_last_word = word;
-    line_writes++;
-  endtask
-
-  task automatic line_check_end();
-    if (line_memories_found != 2)
-      fail($sformatf("%0d delay line memories found, not 2", line_memories_found));
-    else if (line_writes == 0)
-      fail("no delay line write seen");
-  endtask
-
-
   always @(posedge core_rst_n)
     core_release_time = $realtime;
 
@@ -1917,7 +1860,6 @@ module viterbo_rx_tb;
       "fe_delays": run_fe_delays();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    line_check_end();
     if (failures == 0)
       $display("BENCH PASS");
     else
@@ -1933,46 +1875,3 @@ module viterbo_rx_tb;
   end
 
 endmodule
-
-// Watches one two-port memory. Only the delay line's two memories are
-// judged; the echo tables are left to the outputs.
-module viterbo_rx_line_monitor (
-  input logic       A_CLK,
-  input logic       A_MEN,
-  input logic       A_WEN,
-  input logic [7:0] A_ADDR
-);
-
-  int high;
-
-  initial begin
-    string place;
-    place = $sformatf("%m");
-    high = -1;
-    if (has(place, "u_delay_line.u_memory_low."))
-      high = 0;
-    else if (has(place, "u_delay_line.u_memory_high."))
-      high = 1;
-    if (high >= 0)
-      viterbo_rx_tb.line_memories_found++;
-  end
-
-  always @(negedge A_CLK)
-    if (high >= 0 && A_MEN === 1'b1 && A_WEN === 1'b1)
-      viterbo_rx_tb.line_write(high == 1, A_ADDR);
-
-  function automatic logic has(input string text, input string part);
-    for (int at = 0; at + part.len() <= text.len(); at++)
-      if (text.substr(at, at + part.len() - 1) == part)
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
-endmodule
-
-bind RM_IHPSG13_2P_256x32_c2_bm_bist viterbo_rx_line_monitor u_line_monitor (
-  .A_CLK(A_CLK),
-  .A_MEN(A_MEN),
-  .A_WEN(A_WEN),
-  .A_ADDR(A_ADDR)
-);
