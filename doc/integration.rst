@@ -74,7 +74,9 @@ Clocks
 
 The block generates, divides and forwards no clock. The insertion from
 ``core_clk`` to every flop and memory is at most 5.1 ns at every corner, and
-about 3.6 ns is planned at the slow corner. The AFE and PCS trees should be
+about 3.6 ns is planned at the slow corner. Flat on the final layouts of run
+R1 the largest insertion is 4.33 ns at the slow corner, 2.88 ns at the
+typical and 2.04 ns at the fast one, with the flops' mean at 3.70 ns slow. The AFE and PCS trees should be
 built to the same insertion, because the port budgets below count from the
 mean clock arrival at the block's port registers.
 
@@ -191,7 +193,7 @@ cycle with ``test_mode`` at 1 is not timed on its own. In ``func`` the scan
 ports still carry a budget, 1.875 ns on the ``core_clk`` chains and 5 ns on
 the ``apb_pclk`` chain, so that none is left unconstrained.
 
-In the routed netlists (runs P15 and T12, as in P8 and T8) each partition's chains are 977,
+In the routed netlists (run R1, as in runs P8, T8, P15 and T12) each partition's chains are 977,
 977, 977 and 974 flops (bits 4p to 4p+3), and the top's own chains are 415,
 415 and 416 flops on ``core_clk`` (bits 16 to 18) and 53 on ``apb_pclk``
 (bit 19), 16,919 scan flops in all. The synchronizer stages are plain flops
@@ -219,8 +221,9 @@ Fill and density
 
 The partitions' rows are filled end to end. The top's strip has rows only
 where its logic stands: over the bus stations, in a band of ten rows under
-them across the strip, and at the west end, 438,923 um2 in all, and those
-rows are filled end to end as well (run T12). The rest of the strip and the
+them across the strip, and at the west end, 339 rows of 423,009 um2 in all
+(run R1, counted on its final database), and those rows are filled end to
+end as well. The rest of the strip and the
 channels hold no rows and no cells. The block's sign-off runs the kit's main
 and extra rules but not its density rules, so diffusion, poly and metal
 density, and the density fill that they call for, are left to the chip's
@@ -241,7 +244,8 @@ needed; the data budgets are unchanged. The table gives, for each port group, th
 top's own segment at each of the four positions and what it leaves of the
 budget.
 
-Measured in flat timing of both levels on the layouts of runs P15 and T12, against the budgets above (``make flat-budgets``), at
+Measured in flat timing of both levels on the final layouts of run R1
+(``make flat-budgets``), at
 slow_1p08V_125C for the maximum delays and at fast_1p32V_m40C for the minimum
 ones. Each figure is the worst pin of its group. The segment of an input is
 its latest arrival at the partition pin, and that of an output is the time the
@@ -267,136 +271,136 @@ ns.
      - in
      - both
      - 3.0
-     - 0.92 / 2.08
-     - 0.85 / 2.15
-     - 0.94 / 2.06
-     - 1.12 / 1.88
+     - 0.82 / 2.18
+     - 0.87 / 2.13
+     - 0.83 / 2.17
+     - 0.79 / 2.21
    * - transmit symbols
      - ``tx_*``
      - in
      - both
      - 3.0
-     - 0.89 / 2.11
+     - 0.80 / 2.20
+     - 0.86 / 2.14
      - 0.78 / 2.22
-     - 0.90 / 2.10
-     - 0.81 / 2.19
+     - 0.76 / 2.24
    * - far echo
      - ``fe_*``
      - in
      - both
      - 3.0
-     - 0.92 / 2.08
-     - 0.78 / 2.22
-     - 0.84 / 2.16
+     - 0.79 / 2.21
+     - 0.85 / 2.15
+     - 0.77 / 2.23
      - 0.73 / 2.27
    * - config request
      - ``cfg_sel`` ``cfg_write`` ``cfg_addr[*]`` ``cfg_wdata[*]``
      - in
      - both
      - 3.0
-     - 0.92 / 2.08
-     - 0.81 / 2.19
-     - 0.90 / 2.10
-     - 0.78 / 2.22
+     - 0.88 / 2.12
+     - 0.95 / 2.05
+     - 1.18 / 1.82
+     - 0.76 / 2.24
    * - config read data
      - ``cfg_rdata[*]``
      - out
      - both
      - 3.0
+     - 0.19 / 2.81
+     - 0.21 / 2.79
+     - 0.23 / 2.77
      - 0.28 / 2.72
-     - 0.22 / 2.78
-     - 0.14 / 2.86
-     - 0.25 / 2.75
    * - timing error
      - ``ted_*``
      - out
      - both
      - 3.0
-     - 0.26 / 2.74
-     - 0.22 / 2.78
-     - 0.15 / 2.85
-     - 0.23 / 2.77
+     - 0.17 / 2.83
+     - 0.21 / 2.79
+     - 0.24 / 2.76
+     - 0.27 / 2.73
    * - decisions and status
      - ``dec_*`` ``sts_*``
      - out
      - both
      - 3.0
-     - 0.22 / 2.78
-     - 0.21 / 2.79
-     - 0.14 / 2.86
-     - 0.22 / 2.78
+     - 0.15 / 2.85
+     - 0.19 / 2.81
+     - 0.23 / 2.77
+     - 0.26 / 2.74
    * - scan in
      - ``scan_in[*]``
      - in
      - func
      - 4.0
-     - 2.88 / 1.12
+     - 2.52 / 1.48
+     - 2.23 / 1.77
+     - 2.71 / 1.29
+     - 3.27 / 0.73
+   * - scan in
+     - ``scan_in[*]``
+     - in
+     - shift
+     - 14.0
+     - 10.65 / 3.35
+     - 10.36 / 3.64
+     - 10.83 / 3.17
+     - 11.39 / 2.61
+   * - scan out
+     - ``scan_out[*]``
+     - out
+     - func
+     - 4.0
+     - 3.17 / 0.83
      - 2.37 / 1.63
-     - 3.07 / 0.93
-     - 3.25 / 0.74
-   * - scan in
-     - ``scan_in[*]``
-     - in
-     - shift
-     - 14.0
-     - 11.00 / 3.00
-     - 10.50 / 3.50
-     - 11.19 / 2.81
-     - 11.38 / 2.62
-   * - scan out
-     - ``scan_out[*]``
-     - out
-     - func
-     - 4.0
-     - 3.00 / 1.00
-     - 2.36 / 1.64
-     - 2.88 / 1.12
-     - 3.36 / 0.64
+     - 2.91 / 1.09
+     - 2.99 / 1.01
    * - scan out
      - ``scan_out[*]``
      - out
      - shift
      - 14.0
-     - 11.12 / 2.88
-     - 10.48 / 3.52
-     - 11.00 / 3.00
-     - 11.49 / 2.51
+     - 11.29 / 2.71
+     - 10.49 / 3.51
+     - 11.04 / 2.96
+     - 11.11 / 2.89
    * - scan enable
      - ``scan_en``
      - in
      - shift
      - 14.0
-     - 12.21 / 1.79
-     - 12.49 / 1.51
-     - 12.34 / 1.66
-     - 12.28 / 1.72
+     - 12.68 / 1.32
+     - 11.95 / 2.05
+     - 12.54 / 1.46
+     - 12.89 / 1.11
    * - reset
      - ``rst_n``
      - in
      - func
      - 4.5 (period less the partition's bound)
-     - 3.44 / 1.06
-     - 4.21 / 0.29
-     - 3.34 / 1.16
-     - 3.67 / 0.83
+     - 3.07 / 1.43
+     - 2.63 / 1.87
+     - 2.61 / 1.89
+     - 1.99 / 2.51
    * - reset
      - ``rst_n``
      - in
      - shift
      - 30.0 (period less the partition's bound)
-     - 3.69 / 26.31
-     - 4.46 / 25.54
-     - 3.59 / 26.41
-     - 3.92 / 26.08
+     - 3.72 / 26.28
+     - 3.29 / 26.71
+     - 3.27 / 26.73
+     - 2.64 / 27.36
    * - clock
      - ``clk``
      - in
      - both
      - 3.10 (insertion cap less the partition's own tree)
-     - 2.40 / 0.71
-     - 2.39 / 0.71
-     - 2.37 / 0.73
-     - 2.38 / 0.72
+     - 2.32 / 0.79
+     - 2.33 / 0.77
+     - 2.33 / 0.77
+     - 2.29 / 0.81
 
 Every group keeps its maximum budget in all four positions.
 
@@ -416,108 +420,108 @@ Every group keeps its maximum budget in all four positions.
      - in
      - both
      - 0.2
-     - 0.02
      - 0.04
-     - 0.05
-     - 0.03
+     - 0.04
+     - 0.02
+     - 0.00
    * - transmit symbols
      - in
      - both
      - 0.2
-     - 0.14
-     - 0.03
-     - 0.05
-     - 0.03
+     - 0.04
+     - 0.04
+     - 0.01
+     - 0.02
    * - far echo
      - in
      - both
      - 0.2
-     - 0.14
-     - 0.04
+     - 0.05
      - 0.06
+     - 0.04
      - 0.03
    * - config request
      - in
      - both
      - 0.2
+     - 0.05
+     - 0.05
+     - 0.02
      - 0.01
-     - 0.01
-     - 0.06
-     - 0.03
    * - config read data
      - out
      - both
      - -0.3
+     - 0.19
+     - 0.19
      - 0.23
-     - 0.23
-     - 0.18
-     - 0.21
+     - 0.24
    * - timing error
      - out
      - both
      - -0.3
-     - 0.23
+     - 0.19
      - 0.22
-     - 0.18
      - 0.22
+     - 0.24
    * - decisions and status
      - out
      - both
      - -0.3
+     - 0.19
      - 0.22
      - 0.22
-     - 0.18
-     - 0.21
+     - 0.24
    * - scan in
      - in
      - func
      - 0.2
-     - 0.03
+     - -0.01
      - -0.10
      - 0.01
-     - 0.04
+     - 0.06
    * - scan in
      - in
      - shift
      - 0.0
-     - 0.23
+     - 0.20
      - 0.10
      - 0.21
-     - 0.24
+     - 0.26
    * - scan out
      - out
      - both
      - -0.3
-     - 0.59
+     - 0.58
      - 0.42
-     - 0.51
-     - 0.69
+     - 0.50
+     - 0.57
    * - scan enable
      - in
      - shift
      - 0.0
-     - 0.73
-     - 0.85
-     - 0.78
-     - 0.76
+     - 0.87
+     - 0.62
+     - 0.82
+     - 0.95
 
-The top exceeds the minimum delay for scan in (``func``, ``u_pair_b``).
+The top exceeds the minimum delay for scan in (``func``, ``u_pair_a``,
+``u_pair_b``).
 
 Known limits
 ------------
 
-* The partition is signed off at the final outlines (run P16, SIGNOFF
-  PASS); the top is not. The top's ECO on P16's views (run T13) did not
-  end in detailed routing, so the top's sign-off was run on its routed
-  database before the ECO, which misses setup by 1.153 ns on the register
-  block's read data and slew on two pins (``signoff/pending``). Run T12, on
-  P15's views and with its ECO, missed setup by 0.285 ns, and flat timing
-  on it missed hold by 0.044 ns at ``pcs_tx_symbol[1]`` at the fast corner.
-  The layouts of runs P14 and T11, at the first outlines, are the last ones
-  signed off at both levels.
+* Both levels are signed off at the final outlines: SIGNOFF PASS in full
+  runs of both modes (run R1, which rebuilt both levels from an empty build
+  folder), and again with ``--release`` (run R1R). The top's mutants meet
+  the release bars exactly (26 of 30 and 14 of 20 by its top-level bench),
+  and its four survivors change no output of the block (*Viterbo-RX
+  verification*, Surviving mutants).
 * The scan input's minimum delay of 0.2 ns in ``func`` is missed by
-  0.096 ns at ``u_pair_b`` (Partition budgets). Every maximum budget holds
-  in all four positions.
+  0.10 ns at ``u_pair_b`` and by 0.01 ns at ``u_pair_a`` (Partition
+  budgets, run R1). Flat hold timing, which includes these paths, passes at
+  the fast corner with 0.050 ns. Every maximum budget holds in all four
+  positions.
 * The top's ``max_clock_tree_path`` in its Liberty follows the partitions'
   clock pins, not the insertion to the top's own flops; take the insertion
   from this document.

@@ -265,7 +265,8 @@ Place and route adds to the synthesized partition. The routed partition
 
 The buffers are the clock tree's and those of the slew, fanout and timing
 repairs, and the delay cells come from hold repair. At the top the strip has
-9,752 routed cells (runs T10 and T11).
+9,752 routed cells (runs T10 and T11). At the final outlines the routed partition has 49,024
+cells and the strip 9,994 (run R1).
 
 With 8 taps the main tap is 3. Once the hold is on, every pair of taps
 within three of the main tap (taps 0 and 6, 1 and 5, 2 and 4) moves
@@ -768,7 +769,8 @@ Targets
 
 The measured column names the run. Routed figures are sign-off's, at its
 RC corners, and the top's slack rests on the routed partition's timing
-views (runs P13 and T10, after both levels' ECOs).
+views. R1 rebuilt both levels at the final outlines with their ECOs, from
+an empty build folder.
 
 .. list-table::
    :header-rows: 1
@@ -781,9 +783,9 @@ views (runs P13 and T10, after both levels' ECOs).
    * - symbol clock
      - 7.5 ns (133.33 MHz), 40 ns in shift
      - as required
-     - routed: partition +0.025 ns setup, +0.034 ns hold (P13), top
-       +0.175 ns and +0.083 ns (T10), both modes; flat across both levels
-       +0.044 ns setup, +0.034 ns hold
+     - routed: partition +0.127 ns setup, +0.039 ns hold, top +0.243 ns
+       and +0.148 ns, both modes; flat across both levels +0.157 ns setup,
+       +0.050 ns hold (R1)
    * - APB clock
      - 20 ns, asynchronous, 40 ns in shift
      - as required
@@ -800,8 +802,8 @@ views (runs P13 and T10, after both levels' ECOs).
    * - clock insertion
      - at most 5.1 ns to every flop and SRAM
      - about 3.6 ns at the slow corner, memories about 0.7 ns earlier
-     - largest 4.29 ns at the slow corner, all 18 memories 0.36 to
-       0.69 ns before the mean flop (P13, T10)
+     - largest 4.33 ns at the slow corner, the memories 0.31 to 0.79 ns
+       before the mean flop (R1, flat)
    * - AFE ports
      - 3.0 ns input and output delay
      - ``sg13g2_buf_4`` drivers, 20 fF loads
@@ -818,12 +820,13 @@ views (runs P13 and T10, after both levels' ECOs).
      - 10 ns in ``shift``
      - in ``func`` 3.0 ns at the partition, a quarter of the period at the
        top
-     - met at both levels (P13, T10)
+     - met at both levels (R1)
    * - partition ports
      - one budget for all four positions
      - 3.0 ns maximum, 0.2 ns and -0.3 ns minimum
-     - station to pin 0.38 to 0.57 ns in every position (T8, *Viterbo-RX
-       bus plan*)
+     - every maximum budget met in all four positions; the scan input's
+       0.2 ns minimum in ``func`` missed by up to 0.10 ns (R1,
+       *Viterbo-RX integration notes*, Partition budgets)
    * - sample to phase command
      - at most 18 cycles
      - 17 cycles
@@ -839,31 +842,30 @@ views (runs P13 and T10, after both levels' ECOs).
    * - cells
      - about 17,000 a partition and 11,000 at the top
      - ``FFE_TAPS`` = 8
-     - not met: 41,375 a partition at synthesis and 49,929 routed (P14),
-       6,695 at synthesis and 9,752 routed at the top (T11)
+     - not met: 41,350 logic cells a partition at synthesis and 49,024
+       routed, 6,693 at synthesis and 9,994 routed at the top (R1)
    * - outline
      - about three times as wide as tall
      - 5,742.72 um x 1,939.14 um
-     - 2.96 to 1 (T1)
+     - 5,742.72 um x 1,905.12 um at 52%, 3.01 to 1 (R1)
    * - utilization
      - 52% in the partitions
      - 52% at the final layout
-     - 50.7% in the routed partition (P13), 24.9% in the strip (T10)
+     - 51.3% in the routed partition, 25.6% in the strip (R1)
    * - channels
      - at most 40 um
      - 30 um between partitions, 40 um to the strip
-     - 29.76 um between partitions (T1)
+     - 29.76 to 30.24 um between partitions, 37.8 um to the strip (R1)
    * - layers
      - partitions to Metal5 with grid on Metal5 and TopMetal1, top to
        TopMetal1 with power on TopMetal2
      - as required
-     - held by sign-off's routing check at both levels (P13, T10)
+     - held by sign-off's routing check at both levels (R1)
    * - static IR drop
      - 3% per rail
      - 2.0% in a partition plus 1.0% at the top
-     - 0.18% in the partition (P13), 0.33% at the top (T10)
+     - 0.21% in the partition, 0.50% at the top (R1)
    * - sign-off
      - passes at both levels
      - ``signoff`` at ``rx_pair`` and ``viterbo_rx``
-     - SIGNOFF PASS at ``rx_pair`` (P13); the top's run has no verdict,
-       since its drc did not end (T8, T10, ``signoff/pending``)
+     - SIGNOFF PASS at both levels (R1), and with ``--release`` (R1R)

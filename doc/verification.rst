@@ -475,20 +475,20 @@ mutant list. The twelve runs of this bench catch 26 of 30 and 16 of 20 in
 ``rx_pair``, and 25 of 30 and 14 of 20 in ``viterbo_rx``. The gating bench,
 an extra bench at both levels, catches all eight survivors of ``rx_pair``
 (30 of 30 and 20 of 20) and six at the top (28 of 30 and 17 of 20).
-Sign-off counts an extra bench only outside a release, so at a release the
-top stands at 25 of 30, one short of the bar of 26. A better test of this
-bench can't close that gap, because none of the five survivors of its
-``all`` draw (5, 17, 7, 8 and 20 below) changes an output of ``viterbo_rx``.
-An assertion in the RTL can't close it either, because the mutant check
-reads the RTL without its assertions. A check of the delay line's writes at
-its memory pins, bound into the memory macro from this bench, catches
-mutant 8 (``fe_delays`` fails at edge 8 with a write two edges after the
-last one), but sign-off's design check refuses a bench that reaches inside
-the design (``bench/inside``), so that check stays in the gating bench.
-Sign-off would replace mutant 5, which is equivalent, and set aside 8 and
-20, which change only memory pins, if its analysis finished. Each proof
-runs under a CPU limit of 20 s, which ``patience`` does not raise, and on
-the flattened top none of the three ends within it (run R1).
+Sign-off counts an extra bench only outside a release. At a release it sets
+aside a survivor that changes only a memory's idle pins, reads that no
+output uses, the order of words or scan mode, and draws another mutant in
+its place. At the top it set mutant 20 aside and its replacement was
+caught, so this bench stands at 26 of 30 and 14 of 20 there, both exactly
+at the bars (run R1R, ``signoff run --release`` on the layouts of run R1).
+The four survivors of the ``all`` draw (5, 17, 7 and 8 below) change no
+output of ``viterbo_rx``, so a better test of this bench can't catch them.
+An assertion in the RTL can't either, because the mutant check reads the
+RTL without its assertions. A check of the delay line's writes at its memory
+pins, bound into the memory macro from this bench, does catch mutant 8
+(``fe_delays`` fails at edge 8 with a write two edges after the last one),
+but sign-off's design check refuses a bench that reaches inside the design
+(``bench/inside``), so that check stays in the gating bench.
 
 Partition ports
 ~~~~~~~~~~~~~~~
@@ -619,8 +619,9 @@ Caught only by the gating bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At the top the gating bench catches these survivors of the top-level bench.
-None of them changes an output of ``viterbo_rx`` either, which is why the
-top stands at 25 of 30 at a release.
+None of them changes an output of ``viterbo_rx`` either. At a release
+sign-off sets mutant 20 aside by its rule for unused reads and draws
+another in its place (above).
 
 .. list-table::
    :header-rows: 1

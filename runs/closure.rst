@@ -367,20 +367,118 @@ the ECO's database had run, and its build folder was lost. The full
 sign-off of both levels is therefore the release run (Release 1.0 in the
 README), which rebuilds both levels from an empty build folder.
 
+Release runs (R1, R1R, R2)
+--------------------------
+
+Run R1 rebuilt both levels in a fresh clone at commit 6376c18, from an empty
+build folder, with ``RELEASE=1 RECORD=1 make signoff``. The partition and its
+three ECO rounds took 4,115 s and came out exactly as P16 (ECO round one
++0.126 ns and +0.038 ns by the flow's reckoning). Sign-off then refused the
+two options together::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of its own
+
+The rest of ``make signoff`` went on to build the top and its ECO, and was
+then stopped. Each level's sign-off was run on R1's databases with
+``--record`` alone, and the project's own checks of ``tests/signoff.sh``
+were run on them step by step. ``make signoff`` now refuses ``RECORD=1``
+with ``RELEASE=1``. Both levels gave SIGNOFF PASS (29 checks at the
+partition, 30 at the top), and their figures are the committed record. The
+top's ECO again placed 22 hold buffers and routed its edits to 0 markers
+(27, 9, 4, 1, 1 and 0 over the router's iterations).
+
+Run R1R is ``signoff run --release`` on R1's databases, with that record in
+place. Both levels gave SIGNOFF PASS, the record comparison among the
+checks. At a release sign-off counts only the top-level bench for
+mutants, and outside one it had reported::
+
+    note: all: 83.3% by the design's own bench alone, which is what binds at a release
+
+which is 25 of 30 against a bar of 26. The release run instead set one
+survivor aside and drew another, which the bench caught::
+
+    note: all: set aside by rule, without proof, and redrawn: 20. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+
+so the top stands at 26 of 30 and 14 of 20, both exactly at the bars. Before
+R1R had run, the 83.3% note was read as a release miss, and a check of the
+delay line's writes at the memory pins was bound into the memory macro from
+the top-level bench. It caught mutant 8 in sign-off's mutant check on R1's
+layouts, but sign-off's design check refuses it::
+
+    fail bench/inside: 1 places where the bench reaches inside the design: tb/viterbo_rx_tb.sv:1972 bind RM_IHPSG13_2P_256x32_c2_bm_bist
+
+Run R2, a fresh clone at commit f77b745 with that bench, had been started as
+the release run and was stopped during the partition's ECO rounds. The bench
+change was reverted (commit 89442a5), and the check stays in the gating
+bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - T13 and T14
+     - R1 (sign-off with ``--record``) and R1R
+   * - Setup, partition
+     - +0.127 ns (P16)
+     - +0.127 ns, slow ``func``; +2.461 ns slow ``shift``
+   * - Hold, partition
+     - +0.039 ns (P16)
+     - +0.039 ns, fast, both modes
+   * - Setup, top
+     - -1.153 ns (T13 before its ECO); +0.243 ns (T14 before its ECO)
+     - +0.243 ns slow ``func``, +22.428 ns slow ``shift``, after the ECO
+   * - Hold, top
+     - +0.093 ns (T13), +0.095 ns (T14), before the ECO
+     - +0.148 ns fast, both modes, after the ECO
+   * - Slew, capacitance, fanout
+     - 2 slew pins at the top (T13)
+     - pass at both levels
+   * - Router markers, antennas
+     - top ECO routing did not end (T13); 0 (T14)
+     - 0 and 0 at both levels
+   * - DRC (main rules), LVS
+     - top pass before its ECO (T13)
+     - 0 markers and pass at both levels
+   * - Static IR drop
+     - partition 0.21%, top 0.44% (T13)
+     - partition 0.21%, top 0.50%
+   * - Flat timing, slow ``func``
+     - setup +0.157 ns, hold +0.226 ns (T14 before its ECO)
+     - setup +0.157 ns, hold +0.226 ns
+   * - Flat timing, slow ``shift``
+     - +22.385 ns (T14 before its ECO)
+     - setup +22.394 ns
+   * - Flat timing, fast
+     - setup +2.915 ns, hold +0.050 ns (T14 before its ECO)
+     - ``func`` setup +2.915 ns, hold +0.050 ns; ``shift`` setup +26.825 ns,
+       hold +0.050 ns
+   * - Clock insertion, largest
+     - 4.42 ns slow (T12)
+     - 4.33 ns slow, 2.88 ns typical, 2.04 ns fast
+   * - Station skew, slow
+     - -0.526 to +0.493 ns (T12)
+     - -0.465 to +0.452 ns
+   * - Mutants of the top, main bench alone
+     - 25 of 30, 14 of 20
+     - 26 of 30 and 14 of 20 at a release, mutant 20 set aside and redrawn
+       (R1R)
+
+The project's own checks on R1's layouts (scan of both levels, four-state
+reset, latency, flat timing, budgets, insertion, skew, the bus checks, the
+memory clock, utilization, the top floorplan, pictures and ``make
+handoff``, each with its bad-input run) passed, 27 of 27. The kit's extra
+rules on the partition (``tests/drc/pair_extra.sh``) ran on R1's partition
+as run R1X and found 0 markers over 862 rules in 2,302 s.
+
 Not checked here
 ----------------
 
-* The top has no routed ECO at these outlines, so none of the project's own
-  checks that read the top's final layout (flat timing, clock insertion,
-  station skew, bus routes, segments and cycles, scan of the top, the top
-  floorplan check on the final database, the top picture, ``make
-  handoff``) ran on T13. Their last figures are T12's, on P15's views.
-* The hold margin of 0.15 ns in the top's ECO, meant to cover the flat
-  hold miss at ``pcs_tx_symbol[1]`` (-0.044 ns on T12), was not seen to
-  work, since the ECO did not end.
-* P15's and T12's builds reran every stage but did not start from an empty
-  build folder; P16 and T13 did, in a fresh clone.
-* ``tests/drc/pair_extra.sh`` (the kit's extra rules on the partition) was
-  started on P16 and had not ended at landing, after more than two hours
-  on a loaded machine (P15X took 4,958 s). The last extra-rule result of
-  the partition is P15X's, before P16's ECO edits.
+* The partition's sign-off runs the kit's main rules only (590 rules), as
+  for a design of over 10,000 cells, and its inside is checked against the
+  extra rules by ``tests/drc/pair_extra.sh`` alone. The top's sign-off ran
+  all 862 rules on its own cells and wiring, with the partitions and
+  memories as black boxes (R1).
+* Density rules and density fill are not checked at either level.
+* Station segments are timed at the slow corner in ``func`` only, and
+  coupling capacitance is taken as grounded, so crosstalk on the long buses
+  is not analysed.

@@ -340,6 +340,46 @@ detailed routing. Area is standard cells and memories over the core.
      - 0
      - 0 router markers, ECO routing ended at 0
      - not signed off in full, ``closure``
+   * - R1
+     - both
+     - 6376c18
+     - fresh clone, empty build folder, both levels with their ECOs; each level's sign-off with ``--record`` (sign-off refused it with ``--release``); own checks
+     - +0.127 partition, +0.243 top (sign-off)
+     - 0
+     - +0.039 partition, +0.148 top (sign-off)
+     - 0
+     - 0 markers, main rules at both levels, extra rules at the top
+     - SIGNOFF PASS at both levels, record written; own checks 27 of 27; ``closure``
+   * - R1X
+     - rx_pair
+     - 6376c18
+     - the kit's extra rules on R1's partition (``tests/drc/pair_extra.sh``)
+     -
+     -
+     -
+     -
+     - 0 markers, 862 rules, 2,302 s
+     - ``closure``
+   * - R1R
+     - both
+     - 6376c18, record of a524926
+     - ``signoff run --release`` on R1's databases
+     - as R1
+     -
+     - as R1
+     -
+     - as R1
+     - SIGNOFF PASS at both levels with ``--release``, record compared; top mutants 26 of 30 by the main bench after one set aside; ``closure``
+   * - R2
+     - both
+     - f77b745
+     - fresh clone, ``RELEASE=1 make signoff``; stopped during the partition's ECO rounds, since the bench it carried fails sign-off's design check
+     -
+     -
+     -
+     -
+     -
+     - ``closure``
    * - M1
      - both
      - e26fef0

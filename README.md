@@ -10,7 +10,7 @@ four copies of the hardened partition `rx_pair` and 18 two-port SRAMs.
 
 ![Viterbo-RX layout](doc/viterbo_rx.png)
 
-The picture is drawn from the top's final GDS (run T12) by `make
+The picture is drawn from the top's final GDS (run R1) by `make
 viterbo_rx-gds-picture`: the four partitions along the north with their
 echo-table memories (amber), standard cells (blue) and routing, and the
 strip with its two delay-line memories along the south. Fill cells and
@@ -19,28 +19,32 @@ with its memories, rows and pins.
 
 ## Status
 
-**The partition is signed off at the final outlines; the top is not.** Run
-P16 built the partition in a fresh clone with an empty build folder, at the
-outlines of 52% utilization, with the memories' early clock branch built in
-the tree stage and `scan_en` timed in shift mode through a designed tree.
-Its ECO sizes the drivers of memory inputs against the macro's own slew
-limit, sizes cells for setup, and where sizing cannot reach makes clock
-buffers above the failing flops one size smaller. Its full sign-off gives
-**SIGNOFF PASS** (28 checks): setup +0.127 ns, hold +0.039 ns, drc, lvs and
-mutants among them.
+**Both levels are signed off at the final outlines.** Run R1 built both
+levels in a fresh clone from an empty build folder (`make signoff`), and
+each level's full `signoff run` on those databases gave SIGNOFF PASS (29
+checks at the partition, 30 at the top), with nothing pending. With
+`--release` on the same databases and R1's record committed, both levels
+gave SIGNOFF PASS again (run R1R). The project's own checks on those
+layouts pass, 27 of 27, and the kit's extra rules on the partition find 0
+markers (run R1X). Release 1.0 below gives the release run.
 
-The top was rebuilt on P16's views (run T13) with only the register block's
-loop fields left at the west end and wider fill cells in the strip. Its
-ECO repairs the routed database's -1.153 ns to +0.070 ns by its own
-reckoning, but the ECO's detailed routing did not end: the router's
-stubborn-tile iteration worked for more than 30 minutes, in every try, on
-markers that it already reads on the routed database before any edit. The
-top's sign-off run on the database before the ECO passes lvs, IR drop,
-clocks, bench and the rest that the ECO does not change, and misses setup
-and slew (`signoff/pending`). Run T12 (on P15's views, with its ECO) missed
-setup by 0.285 ns and had no drc verdict. The closure record
-(`runs/closure.rst`) gives each class of violation before and after, and
-what was tried on the top's routing.
+The partition is built at the outlines of 52% utilization, with the
+memories' early clock branch built in the tree stage and `scan_en` timed in
+shift mode through a designed tree. Its three ECO rounds size the drivers of
+memory inputs against the macro's own slew limit and size cells for setup on
+sign-off's extraction. The top's flow and ECO take wire and via values from
+sign-off's extraction, so its setup repair sees the long Metal5 wires as
+sign-off does, and its ECO routes with the clock nets' non-default rule off,
+which the router read as markers. The closure record (`runs/closure.rst`)
+gives each class of violation before and after, with its cause and fix.
+
+Open, under Known limits in the integration notes: the scan input's
+minimum delay budget in `func` at two partitions, which flat hold timing
+meets, and checks that are not run here (density, crosstalk). The bus plan
+names two runs of the config read data whose repeaters sit at a quarter of
+the repeater interval, with no cause found yet. The top's mutants meet the
+release bars exactly, 26 of 30 and 14 of 20, and four survivors change no
+output (verification plan, Surviving mutants).
 
 ## RTL freeze
 
@@ -64,37 +68,44 @@ derived here.
 
 ## Targets and results
 
-Figures are from each level's full sign-off (`signoff run`, both modes)
-unless the row says otherwise. Partition rows come from run P16 (a fresh
-clone with an empty build folder, flow at commit 3ef8a0c). The top has no
-full sign-off at these outlines with its ECO: its rows come from run T12
-(on P15's views, commit 6b6d86b) where they name it, and from run T13's
-sign-off of its routed database before the ECO (commit 07b3e98) where they
-name that. The run records are `runs/closure.rst` and `runs/runs.rst`.
+Figures are from run R1 (a fresh clone at commit 6376c18 with an empty
+build folder, `make signoff`): each level's full sign-off (`signoff run`,
+both modes) unless the row names one of the project's own checks, which ran
+on the same layouts. Later commits change no input of the build or the
+design; they add the record (`runs/signoff.csv`) and documents. The run
+records are `runs/closure.rst` and `runs/runs.rst`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Symbol clock, partition | 7.5 ns, slow corner, max RC, 5% OCV, 0.25 ns uncertainty | setup WNS +0.127 ns at slow `func`, +2.46 ns at slow `shift`; SIGNOFF PASS | P16 | 3ef8a0c |
-| Hold, partition | fast corner, min RC, 0.05 ns uncertainty | hold WNS +0.039 ns, both modes | P16 | 3ef8a0c |
-| Symbol clock, top | as above, on the partition's Liberty views | T13 before its ECO (which did not end): setup -1.153 ns at slow `func` (12 of 2,936 endpoints, register block read data), +22.4 ns at slow `shift`; T12 with its ECO: -0.285 ns; **not met** | T13, T12 | 07b3e98, 6b6d86b |
-| Hold, top | as above | hold WNS +0.093 ns, both modes (T13 before its ECO) | T13 | 07b3e98 |
-| Flat timing across both levels | as above, `scan_en` timed in `shift` | setup -0.285 ns at slow `func` (the top's path above), +22.8 ns at slow `shift`; hold +0.053 ns at slow, -0.044 ns at fast in both modes at `pcs_tx_symbol[1]`; **not met**; no unannotated net | P15, T12 | 6b6d86b |
-| Clock insertion | at most 5.1 ns to every flop and SRAM at every corner | 4.42 ns slow, 2.90 ns typical, 2.05 ns fast (largest, flat); passes | P15, T12 | 6b6d86b |
-| Memory clock | about 0.7 ns before the flops | partition: 0.70 to 0.78 ns (mean 0.74 ns) before the flops' mean at slow, 0.31 to 0.36 ns at fast, sign-off's extraction (`make rx_pair-memory-clock`) | P16 | 3ef8a0c |
-| Station skew | little margin under the cap (known risk) | stations -0.526 to +0.493 ns at slow, -0.235 to +0.153 ns at fast; AFE 0.163, PCS 0.162, APB 0.050 ns at slow (worst, flat) | P15, T12 | 6b6d86b |
-| Throughput | 1 symbol per pair per clock | 1000 per 1000 cycles, slowest pair | bench `workload` | 6b6d86b |
-| Sample to phase | at most 18 cycles, farthest pair | 17 for every pair | bench `workload` | 6b6d86b |
-| Transmit arrival | same cycle in every partition | spread 0, arrival 3 for every pair | bench `workload` | 6b6d86b |
-| Partition size | about 17,000 cells | 41,375 synthesized (FFE_TAPS = 8, ABC's 2,734 buffers aside), 49,024 placed and routed; estimate not met, reasons by unit in the plan, Sizing | P15 | 6b6d86b |
-| Top size | about 11,000 cells | 6,693 synthesized, 9,851 placed and routed in the strip (T13 before its ECO) | T13 | 07b3e98 |
-| Outline | about 3:1 | 5,742.72 x 1,905.12 um (3.01:1); die-area goals: partition 2,178,352 of 2,178,400 um2, top 10,940,571 of 10,962,300 um2 | P16, T13 | 3ef8a0c, 07b3e98 |
-| Partition utilization | 52% | 51.3% (sign-off: cells and memories over the core; `make rx_pair-utilization` 51.3%) | P16 | 3ef8a0c |
-| Channels | at most 40 um | 29.76 to 30.24 um between partitions, 37.8 um to the strip (top floorplan check) | T12 | 6b6d86b |
-| Routing, DRC, LVS, antennas | clean | partition: 0 router markers, drc main rules 0 markers, lvs and antennas pass (P16); extra rules 0 markers, 862 rules (run P15X, 4,958 s); top before its ECO: 0 router markers at the end of routing, drc 862 rules (main and extra) 0 markers, lvs and antennas pass (T13); the top's ECO routing did not end | P16, P15X, T13 | 3ef8a0c, 6b6d86b, 07b3e98 |
-| Static IR drop | 3% per rail, shared 2.0% partition and 1.0% top | partition 0.21% (P16); top 0.44% VDD, 0.29% VSS (T13 before its ECO) | P16, T13 | 3ef8a0c, 07b3e98 |
-| Power | figure only | 114.5 mW a partition on the workload (P16); 482.2 mW the whole top (T13 before its ECO) | P16, T13 | 3ef8a0c, 07b3e98 |
-| Bench, coverage, mutants, gate-level | bars of `signoff` | pass at both levels; mutants 30 of 30 and 20 of 20 in the partition, 28 of 30 with the white-box bench (25 of 30 with the main bench alone; every survivor changes no output of `viterbo_rx`) at the top; gatesim, equivalence and RTL match pass | P16, T13 | 3ef8a0c, 07b3e98 |
-| Scan | every chain shifts | partition 977, 977, 977, 974 flops (P16); top 415, 415, 416 (`core_clk`) and 53 (`apb_pclk`) flops, 16,919 in all (T12) | P16, T12 | 3ef8a0c, 6b6d86b |
+| Symbol clock, partition | 7.5 ns, slow corner, max RC, 5% OCV, 0.25 ns uncertainty | setup WNS +0.127 ns at slow `func`, +2.461 ns at slow `shift`; SIGNOFF PASS | R1 | 6376c18 |
+| Hold, partition | fast corner, min RC, 0.05 ns uncertainty | hold WNS +0.039 ns, both modes | R1 | 6376c18 |
+| Symbol clock, top | as above, on the partition's Liberty views | setup WNS +0.243 ns at slow `func`, +22.428 ns at slow `shift`; SIGNOFF PASS | R1 | 6376c18 |
+| Hold, top | as above | hold WNS +0.148 ns, both modes | R1 | 6376c18 |
+| Flat timing across both levels | as above, `scan_en` timed in `shift` | slow `func` setup +0.157 ns, hold +0.226 ns; slow `shift` setup +22.394 ns; fast `func` setup +2.915 ns, hold +0.050 ns; fast `shift` setup +26.825 ns, hold +0.050 ns; no unannotated net; passes (`make flat-timing`) | R1 | 6376c18 |
+| Clock insertion | at most 5.1 ns to every flop and SRAM at every corner | 4.33 ns slow, 2.88 ns typical, 2.04 ns fast (largest, flat); passes | R1 | 6376c18 |
+| Memory clock | about 0.7 ns before the flops | partition: 0.70 to 0.78 ns (mean 0.74 ns) before the flops' mean at slow, 0.31 to 0.36 ns at fast, sign-off's extraction (`make rx_pair-memory-clock`) | R1 | 6376c18 |
+| Station skew | little margin under the cap (known risk) | stations -0.465 to +0.452 ns at slow, -0.158 to +0.152 ns at fast; AFE 0.165, PCS 0.181, APB 0.065 ns at slow (worst, flat) | R1 | 6376c18 |
+| Throughput | 1 symbol per pair per clock | 1000 per 1000 cycles, slowest pair | R1, bench `workload` | 6376c18 |
+| Sample to phase | at most 18 cycles, farthest pair | 17 for every pair | R1, bench `workload` | 6376c18 |
+| Transmit arrival | same cycle in every partition | spread 0, arrival 3 for every pair | R1, bench `workload` | 6376c18 |
+| Partition size | about 17,000 cells | 44,109 synthesized cells, 41,350 of them logic (sign-off's count, FFE_TAPS = 8), 49,024 placed and routed; estimate not met, reasons by unit in the plan, Sizing | R1 | 6376c18 |
+| Top size | about 11,000 cells | 7,113 synthesized, 6,693 of them logic; 9,994 placed and routed in the strip | R1 | 6376c18 |
+| Outline | about 3:1 | 5,742.72 x 1,905.12 um (3.01:1); die-area goals: partition 2,178,352 of 2,178,400 um2, top 10,940,571 of 10,962,300 um2 | R1 | 6376c18 |
+| Partition utilization | 52% | 51.3% (sign-off: cells and memories over the core; `make rx_pair-utilization` 51.3%) | R1 | 6376c18 |
+| Channels | at most 40 um | 29.76 to 30.24 um between partitions, 37.8 um to the strip (top floorplan check) | R1 | 6376c18 |
+| Routing, DRC, LVS, antennas | clean | 0 router markers at both levels; drc 0 markers (partition 590 main rules, top 862 rules with the partitions and memories as black boxes); the kit's extra rules on the partition's inside 0 markers (862 rules, 2,302 s); lvs and antennas pass | R1, R1X | 6376c18 |
+| Static IR drop | 3% per rail, shared 2.0% partition and 1.0% top | partition 0.21%, top 0.50% | R1 | 6376c18 |
+| Power | figure only | 114.5 mW a partition on the workload; 482.5 mW the whole top | R1 | 6376c18 |
+| Bench, coverage, mutants, gate-level | bars of `signoff` | pass at both levels; mutants with the gating bench 30 of 30 and 20 of 20 in the partition, 28 of 30 and 17 of 20 at the top; at a release, where only the main bench counts, 26 of 30 and 16 of 20 in the partition and 26 of 30 and 14 of 20 at the top (bars 26 and 14; one survivor set aside by sign-off's rule and redrawn); every survivor has a reason in the verification plan; gatesim, equivalence and RTL match pass | R1, R1R | 6376c18 |
+| Scan | every chain shifts | partition 977, 977, 977, 974 flops; top 415, 415, 416 (`core_clk`) and 53 (`apb_pclk`) flops, 16,919 in all | R1 | 6376c18 |
+
+## Release 1.0
+
+Release 1.0 waits on run R3: `RELEASE=1 make signoff` in a fresh clone at
+commit 89442a5 with an empty build folder, which was still running when this
+section was written. Run R1R showed both levels passing `signoff run
+--release` on R1's databases of the same flow and RTL, and its check lines
+are in `runs/release_signoff.txt`. No tag is set until R3 passes.
 
 ## Layout of the repository
 
@@ -106,7 +117,7 @@ name that. The run records are `runs/closure.rst` and `runs/runs.rst`.
 | `tests/` | generated cases (`python3 model/gen_cases.py`), the landing and sign-off scripts, and the project's own checks |
 | `constraints/` | one SDC per level, all modes |
 | `flow/` | ORFS configurations and hooks of both levels, the ECOs of both levels and shared scripts |
-| `signoff/` | sign-off configurations, the locked limits and the pending misses |
+| `signoff/` | sign-off configurations and the locked limits; a pending list (`pending`) stands there only while a miss is open, and there is none |
 | `designs/` | design descriptions for `signoff` |
 | `doc/` | plan, interface, datapath, bus plan, reference model, verification, review, integration |
 | `runs/` | run table, run records and the recorded sign-off figures |
@@ -140,9 +151,7 @@ line `N passed, M failed`.
     make rx_pair-eco           # the partition's three ECO rounds on it
     make viterbo_rx-eco RX_PAIR_ABSTRACT_SOURCE=6_final
                                # top on the final partition views, to GDS,
-                               # and the top's ECO (at present the ECO's
-                               # routing does not converge and the rule
-                               # fails; see Status)
+                               # and the top's ECO
     make handoff               # hand-off views of both levels, each read
                                # back, with a manifest (build/handoff)
     make signoff               # both levels from scratch, sign-off of each
@@ -159,7 +168,9 @@ buffers), and where sizing leaves a setup miss it makes clock buffers with
 only flops below them one size smaller on the failing endpoint's clock
 path, each step kept only if the flops below keep their hold and setup
 margins. It edits no other clock cell. The top's ECO buffers or sizes up
-every driver above 85% of its load limit. Each ECO round is a variant of
+every driver above 85% of its load limit, repairs hold with a margin of
+0.15 ns, and routes its edits with the clock nets' non-default rule taken
+off and put back before it writes the database. Each ECO round is a variant of
 its own (`eco`, `eco2`, `eco3` for the partition, `eco` for the top), and
 `signoff/*.toml` point at the last one.
 
@@ -167,9 +178,12 @@ its own (`eco`, `eco2`, `eco3` for the partition, `eco` for the top), and
 runs `signoff run` on it, writes its views from the final database, builds
 the top and its ECO, runs `signoff run` on the top, and then the project's
 own checks below on the final layouts, the pictures and the hand-off. Only
-SIGNOFF PASS at both levels signs the design off; the misses stand in
-`signoff/pending`. The partition's run must end before the top's, whose lvs
-and levels checks read it.
+SIGNOFF PASS at both levels signs the design off. A miss would stand in
+`signoff/pending`, and there is none. The partition's run must end before the
+top's, whose lvs and levels checks read it. `RELEASE=1` runs both sign-offs
+with `--release`, which compares each level's main figures with
+`runs/signoff.csv`. `RECORD=1` writes that file instead (sign-off's
+`--record`), in a run of its own, since sign-off refuses the two together.
 
 Each stage keeps a sha256 of its inputs and reruns only when they change.
 Detailed routing of the partition runs at a pinned 8 threads, and everything
@@ -181,19 +195,20 @@ else at `NUM_CORES` (4). Results go to `build/`, which is never committed.
 These scripts cover what it does not measure, and each is shown failing on a
 bad input.
 
-| Script | What it checks | Last result |
+| Script | What it checks | Last result (run R1) |
 |---|---|---|
-| `tests/scan/run.sh` | a marker and a pattern through every scan chain of a final netlist, in Icarus | partition: 4 chains of 974 to 977 flops pass (run P16); top: all 20 chains pass, 16,919 flops (runs P15, T12) |
-| `tests/reset/run.sh` | no output of either level is X or Z after reset, in four-state Icarus | pass |
+| `tests/scan/run.sh` | a marker and a pattern through every scan chain of a final netlist, in Icarus | partition: 4 chains of 974 to 977 flops pass; top: all 20 chains pass, 16,919 flops |
+| `tests/reset/run.sh` | no output of either level is X or Z after reset, in four-state Icarus | pass at both levels |
 | `tests/latency/check.py` | each pair's sample-to-phase latency and transmit arrival from the workload run | 17 cycles, arrival 3, every pair |
-| `tests/interface/run_checks.sh` | the interface specification's statements on APB wait states, resets, the partition port and the delay line, in Icarus | 6 runs pass |
-| `tests/timing/flat.sh timing` | both levels timed flat in sta, slow and fast, `func` and `shift` | setup -0.285 ns at slow `func` (the top's path above), +22.8 ns at slow `shift`; hold +0.053 ns at slow, -0.044 ns at fast in both modes at `pcs_tx_symbol[1]`; **not met**; no unannotated net |
-| `tests/timing/flat.sh insertion` | clock insertion to every flop and memory of both levels against 5.1 ns | 4.42 ns slow, 2.90 ns typical, 2.05 ns fast (largest, flat); passes |
-| `tests/timing/flat.sh skew` | clock skew between every bus station and the registers on both sides of it, and at the AFE, PCS and APB port registers, flat at slow and fast | stations -0.526 to +0.493 ns at slow, -0.235 to +0.153 ns at fast; AFE 0.163, PCS 0.162, APB 0.050 ns at slow (worst, flat) |
-| `tests/timing/flat.sh budgets` | the top-side segment at every partition pin against the partition's budgets, in all four positions | every group keeps its maximum budget in all four positions (data ports 1.88 ns or more of 3.0 ns, reset 0.29 ns, `scan_en` in `shift` 1.51 ns); the scan input's minimum delay is missed by 0.096 ns at `u_pair_b` in `func` (runs P15, T12, with the budgets of commit 67d88e0; integration notes, Partition budgets) |
-| `tests/timing/memory_clock.tcl` | the partition's memory clock lead against the flops' mean, and the delay cells before memory pins | lead 0.70 to 0.78 ns slow, 0.31 to 0.36 ns fast; 143 of 320 delay cells before memory pins (runs P15 and P16; P14 before its ECO: memories up to 0.51 ns late, 407 cells) |
-| `tests/flow/top_floorplan_check.tcl` | partition row and order, channels, delay-line memories and port edges of the top | all items pass: channels 29.76 to 30.24 um and 37.8 um to the strip (run T12) |
-| `tests/bus/run.sh cycles` | registers on every long bus between its end register and the partition register, in both final netlists, against the bus plan's table | pass: 9 buses in four positions (run T12) |
-| `tests/bus/run.sh segments` | delay into and out of every bus station on sign-off's extraction at the slow corner | all 28 stations positive, tightest 0.47 ns (run T12) |
-| `tests/bus/run.sh routes` | layers, repeaters and lengths of every long bus on the routed top | 64 legs measured (run T12) |
-| `flow/scripts/utilization.tcl`, `flow/viterbo_rx/strip_utilization.tcl` | utilization of each level | partition 51.3% (runs P15, P16), strip 182,462 um2 of cells on 438,923 um2 of rows (41.6%) (run T12) |
+| `tests/interface/run_checks.sh` | the interface specification's statements on APB wait states, resets, the partition port and the delay line, in Icarus | 6 runs pass (`make check`) |
+| `tests/timing/flat.sh timing` | both levels timed flat in sta, slow and fast, `func` and `shift` | 4 of 4 pass: slow `func` setup +0.157 ns, hold +0.226 ns; fast hold +0.050 ns; no unannotated net |
+| `tests/timing/flat.sh insertion` | clock insertion to every flop and memory of both levels against 5.1 ns | 4.33 ns slow, 2.88 ns typical, 2.04 ns fast (largest, flat); passes |
+| `tests/timing/flat.sh skew` | clock skew between every bus station and the registers on both sides of it, and at the AFE, PCS and APB port registers, flat at slow and fast | stations -0.465 to +0.452 ns at slow, -0.158 to +0.152 ns at fast; AFE 0.165, PCS 0.181, APB 0.065 ns at slow (worst, flat) |
+| `tests/timing/flat.sh budgets` | the top-side segment at every partition pin against the partition's budgets, in all four positions | every group keeps its maximum budget in all four positions; the scan input's minimum delay in `func` is missed by 0.10 ns at `u_pair_b` and 0.01 ns at `u_pair_a` (integration notes, Partition budgets) |
+| `tests/timing/memory_clock.tcl` | the partition's memory clock lead against the flops' mean, and the delay cells before memory pins | lead 0.70 to 0.78 ns slow, 0.31 to 0.36 ns fast; 143 of 320 delay cells before memory pins |
+| `tests/flow/top_floorplan_check.tcl` | partition row and order, channels, delay-line memories and port edges of the top | all items pass: channels 29.76 to 30.24 um and 37.8 um to the strip |
+| `tests/bus/run.sh cycles` | registers on every long bus between its end register and the partition register, in both final netlists, against the bus plan's table | pass: 9 buses in four positions |
+| `tests/bus/run.sh segments` | delay into and out of every bus station on sign-off's extraction at the slow corner | all 28 stations pass |
+| `tests/bus/run.sh routes` | layers, repeaters and lengths of every long bus on the routed top | 64 legs measured |
+| `tests/drc/pair_extra.sh` | signoff's drc on the partition with the kit's extra rules on | 0 markers, 862 rules, 2,302 s (run R1X) |
+| `flow/scripts/utilization.tcl`, `flow/viterbo_rx/strip_utilization.tcl` | utilization of each level | partition 51.3%; strip 185,775 um2 of cells and 192,533 um2 of delay-line memory over the 5,673.6 x 260.8 um that its rows span (25.6%) |
