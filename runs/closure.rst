@@ -367,8 +367,8 @@ the ECO's database had run, and its build folder was lost. The full
 sign-off of both levels is therefore the release run (Release 1.0 in the
 README), which rebuilds both levels from an empty build folder.
 
-Release runs (R1, R1R, R2)
---------------------------
+Release runs (R1, R1R, R2, R3)
+------------------------------
 
 Run R1 rebuilt both levels in a fresh clone at commit 6376c18, from an empty
 build folder, with ``RELEASE=1 RECORD=1 make signoff``. The partition and its
@@ -411,6 +411,17 @@ Run R2, a fresh clone at commit f77b745 with that bench, had been started as
 the release run and was stopped during the partition's ECO rounds. The bench
 change was reverted (commit 89442a5), and the check stays in the gating
 bench.
+
+Run R3 is the release: ``RELEASE=1 make signoff`` in a fresh clone at commit
+89442a5 with an empty build folder, end to end. Both levels gave SIGNOFF
+PASS with ``--release`` (30 checks at the partition, 31 at the top), every
+sign-off figure equal to R1R's, and all 32 steps of ``tests/signoff.sh``
+passed with the same own-check figures as R1, the kit's extra rules on the
+partition among them (0 markers, 2,256 s)::
+
+    PASS viterbo_rx-signoff (1075 s)
+    PASS rx_pair-extra-drc (3871 s)
+    32 passed, 0 failed
 
 .. list-table::
    :header-rows: 1

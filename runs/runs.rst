@@ -380,6 +380,16 @@ detailed routing. Area is standard cells and memories over the core.
      -
      -
      - ``closure``
+   * - R3
+     - both
+     - 89442a5
+     - fresh clone, empty build folder, ``RELEASE=1 make signoff`` end to end
+     - +0.127 partition, +0.243 top (sign-off)
+     -
+     - +0.039 partition, +0.148 top (sign-off)
+     -
+     - 0 markers; extra rules on the partition 0 markers, 2,256 s
+     - release 1.0: SIGNOFF PASS with ``--release`` at both levels, figures equal to R1; own steps 32 of 32; ``closure``
    * - M1
      - both
      - e26fef0

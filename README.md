@@ -26,7 +26,8 @@ checks at the partition, 30 at the top), with nothing pending. With
 `--release` on the same databases and R1's record committed, both levels
 gave SIGNOFF PASS again (run R1R). The project's own checks on those
 layouts pass, 27 of 27, and the kit's extra rules on the partition find 0
-markers (run R1X). Release 1.0 below gives the release run.
+markers (run R1X). Release run R3 repeated all of it from a fresh clone
+with `RELEASE=1 make signoff` and passed end to end (Release 1.0).
 
 The partition is built at the outlines of 52% utilization, with the
 memories' early clock branch built in the tree stage and `scan_en` timed in
@@ -101,11 +102,21 @@ records are `runs/closure.rst` and `runs/runs.rst`.
 
 ## Release 1.0
 
-Release 1.0 waits on run R3: `RELEASE=1 make signoff` in a fresh clone at
-commit 89442a5 with an empty build folder, which was still running when this
-section was written. Run R1R showed both levels passing `signoff run
---release` on R1's databases of the same flow and RTL, and its check lines
-are in `runs/release_signoff.txt`. No tag is set until R3 passes.
+Release 1.0 is run R3: `RELEASE=1 make signoff` in a fresh clone at commit
+89442a5 with an empty build folder, run end to end. It built both levels
+and their ECOs, gave **SIGNOFF PASS** at both levels with `signoff run
+--release` (30 checks at the partition, 31 at the top, the comparison with
+the record among them), and passed every step of its own, 32 of 32,
+including the kit's extra rules on the partition (0 markers, 862 rules,
+2,256 s). Every figure of R3 that this README gives equals run R1's, which
+the tables name. The check lines of both sign-offs are in
+`runs/release_signoff.txt`.
+
+The tag `v1.0` is on the commit that adds this section. It differs from
+89442a5 only in documents, run records and the top picture (`README.md`,
+`doc/`, and `runs/` without `runs/signoff.csv`). The build reads none of
+them, and sign-off only checks that the plan, named as the design's
+specification, exists.
 
 ## Layout of the repository
 
