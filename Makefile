@@ -297,3 +297,6 @@ bus-check-demo:
 
 # Hand-off views of both levels
 -include flow/handoff/handoff.mk
+
+# Functional ECO of release 1.1
+-include flow/eco/eco.mk

@@ -581,8 +581,10 @@ Partition registers
 Offsets are within the pair's window and are the values on ``cfg_addr``.
 All partition registers return to their reset values in the partition's
 reset. Offsets not
-listed (0x014 to 0x03C, 0x060 to 0x07C with 8 FFE taps, 0x0A4 to 0x0BC and
-0x1C0 to 0x1FC) have no register.
+listed (0x01C to 0x03C, 0x060 to 0x07C with 8 FFE taps, 0x0A4 to 0x0BC and
+0x1C0 to 0x1FC) have no register. ``MSE``, ``MSE_CTRL`` and ``STATUS[3]``
+are new in release 1.1 (see Signal quality); in release 1.0 offsets 0x014
+and 0x018 had no register and ``STATUS[3]`` read 0.
 
 .. list-table::
    :header-rows: 1
@@ -685,6 +687,27 @@ listed (0x014 to 0x03C, 0x060 to 0x07C with 8 FFE taps, 0x0A4 to 0x0BC and
      - RO
      - 0
      - main tap held for that symbol
+   * -
+     -
+     - 3
+     - RO
+     - 0
+     - ``MSE`` valid: a signal-quality window has completed since the
+       partition's reset
+   * - 0x014
+     - ``MSE``
+     - 15:0
+     - RO
+     - 0
+     - mean squared detector error of the last completed window (see
+       Signal quality)
+   * - 0x018
+     - ``MSE_CTRL``
+     - 4:0
+     - RW
+     - 12
+     - window length *W*: a window is 2\ :sup:`W` ready symbols, *W* from 8
+       to 16
    * - 0x040 + 4k
      - ``FFE_k``
      - 15:0
@@ -719,6 +742,55 @@ listed (0x014 to 0x03C, 0x060 to 0x07C with 8 FFE taps, 0x0A4 to 0x0BC and
 The echo tables are not on the bus. Coefficients move by LMS while their
 unit's enable is set, so a read returns the value at one edge (see Config
 bus timing), and a later read may differ.
+
+Signal quality
+~~~~~~~~~~~~~~
+
+Each partition measures the mean squared error of its detector, so that
+firmware can judge a pair's link quality from ``MSE``. The error is
+``e(n)``, the 12-bit signed error that the LMS updates use (*Viterbo-RX
+datapath*, LMS updates), in which the 1-D² target levels are -256, 0 and
++256.
+
+* **Window.** Only ready symbols count (*n* >= 268 after a reset,
+  *Viterbo-RX datapath*, Readiness). A window is 2\ :sup:`W` ready symbols
+  in a row, with *W* from ``MSE_CTRL``. The square ``e(n)²`` of ready symbol
+  *n* is added to the window's sum *S* at edge *n* + 10, the edge of its
+  LMS updates. A symbol that is not ready adds nothing and does not advance
+  the window. Readiness falls only in the partition's reset, which restarts
+  the window, so within a run of the core the windows follow one another
+  without a gap: the first begins with symbol 268 and each begins with the
+  symbol after the last one of the window before.
+* **Result.** At the edge that adds a window's last square, ``MSE`` takes
+  ``min(floor(S / 2^W), 0xFFFF)`` and ``STATUS[3]`` is set. ``MSE``
+  saturates at 0xFFFF and never wraps. It holds its value until the next
+  window ends, and reads 0 from the partition's reset until the first
+  window ends.
+* **Scale.** ``MSE`` is in squared error LSBs, and the target level's square
+  is 256² = 65,536. The signal-to-error ratio is therefore
+  ``10 log10(65536 / MSE)`` = 48.16 - 10 log10(``MSE``) dB. 0xFFFF stands
+  for 0 dB or worse, and 0 for better than 48.16 dB.
+* **Window length.** ``MSE_CTRL[4:0]`` holds *W*. A write stores the
+  written value of bits 4:0 when it lies from 8 to 16, 8 when it is below
+  8 and 16 when it is above 16; bits 15:5 are ignored and read 0, so a read
+  returns the *W* in use. At 133 MHz a window lasts from 1.9 us (*W* = 8)
+  to 493 us (*W* = 16); the reset value 12 gives 30.8 us.
+* **A write of MSE_CTRL** performed at edge *m* (request captured at edge
+  *m* - 1, see Config bus timing) ends the running window without a
+  result, in mid-window or not: its sum and count are dropped, and a window
+  that would have ended at edge *m* gives no result either. The next window
+  has the new length and begins with the ready symbol whose square is added
+  at edge *m* + 1 or later, which is the first ready symbol *n* >= *m* - 9.
+  ``MSE`` and ``STATUS[3]`` keep their values. A write of the value already
+  in ``MSE_CTRL`` restarts the window in the same way.
+* **A read at a window's end.** ``MSE`` changes at one edge as a whole. A
+  read samples it at edge *k* + 1 (request captured at edge *k*), so a read
+  captured at the edge before the one that ends a window returns the old
+  value, and one captured at that edge or later returns the new one, never
+  a mix of the two. The same holds for ``STATUS[3]``.
+* **Reset.** The partition's reset, and with it a core reset of the top,
+  sets ``MSE`` to 0, clears ``STATUS[3]``, sets *W* to 12 and drops the
+  running window; the first window after it begins with symbol 268.
 
 Resets
 ------

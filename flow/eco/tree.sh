@@ -1,0 +1,17 @@
+#!/usr/bin/env bash
+# Copy of the frozen sources with a functional ECO's patches applied:
+#   tree.sh NAME TREE
+# The patches eco/NAME/*.patch apply in name order with patch -p1 from the
+# copy's root, and the cases are then generated again by the patched model.
+set -euo pipefail
+name=$1
+tree=$2
+
+rm -rf "$tree"
+mkdir -p "$tree"
+cp -r rtl tb model tests "$tree"/
+for patch_file in eco/"$name"/*.patch; do
+    patch -p1 --quiet --no-backup-if-mismatch -d "$tree" < "$patch_file"
+done
+find "$tree" -name '*.orig' -o -name '*.rej' | grep . && { echo "tree.sh: leftovers from patch" >&2; exit 1; }
+(cd "$tree" && python3 model/gen_cases.py)

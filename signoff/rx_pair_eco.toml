@@ -1,0 +1,94 @@
+# rx_pair release 1.1: the signal quality ECO on release 1.0's routed partition
+include = "signoff/rx_pair.limits.toml"
+design = "designs/rx_pair_eco.json"
+patience = 4
+
+[files]
+synth = "build/rx_pair/results/ihp-sg13g2/rx_pair/signal_quality/1_2_yosys.v"
+odb = "build/rx_pair/results/ihp-sg13g2/rx_pair/signal_quality/6_final.odb"
+gds = "build/rx_pair/results/ihp-sg13g2/rx_pair/signal_quality/6_final.gds"
+
+# release 1.0's final partition: the ECO adds cells in free sites and moves
+# none, so outline, pins and every placed cell stay
+[frozen]
+start = "build/rx_pair/results/ihp-sg13g2/rx_pair/eco3/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER_*", "u_quality/*"]
+reason = "fill cells give way to the new cells, and the signal quality unit's flops are new sinks of the tree"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# The kit's main deck alone, as at a release of over 10,000 cells; the
+# extra rules ran for over 50 minutes on the partition.
+[decks]
+extra_rules = false
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rx_pair.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rx_pair.sdc"]
+
+# partition budget, one for all four positions and both modes
+[[timing.port]]
+name = "*"
+input_ns = [0.2, 3.0]
+output_ns = [-0.3, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# scan chain ends at the scan shift rate
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+# scan enable from the tester, timed in shift mode only
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+# scan added by the flow
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis; the ports exist in the RTL with outputs tied low"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the top's synchronized core reset, asserted asynchronously and released through the partition's own two-flop synchronizer"
+
+# crossings, shift mode
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizer, so rst_n reaches every register directly; the tester holds it high while it shifts"
+
+# power over the sustained traffic of the workload run
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# white-box bench of the clock gates, memory ports and partition ports, for
+# mutants and coverage; it needs the top's RTL around the partition
+[[extra_bench]]
+top = "viterbo_rx_gating_tb"
+files = ["build/eco/signal_quality/rtl/top/apb_slave.sv", "build/eco/signal_quality/rtl/top/bus_station.sv", "build/eco/signal_quality/rtl/top/config_bus.sv", "build/eco/signal_quality/rtl/top/delay_line.sv", "build/eco/signal_quality/rtl/top/deskew.sv", "build/eco/signal_quality/rtl/top/register_block.sv", "build/eco/signal_quality/rtl/top/timing_detector.sv", "build/eco/signal_quality/rtl/top/tx_distribution.sv", "build/eco/signal_quality/rtl/top/viterbo_rx.sv", "build/eco/signal_quality/tb/test_channel.sv", "build/eco/signal_quality/tb/viterbo_rx_gating_tb.sv"]
+plusargs = ["+test=gating"]
