@@ -40,22 +40,27 @@ done
 
 check model-cases python3 model/gen_cases.py --verify
 
-# function at both levels, beside the partition flow
+# release 1.1: the frozen sources with the ECO's patches, and its cases
+check eco-tree make --no-print-directory eco-tree
+tree=build/eco/signal_quality
+
+# function at both levels on release 1.1's RTL and bench, beside the
+# partition flow
 (
-    check rx_pair-function signoff_run "$out/rx_pair-function.signoff" signoff/rx_pair.toml \
+    check rx_pair-function signoff_run "$out/rx_pair-function.signoff" signoff/rx_pair_eco.toml \
         --only lock,design,bench,coverage,mutants -j 4 --out "$out/rx_pair-function"
-    check viterbo_rx-function signoff_run "$out/viterbo_rx-function.signoff" signoff/viterbo_rx.toml \
+    check viterbo_rx-function signoff_run "$out/viterbo_rx-function.signoff" signoff/viterbo_rx_eco.toml \
         --only lock,design,bench,coverage,mutants -j 4 --out "$out/viterbo_rx-function"
 ) > "$out/function.summary" 2>&1 &
 function_job=$!
 
 # interface statements, and the same benches on a copy of the RTL with two faults
-check interface tests/interface/run_checks.sh
-check interface-fails-on-bad-input tests/interface/run_checks.sh --demo-bad
+check interface "$tree/tests/interface/run_checks.sh"
+check interface-fails-on-bad-input "$tree/tests/interface/run_checks.sh" --demo-bad
 
 # four-state reset of both levels, and the same run on a copy with one reset removed
-check reset-x tests/reset/run.sh --out "$out/reset"
-check reset-x-fails-on-bad-input tests/reset/run.sh --out "$out/reset-demo" --demo-bad
+check reset-x "$tree/tests/reset/run.sh" --out "$PWD/$out/reset"
+check reset-x-fails-on-bad-input "$tree/tests/reset/run.sh" --out "$PWD/$out/reset-demo" --demo-bad
 
 # partition through global placement, with its own checks
 check rx_pair-place make --no-print-directory rx_pair-place NUM_CORES=4

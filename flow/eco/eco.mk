@@ -20,3 +20,5 @@ rx_pair-eco-synth: eco-tree
 	$(STAGE) $(PAIR_WORK)/$(ECO_NAME)_synth.sha256 $(ECO_RESULTS)/1_2_yosys.v \
 	    build/eco/$(ECO_NAME).sha256 flow/rx_pair/synth.mk constraints/rx_pair.sdc -- \
 	    $(PAIR_FLOW) FLOW_VARIANT=$(ECO_NAME) VERILOG_FILES="$(ECO_VERILOG)" clean_synth synth
+
+-include flow/eco/release.mk
