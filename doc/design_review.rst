@@ -213,3 +213,69 @@ check passes.
        update while valid is low.
      - ``fe_max_delay`` and ``core_reset``, and the four-state reset
        simulation (``tests/reset/run.sh``, passing)
+
+Release 1.1
+-----------
+
+The plan for release 1.1, the signal quality register added as a
+functional ECO on release 1.0's routed partition (*Viterbo-RX integration
+notes*, Release 1.1), was read the same way before the work began. Rows 18
+to 22 are its faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - The RTL change made in place in ``rtl/`` changes the inputs of every
+       partition stage, so ``make`` builds a fresh layout instead of
+       release 1.0's and the ECO starts from a database that was never
+       signed off.
+     - serious
+     - The frozen sources stay as they are. The change is a patch in
+       ``eco/signal_quality``, which make applies to a copy
+       (``make eco-tree``), and only the ECO stages and the 1.1 sign-off
+       read the copy.
+     - not yet run
+   * - 19
+     - The top's rules take the partition's views as inputs of its
+       synthesis, so new views rebuild the top from synthesis and the top's
+       layout is no longer release 1.0's.
+     - serious
+     - The 1.1 views go to the ECO's own folder, and release 1.0's top
+       build keeps reading 1.0's views. The 1.1 top is release 1.0's routed
+       top restreamed with the new partition GDS
+       (``make viterbo_rx-signal-quality``), and its sign-off keeps it
+       whole under ``[frozen]``.
+     - not yet run
+   * - 20
+     - The bench already has the twelve runs that sign-off allows, and a
+       partition's reset alone can't be made from the top, whose partitions
+       share the synchronized core reset.
+     - moderate
+     - The register checks go into existing runs, and the partition's reset
+       alone is simulated at the partition's ports in the interface
+       simulations.
+     - not yet run
+   * - 21
+     - Resizing or re-clustering release 1.0 cells breaks the placement
+       freeze and moves 1.0's clock arrivals, whose setup and hold margins
+       are +0.127 ns and +0.039 ns.
+     - serious
+     - Every 1.0 instance is locked. New cells go into free sites, and the
+       new flops get leaf buffers of their own on tree nets with spare
+       fanout.
+     - not yet run
+   * - 22
+     - Correcting the scan input's minimum-delay budget on the line that
+       the ``flow`` and ``func`` modes share changes release 1.0's flow,
+       which then rebuilds differently.
+     - moderate
+     - The correction is made for ``func`` in the 1.1 sign-off
+       configuration only, and the flow's constraints stay as they are.
+     - not yet run

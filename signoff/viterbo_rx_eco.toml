@@ -28,6 +28,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "rx_pair"
 lef = "build/rx_pair/results/ihp-sg13g2/rx_pair/$pair/rx_pair.lef"
 gds = "build/rx_pair/results/ihp-sg13g2/rx_pair/$pair/6_final.gds"
+report = "build/signoff/rx_pair_eco/report.json"
 lib = { slow = "build/rx_pair/results/ihp-sg13g2/rx_pair/$pair/rx_pair_slow.lib", fast = "build/rx_pair/results/ihp-sg13g2/rx_pair/$pair/rx_pair_fast.lib", typical = "build/rx_pair/results/ihp-sg13g2/rx_pair/$pair/rx_pair_typ.lib" }
 
 # The kit's main deck alone, as at a release of over 10,000 cells; the

@@ -55,29 +55,59 @@ sign_off() {
     [ $status -eq 0 ] && tail -n 1 "$out/logs/$name-signoff.log" | grep -q "^SIGNOFF PASS"
 }
 
-pair_results=build/rx_pair/results/ihp-sg13g2/rx_pair/eco3
-top_results=build/viterbo_rx/results/ihp-sg13g2/viterbo_rx/eco
+# Release 1.1: release 1.0's partition, rebuilt from the frozen sources,
+# with the signal quality ECO on it, and release 1.0's top with the ECO'd
+# partition's GDS merged in. The own checks below read these layouts and
+# the two 1.1 sign-off runs.
+pair_results=build/rx_pair/results/ihp-sg13g2/rx_pair/signal_quality
+top_results=build/viterbo_rx/results/ihp-sg13g2/viterbo_rx/signal_quality
+export PAIR_SIGNOFF=$out/rx_pair_eco TOP_SIGNOFF=$out/viterbo_rx_eco
+export TOP_DB=$top_results/6_final.odb PAIR_VIEWS=$pair_results
+views=(MEMORY_CLOCK_DB="$pair_results/6_final.odb" MEMORY_CLOCK_SPEF="$PAIR_SIGNOFF/parasitics"
+       HANDOFF_PAIR_GDS="$pair_results/6_final.gds" HANDOFF_PAIR_VIEWS="$pair_results"
+       HANDOFF_PAIR_SIGNOFF="$PAIR_SIGNOFF" HANDOFF_TOP_DB="$top_results/6_final.odb"
+       HANDOFF_TOP_GDS="$top_results/6_final.gds" HANDOFF_TOP_SIGNOFF="$TOP_SIGNOFF"
+       PICTURE_TOP_GDS="$top_results/6_final.gds" PICTURE_PAIR_GDS="$pair_results/6_final.gds")
 
-# partition with its two ECO rounds first, then the top on its final views
-# and the top's ECO
+# background step, waited for by name
+wait_step() {
+    local name=$1 pid=$2 start=$3
+    if wait "$pid"; then
+        echo "PASS $name ($((SECONDS - start)) s)"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name ($((SECONDS - start)) s, log $out/logs/$name.log)"
+        tail -n 15 "$out/logs/$name.log"
+        failed=$((failed + 1))
+    fi
+}
+
+# release 1.0's partition with its three timing rounds, then its top on the
+# final views beside the partition's ECO and sign-off
 step rx_pair-layout make --no-print-directory rx_pair-eco NUM_CORES="$threads"
-step rx_pair-signoff sign_off rx_pair
+top_start=$SECONDS
+make --no-print-directory viterbo_rx-eco NUM_CORES="$threads" > "$out/logs/viterbo_rx-layout.log" 2>&1 &
+top_pid=$!
+step rx_pair-signal-quality make --no-print-directory rx_pair-signal-quality NUM_CORES="$threads"
+step rx_pair-signoff sign_off rx_pair_eco
 # signoff's drc on the partition with the kit's extra rules on, which its
 # own sign-off leaves out over 10,000 cells. It reads only the partition's
 # final layout and takes one to two hours (runs P14X, P15X), so it runs
 # beside the top's steps and is waited for at the end.
 extra_start=$SECONDS
-tests/drc/pair_extra.sh -j "$threads" --out build/drc/rx_pair_signoff > "$out/logs/rx_pair-extra-drc.log" 2>&1 &
+tests/drc/pair_extra.sh --config rx_pair_eco -j "$threads" --out build/drc/rx_pair_signoff > "$out/logs/rx_pair-extra-drc.log" 2>&1 &
 extra_pid=$!
-step viterbo_rx-layout make --no-print-directory viterbo_rx-eco RX_PAIR_ABSTRACT_SOURCE=6_final NUM_CORES="$threads"
-step viterbo_rx-signoff sign_off viterbo_rx
+step rx_pair-views make --no-print-directory rx_pair-eco-views NUM_CORES="$threads"
+wait_step viterbo_rx-layout "$top_pid" "$top_start"
+step viterbo_rx-merge make --no-print-directory viterbo_rx-signal-quality NUM_CORES="$threads"
+step viterbo_rx-signoff sign_off viterbo_rx_eco
 
 # own checks on the final netlists and layouts
 step rx_pair-scan tests/scan/run.sh --out "$out/scan/rx_pair" rx_pair "$pair_results/6_final.odb"
 step viterbo_rx-scan tests/scan/run.sh --out "$out/scan/viterbo_rx" viterbo_rx "$top_results/6_final.odb" "$pair_results/6_final.odb"
 step scan-fails-on-bad-input tests/scan/run.sh --demo-broken --out "$out/scan/demo" rx_pair "$pair_results/6_final.odb"
-step reset-x tests/reset/run.sh --out "$out/reset"
-step latency python3 tests/latency/check.py --log "$out/viterbo_rx/bench/run.test=workload.log"
+step reset-x build/eco/signal_quality/tests/reset/run.sh --out "$PWD/$out/reset"
+step latency python3 tests/latency/check.py --log "$TOP_SIGNOFF/bench/run.test=workload.log"
 step flat-timing make --no-print-directory flat-timing NUM_CORES="$threads"
 step flat-summary make --no-print-directory flat-summary NUM_CORES="$threads"
 step flat-summary-fails-on-bad-input make --no-print-directory flat-summary-demo NUM_CORES="$threads"
@@ -91,25 +121,18 @@ step bus-routes make --no-print-directory bus-routes NUM_CORES="$threads"
 step bus-segments make --no-print-directory bus-segments NUM_CORES="$threads"
 step bus-cycles make --no-print-directory bus-cycles NUM_CORES="$threads"
 step bus-fails-on-bad-input make --no-print-directory bus-check-demo NUM_CORES="$threads"
-step rx_pair-memory-clock make --no-print-directory rx_pair-memory-clock NUM_CORES="$threads"
+step rx_pair-memory-clock make --no-print-directory rx_pair-memory-clock "${views[@]}" NUM_CORES="$threads"
 step rx_pair-utilization make --no-print-directory rx_pair-utilization UTILIZATION_DB="$pair_results/6_final.odb"
 step viterbo_rx-utilization make --no-print-directory viterbo_rx-utilization TOP_UTILIZATION_DB="$top_results/6_final.odb"
 step viterbo_rx-floorplan make --no-print-directory viterbo_rx-floorplan-check TOP_FLOORPLAN_DB="$top_results/6_final.odb" NUM_CORES="$threads"
 step viterbo_rx-floorplan-fails-on-bad-input make --no-print-directory viterbo_rx-check-demo TOP_FLOORPLAN_DB="$top_results/6_final.odb" NUM_CORES="$threads"
 
-step pictures make --no-print-directory viterbo_rx-gds-picture rx_pair-picture
-step pictures-fail-on-bad-input make --no-print-directory pictures-demo
-step handoff make --no-print-directory handoff
-step handoff-fails-on-bad-input make --no-print-directory handoff-demo
+step pictures make --no-print-directory viterbo_rx-gds-picture rx_pair-picture "${views[@]}"
+step pictures-fail-on-bad-input make --no-print-directory pictures-demo "${views[@]}"
+step handoff make --no-print-directory handoff "${views[@]}"
+step handoff-fails-on-bad-input make --no-print-directory handoff-demo "${views[@]}"
 
-if wait "$extra_pid"; then
-    echo "PASS rx_pair-extra-drc ($((SECONDS - extra_start)) s)"
-    passed=$((passed + 1))
-else
-    echo "FAIL rx_pair-extra-drc ($((SECONDS - extra_start)) s, log $out/logs/rx_pair-extra-drc.log)"
-    tail -n 15 "$out/logs/rx_pair-extra-drc.log"
-    failed=$((failed + 1))
-fi
+wait_step rx_pair-extra-drc "$extra_pid" "$extra_start"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -7,17 +7,19 @@
 # passed in that run, so this run is the one that judges the partition's
 # inside by the extra rules.
 #
-#   tests/drc/pair_extra.sh [--out DIR] [-j N]
+#   tests/drc/pair_extra.sh [--out DIR] [-j N] [--config NAME]
 
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 out=build/drc/rx_pair_signoff
 jobs=6
+name=rx_pair
 while [ $# -gt 0 ]; do
     case $1 in
         --out) out=$2; shift 2 ;;
         -j) jobs=$2; shift 2 ;;
+        --config) name=$2; shift 2 ;;
         *) echo "FAIL unknown argument $1"; exit 1 ;;
     esac
 done
@@ -25,13 +27,13 @@ done
 command -v signoff > /dev/null || { echo "FAIL signoff is not on PATH"; exit 1; }
 config_dir=build/drc/config
 mkdir -p "$config_dir"
-config=$config_dir/rx_pair.toml
+config=$config_dir/$name.toml
 # the one line that leaves the extra rules out, and nothing else
-grep -c "^extra_rules = false$" signoff/rx_pair.toml | grep -qx 1 \
-    || { echo "FAIL signoff/rx_pair.toml has no single 'extra_rules = false' line"; exit 1; }
+grep -c "^extra_rules = false$" "signoff/$name.toml" | grep -qx 1 \
+    || { echo "FAIL signoff/$name.toml has no single 'extra_rules = false' line"; exit 1; }
 {
-    echo "# written by tests/drc/pair_extra.sh from signoff/rx_pair.toml, with the extra rules on"
-    grep -v "^extra_rules = false$" signoff/rx_pair.toml
+    echo "# written by tests/drc/pair_extra.sh from signoff/$name.toml, with the extra rules on"
+    grep -v "^extra_rules = false$" "signoff/$name.toml"
 } > "$config"
 
 signoff run "$config" --only drc -j "$jobs" --out "$out" | tee "$out.log"
