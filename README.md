@@ -49,10 +49,17 @@ output (verification plan, Surviving mutants).
 
 ## RTL freeze
 
-The RTL is frozen at the commit that carries this section. From here on the
-RTL of both levels changes only through a patch in `eco/`, and timing is
-closed by the flow and by ECOs on the routed database. The routed partition
-of run P8 held 726,987 um2 of cells and 385,067 um2 of memory, 50.9% of its
+The RTL is frozen at release 1.0. The frozen sources (`rtl/`, `tb/`,
+`model/`, `tests/`) and the flow's scripts and constraints stay as they are,
+so that `make` rebuilds release 1.0's layouts from them, and timing is
+closed by the flow and by ECOs on the routed database. A later change of
+RTL or tests is a patch in `eco/NAME/`, which make applies to a copy of the
+frozen sources (`make eco-tree`, in `build/eco/NAME`), with the cases
+generated again by the patched model. Only the ECO's own stages and its
+sign-off configurations read that copy. `flow/eco/diff.sh` writes a patch
+from a working copy. Release 1.1's change is `eco/signal_quality`.
+
+The outlines were set at the freeze. The routed partition of run P8 held 726,987 um2 of cells and 385,067 um2 of memory, 50.9% of its
 core. At 52% the outlines become:
 
 | Outline | Run P8 | At 52% final utilization (runs P15, T12) |
