@@ -257,8 +257,10 @@ flat-skew-demo:
 	$(flat_libs) tests/timing/flat.sh skew-demo
 
 # Summaries of the flat timing sessions, and the partition's port budgets
-# measured flat in all four positions. The demos must fail on damaged copies
-# of a clean run's reports and on a group without a timed path.
+# measured flat in all four positions at every corner, which fail on any row
+# beyond its budget. The demos must fail on damaged copies of a clean run's
+# reports, on a group without a timed path and on a budget that the top
+# exceeds.
 .PHONY: flat-summary flat-summary-demo flat-budgets flat-budgets-demo
 flat-summary:
 	$(flat_libs) tests/timing/flat.sh summary
@@ -300,3 +302,6 @@ bus-check-demo:
 
 # Functional ECO of release 1.1
 -include flow/eco/eco.mk
+
+# Strict antenna check on the merged top
+-include tests/drc/antenna.mk

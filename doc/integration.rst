@@ -232,281 +232,705 @@ own fill step, over the strip as over the channels.
 Partition budgets
 -----------------
 
-One set of budgets serves all four partitions: 3.0 ns of the 7.5 ns period
-in and out for the data ports; 4.0 ns for the scan chain ends in ``func``
-and 14 ns of the 40 ns shift period for them and ``scan_en`` in ``shift``;
-and for ``rst_n`` a bound inside the partition of 3.0 ns in ``func`` (to its
-reset synchronizer) and 10 ns in ``shift`` (to every reset pin through the
-bypass), which leaves the top the rest of the period. The scan and reset
-budgets were set from the top's segments measured on runs P15 and T12,
-where the earlier 3.0 ns, 10 ns and 4.5 ns had left the top less than it
-needed; the data budgets are unchanged. The table gives, for each port group, the
-top's own segment at each of the four positions and what it leaves of the
-budget.
+One set of budgets serves all four partitions. The data ports take 3.0 ns
+of the 7.5 ns period in and out. The scan chain ends take 4.0 ns in
+``func``, and in ``shift`` they and ``scan_en`` take 14 ns of the 40 ns
+shift period. ``rst_n`` is bounded inside the partition to 3.0 ns in
+``func`` (to its reset synchronizer) and to 10 ns in ``shift`` (to every
+reset pin through the bypass), which leaves the top the rest of the period.
+The scan and reset budgets were set from the top's segments measured on runs
+P15 and T12, where the earlier 3.0 ns, 10 ns and 4.5 ns had left the top
+less than it needed.
 
-Measured in flat timing of both levels on the final layouts of run R1
-(``make flat-budgets``), at
-slow_1p08V_125C for the maximum delays and at fast_1p32V_m40C for the minimum
-ones. Each figure is the worst pin of its group. The segment of an input is
-its latest arrival at the partition pin, and that of an output is the time the
-top needs from the pin to its register. Both count from the partition's own
-clock arrival, as its budgets do. The slack is what is left of the budget, in
-ns.
+The minimum delays protect hold across the boundary. An input's minimum
+delay is the earliest time after the partition's mean clock arrival at which
+the top may change it. An output's minimum delay is minus the time for which
+the partition holds the output after that arrival, so a more negative value
+asks more of the partition and gives more to the top. Release 1.1 changes
+three of them in the partition's sign-off configuration and in constraints
+that are read after release 1.0's (``constraints/rx_pair_eco.sdc``), so
+release 1.0's flow is unchanged:
+
+* ``cfg_rdata`` is held for 0.36 ns (minimum delay -0.36 ns), and
+  ``ted_*``, ``dec_*`` and ``sts_*`` for 0.335 ns, where release 1.0 gave
+  them 0.3 ns. At the slow corner the top's registers behind these pins need
+  up to 0.352 ns (``cfg_rdata[0]`` at ``u_pair_b``) and 0.326 ns
+  (``sts_fe_ready`` at ``u_pair_a``), measured in run FB1. The partition's
+  output flops hold them longer at every corner. The least they leave is at
+  the fast corner, where the clock-to-output delay is shortest: 0.003 ns on
+  ``cfg_rdata[14]`` and 0.008 ns on ``sts_ready`` (run PB1).
+* The scan inputs take 0.0 ns in ``func``, as in ``shift``. With ``scan_en``
+  held at 0 they reach only the scan flops' scan data pins, whose value is
+  never captured, so the 0.2 ns of the data inputs protected no data there.
+  ``shift`` times the same pins with data against 0.0 ns.
+
+The partition's sign-off times the port budgets for setup and for hold at
+all three corners. ``make flat-budgets`` measures the top's own segment at
+every partition pin in all four positions at each of those corners, and fails
+on any row beyond its budget. The first table gives the budgets, and the
+other two give what the top uses of them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 6 7 12 10 10 10 10
+   :widths: 16 26 8 7 14 10
 
    * - Port group
      - Ports
      - Direction
      - Mode
-     - Budget (ns)
-     - ``u_pair_a`` segment / slack
-     - ``u_pair_b`` segment / slack
-     - ``u_pair_c`` segment / slack
-     - ``u_pair_d`` segment / slack
+     - Maximum (ns)
+     - Minimum (ns)
    * - samples
      - ``smp_*``
      - in
      - both
      - 3.0
-     - 0.82 / 2.18
-     - 0.87 / 2.13
-     - 0.83 / 2.17
-     - 0.79 / 2.21
+     - 0.2
    * - transmit symbols
      - ``tx_*``
      - in
      - both
      - 3.0
-     - 0.80 / 2.20
-     - 0.86 / 2.14
-     - 0.78 / 2.22
-     - 0.76 / 2.24
+     - 0.2
    * - far echo
      - ``fe_*``
      - in
      - both
      - 3.0
-     - 0.79 / 2.21
-     - 0.85 / 2.15
-     - 0.77 / 2.23
-     - 0.73 / 2.27
+     - 0.2
    * - config request
      - ``cfg_sel`` ``cfg_write`` ``cfg_addr[*]`` ``cfg_wdata[*]``
      - in
      - both
      - 3.0
-     - 0.88 / 2.12
-     - 0.95 / 2.05
-     - 1.18 / 1.82
-     - 0.76 / 2.24
+     - 0.2
    * - config read data
      - ``cfg_rdata[*]``
      - out
      - both
      - 3.0
-     - 0.19 / 2.81
-     - 0.21 / 2.79
-     - 0.23 / 2.77
-     - 0.28 / 2.72
+     - -0.36
    * - timing error
      - ``ted_*``
      - out
      - both
      - 3.0
-     - 0.17 / 2.83
-     - 0.21 / 2.79
-     - 0.24 / 2.76
-     - 0.27 / 2.73
+     - -0.335
    * - decisions and status
      - ``dec_*`` ``sts_*``
      - out
      - both
      - 3.0
-     - 0.15 / 2.85
-     - 0.19 / 2.81
-     - 0.23 / 2.77
-     - 0.26 / 2.74
+     - -0.335
    * - scan in
      - ``scan_in[*]``
      - in
      - func
      - 4.0
-     - 2.52 / 1.48
-     - 2.23 / 1.77
-     - 2.71 / 1.29
-     - 3.27 / 0.73
+     - 0.0
    * - scan in
      - ``scan_in[*]``
      - in
      - shift
      - 14.0
-     - 10.65 / 3.35
-     - 10.36 / 3.64
-     - 10.83 / 3.17
-     - 11.39 / 2.61
+     - 0.0
    * - scan out
      - ``scan_out[*]``
      - out
      - func
      - 4.0
-     - 3.17 / 0.83
-     - 2.37 / 1.63
-     - 2.91 / 1.09
-     - 2.99 / 1.01
+     - -0.3
    * - scan out
      - ``scan_out[*]``
      - out
      - shift
      - 14.0
-     - 11.29 / 2.71
-     - 10.49 / 3.51
-     - 11.04 / 2.96
-     - 11.11 / 2.89
+     - -0.3
    * - scan enable
      - ``scan_en``
      - in
      - shift
      - 14.0
-     - 12.68 / 1.32
-     - 11.95 / 2.05
-     - 12.54 / 1.46
-     - 12.89 / 1.11
+     - 0.0
    * - reset
      - ``rst_n``
      - in
      - func
      - 4.5 (period less the partition's bound)
-     - 3.07 / 1.43
-     - 2.63 / 1.87
-     - 2.61 / 1.89
-     - 1.99 / 2.51
+     -  
    * - reset
      - ``rst_n``
      - in
      - shift
      - 30.0 (period less the partition's bound)
-     - 3.72 / 26.28
-     - 3.29 / 26.71
-     - 3.27 / 26.73
-     - 2.64 / 27.36
+     -  
    * - clock
      - ``clk``
      - in
      - both
-     - 3.10 (insertion cap less the partition's own tree)
+     - insertion cap less the partition's own tree
+     -  
+
+Measured in flat timing of both levels on release 1.0's final layouts (run
+FB2), on both sides at each corner (slow_1p08V_125C, typ_1p20V_25C,
+fast_1p32V_m40C). Each figure is the worst pin of its group. The segment of an
+input is its latest arrival at the partition pin, and that of an output is the
+time the top needs from the pin to its register. Both count from the
+partition's own clock arrival, as its budgets do. The slack is what is left of
+the budget, in ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 8 12 12 12 12
+
+   * - Port group
+     - Mode
+     - Corner
+     - ``u_pair_a`` segment / slack
+     - ``u_pair_b`` segment / slack
+     - ``u_pair_c`` segment / slack
+     - ``u_pair_d`` segment / slack
+   * - samples
+     - both
+     - slow
+     - 0.82 / 2.18
+     - 0.87 / 2.13
+     - 0.83 / 2.17
+     - 0.79 / 2.21
+   * - samples
+     - both
+     - typical
+     - 0.48 / 2.52
+     - 0.49 / 2.51
+     - 0.47 / 2.53
+     - 0.45 / 2.55
+   * - samples
+     - both
+     - fast
+     - 0.30 / 2.70
+     - 0.30 / 2.70
+     - 0.28 / 2.72
+     - 0.28 / 2.72
+   * - transmit symbols
+     - both
+     - slow
+     - 0.80 / 2.20
+     - 0.86 / 2.14
+     - 0.78 / 2.22
+     - 0.76 / 2.24
+   * - transmit symbols
+     - both
+     - typical
+     - 0.46 / 2.54
+     - 0.49 / 2.51
+     - 0.45 / 2.56
+     - 0.43 / 2.56
+   * - transmit symbols
+     - both
+     - fast
+     - 0.30 / 2.70
+     - 0.30 / 2.69
+     - 0.27 / 2.73
+     - 0.27 / 2.73
+   * - far echo
+     - both
+     - slow
+     - 0.79 / 2.21
+     - 0.85 / 2.15
+     - 0.77 / 2.23
+     - 0.73 / 2.27
+   * - far echo
+     - both
+     - typical
+     - 0.46 / 2.54
+     - 0.48 / 2.52
+     - 0.44 / 2.56
+     - 0.42 / 2.58
+   * - far echo
+     - both
+     - fast
+     - 0.29 / 2.71
+     - 0.30 / 2.70
+     - 0.27 / 2.73
+     - 0.26 / 2.74
+   * - config request
+     - both
+     - slow
+     - 0.88 / 2.12
+     - 0.95 / 2.05
+     - 1.18 / 1.82
+     - 0.76 / 2.24
+   * - config request
+     - both
+     - typical
+     - 0.50 / 2.50
+     - 0.54 / 2.46
+     - 0.67 / 2.33
+     - 0.43 / 2.56
+   * - config request
+     - both
+     - fast
+     - 0.31 / 2.69
+     - 0.33 / 2.67
+     - 0.40 / 2.60
+     - 0.27 / 2.73
+   * - config read data
+     - both
+     - slow
+     - 0.19 / 2.81
+     - 0.21 / 2.79
+     - 0.23 / 2.77
+     - 0.28 / 2.72
+   * - config read data
+     - both
+     - typical
+     - 0.15 / 2.85
+     - 0.17 / 2.83
+     - 0.18 / 2.82
+     - 0.21 / 2.79
+   * - config read data
+     - both
+     - fast
+     - 0.10 / 2.90
+     - 0.12 / 2.88
+     - 0.13 / 2.87
+     - 0.15 / 2.85
+   * - timing error
+     - both
+     - slow
+     - 0.17 / 2.83
+     - 0.21 / 2.79
+     - 0.24 / 2.76
+     - 0.27 / 2.73
+   * - timing error
+     - both
+     - typical
+     - 0.14 / 2.86
+     - 0.17 / 2.83
+     - 0.19 / 2.81
+     - 0.20 / 2.80
+   * - timing error
+     - both
+     - fast
+     - 0.10 / 2.90
+     - 0.12 / 2.88
+     - 0.14 / 2.86
+     - 0.14 / 2.86
+   * - decisions and status
+     - both
+     - slow
+     - 0.15 / 2.85
+     - 0.19 / 2.81
+     - 0.23 / 2.77
+     - 0.26 / 2.74
+   * - decisions and status
+     - both
+     - typical
+     - 0.13 / 2.87
+     - 0.16 / 2.84
+     - 0.19 / 2.81
+     - 0.20 / 2.81
+   * - decisions and status
+     - both
+     - fast
+     - 0.09 / 2.91
+     - 0.12 / 2.88
+     - 0.14 / 2.86
+     - 0.14 / 2.86
+   * - scan in
+     - func
+     - slow
+     - 2.52 / 1.48
+     - 2.23 / 1.77
+     - 2.71 / 1.29
+     - 3.27 / 0.73
+   * - scan in
+     - shift
+     - slow
+     - 10.65 / 3.35
+     - 10.36 / 3.64
+     - 10.83 / 3.17
+     - 11.39 / 2.61
+   * - scan in
+     - func
+     - typical
+     - 2.27 / 1.73
+     - 2.09 / 1.91
+     - 2.36 / 1.64
+     - 2.71 / 1.28
+   * - scan in
+     - shift
+     - typical
+     - 10.40 / 3.60
+     - 10.21 / 3.79
+     - 10.49 / 3.51
+     - 10.84 / 3.16
+   * - scan in
+     - func
+     - fast
+     - 2.13 / 1.87
+     - 2.00 / 2.00
+     - 2.17 / 1.83
+     - 2.41 / 1.59
+   * - scan in
+     - shift
+     - fast
+     - 10.26 / 3.74
+     - 10.13 / 3.87
+     - 10.30 / 3.70
+     - 10.53 / 3.47
+   * - scan out
+     - func
+     - slow
+     - 3.17 / 0.83
+     - 2.37 / 1.63
+     - 2.91 / 1.09
+     - 2.99 / 1.01
+   * - scan out
+     - shift
+     - slow
+     - 11.29 / 2.71
+     - 10.49 / 3.51
+     - 11.04 / 2.96
+     - 11.11 / 2.89
+   * - scan out
+     - func
+     - typical
+     - 2.64 / 1.36
+     - 2.17 / 1.83
+     - 2.50 / 1.50
+     - 2.62 / 1.38
+   * - scan out
+     - shift
+     - typical
+     - 10.77 / 3.23
+     - 10.29 / 3.71
+     - 10.63 / 3.37
+     - 10.75 / 3.25
+   * - scan out
+     - func
+     - fast
+     - 2.35 / 1.65
+     - 2.05 / 1.95
+     - 2.26 / 1.74
+     - 2.40 / 1.60
+   * - scan out
+     - shift
+     - fast
+     - 10.47 / 3.53
+     - 10.17 / 3.83
+     - 10.38 / 3.62
+     - 10.53 / 3.48
+   * - scan enable
+     - shift
+     - slow
+     - 12.68 / 1.32
+     - 11.95 / 2.05
+     - 12.54 / 1.46
+     - 12.89 / 1.11
+   * - scan enable
+     - shift
+     - typical
+     - 11.64 / 2.36
+     - 11.19 / 2.81
+     - 11.54 / 2.46
+     - 11.77 / 2.23
+   * - scan enable
+     - shift
+     - fast
+     - 11.05 / 2.95
+     - 10.76 / 3.25
+     - 10.98 / 3.02
+     - 11.12 / 2.88
+   * - reset
+     - func
+     - slow
+     - 3.07 / 1.43
+     - 2.63 / 1.87
+     - 2.61 / 1.89
+     - 1.99 / 2.51
+   * - reset
+     - shift
+     - slow
+     - 3.72 / 26.28
+     - 3.29 / 26.71
+     - 3.27 / 26.73
+     - 2.64 / 27.36
+   * - reset
+     - func
+     - typical
+     - 1.93 / 2.57
+     - 1.64 / 2.86
+     - 1.56 / 2.94
+     - 1.20 / 3.30
+   * - reset
+     - shift
+     - typical
+     - 2.38 / 27.62
+     - 2.09 / 27.91
+     - 2.00 / 28.00
+     - 1.65 / 28.35
+   * - reset
+     - func
+     - fast
+     - 1.27 / 3.23
+     - 1.07 / 3.43
+     - 0.95 / 3.55
+     - 0.75 / 3.75
+   * - reset
+     - shift
+     - fast
+     - 1.60 / 28.40
+     - 1.39 / 28.61
+     - 1.27 / 28.73
+     - 1.07 / 28.93
+   * - clock
+     - both
+     - slow
      - 2.32 / 0.79
      - 2.33 / 0.77
      - 2.33 / 0.77
      - 2.29 / 0.81
+   * - clock
+     - both
+     - typical
+     - 1.53 / 2.24
+     - 1.54 / 2.23
+     - 1.55 / 2.22
+     - 1.52 / 2.25
+   * - clock
+     - both
+     - fast
+     - 1.07 / 3.08
+     - 1.08 / 3.07
+     - 1.09 / 3.06
+     - 1.07 / 3.08
 
-Every group keeps its maximum budget in all four positions.
+Every group keeps its maximum budget in all four positions at every corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 6 8 14 12 12 12 12
+   :widths: 18 7 8 12 12 12 12
 
    * - Port group
-     - Direction
      - Mode
-     - Minimum delay (ns)
-     - ``u_pair_a`` slack
-     - ``u_pair_b`` slack
-     - ``u_pair_c`` slack
-     - ``u_pair_d`` slack
+     - Corner
+     - ``u_pair_a`` minimum slack
+     - ``u_pair_b`` minimum slack
+     - ``u_pair_c`` minimum slack
+     - ``u_pair_d`` minimum slack
    * - samples
-     - in
      - both
-     - 0.2
+     - slow
+     - 0.45
+     - 0.49
+     - 0.44
+     - 0.37
+   * - samples
+     - both
+     - typical
+     - 0.17
+     - 0.19
+     - 0.16
+     - 0.12
+   * - samples
+     - both
+     - fast
      - 0.04
      - 0.04
      - 0.02
      - 0.00
    * - transmit symbols
-     - in
      - both
-     - 0.2
+     - slow
+     - 0.46
+     - 0.50
+     - 0.45
+     - 0.42
+   * - transmit symbols
+     - both
+     - typical
+     - 0.18
+     - 0.19
+     - 0.16
+     - 0.16
+   * - transmit symbols
+     - both
+     - fast
      - 0.04
      - 0.04
      - 0.01
      - 0.02
    * - far echo
-     - in
      - both
-     - 0.2
+     - slow
+     - 0.49
+     - 0.53
+     - 0.49
+     - 0.45
+   * - far echo
+     - both
+     - typical
+     - 0.19
+     - 0.21
+     - 0.20
+     - 0.17
+   * - far echo
+     - both
+     - fast
      - 0.05
      - 0.06
      - 0.04
      - 0.03
    * - config request
-     - in
      - both
-     - 0.2
+     - slow
+     - 0.49
+     - 0.51
+     - 0.44
+     - 0.41
+   * - config request
+     - both
+     - typical
+     - 0.20
+     - 0.20
+     - 0.16
+     - 0.14
+   * - config request
+     - both
+     - fast
      - 0.05
      - 0.05
      - 0.02
      - 0.01
    * - config read data
-     - out
      - both
-     - -0.3
+     - slow
+     - 0.04
+     - 0.01
+     - 0.11
+     - 0.16
+   * - config read data
+     - both
+     - typical
      - 0.19
+     - 0.18
+     - 0.24
+     - 0.26
+   * - config read data
+     - both
+     - fast
+     - 0.25
+     - 0.25
+     - 0.29
+     - 0.30
+   * - timing error
+     - both
+     - slow
+     - 0.02
+     - 0.06
+     - 0.09
+     - 0.13
+   * - timing error
+     - both
+     - typical
+     - 0.17
+     - 0.20
+     - 0.20
+     - 0.23
+   * - timing error
+     - both
+     - fast
+     - 0.22
+     - 0.25
+     - 0.26
+     - 0.27
+   * - decisions and status
+     - both
+     - slow
+     - 0.01
+     - 0.05
+     - 0.05
+     - 0.12
+   * - decisions and status
+     - both
+     - typical
+     - 0.16
+     - 0.20
      - 0.19
      - 0.23
-     - 0.24
-   * - timing error
-     - out
-     - both
-     - -0.3
-     - 0.19
-     - 0.22
-     - 0.22
-     - 0.24
    * - decisions and status
-     - out
      - both
-     - -0.3
-     - 0.19
+     - fast
      - 0.22
-     - 0.22
-     - 0.24
+     - 0.25
+     - 0.25
+     - 0.27
    * - scan in
-     - in
-     - func
-     - 0.2
-     - -0.01
-     - -0.10
-     - 0.01
-     - 0.06
+     - both
+     - slow
+     - 0.49
+     - 0.26
+     - 0.56
+     - 0.66
    * - scan in
-     - in
-     - shift
-     - 0.0
+     - both
+     - typical
+     - 0.30
+     - 0.15
+     - 0.33
+     - 0.40
+   * - scan in
+     - both
+     - fast
      - 0.20
      - 0.10
      - 0.21
      - 0.26
    * - scan out
-     - out
      - both
-     - -0.3
+     - slow
+     - 1.05
+     - 0.62
+     - 0.76
+     - 0.96
+   * - scan out
+     - both
+     - typical
+     - 0.74
+     - 0.48
+     - 0.59
+     - 0.71
+   * - scan out
+     - both
+     - fast
      - 0.58
      - 0.42
      - 0.50
      - 0.57
    * - scan enable
-     - in
      - shift
-     - 0.0
+     - slow
+     - 2.21
+     - 1.59
+     - 2.10
+     - 2.40
+   * - scan enable
+     - shift
+     - typical
+     - 1.34
+     - 0.97
+     - 1.27
+     - 1.46
+   * - scan enable
+     - shift
+     - fast
      - 0.87
      - 0.62
      - 0.82
      - 0.95
 
-The top exceeds the minimum delay for scan in (``func``, ``u_pair_a``,
-``u_pair_b``).
+Every group keeps its minimum delay in all four positions at every corner.
 
 Known limits
 ------------
@@ -517,11 +941,13 @@ Known limits
   the release bars exactly (26 of 30 and 14 of 20 by its top-level bench),
   and its four survivors change no output of the block (*Viterbo-RX
   verification*, Surviving mutants).
-* The scan input's minimum delay of 0.2 ns in ``func`` is missed by
-  0.10 ns at ``u_pair_b`` and by 0.01 ns at ``u_pair_a`` (Partition
-  budgets, run R1). Flat hold timing, which includes these paths, passes at
-  the fast corner with 0.050 ns. Every maximum budget holds in all four
-  positions.
+* The output minimum delays of release 1.1 leave little on either side of
+  the boundary. On release 1.0's layouts the top keeps 0.008 ns on
+  ``cfg_rdata[0]`` at ``u_pair_b`` and 0.009 ns on ``sts_fe_ready`` at
+  ``u_pair_a`` at the slow corner (run FB2), and the partition keeps
+  0.003 ns on ``cfg_rdata[14]`` at the fast corner (run PB1). A change to
+  the top's wiring at these pins or to the partition's output flops needs
+  both measured again.
 * The top's ``max_clock_tree_path`` in its Liberty follows the partitions'
   clock pins, not the insertion to the top's own flops; take the insertion
   from this document.

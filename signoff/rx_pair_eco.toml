@@ -24,14 +24,14 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [decks]
 extra_rules = false
 
-# modes
+# modes, with release 1.1's budgets read after release 1.0's constraints
 [[mode]]
 name = "func"
-sdc = ["constraints/rx_pair.sdc"]
+sdc = ["constraints/rx_pair.sdc", "constraints/rx_pair_eco.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rx_pair.sdc"]
+sdc = ["constraints/rx_pair.sdc", "constraints/rx_pair_eco.sdc"]
 
 # partition budget, one for all four positions and both modes
 [[timing.port]]
@@ -40,6 +40,22 @@ input_ns = [0.2, 3.0]
 output_ns = [-0.3, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# With scan_en held at 0 in func, the scan inputs reach only the scan
+# flops' SI pins and carry no data, so they take the shift minimum.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+# output hold that the top's registers need at the slow corner
+[[timing.port]]
+name = "cfg_rdata*"
+output_ns = [-0.36, 3.0]
+
+[[timing.port]]
+name = ["ted_*", "dec_*", "sts_*"]
+output_ns = [-0.335, 3.0]
 
 # scan chain ends at the scan shift rate
 [[timing.port]]

@@ -11,8 +11,8 @@ import textwrap
 from pathlib import Path
 
 INSTANCES = ["u_pair_a", "u_pair_b", "u_pair_c", "u_pair_d"]
-LATE_CORNER = "slow_1p08V_125C"
-EARLY_CORNER = "fast_1p32V_m40C"
+# The partition's sign-off times setup and hold at all three corners.
+CORNERS = {"slow_1p08V_125C": "slow", "typ_1p20V_25C": "typical", "fast_1p32V_m40C": "fast"}
 MODES = ["func", "shift"]
 
 # Port groups in table order, with the modes in which each is timed
@@ -36,6 +36,7 @@ LATE_ONLY = {"reset", "clock"}
 COLUMNS = ["mode", "corner", "group", "ports", "direction", "side", "budget",
            "instance", "segment", "slack", "pin", "timed"]
 VERDICT = re.compile(r"^BUDGETS (\S+) (\S+) rows (\d+) without_path (\d+) beyond_budget (\d+) (PASS|FAIL)$")
+MISS = "beyond its budget"
 
 
 class ReportError(Exception):
@@ -55,8 +56,14 @@ def read_session(reports, corner, mode):
     verdict = verdicts[0]
     if (verdict.group(1), verdict.group(2)) != (corner, mode):
         raise ReportError(f"{log}: verdict is for {verdict.group(1)} {verdict.group(2)}")
-    if verdict.group(6) != "PASS":
+
+    # A session that failed on rows beyond budget alone still gives its table.
+    failures = [line for line in log.read_text().splitlines() if line.startswith("FAIL ")]
+    counted = int(verdict.group(5))
+    if verdict.group(6) != "PASS" and (not failures or any(MISS not in line for line in failures)):
         raise ReportError(f"{log}: the session failed ({verdict.group(4)} groups without a path)")
+    if (verdict.group(6) == "PASS") != (not failures) or len(failures) != counted:
+        raise ReportError(f"{log}: {len(failures)} failures, the verdict counts {counted} rows beyond budget")
 
     rows = {}
     with table.open(newline="") as file:
@@ -70,6 +77,7 @@ def read_session(reports, corner, mode):
         if (row["mode"], row["corner"]) != (mode, corner) or row["group"] not in GROUPS \
                 or row["instance"] not in INSTANCES or row["side"] not in ("max", "min"):
             raise ReportError(f"{table}:{number}: unexpected row: {fields}")
+        row["slack_text"] = row["slack"]
         try:
             for name in ["budget", "segment", "slack"]:
                 row[name] = float(row[name])
@@ -92,6 +100,9 @@ def read_session(reports, corner, mode):
                     raise ReportError(f"{table}: no {side} row for {group} at {instance}")
     if len(rows) != int(verdict.group(3)):
         raise ReportError(f"{table}: {len(rows)} rows, the log counts {verdict.group(3)}")
+    found = sum(map(beyond, rows.values()))
+    if found != counted:
+        raise ReportError(f"{table}: {found} rows beyond budget, the log counts {counted}")
     return rows
 
 
@@ -111,14 +122,19 @@ def ports(row):
     return " ".join(f"``{name}``" for name in row["ports"].split())
 
 
-def late_budget(group, rows):
-    row = rows[(group, "max", INSTANCES[0])]
+def nanoseconds(value):
+    text = f"{value:.3f}".rstrip("0")
+    return text + "0" if text.endswith(".") else text
+
+
+def budget_cells(group, rows):
+    late = rows[(group, "max", INSTANCES[0])]
     if group == "reset":
-        return f"{row['budget']:.1f} (period less the partition's bound)"
+        return [f"{nanoseconds(late['budget'])} (period less the partition's bound)", ""]
     if group == "clock":
-        budget = min(rows[(group, "max", instance)]["budget"] for instance in INSTANCES)
-        return f"{budget:.2f} (insertion cap less the partition's own tree)"
-    return f"{row['budget']:.1f}"
+        return ["insertion cap less the partition's own tree", ""]
+    early = rows[(group, "min", INSTANCES[0])]
+    return [nanoseconds(late["budget"]), nanoseconds(early["budget"])]
 
 
 def figures(rows, group, side):
@@ -128,36 +144,40 @@ def figures(rows, group, side):
     return [f"{rows[(group, side, instance)]['slack']:.2f}" for instance in INSTANCES]
 
 
+def beyond(row):
+    return row["slack_text"].startswith("-")
+
+
 def misses(rows, group, side):
-    return [instance for instance in INSTANCES if rows[(group, side, instance)]["slack"] < 0]
+    return [instance for instance in INSTANCES if beyond(rows[(group, side, instance)])]
 
 
-# One row for a group whose figures are the same in both modes
-def group_rows(sessions, corner, group, side, first_columns):
+# One row for a group whose cells are the same in both modes
+def mode_rows(group, cells_of):
     modes = GROUPS[group]
-    cells = {mode: first_columns(sessions[(corner, mode)]) + figures(sessions[(corner, mode)], group, side)
-             for mode in modes}
+    cells = {mode: cells_of(mode) for mode in modes}
     if len(modes) == 2 and cells["func"] == cells["shift"]:
         return [["both"] + cells["func"]]
     return [[mode] + cells[mode] for mode in modes]
 
 
-def miss_sentence(sessions, corner, side, wording):
+def miss_sentence(sessions, side, wording):
     parts = []
     for group, modes in GROUPS.items():
         if side == "min" and group in LATE_ONLY:
             continue
-        missed = {mode: misses(sessions[(corner, mode)], group, side) for mode in modes}
-        if len(modes) == 2 and missed["func"] == missed["shift"]:
-            missed = {"both modes": missed["func"]}
-        for mode, instances in missed.items():
-            if not instances:
-                continue
-            where = "every pair" if len(instances) == len(INSTANCES) else ", ".join(f"``{name}``" for name in instances)
-            label = mode if mode == "both modes" else f"``{mode}``"
-            parts.append(f"{group} ({label}, {where})")
+        for corner, name in CORNERS.items():
+            missed = {mode: misses(sessions[(corner, mode)], group, side) for mode in modes}
+            if len(modes) == 2 and missed["func"] == missed["shift"]:
+                missed = {"both modes": missed["func"]}
+            for mode, instances in missed.items():
+                if not instances:
+                    continue
+                where = "every pair" if len(instances) == len(INSTANCES) else ", ".join(f"``{one}``" for one in instances)
+                label = mode if mode == "both modes" else f"``{mode}``"
+                parts.append(f"{group} ({name}, {label}, {where})")
     if not parts:
-        return [f"Every group keeps its {wording} in all four positions."]
+        return [f"Every group keeps its {wording} in all four positions at every corner."]
     return textwrap.wrap(f"The top exceeds the {wording} for {'; '.join(parts)}.", 78)
 
 
@@ -174,51 +194,56 @@ def untimed_sentence(sessions):
 
 
 def tables(sessions, source):
+    first = next(iter(CORNERS))
+    budget_rows = []
     late_rows = []
     early_rows = []
     for group in GROUPS:
-        def late_columns(rows):
-            first = rows[(group, "max", INSTANCES[0])]
-            return [ports(first), "in" if first["direction"] == "input" else "out", late_budget(group, rows)]
-        for row in group_rows(sessions, LATE_CORNER, group, "max", late_columns):
-            late_rows.append([group, row[1], row[2], row[0]] + row[3:])
-        if group in LATE_ONLY:
-            continue
-
-        def early_columns(rows):
-            first = rows[(group, "min", INSTANCES[0])]
-            return ["in" if first["direction"] == "input" else "out", f"{first['budget']:.1f}"]
-        for row in group_rows(sessions, EARLY_CORNER, group, "min", early_columns):
-            early_rows.append([group, row[1], row[0]] + row[2:])
+        def budget_columns(mode):
+            rows = sessions[(first, mode)]
+            row = rows[(group, "max", INSTANCES[0])]
+            return [ports(row), "in" if row["direction"] == "input" else "out"] + budget_cells(group, rows)
+        for row in mode_rows(group, budget_columns):
+            budget_rows.append([group, row[1], row[2], row[0]] + row[3:])
+        for corner, name in CORNERS.items():
+            for row in mode_rows(group, lambda mode: figures(sessions[(corner, mode)], group, "max")):
+                late_rows.append([group, row[0], name] + row[1:])
+            if group in LATE_ONLY:
+                continue
+            for row in mode_rows(group, lambda mode: figures(sessions[(corner, mode)], group, "min")):
+                early_rows.append([group, row[0], name] + row[1:])
 
     instance_names = [f"``{instance}``" for instance in INSTANCES]
-    lines = textwrap.wrap(
-        f"Measured in flat timing of both levels on {source}, at {LATE_CORNER} for the maximum "
-        f"delays and at {EARLY_CORNER} for the minimum ones. Each figure is the worst pin of its "
-        "group. The segment of an input is its latest arrival at the partition pin, and that "
-        "of an output is the time the top needs from the pin to its register. Both count "
-        "from the partition's own clock arrival, as its budgets do. The slack is what is left "
-        "of the budget, in ns.", 78)
+    lines = list_table(
+        ["Port group", "Ports", "Direction", "Mode", "Maximum (ns)", "Minimum (ns)"],
+        budget_rows, [16, 26, 8, 7, 14, 10])
+    lines.append("")
+    lines += textwrap.wrap(
+        f"Measured in flat timing of both levels on {source}, on both sides at each corner "
+        f"({', '.join(CORNERS)}). Each figure is the worst pin of its group. The segment of "
+        "an input is its latest arrival at the partition pin, and that of an output is the "
+        "time the top needs from the pin to its register. Both count from the partition's own "
+        "clock arrival, as its budgets do. The slack is what is left of the budget, in ns.", 78)
     lines.append("")
     lines += list_table(
-        ["Port group", "Ports", "Direction", "Mode", "Budget (ns)"]
-        + [f"{name} segment / slack" for name in instance_names],
-        late_rows, [14, 22, 6, 7, 12, 10, 10, 10, 10])
+        ["Port group", "Mode", "Corner"] + [f"{name} segment / slack" for name in instance_names],
+        late_rows, [18, 7, 8, 12, 12, 12, 12])
     lines.append("")
-    lines += miss_sentence(sessions, LATE_CORNER, "max", "maximum budget")
+    lines += miss_sentence(sessions, "max", "maximum budget")
     lines.append("")
     lines += list_table(
-        ["Port group", "Direction", "Mode", "Minimum delay (ns)"] + [f"{name} slack" for name in instance_names],
-        early_rows, [20, 6, 8, 14, 12, 12, 12, 12])
+        ["Port group", "Mode", "Corner"] + [f"{name} minimum slack" for name in instance_names],
+        early_rows, [18, 7, 8, 12, 12, 12, 12])
     lines.append("")
-    lines += miss_sentence(sessions, EARLY_CORNER, "min", "minimum delay")
+    lines += miss_sentence(sessions, "min", "minimum delay")
     lines += untimed_sentence(sessions)
     return "\n".join(lines) + "\n"
 
 
+# The table is written first, so that it shows any misses.
 def build(reports, output, source):
     sessions = {}
-    for corner in [LATE_CORNER, EARLY_CORNER]:
+    for corner in CORNERS:
         for mode in MODES:
             sessions[(corner, mode)] = read_session(reports, corner, mode)
     text = tables(sessions, source)
@@ -228,10 +253,18 @@ def build(reports, output, source):
         output.parent.mkdir(parents=True, exist_ok=True)
         output.write_text(text)
         print(f"wrote {output}")
+    found = [f"{group} {side} at {instance} ({corner}, {mode})"
+             for (corner, mode), rows in sessions.items()
+             for (group, side, instance), row in rows.items() if beyond(row)]
+    if found:
+        raise ReportError(f"{len(found)} rows beyond their budget: {'; '.join(found[:4])}"
+                          + (f"; and {len(found) - 4} more" if len(found) > 4 else ""))
 
 
 # Each bad input must stop the table with the reason given.
 def demo(reports):
+    corner = next(iter(CORNERS))
+
     def drop_row(folder):
         path = folder / "budgets.tsv"
         lines = path.read_text().splitlines()
@@ -247,19 +280,35 @@ def demo(reports):
         lines[1] = lines[1].replace("\t", " ", 3)
         path.write_text("\n".join(lines) + "\n")
 
+    # The first row's slack turns negative, and the log says so as a session would.
+    def miss(folder):
+        path = folder / "budgets.tsv"
+        lines = path.read_text().splitlines()
+        fields = lines[1].split("\t")
+        fields[COLUMNS.index("slack")] = "-0.010"
+        lines[1] = "\t".join(fields)
+        path.write_text("\n".join(lines) + "\n")
+        path = folder / "sta.log"
+        text = path.read_text()
+        if " beyond_budget 0 PASS\n" not in text:
+            raise ReportError("the clean session already has rows beyond budget")
+        failure = f"FAIL {corner} func: {fields[2]} {fields[5]} at {fields[10]}: 0.010 ns {MISS}\n"
+        path.write_text(text.replace("BUDGETS ", failure + "BUDGETS ").replace(" beyond_budget 0 PASS\n", " beyond_budget 1 FAIL\n"))
+
     cases = [
         ("missing table", "missing report", lambda folder: (folder / "budgets.tsv").unlink()),
         ("a group without pair D", "no max row for samples at u_pair_d", drop_row),
         ("failed session", "the session failed", fail_verdict),
         ("mangled row", "unparsed line", mangle),
+        ("a row beyond its budget", "1 rows beyond their budget", miss),
     ]
     failed_as_expected = 0
     for name, reason, damage in cases:
         with tempfile.TemporaryDirectory() as scratch:
             copy = Path(scratch)
-            for corner in [LATE_CORNER, EARLY_CORNER]:
+            for one in CORNERS:
                 for mode in MODES:
-                    session = f"budgets_{corner}_{mode}"
+                    session = f"budgets_{one}_{mode}"
                     (copy / session).mkdir()
                     for report in ["sta.log", "budgets.tsv"]:
                         source = reports / session / report
@@ -267,8 +316,8 @@ def demo(reports):
                             print(f"FAIL demo: no clean input, {source} is missing")
                             return 1
                         shutil.copy(source, copy / session / report)
-            damage(copy / f"budgets_{LATE_CORNER}_func")
             try:
+                damage(copy / f"budgets_{corner}_func")
                 build(copy, copy / "budgets.rst", "a damaged copy")
                 print(f"FAIL demo: {name} gave a table")
             except ReportError as error:

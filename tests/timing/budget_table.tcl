@@ -11,28 +11,36 @@ set mode $::env(SIGNOFF_MODE)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Budgets of the partition SDC as {max min} by mode, in ns from the clock
-# arrival at the partition's registers. A group has no entry for a mode in
-# which case analysis leaves it no timed path, as scan_en in func.
+# Budgets of the partition's constraints (rx_pair.sdc, then rx_pair_eco.sdc
+# of release 1.1) as {max min} by mode, in ns from the clock arrival at the
+# partition's registers. A group has no entry for a mode in which case
+# analysis leaves it no timed path, as scan_en in func.
 set data_inputs {func {3.0 0.2} shift {3.0 0.2}}
-set data_outputs {func {3.0 -0.3} shift {3.0 -0.3}}
+set read_data {func {3.0 -0.36} shift {3.0 -0.36}}
+set held_outputs {func {3.0 -0.335} shift {3.0 -0.335}}
 set port_groups [list \
   samples {smp_*} input $data_inputs \
   "transmit symbols" {tx_*} input $data_inputs \
   "far echo" {fe_*} input $data_inputs \
   "config request" {cfg_sel cfg_write cfg_addr[*] cfg_wdata[*]} input $data_inputs \
-  "config read data" {cfg_rdata[*]} output $data_outputs \
-  "timing error" {ted_*} output $data_outputs \
-  "decisions and status" {dec_* sts_*} output $data_outputs \
-  "scan in" {scan_in[*]} input {func {4.0 0.2} shift {14.0 0.0}} \
+  "config read data" {cfg_rdata[*]} output $read_data \
+  "timing error" {ted_*} output $held_outputs \
+  "decisions and status" {dec_* sts_*} output $held_outputs \
+  "scan in" {scan_in[*]} input {func {4.0 0.0} shift {14.0 0.0}} \
   "scan out" {scan_out[*]} output {func {4.0 -0.3} shift {14.0 -0.3}} \
   "scan enable" {scan_en} input {shift {14.0 0.0}} \
 ]
 
-# Demo: scan_mode is held in both modes, so a group on it must fail for want
-# of a timed path.
-if {[info exists ::env(BUDGET_DEMO)] && $::env(BUDGET_DEMO) ne ""} {
+# Demos: scan_mode is held in both modes, so a group on it must fail for
+# want of a timed path. A 0.5 ns maximum on the samples is less than the top
+# needs in any position, so that group must fail beyond its budget.
+set demo [expr {[info exists ::env(BUDGET_DEMO)] ? $::env(BUDGET_DEMO) : ""}]
+if {$demo eq "untimed"} {
   lappend port_groups "demo scan mode" {scan_mode} input $data_inputs
+} elseif {$demo eq "tight"} {
+  lset port_groups 3 [dict create $mode {0.5 0.2}]
+} elseif {$demo ne ""} {
+  stop "unknown BUDGET_DEMO $demo"
 }
 
 # The partition bounds rst_n from its pin, and the top bounds the whole path
@@ -126,12 +134,14 @@ set missing 0
 set below 0
 proc row {group ports direction side budget instance segment slack pin {timed 1/1}} {
   global rows below corner mode
+  set shown [format %.3f $slack]
   lappend rows [list $mode $corner $group $ports $direction $side \
-    [format %.3f $budget] $instance [format %.3f $segment] [format %.3f $slack] $pin $timed]
-  if {$slack < 0} {
+    [format %.3f $budget] $instance [format %.3f $segment] $shown $pin $timed]
+  # the table's own sign decides, so that a slack shown as -0.000 fails too
+  if {[string index $shown 0] eq "-"} {
     incr below
-    puts [format "note: %s %s %s %s segment %.3f ns, %.3f ns beyond its budget" \
-      $instance $group $side $pin $segment [expr {-$slack}]]
+    fail [format "%s %s at %s: segment %.3f ns, %.3f ns beyond its budget of %.3f ns" \
+      $group $side $pin $segment [expr {-$slack}] $budget]
   }
   lassign [split $timed /] found total
   if {$found != $total} {

@@ -71,19 +71,21 @@ summary() {
         --label "${FLAT_LABEL:-}"
 }
 
-# Top-side segments at the partition pins against the partition budgets, the
-# maximum side at the slow corner and the minimum side at the fast one
+# Top-side segments at the partition pins against the partition budgets, both
+# sides at each corner at which the partition's sign-off times them. The table
+# is written from sessions that failed only on rows beyond budget, so that it
+# shows the misses.
 budgets() {
     local failed=0
-    for corner in slow_1p08V_125C fast_1p32V_m40C; do
+    for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
         for mode in func shift; do
             session budget_table.tcl $corner $mode budgets_${corner}_$mode || failed=$((failed + 1))
         done
     done
-    echo "partition budgets: $((4 - failed)) of 4 sessions passed"
-    [ $failed -eq 0 ] || return 1
+    echo "partition budgets: $((6 - failed)) of 6 sessions passed"
     python3 tests/timing/budget_table.py "$out/budgets.rst" --reports "$out" \
-        --source "${BUDGET_SOURCE:-the final layouts}"
+        --source "${BUDGET_SOURCE:-the final layouts}" || failed=$((failed + 1))
+    [ $failed -eq 0 ]
 }
 
 # The tree is the same in both modes, so the functional mode serves.
@@ -197,8 +199,10 @@ summary_demo() {
 
 budgets_demo() {
     local failed=0
-    BUDGET_DEMO=1 expect_failure "FAIL .*no timed max path at u_pair_a demo scan mode" \
+    BUDGET_DEMO=untimed expect_failure "FAIL .*no timed max path at u_pair_a demo scan mode" \
         session budget_table.tcl slow_1p08V_125C func demo_budgets || failed=1
+    BUDGET_DEMO=tight expect_failure "FAIL .*samples max at u_pair_a/.* beyond its budget of 0.500 ns" \
+        session budget_table.tcl slow_1p08V_125C func demo_budgets_tight || failed=1
     python3 tests/timing/budget_table.py --demo --reports "$out" || failed=1
     if [ $failed -eq 0 ]; then
         echo "budget table failed on every bad input, as it must"
