@@ -229,6 +229,56 @@ and extra rules but not its density rules, so diffusion, poly and metal
 density, and the density fill that they call for, are left to the chip's
 own fill step, over the strip as over the channels.
 
+Antennas across the partition's edge
+------------------------------------
+
+The partition's abstract carries no antenna values, so neither the top's
+router nor sign-off's antenna check sees the gates behind a partition input.
+Each net that crosses the edge is therefore protected at both ends before
+global routing. A diode is placed beside the first cell of each of the
+partition's 61 inputs, and the top places one beside each of the 140 top
+gates that a partition output drives.
+
+The kit's antenna deck would pass most of these nets even without the
+diodes, because it takes any diffusion on a net, a driver's included, as
+protection for the whole net, even where only a higher metal joins it. We
+therefore run the kit's deck on the merged top GDS with a stricter reading
+(``make antenna-strict``), in which a diode protects only the layers from the
+one that joins it upward. A Metal ratio up to 220 against the limit of 200
+may stand, and any other marker fails the check. On a small layout with a
+diode that only Metal3 joins, the check reports the gate and the kit's own
+reading does not (``make antenna-strict-demo``).
+
+On release 1.0's merged top (run AS1) the check found no marker, in
+13 minutes on one core and 3.0 GB. A second run with the Metal limit lowered
+to 100 (run AS2, not part of the check) shows how close the gates come. It
+found 620 transistor gates at 100 or more, none of them on a net that
+crosses the partition's edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates at a ratio of 100 or more (run AS2)
+     - Gates
+     - Highest ratio
+   * - Top logic
+     - 299
+     - 199.1 (``net1098``, up to Metal4)
+   * - Partition logic
+     - 285
+     - 199.5 (``u_dfe/_1831_``, up to Metal4)
+   * - Delay-line memory inputs at the top
+     - 22
+     - 144.4
+   * - Echo-table memory inputs in the partition
+     - 14
+     - 126.6
+   * - Partition inputs, and top gates on nets that cross the edge
+     - 0
+     - below 100
+
+Release 1.1's merged top has not been checked yet.
+
 Partition budgets
 -----------------
 
