@@ -101,6 +101,12 @@ step rx_pair-views make --no-print-directory rx_pair-eco-views NUM_CORES="$threa
 wait_step viterbo_rx-layout "$top_pid" "$top_start"
 step viterbo_rx-merge make --no-print-directory viterbo_rx-signal-quality NUM_CORES="$threads"
 step viterbo_rx-signoff sign_off viterbo_rx_eco
+# antennas of the merged top by the kit's deck read strictly, beside the
+# own checks (about 15 minutes on one core)
+antenna_start=$SECONDS
+make --no-print-directory antenna-strict ANTENNA_GDS="$top_results/6_final.gds" \
+    ANTENNA_PARTITION_ODB="$pair_results/6_final.odb" > "$out/logs/antenna-strict.log" 2>&1 &
+antenna_pid=$!
 
 # own checks on the final netlists and layouts
 step rx_pair-scan tests/scan/run.sh --out "$out/scan/rx_pair" rx_pair "$pair_results/6_final.odb"
@@ -132,6 +138,8 @@ step pictures-fail-on-bad-input make --no-print-directory pictures-demo "${views
 step handoff make --no-print-directory handoff "${views[@]}"
 step handoff-fails-on-bad-input make --no-print-directory handoff-demo "${views[@]}"
 
+step antenna-strict-fails-on-bad-input make --no-print-directory antenna-strict-demo
+wait_step antenna-strict "$antenna_pid" "$antenna_start"
 wait_step rx_pair-extra-drc "$extra_pid" "$extra_start"
 
 echo "$passed passed, $failed failed"
