@@ -23,8 +23,8 @@ mismatch can be traced to one unit by comparing its state.
    * - ``model/rx_pair.py``
      - ``Ffe``, ``EchoCanceller``, ``NextCanceller``, ``FarEcho``,
        ``DfeViterbi`` (DFE tail and the two detectors), ``PairControl``
-       (readiness, hold, timing-error start, step shifts) and ``RxPair``,
-       the partition
+       (readiness, hold, timing-error start, step shifts),
+       ``SignalQuality`` (release 1.1) and ``RxPair``, the partition
    * - ``model/viterbo_rx.py``
      - ``DelayLine``, ``TimingDetector`` (detector, loop filter and phase
        accumulator) and ``ViterboRx``, which holds the input registers,
@@ -279,7 +279,8 @@ Case files
 ----------
 
 ``gen_cases.py`` writes three kinds of file, each loadable with
-``$readmemh``. Every file starts with a comment line naming the command.
+``$readmemh``, and release 1.1 adds a fourth (see Signal quality). Every
+file starts with a comment line naming the command.
 
 ``channel_pulses.hex`` holds the six tables as 16-bit two's complement
 words: ``far`` at words 0 to 1023, then ``echo``, ``next1``, ``next2``,
@@ -510,6 +511,71 @@ the rounded shift it stays at 2 over the same 60,000 rows, the centroid
 stays between 3.017 and 3.028 taps on either pattern, and no decision
 fails. The phase moves by less than 14 steps per 10,000 rows on either
 pattern.
+
+Signal quality
+--------------
+
+Release 1.1 adds the ``MSE`` register of *Viterbo-RX interface*, Signal
+quality, to the model as ``SignalQuality`` in ``model/rx_pair.py``. Each
+``RxPair`` holds one. At edge *n* + 10, in the step of the LMS updates,
+the square of ``e(n)`` of a ready symbol is added to the window's sum.
+When the window holds 2\ :sup:`W` squares, ``MSE`` takes
+``min(S >> W, 0xFFFF)``, ``STATUS[3]`` is set and the next window starts
+empty. A core reset creates the unit afresh, so *W* returns to 12 and
+``MSE`` to 0. ``RxPair.write_mse_ctrl`` performs a write of ``MSE_CTRL`` at
+the next edge. It clamps bits 4:0 to 8 to 16, drops the running window and
+takes the place of that edge's square, so a window that would have ended
+there gives no result. No case writes ``MSE_CTRL``, because the testbench
+can't place an APB write at a known edge, so the cases carry what the
+bench needs to follow such a write itself.
+
+``NAME_quality.hex`` holds one 128-bit word a row, pair D first, with an
+underscore between pairs. The 32 bits of each pair are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Content
+   * - 31:20
+     - ``e(n)`` of the symbol whose square the row's edge adds, 0 when it
+       adds none
+   * - 17
+     - ``STATUS[3]`` after the row's edge, at the reset *W*
+   * - 16
+     - 1 when the row's edge adds a square (a ready symbol)
+   * - 15:0
+     - ``MSE`` after the row's edge, at the reset *W*
+
+``gen_cases.py`` prints each change of ``MSE`` with the edge since the
+last reset, and fails unless the windows end exactly at edges 4,373 and
+8,469 after each reset (277 + 4,096 *k*). With ``--verify`` the quality
+files are compared as well. The squared errors of the trained test channel
+are small, so ``MSE`` stays in the hundreds, about 25 dB:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Case
+     - Window end, edge after the reset
+     - ``MSE`` of pairs A, B, C, D
+   * - ``workload``
+     - 4,373 and 8,469
+     - 178, 186, 178, 191, then 318, 341, 229, 326
+   * - ``phase_step``
+     - 4,373 and 8,469
+     - 178, 186, 178, 191, then 340, 361, 245, 342
+   * - ``core_reset``
+     - 4,373, and 4,373 after the second reset
+     - 178, 186, 178, 191, then 184, 180, 185, 201
+   * - ``constant``
+     - 4,373
+     - 55, 25, 45, 57
+   * - ``alternating``
+     - 4,373
+     - 49, 37, 51, 45
 
 Timing loop
 -----------

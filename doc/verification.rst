@@ -650,6 +650,328 @@ another in its place (above).
        first ready symbol on the tables are read at every edge anyway.
      - the tables are read at edge 1, during the sweep
 
+Release 1.1: signal quality
+---------------------------
+
+Release 1.1 adds ``MSE``, ``MSE_CTRL`` and ``STATUS[3]`` to every partition
+(*Viterbo-RX interface*, Signal quality). The 1.1 bench is the bench above
+with the ECO's ``eco/signal_quality/bench.patch`` applied, in the ECO's copy
+of the sources, and it reads its cases from that copy
+(``build/eco/signal_quality/tests/cases``). It keeps the twelve runs and
+checks the new registers inside them. All twelve runs take about 3 s
+together on RTL. The APB master and the MSE checks run as processes of
+their own, which the runs call, because Verilator copies a task into every
+place that calls it and the bench's build had grown to five minutes.
+
+How the bench knows MSE
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every case comes with ``NAME_quality.hex``, which gives for each row and
+pair the error ``e(n)`` whose square the row's edge adds and the model's
+``MSE`` and ``STATUS[3]`` after that edge (*Viterbo-RX reference model*,
+Signal quality). When it loads a case the bench computes ``MSE`` again from
+the errors and fails on any difference from the model's. A read's capture
+edge is not visible at the top, but it lies after the edge at which the APB
+access starts and no later than the edge at which it ends. A read of
+``MSE`` or ``STATUS`` therefore passes when the value was due after one of
+those edges.
+
+With *W* at its reset value and no write, the due value is the model's. A
+write of ``MSE_CTRL`` that completes before edge 278, where the first ready
+symbol's square is added, starts the windows with symbol 268 whatever edge
+performed it, so window *j* ends exactly at edge 277 + 2\ :sup:`W` *j*, and
+the bench computes the values from the errors. A write in traffic is
+performed at an edge that the ports don't show. The bench keeps every edge
+of its access as a candidate, computes the windows that each candidate
+gives, and drops a candidate as soon as a read doesn't fit it. A read that
+fits no candidate fails.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Signal quality checks
+   * - ``workload``
+     - ``MSE`` and ``STATUS`` of every pair at rows 2,000, 6,000 and 9,000
+       (before the first window ends, after edge 4,373 and after edge 8,469)
+       against the model, and ``MSE_CTRL`` at 12
+   * - ``phase_step``
+     - *W* = 8 written to every pair before edge 278. ``MSE`` and ``STATUS``
+       of the four pairs from 60 edges before the first window end, then
+       one ``MSE`` read across each window end from window 2 to 36, started
+       from 31 edges before the end to 3 after it, and one read in
+       mid-window (see below)
+   * - ``core_reset``
+     - *W* changed in mid-window in traffic: pair A to 9, pair B to 10 (with
+       bits 15:5 set), pair C to 12, the value it holds. Reads of every
+       pair at rows 3,000, 4,600 and 5,100. The core reset then falls in a
+       window of every pair. The first access after it reads pair A's
+       ``MSE`` (0), and ``MSE_CTRL`` (12), ``MSE`` (0) and ``STATUS[3]`` (0)
+       of every pair follow. The first window after the reset is checked
+       against the model at row 10,000
+   * - ``tx_patterns``
+     - ``MSE`` and ``STATUS`` of every pair 400 rows before the end of each
+       case
+   * - ``apb_reset_traffic``
+     - ``MSE`` and ``STATUS`` of every pair after the first APB reset, and
+       of pair C as the third access after the second
+   * - ``registers``
+     - ``MSE`` 0 before any window can end, ``MSE_CTRL`` at 12 after reset,
+       in both pattern passes and after twelve writes (0, 7, 8, 9, 12, 16,
+       17, 31, 0xFFFF_FFE9, 0xFFFF, 0x20 and 0x7FEA, read back as 8, 8, 8,
+       9, 12, 16, 16, 16, 9, 16, 8 and 10), ``STATUS[3]`` in every
+       ``STATUS`` check, and then the two segments below, each from a core
+       reset
+   * - ``apb_reset``
+     - ``MSE_CTRL`` at 9 to 12 in pairs A to D before the sweep. Every
+       fourth access after an APB reset reads one ``MSE_CTRL``, and all four
+       are read at the end
+   * - ``apb_core_reset``
+     - every fourth write is to ``MSE_CTRL`` (0x1000 plus the point, so
+       bits 15:5 are set and bits 4:0 run through 0 to 31). The read in the
+       first cycle after the core reset gives 12 after ``PSLVERR`` and the
+       clamped value when the write was performed after the reset
+
+**Constant errors.** With the samples at 0, adaptation off and every
+coefficient at its reset value but ``NEXT_1_0``, every symbol has
+``e(n)`` = -(``NEXT_1_0`` >>> 4), since the transmit symbols are 0 and the
+decisions settle at once. Window lengths are written before edge 278, so
+the window ends are exact. The first window of each pair holds squares of
+0 from before the ``NEXT_1_0`` write and is only checked for its timing and
+range. After it the values are exact:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Pair
+     - *W* (write), errors
+     - Checks
+   * - A
+     - 11 (0x0B), 1,449
+     - a window of 2,048 squares sums to 4,299,982,848, past 2\ :sup:`32`,
+       and must give 0xFFFF (a 32-bit sum would give 2,449)
+   * - B
+     - 8 (3), 2,047, then 256, 363 and 513
+     - 0xFFFF for each. The squares of 256, 363 and 513 have bit 16, 17 and
+       18 as their only bit from bit 16 up
+   * - C
+     - 9 (0xFFE9), 100, then 725 and 1,025
+     - 10,000, then 0xFFFF with bit 19 and bit 20 alone from bit 16 up
+   * - D
+     - 10 (0x0A), 127, restarted at 9 (0xFFE9) about 400 edges before its
+       first window would end
+     - ``STATUS[3]`` still 0 after edge 1,301, where the first window would
+       have ended, and 1 with ``MSE`` 16,129 from the end of the restarted
+       window
+
+``MSE`` written with 0xFFFF in pair B before its first window ends still
+reads 0.
+
+**Repeating levels.** Every sample repeats every 256 rows with the level
+((17 *t*) mod 201) - 100 for row *t*, adaptation is off, and every ``e(n)``
+is minus the early sample of the symbol before. The squares of one period
+add up to 3,360 times 256 plus 255, so every window of 2\ :sup:`8` or
+2\ :sup:`9` symbols gives ``MSE`` 3,360 wherever it starts, and a window
+whose sum didn't start from 0 gives 3,361. Pairs A and B get *W* = 8 and 9
+before edge 278, pairs C and D the same in traffic at edge 700.
+
+A read at a window's end
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``phase_step`` the window ends are exact and the case gives the value
+before and after each. A read whose access ends before the end edge must
+return the old value, one that starts at or after it the new value, and
+one that spans it either value, whole. The start of the read moves by one
+edge from each window to the next, so the reads cross the end edge at
+every offset. On the RTL 14 of the reads that spanned an end returned the
+old value and 8 the new one, and the run fails unless both occur. Which
+value a spanning read must return depends on its capture edge, which the
+top's ports don't show, so the exact edge is checked at the partition's
+ports (below).
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+``tests/interface/pair_tb.sv`` drives the partition's requests from a table,
+one for each edge, so every capture edge is known. After a partition reset
+the samples carry levels within ±127, adaptation is turned off at edge 7,
+and every coefficient is at its reset value, so ``r(n)`` is the early sample
+of symbol *n* - 1, the decisions stay 0 and ``e(n)`` = -``r(n)``. The bench
+computes ``MSE``, ``STATUS[3]`` and *W* after every edge from the levels
+and compares every read with the value after its capture edge:
+
+* reads at edges 2, 3 and 4 after the reset return 0, 0 and 12;
+* *W* = 8 (written as 0xFFE0) from the first ready symbol, which the
+  partition captures at its edge 266, so windows end at 275 + 256 *j*;
+  ``STATUS[3]`` is read at every edge from 528 to 533 and ``MSE`` at every
+  other edge from 520 to 1,479 and from 1,900 to 1,949, so a read at the
+  end edge and one at the edge before it are both checked;
+* a write of *W* = 9 (0x29) performed at edge 901 restarts the window in
+  mid-window, so no result comes at edge 1,043, and a write of 9 performed
+  at edge 1,413, where that window ends, drops its result, so the next one
+  comes at edge 1,925;
+* the partition's reset alone at edge 2,100, in mid-window, clears
+  ``cfg_rdata`` at once, and after it the reads at edges 2 to 4 return 12,
+  0 and 0 again and the first window of *W* = 8 ends at edge 531.
+
+``run_checks.sh`` takes the RTL from its own root, so in the ECO's copy it
+simulates the copy's RTL. ``--demo-bad`` now also makes every signal quality
+window one symbol longer in its copy of the RTL, and that run must fail
+with wrong reads in ``pair``.
+
+Figures
+~~~~~~~
+
+Runs Q1 and Q2 are ``signoff run signoff/rx_pair_eco.toml`` and
+``signoff run signoff/viterbo_rx_eco.toml``, each with ``--only
+lock,design,bench,coverage,mutants -j 3``, on the final 1.1 bench. Run Q3
+is Q1 with ``--seed 2``, another draw of mutants, which puts seven mutants
+in the new logic. Both levels pass the bench and coverage, and the figures
+count the main bench alone, as a release does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Run
+     - Lines, branches
+     - Mutants ``all``
+     - Mutants ``control``
+     - In the new logic
+   * - Q1, ``rx_pair``
+     - 99.1%, 98.3%
+     - 26 of 30 (bar 26)
+     - 17 of 20 (bar 14)
+     - 4 drawn, 4 caught
+   * - Q2, ``viterbo_rx``
+     - 99.4%, 99.0%
+     - 25 of 30, 26 at a release if the mutant drawn for 21 is caught
+     - 14 of 20 (bar 14)
+     - 2 drawn, 2 caught
+   * - Q3, ``rx_pair``, ``--seed 2``
+     - 99.1%, 98.3%
+     - 28 of 30
+     - 15 of 20
+     - 8 drawn, 6 caught
+
+The mutants drawn in the new logic, with the first run that failed on
+each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 26
+
+   * - Run, number
+     - Change
+     - Caught by
+   * - Q1, 5
+     - bit 4 of *W* stuck at 1 in the window's first count
+     - ``phase_step``
+   * - Q1, 18
+     - the window end condition inverted
+     - ``apb_reset_traffic``
+   * - Q1, 24
+     - bit 8 of the sum stuck at 0 before the shift by *W*
+     - ``phase_step``
+   * - Q1, 100
+     - the window's last count never matched
+     - ``apb_reset_traffic``
+   * - Q2, 2
+     - ``STATUS[3]`` of pair B not reset
+     - ``apb_reset_traffic``
+   * - Q2, 102
+     - pair B's error flag stuck at 1
+     - ``apb_reset_traffic``
+   * - Q3, 6, 14, 22, 27, 109
+     - error flag stuck at 1, a sum bit stuck at 0, a count bit stuck at 1
+       after a write, square flag stuck at 0, ``MSE_CTRL`` write ignored
+     - ``apb_reset_traffic``, and ``phase_step`` for 109
+   * - Q3, 25
+     - the sum starts at 2 after an ``MSE_CTRL`` write
+     - ``registers``
+
+Mutant 25 of Q3 shows only in the first window after a write whose sum
+leaves a remainder of 2\ :sup:`W` - 2 or more, which the traffic of the
+other runs gives too rarely. It survived the first version of the bench,
+and the repeating levels in ``registers`` were added for it.
+
+The survivors of Q1 and Q2 are the mutants of release 1.0 under new
+numbers, since the draw takes each expression's own text and only a few
+draws moved. Each keeps the reason given above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Level, 1.1 number
+     - Release 1.0 number
+     - Kind
+   * - ``rx_pair`` 10
+     - 9
+     - reset synchronizer's second stage not reset (caught by ``gating``)
+   * - ``rx_pair`` 11, 21, 93, 99
+     - 10, 19, 93, 99
+     - a coefficient clock gate held open (``gating``)
+   * - ``rx_pair`` 20
+     - 18
+     - bit 5 of the control registers' read register set without a read
+       (``gating``)
+   * - ``rx_pair`` 97
+     - 97
+     - the echo tables' write enable stuck at 1 (``gating``)
+   * - ``viterbo_rx`` 6
+     - 5
+     - equivalent compare bit in a NEXT limit
+   * - ``viterbo_rx`` 18
+     - 17
+     - config bus active pair, right again at the capture
+   * - ``viterbo_rx`` 8, 90, 98, 100
+     - 7, 90, 98, 100
+     - a coefficient clock gate held open (``gating``)
+   * - ``viterbo_rx`` 9
+     - 8
+     - extra delay-line write in slot 5 (``gating``)
+   * - ``viterbo_rx`` 21
+     - 20
+     - echo table read enable stuck at 1 (``gating``), set aside at a
+       release
+   * - ``viterbo_rx`` 97, 106, 107
+     - 97, 105, 106
+     - far-echo update flag not reset, pair D's extra byte load, FFE read
+       register loaded at every edge
+
+The top therefore stands where release 1.0 stood: 25 of 30 by the main
+bench, and 26 only if the mutant that a release draws in place of 21 is
+caught. In release 1.0 the mutant drawn in its place, a DFE history bit,
+was caught by the main bench, but no release run was made for 1.1, so its
+figure at a release is not known yet. Release 1.0's mutant 13 of the top,
+a bit of pair C's ``cfg_rdata``, is no longer drawn. Its line is one that
+the patch changed.
+
+Two survivors of Q3 in the new logic, ``square_valid`` and
+``error_valid`` not reset (95 and 107), change no port. Both flags follow
+the ready flag of the pipeline, which the reset clears, and the
+partition's reset synchronizer holds the partition in reset for at least
+two edges after ``rst_n`` rises, so both are 0 when it ends. Only with
+``scan_mode`` at 1, where the synchronizer is bypassed, could a reset
+pulse with no clock edge leave one set. The other survivors of Q3 (9, 12
+and 94) are in logic of release 1.0.
+
+Readings of the specification for 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The first ready symbol is 268 in the top's edges. At the partition's own
+  ports the bench takes partition cycle 264 as the rule, which is the
+  partition's edge 266, so its windows end at 275 + 2\ :sup:`W` *j*.
+* Squares are added for every ready symbol whatever the adaptation enables
+  in ``PAIR_CTRL``, since Signal quality names only readiness. The constant
+  error segments rely on this and pass.
+
 Building and running
 --------------------
 
