@@ -980,9 +980,15 @@ APB access near a core reset and of a write cut by an APB reset, the
 partition port's first usable edge after reset, its write against a
 same-edge LMS update and its read of that edge, the echo sweep against the
 write-back, and the delay line's reads against its writes and its symbols
-after a delay change. With ``--demo-bad`` they run on a copy of the RTL in
-which a configuration write loses to the LMS update and the delay line reads
-one symbol late, and both faults must be found. ``make check`` runs both.
+after a delay change. For release 1.1 the partition's bench also checks the
+signal quality register at exact edges: reads at edges 2 to 4 after a
+reset, reads at every edge around each window's end, a restart in
+mid-window and a write at the edge that ends a window, and the partition's
+reset alone in mid-window. With ``--demo-bad`` they run on a copy of the
+RTL in which a configuration write loses to the LMS update, the delay line
+reads one symbol late and (in release 1.1) every signal quality window is
+one symbol long, and each fault must be found. ``make check`` runs both on
+release 1.1's copy.
 
 The rest was read from the RTL and not simulated here: a deskew or timing
 control change in traffic, loop enable cleared, the echo table's bypass and
