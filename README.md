@@ -169,11 +169,24 @@ line `N passed, M failed`.
     make rx_pair-eco           # the partition's three ECO rounds on it
     make viterbo_rx-eco RX_PAIR_ABSTRACT_SOURCE=6_final
                                # top on the final partition views, to GDS,
-                               # and the top's ECO
+                               # and the top's ECO: release 1.0's layouts
+    make rx_pair-signal-quality
+                               # release 1.1's functional ECO on release
+                               # 1.0's final partition
+    make viterbo_rx-signal-quality RX_PAIR_ABSTRACT_SOURCE=6_final
+                               # the ECO'd partition's views, and release
+                               # 1.0's routed top with its GDS merged in
     make handoff               # hand-off views of both levels, each read
                                # back, with a manifest (build/handoff)
-    make signoff               # both levels from scratch, sign-off of each
-                               # and the project's own checks (hours)
+    make signoff               # release 1.1 from scratch, sign-off of each
+                               # level and the project's own checks (hours)
+
+Release 1.0's layouts are what `make` builds from the frozen sources, and
+release 1.1 is made on them. To sign off release 1.0 itself, check out the
+tag `v1.0` and run `make signoff` there, since its sign-off configurations
+(`signoff/rx_pair.toml`, `signoff/viterbo_rx.toml`) stay in the tree but
+`make signoff` now signs off release 1.1's (`signoff/rx_pair_eco.toml`,
+`signoff/viterbo_rx_eco.toml`).
 
 The partition's memories get their early clock branch in the tree stage
 (`flow/rx_pair/memory_clock.tcl`), and the fanout splits and far clock
@@ -192,10 +205,13 @@ off and put back before it writes the database. Each ECO round is a variant of
 its own (`eco`, `eco2`, `eco3` for the partition, `eco` for the top), and
 `signoff/*.toml` point at the last one.
 
-`make signoff` (`tests/signoff.sh`) builds the partition and its ECO rounds,
-runs `signoff run` on it, writes its views from the final database, builds
-the top and its ECO, runs `signoff run` on the top, and then the project's
-own checks below on the final layouts, the pictures and the hand-off. Only
+`make signoff` (`tests/signoff.sh`) builds release 1.0's partition and its
+ECO rounds, then release 1.1's functional ECO on it and signs that off,
+while release 1.0's top is built beside it on 1.0's final views. It then
+writes the ECO'd partition's views to the ECO's own folder, merges the
+ECO'd partition's GDS into release 1.0's routed top, signs off the top and
+runs the project's own checks below on release 1.1's layouts, the pictures
+and the hand-off. Only
 SIGNOFF PASS at both levels signs the design off. A miss would stand in
 `signoff/pending`, and there is none. The partition's run must end before the
 top's, whose lvs and levels checks read it. `RELEASE=1` runs both sign-offs
