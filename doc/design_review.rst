@@ -241,7 +241,10 @@ to 22 are its faults.
        ``eco/signal_quality``, which make applies to a copy
        (``make eco-tree``), and only the ECO stages and the 1.1 sign-off
        read the copy.
-     - not yet run
+     - run C1: a fresh clone with an empty build folder rebuilt release
+       1.0's partition and top with ``make`` in 86 minutes, and their final
+       netlists and DEFs are bit-identical to release run R3's; the ECO
+       stage (runs S1 to S5) starts from that partition's final database
    * - 19
      - The top's rules take the partition's views as inputs of its
        synthesis, so new views rebuild the top from synthesis and the top's
@@ -252,7 +255,9 @@ to 22 are its faults.
        top restreamed with the new partition GDS
        (``make viterbo_rx-signal-quality``), and its sign-off keeps it
        whole under ``[frozen]``.
-     - not yet run
+     - run C1 built release 1.0's top on 1.0's views; the 1.1 top's
+       sign-off, whose ``[frozen]`` table keeps the netlist, placement,
+       clock tree and base layers, is not yet run
    * - 20
      - The bench already has the twelve runs that sign-off allows, and a
        partition's reset alone can't be made from the top, whose partitions
@@ -261,7 +266,10 @@ to 22 are its faults.
      - The register checks go into existing runs, and the partition's reset
        alone is simulated at the partition's ports in the interface
        simulations.
-     - not yet run
+     - runs Q1 and Q2 (``registers``, ``core_reset``, ``apb_reset``,
+       ``workload`` and ``phase_step``, *Viterbo-RX verification*, Release
+       1.1), and ``tests/interface/run_checks.sh`` on release 1.1's copy
+       (CI dry run CI3)
    * - 21
      - Resizing or re-clustering release 1.0 cells breaks the placement
        freeze and moves 1.0's clock arrivals, whose setup and hold margins
@@ -270,7 +278,10 @@ to 22 are its faults.
      - Every 1.0 instance is locked. New cells go into free sites, and the
        new flops get leaf buffers of their own on tree nets with spare
        fanout.
-     - not yet run
+     - sign-off's ``frozen`` check on the ECO'd partition (run S5): pins,
+       pin order, outline, placement and clock tree kept, 0 release 1.0
+       cells moved, resized or removed, with only the unit's flops and its
+       14 leaf buffers as new sinks of the tree
    * - 22
      - Correcting the scan input's minimum-delay budget on the line that
        the ``flow`` and ``func`` modes share changes release 1.0's flow,
@@ -278,4 +289,6 @@ to 22 are its faults.
      - moderate
      - The correction is made for ``func`` in the 1.1 sign-off
        configuration only, and the flow's constraints stay as they are.
-     - not yet run
+     - runs FB2 and PB1 (*Viterbo-RX integration notes*, Partition
+       budgets), and run C1, whose release 1.0 layouts are bit-identical to
+       R3's
