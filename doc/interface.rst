@@ -755,8 +755,8 @@ datapath*, LMS updates), in which the 1-D² target levels are -256, 0 and
 * **Window.** Only ready symbols count (*n* >= 268 after a reset,
   *Viterbo-RX datapath*, Readiness). A window is 2\ :sup:`W` ready symbols
   in a row, with *W* from ``MSE_CTRL``. The square ``e(n)²`` of ready symbol
-  *n* is added to the window's sum *S* at edge *n* + 10, the edge of its
-  LMS updates. A symbol that is not ready adds nothing and does not advance
+  *n* is added to the window's sum *S* at edge *n* + 11, one edge after
+  its LMS updates. A symbol that is not ready adds nothing and does not advance
   the window. Readiness falls only in the partition's reset, which restarts
   the window, so within a run of the core the windows follow one another
   without a gap: the first begins with symbol 268 and each begins with the
@@ -780,7 +780,7 @@ datapath*, LMS updates), in which the 1-D² target levels are -256, 0 and
   result, in mid-window or not: its sum and count are dropped, and a window
   that would have ended at edge *m* gives no result either. The next window
   has the new length and begins with the ready symbol whose square is added
-  at edge *m* + 1 or later, which is the first ready symbol *n* >= *m* - 9.
+  at edge *m* + 1 or later, which is the first ready symbol *n* >= *m* - 10.
   ``MSE`` and ``STATUS[3]`` keep their values. A write of the value already
   in ``MSE_CTRL`` restarts the window in the same way.
 * **A read at a window's end.** ``MSE`` changes at one edge as a whole. A

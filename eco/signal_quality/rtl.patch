@@ -66,18 +66,20 @@
        dec_symbol <= final_decision;
 --- a/rtl/pair/signal_quality.sv
 +++ b/rtl/pair/signal_quality.sv
-@@ -0,0 +1,133 @@
+@@ -0,0 +1,142 @@
 +// Signal quality: the mean squared detector error over a window of ready
 +// symbols (MSE at 0x014), its window (MSE_CTRL at 0x018) and the completed
 +// flag (STATUS bit 3 at 0x010).
 +//
-+// The error e(n) that the adaptation uses is registered at stage 8 together
-+// with the ready flag of its symbol. Its square is registered at stage 9 and
-+// added to the window's sum at stage 10. The window counts 2^W ready symbols
-+// with a 16-bit counter that starts at 2^16 - 2^W and ends at 0xFFFF, so that
-+// every bit of it takes part in every window, whatever W is. The sum has 32
-+// bits and a sticky bit 32: a window's sum of at least 2^32 saturates MSE
-+// for every W, and below that MSE = min(sum >> W, 0xFFFF).
++// The error e(n) that the adaptation uses is registered at stage 8 in the
++// control unit. We register it again at stage 9 beside this unit, so that
++// the long wire from the control unit and the squarer each get a cycle, and
++// register its square at stage 10 and add it to the window's sum at stage
++// 11. The window counts 2^W ready symbols with a 16-bit counter that starts
++// at 2^16 - 2^W and ends at 0xFFFF, so that every bit of it takes part in
++// every window, whatever W is. The sum has 32 bits and a sticky bit 32: a
++// window's sum of at least 2^32 saturates MSE for every W, and below that
++// MSE = min(sum >> W, 0xFFFF).
 +module signal_quality (
 +  input  logic        clk,
 +  input  logic        reset_n,
@@ -101,6 +103,8 @@
 +
 +  logic [4:0]  window_log;
 +  logic        error_valid;
++  logic [11:0] error_held;
++  logic        held_valid;
 +  logic [22:0] square;
 +  logic        square_valid;
 +  logic [15:0] window_count;
@@ -136,23 +140,28 @@
 +    end
 +  end
 +
-+  assign error_wide = 23'(signed'(error));
++  assign error_wide = 23'(signed'(error_held));
 +
 +  // stage 8: the error register's symbol is ready
-+  // stage 9: its square
++  // stage 9: the error held beside the unit
++  // stage 10: its square
 +  always_ff @(posedge clk or negedge reset_n) begin
 +    if (!reset_n) begin
 +      error_valid <= 1'b0;
++      error_held <= 12'd0;
++      held_valid <= 1'b0;
 +      square <= 23'd0;
 +      square_valid <= 1'b0;
 +    end else begin
 +      error_valid <= error_ready;
++      error_held <= error;
++      held_valid <= error_valid;
 +      square <= 23'(error_wide * error_wide);
-+      square_valid <= error_valid;
++      square_valid <= held_valid;
 +    end
 +  end
 +
-+  // stage 10: the window's sum, its count and the result
++  // stage 11: the window's sum, its count and the result
 +  assign total = {1'b0, sum[31:0]} + {10'd0, square} | {sum[32], 32'd0};
 +  assign scaled = total >> window_log;
 +  assign mse_next = (|scaled[32:16]) ? 16'hFFFF : scaled[15:0];
