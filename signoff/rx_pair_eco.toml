@@ -13,8 +13,8 @@ gds = "build/rx_pair/results/ihp-sg13g2/rx_pair/signal_quality/6_final.gds"
 [frozen]
 start = "build/rx_pair/results/ihp-sg13g2/rx_pair/eco3/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_quality/*"]
-reason = "fill cells give way to the new cells, and the signal quality unit's flops are new sinks of the tree"
+except = ["u_quality/*", "quality_clock_leaf_*"]
+reason = "the signal quality unit's flops are new sinks of the register tree, on new leaf buffers of their own"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
