@@ -517,7 +517,7 @@ Signal quality
 
 Release 1.1 adds the ``MSE`` register of *Viterbo-RX interface*, Signal
 quality, to the model as ``SignalQuality`` in ``model/rx_pair.py``. Each
-``RxPair`` holds one. At edge *n* + 10, in the step of the LMS updates,
+``RxPair`` holds one. At edge *n* + 11, in the step after the LMS updates,
 the square of ``e(n)`` of a ready symbol is added to the window's sum.
 When the window holds 2\ :sup:`W` squares, ``MSE`` takes
 ``min(S >> W, 0xFFFF)``, ``STATUS[3]`` is set and the next window starts
@@ -549,8 +549,8 @@ underscore between pairs. The 32 bits of each pair are:
      - ``MSE`` after the row's edge, at the reset *W*
 
 ``gen_cases.py`` prints each change of ``MSE`` with the edge since the
-last reset, and fails unless the windows end exactly at edges 4,373 and
-8,469 after each reset (277 + 4,096 *k*). With ``--verify`` the quality
+last reset, and fails unless the windows end exactly at edges 4,374 and
+8,470 after each reset (278 + 4,096 *k*). With ``--verify`` the quality
 files are compared as well. The squared errors of the trained test channel
 are small, so ``MSE`` stays in the hundreds, about 25 dB:
 
@@ -562,19 +562,19 @@ are small, so ``MSE`` stays in the hundreds, about 25 dB:
      - Window end, edge after the reset
      - ``MSE`` of pairs A, B, C, D
    * - ``workload``
-     - 4,373 and 8,469
+     - 4,374 and 8,470
      - 178, 186, 178, 191, then 318, 341, 229, 326
    * - ``phase_step``
-     - 4,373 and 8,469
+     - 4,374 and 8,470
      - 178, 186, 178, 191, then 340, 361, 245, 342
    * - ``core_reset``
-     - 4,373, and 4,373 after the second reset
+     - 4,374, and 4,374 after the second reset
      - 178, 186, 178, 191, then 184, 180, 185, 201
    * - ``constant``
-     - 4,373
+     - 4,374
      - 55, 25, 45, 57
    * - ``alternating``
-     - 4,373
+     - 4,374
      - 49, 37, 51, 45
 
 Timing loop

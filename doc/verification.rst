@@ -677,9 +677,9 @@ access starts and no later than the edge at which it ends. A read of
 those edges.
 
 With *W* at its reset value and no write, the due value is the model's. A
-write of ``MSE_CTRL`` that completes before edge 278, where the first ready
+write of ``MSE_CTRL`` that completes before edge 279, where the first ready
 symbol's square is added, starts the windows with symbol 268 whatever edge
-performed it, so window *j* ends exactly at edge 277 + 2\ :sup:`W` *j*, and
+performed it, so window *j* ends exactly at edge 278 + 2\ :sup:`W` *j*, and
 the bench computes the values from the errors. A write in traffic is
 performed at an edge that the ports don't show. The bench keeps every edge
 of its access as a candidate, computes the windows that each candidate
@@ -697,10 +697,10 @@ Runs
      - Signal quality checks
    * - ``workload``
      - ``MSE`` and ``STATUS`` of every pair at rows 2,000, 6,000 and 9,000
-       (before the first window ends, after edge 4,373 and after edge 8,469)
+       (before the first window ends, after edge 4,374 and after edge 8,470)
        against the model, and ``MSE_CTRL`` at 12
    * - ``phase_step``
-     - *W* = 8 written to every pair before edge 278. ``MSE`` and ``STATUS``
+     - *W* = 8 written to every pair before edge 279. ``MSE`` and ``STATUS``
        of the four pairs from 60 edges before the first window end, then
        one ``MSE`` read across each window end from window 2 to 36, started
        from 31 edges before the end to 3 after it, and one read in
@@ -739,7 +739,7 @@ Runs
 **Constant errors.** With the samples at 0, adaptation off and every
 coefficient at its reset value but ``NEXT_1_0``, every symbol has
 ``e(n)`` = -(``NEXT_1_0`` >>> 4), since the transmit symbols are 0 and the
-decisions settle at once. Window lengths are written before edge 278, so
+decisions settle at once. Window lengths are written before edge 279, so
 the window ends are exact. The first window of each pair holds squares of
 0 from before the ``NEXT_1_0`` write and is only checked for its timing and
 range. After it the values are exact:
@@ -765,7 +765,7 @@ range. After it the values are exact:
    * - D
      - 10 (0x0A), 127, restarted at 9 (0xFFE9) about 400 edges before its
        first window would end
-     - ``STATUS[3]`` still 0 after edge 1,301, where the first window would
+     - ``STATUS[3]`` still 0 after edge 1,302, where the first window would
        have ended, and 1 with ``MSE`` 16,129 from the end of the restarted
        window
 
@@ -778,7 +778,7 @@ is minus the early sample of the symbol before. The squares of one period
 add up to 3,360 times 256 plus 255, so every window of 2\ :sup:`8` or
 2\ :sup:`9` symbols gives ``MSE`` 3,360 wherever it starts, and a window
 whose sum didn't start from 0 gives 3,361. Pairs A and B get *W* = 8 and 9
-before edge 278, pairs C and D the same in traffic at edge 700.
+before edge 279, pairs C and D the same in traffic at edge 700.
 
 A read at a window's end
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -788,7 +788,7 @@ before and after each. A read whose access ends before the end edge must
 return the old value, one that starts at or after it the new value, and
 one that spans it either value, whole. The start of the read moves by one
 edge from each window to the next, so the reads cross the end edge at
-every offset. On the RTL 14 of the reads that spanned an end returned the
+every offset. In run F2 14 of the reads that spanned an end returned the
 old value and 8 the new one, and the run fails unless both occur. Which
 value a spanning read must return depends on its capture edge, which the
 top's ports don't show, so the exact edge is checked at the partition's
@@ -807,17 +807,17 @@ and compares every read with the value after its capture edge:
 
 * reads at edges 2, 3 and 4 after the reset return 0, 0 and 12;
 * *W* = 8 (written as 0xFFE0) from the first ready symbol, which the
-  partition captures at its edge 266, so windows end at 275 + 256 *j*;
-  ``STATUS[3]`` is read at every edge from 528 to 533 and ``MSE`` at every
+  partition captures at its edge 266, so windows end at 276 + 256 *j*;
+  ``STATUS[3]`` is read at every edge from 529 to 534 and ``MSE`` at every
   other edge from 520 to 1,479 and from 1,900 to 1,949, so a read at the
   end edge and one at the edge before it are both checked;
 * a write of *W* = 9 (0x29) performed at edge 901 restarts the window in
-  mid-window, so no result comes at edge 1,043, and a write of 9 performed
+  mid-window, so no result comes at edge 1,044, and a write of 9 performed
   at edge 1,413, where that window ends, drops its result, so the next one
   comes at edge 1,925;
 * the partition's reset alone at edge 2,100, in mid-window, clears
   ``cfg_rdata`` at once, and after it the reads at edges 2 to 4 return 12,
-  0 and 0 again and the first window of *W* = 8 ends at edge 531.
+  0 and 0 again and the first window of *W* = 8 ends at edge 532.
 
 ``run_checks.sh`` takes the RTL from its own root, so in the ECO's copy it
 simulates the copy's RTL. ``--demo-bad`` now also makes every signal quality
@@ -827,11 +827,12 @@ with wrong reads in ``pair``.
 Figures
 ~~~~~~~
 
-Runs Q1 and Q2 are ``signoff run signoff/rx_pair_eco.toml`` and
+Runs F1 and F2 are ``signoff run signoff/rx_pair_eco.toml`` and
 ``signoff run signoff/viterbo_rx_eco.toml``, each with ``--only
-lock,design,bench,coverage,mutants -j 3``, on the final 1.1 bench. Run Q3
-is Q1 with ``--seed 2``, another draw of mutants, which puts seven mutants
-in the new logic. Both levels pass the bench and coverage, and the figures
+lock,design,bench,coverage,mutants -j 4``, on the 1.1 RTL that registers
+the error again at stage 9 and the bench that follows it. Run F3 is F1
+with ``--seed 2``, another draw of mutants, which puts eight mutants in the
+new logic. Both levels pass the bench and coverage, and the figures
 count the main bench alone, as a release does.
 
 .. list-table::
@@ -843,17 +844,17 @@ count the main bench alone, as a release does.
      - Mutants ``all``
      - Mutants ``control``
      - In the new logic
-   * - Q1, ``rx_pair``
+   * - F1, ``rx_pair``
      - 99.1%, 98.3%
      - 26 of 30 (bar 26)
      - 17 of 20 (bar 14)
      - 4 drawn, 4 caught
-   * - Q2, ``viterbo_rx``
+   * - F2, ``viterbo_rx``
      - 99.4%, 99.0%
      - 25 of 30, 26 at a release if the mutant drawn for 21 is caught
      - 14 of 20 (bar 14)
      - 2 drawn, 2 caught
-   * - Q3, ``rx_pair``, ``--seed 2``
+   * - F3, ``rx_pair``, ``--seed 2``
      - 99.1%, 98.3%
      - 28 of 30
      - 15 of 20
@@ -869,38 +870,38 @@ each:
    * - Run, number
      - Change
      - Caught by
-   * - Q1, 5
+   * - F1, 5
      - bit 4 of *W* stuck at 1 in the window's first count
      - ``phase_step``
-   * - Q1, 18
+   * - F1, 18
      - the window end condition inverted
-     - ``apb_reset_traffic``
-   * - Q1, 24
+     - ``phase_step``
+   * - F1, 24
      - bit 8 of the sum stuck at 0 before the shift by *W*
      - ``phase_step``
-   * - Q1, 100
+   * - F1, 100
      - the window's last count never matched
-     - ``apb_reset_traffic``
-   * - Q2, 2
+     - ``phase_step``
+   * - F2, 2
      - ``STATUS[3]`` of pair B not reset
      - ``apb_reset_traffic``
-   * - Q2, 102
+   * - F2, 102
      - pair B's error flag stuck at 1
      - ``apb_reset_traffic``
-   * - Q3, 6, 14, 22, 27, 109
+   * - F3, 6, 14, 22, 27, 109
      - error flag stuck at 1, a sum bit stuck at 0, a count bit stuck at 1
        after a write, square flag stuck at 0, ``MSE_CTRL`` write ignored
-     - ``apb_reset_traffic``, and ``phase_step`` for 109
-   * - Q3, 25
+     - ``phase_step``
+   * - F3, 25
      - the sum starts at 2 after an ``MSE_CTRL`` write
      - ``registers``
 
-Mutant 25 of Q3 shows only in the first window after a write whose sum
+Mutant 25 of F3 shows only in the first window after a write whose sum
 leaves a remainder of 2\ :sup:`W` - 2 or more, which the traffic of the
 other runs gives too rarely. It survived the first version of the bench,
 and the repeating levels in ``registers`` were added for it.
 
-The survivors of Q1 and Q2 are the mutants of release 1.0 under new
+The survivors of F1 and F2 are the mutants of release 1.0 under new
 numbers, since the draw takes each expression's own text and only a few
 draws moved. Each keeps the reason given above:
 
@@ -953,21 +954,23 @@ figure at a release is not known yet. Release 1.0's mutant 13 of the top,
 a bit of pair C's ``cfg_rdata``, is no longer drawn. Its line is one that
 the patch changed.
 
-Two survivors of Q3 in the new logic, ``square_valid`` and
+Two survivors of F3 in the new logic, ``square_valid`` and
 ``error_valid`` not reset (95 and 107), change no port. Both flags follow
 the ready flag of the pipeline, which the reset clears, and the
 partition's reset synchronizer holds the partition in reset for at least
 two edges after ``rst_n`` rises, so both are 0 when it ends. Only with
 ``scan_mode`` at 1, where the synchronizer is bypassed, could a reset
-pulse with no clock edge leave one set. The other survivors of Q3 (9, 12
-and 94) are in logic of release 1.0.
+pulse with no clock edge leave one set. ``held_valid``, the flag of the
+error register at stage 9, sits between the two and would change no port
+for the same reason. None of F1 to F3 drew its lost reset. The other
+survivors of F3 (9, 12 and 94) are in logic of release 1.0.
 
 Readings of the specification for 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The first ready symbol is 268 in the top's edges. At the partition's own
   ports the bench takes partition cycle 264 as the rule, which is the
-  partition's edge 266, so its windows end at 275 + 2\ :sup:`W` *j*.
+  partition's edge 266, so its windows end at 276 + 2\ :sup:`W` *j*.
 * Squares are added for every ready symbol whatever the adaptation enables
   in ``PAIR_CTRL``, since Signal quality names only readiness. The constant
   error segments rely on this and pass.
