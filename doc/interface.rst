@@ -761,8 +761,9 @@ datapath*, LMS updates), in which the 1-D² target levels are -256, 0 and
   the window, so within a run of the core the windows follow one another
   without a gap: the first begins with symbol 268 and each begins with the
   symbol after the last one of the window before.
-* **Result.** At the edge that adds a window's last square, ``MSE`` takes
-  ``min(floor(S / 2^W), 0xFFFF)`` and ``STATUS[3]`` is set. ``MSE``
+* **Result.** One edge after the edge that adds a window's last square,
+  ``MSE`` takes ``min(floor(S / 2^W), 0xFFFF)`` and ``STATUS[3]`` is set.
+  For a last symbol *n* that is edge *n* + 12. ``MSE``
   saturates at 0xFFFF and never wraps. It holds its value until the next
   window ends, and reads 0 from the partition's reset until the first
   window ends.
@@ -778,16 +779,19 @@ datapath*, LMS updates), in which the 1-D² target levels are -256, 0 and
 * **A write of MSE_CTRL** performed at edge *m* (request captured at edge
   *m* - 1, see Config bus timing) ends the running window without a
   result, in mid-window or not: its sum and count are dropped, and a window
-  that would have ended at edge *m* gives no result either. The next window
+  whose last square would have been added at edge *m* gives no result
+  either. A window whose last square was added at edge *m* - 1 still gives
+  its result at edge *m*. The next window
   has the new length and begins with the ready symbol whose square is added
   at edge *m* + 1 or later, which is the first ready symbol *n* >= *m* - 10.
   ``MSE`` and ``STATUS[3]`` keep their values. A write of the value already
   in ``MSE_CTRL`` restarts the window in the same way.
 * **A read at a window's end.** ``MSE`` changes at one edge as a whole. A
   read samples it at edge *k* + 1 (request captured at edge *k*), so a read
-  captured at the edge before the one that ends a window returns the old
-  value, and one captured at that edge or later returns the new one, never
-  a mix of the two. The same holds for ``STATUS[3]``.
+  captured at the edge before the one at which ``MSE`` takes a window's
+  result returns the old value, and one captured at that edge or later
+  returns the new one, never a mix of the two. The same holds for
+  ``STATUS[3]``.
 * **Reset.** The partition's reset, and with it a core reset of the top,
   sets ``MSE`` to 0, clears ``STATUS[3]``, sets *W* to 12 and drops the
   running window; the first window after it begins with symbol 268.

@@ -66,7 +66,7 @@
        dec_symbol <= final_decision;
 --- a/rtl/pair/signal_quality.sv
 +++ b/rtl/pair/signal_quality.sv
-@@ -0,0 +1,142 @@
+@@ -0,0 +1,160 @@
 +// Signal quality: the mean squared detector error over a window of ready
 +// symbols (MSE at 0x014), its window (MSE_CTRL at 0x018) and the completed
 +// flag (STATUS bit 3 at 0x010).
@@ -75,7 +75,9 @@
 +// control unit. We register it again at stage 9 beside this unit, so that
 +// the long wire from the control unit and the squarer each get a cycle, and
 +// register its square at stage 10 and add it to the window's sum at stage
-+// 11. The window counts 2^W ready symbols with a 16-bit counter that starts
++// 11. A window's result is taken from the registered sum one edge after its
++// last square was added, so that the adder and the scaling each get a cycle
++// too. The window counts 2^W ready symbols with a 16-bit counter that starts
 +// at 2^16 - 2^W and ends at 0xFFFF, so that every bit of it takes part in
 +// every window, whatever W is. The sum has 32 bits and a sticky bit 32: a
 +// window's sum of at least 2^32 saturates MSE for every W, and below that
@@ -111,10 +113,12 @@
 +  logic [32:0] sum;
 +  logic [15:0] mse;
 +  logic        mse_valid;
++  logic        result_due;
 +
 +  logic signed [22:0] error_wide;
 +  logic        ctrl_write;
 +  logic [4:0]  window_written;
++  logic [32:0] sum_base;
 +  logic [32:0] total;
 +  logic [32:0] scaled;
 +  logic [15:0] mse_next;
@@ -161,32 +165,46 @@
 +    end
 +  end
 +
-+  // stage 11: the window's sum, its count and the result
-+  assign total = {1'b0, sum[31:0]} + {10'd0, square} | {sum[32], 32'd0};
-+  assign scaled = total >> window_log;
-+  assign mse_next = (|scaled[32:16]) ? 16'hFFFF : scaled[15:0];
++  // stage 11: the window's sum and its count
++  // stage 12: the result, from the sum held after the window's last square
++  assign sum_base = result_due ? 33'd0 : sum;
++  assign total = {1'b0, sum_base[31:0]} + {10'd0, square} | {sum_base[32], 32'd0};
 +  assign window_last = square_valid && (window_count == 16'hFFFF);
++  assign scaled = sum >> window_log;
++  assign mse_next = (|scaled[32:16]) ? 16'hFFFF : scaled[15:0];
 +
 +  always_ff @(posedge clk or negedge reset_n) begin
 +    if (!reset_n) begin
 +      window_log <= WINDOW_RESET;
 +      window_count <= window_start(WINDOW_RESET);
 +      sum <= 33'd0;
++      result_due <= 1'b0;
++    end else begin
++      result_due <= window_last && !ctrl_write;
++      if (ctrl_write) begin
++        // a new window length restarts the window
++        window_log <= window_written;
++        window_count <= window_start(window_written);
++        sum <= 33'd0;
++      end else if (window_last) begin
++        window_count <= window_start(window_log);
++        sum <= total;
++      end else if (square_valid) begin
++        window_count <= window_count + 16'd1;
++        sum <= total;
++      end else if (result_due) begin
++        sum <= 33'd0;
++      end
++    end
++  end
++
++  always_ff @(posedge clk or negedge reset_n) begin
++    if (!reset_n) begin
 +      mse <= 16'd0;
 +      mse_valid <= 1'b0;
-+    end else if (ctrl_write) begin
-+      // a new window length restarts the window; MSE keeps its value
-+      window_log <= window_written;
-+      window_count <= window_start(window_written);
-+      sum <= 33'd0;
-+    end else if (window_last) begin
-+      window_count <= window_start(window_log);
-+      sum <= 33'd0;
++    end else if (result_due) begin
 +      mse <= mse_next;
 +      mse_valid <= 1'b1;
-+    end else if (square_valid) begin
-+      window_count <= window_count + 16'd1;
-+      sum <= total;
 +    end
 +  end
 +
