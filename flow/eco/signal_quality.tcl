@@ -275,9 +275,11 @@ global_connect
 # The unit goes into one patch of rows, so that its multiplier's wires stay
 # short. Left to the global placer it filled the whitespace of the channels
 # between the memories, along some 1,000 um. The patch is the one nearest
-# the sources of the unit's inputs (weighted by their loads) that release
-# 1.0 leaves at least 85% free and that the unit brings to 50 to 62% of
-# its rows.
+# the sources of the unit's inputs (weighted by their loads) and the read
+# data gates that release 1.0 leaves at least 80% free and that the unit
+# brings to 50 to 72% of its rows. The read data gates count since the
+# configuration reads go from the bottom edge through the unit and back
+# within one cycle.
 set bin 10000
 set core [$block getCoreArea]
 set columns [expr {([$core xMax] - [$core xMin] + $bin - 1) / $bin}]
@@ -352,6 +354,12 @@ foreach name [array names input_net] {
     set target_y [expr {$target_y + $loads * $y}]
     incr weight $loads
 }
+foreach gate $read_gates {
+    lassign [centre $gate] x y
+    set target_x [expr {$target_x + $x}]
+    set target_y [expr {$target_y + $y}]
+    incr weight
+}
 set target_x [expr {$target_x / $weight}]
 set target_y [expr {$target_y / $weight}]
 set fence ""
@@ -374,7 +382,7 @@ for {set width 12} {$width <= 40} {incr width 2} {
                 }
                 set used [expr {$used_sum($k,$l) - $used_sum($i,$l) - $used_sum($k,$j) + $used_sum($i,$j)}]
                 set density [expr {($used + $need) / $rows}]
-                if {$used <= 0.15 * $rows && $density >= 0.5 && $density <= 0.62} {
+                if {$used <= 0.2 * $rows && $density >= 0.5 && $density <= 0.72} {
                     set fence [list $length $i $j $width $height $density $used]
                 }
             }
@@ -400,11 +408,6 @@ odb::dbBox_create $fence_region {*}$fence_box
 set fence_group [odb::dbGroup_create $fence_region quality_group]
 foreach inst $unit_cells {
     $fence_group addInst $inst
-}
-proc in_fence {inst} {
-    lassign [centre $inst] x y
-    lassign $::fence_box x_min y_min x_max y_max
-    return [expr {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max}]
 }
 
 # Placement of the unit
@@ -436,26 +439,24 @@ lock_release
 foreach gate $read_gates {
     $gate setPlacementStatus LOCKED
 }
-global_placement -density 0.65
+global_placement -density 0.75
 foreach gate $read_gates {
     $gate setPlacementStatus PLACED
 }
 unlock_release
 
 # Legalization
-# Only new cells move. Buffers and leaves that lie in the fence join the
-# unit's group first, else the legalizer would push them out of it.
+# Only new cells move. The fence goes once the unit is legal in it: the
+# legalizer would push every later buffer and leaf that joins no group out
+# of the fence, away from the cells it serves.
 proc legalize {} {
-    foreach inst [$::block getInsts] {
-        if {![info exists ::release([$inst getName])] && [$inst getGroup] eq "NULL" && [in_fence $inst]} {
-            $::fence_group addInst $inst
-        }
-    }
     lock_release
     detailed_placement -max_displacement {400 200}
     unlock_release
 }
 legalize
+odb::dbGroup_destroy $fence_group
+odb::dbRegion_destroy $fence_region
 foreach name [array names input_net] {
     foreach iterm $input_loads($name) {
         $iterm disconnect
@@ -831,6 +832,14 @@ foreach group $groups k [lindex $best_order 1] {
             [$flop findITerm Q] connect $link
         }
     }
+    # The link into release 1.0's flop gets a buffer beside that flop. Left
+    # on a unit net, it made repair_design stop (RSZ-3006) when buffering
+    # before the dont_touch flop.
+    set buffer [new_inst sg13g2_buf_1 quality_scan_link_$k]
+    [$buffer findITerm A] connect $link
+    set link [new_net quality_scan_link_${k}_net]
+    [$buffer findITerm X] connect $link
+    place_at $buffer [centre $after]
     $scan_input connect $link
     lappend fed_flops [$after getName]
     utl::info FLW 1007 "chain $k: [llength $order] new flops before [$after getName]"
@@ -899,10 +908,6 @@ global_connect
 legalize
 estimate_parasitics -placement
 report_state "repaired, new paths only, placement estimate"
-
-# The fence has done its work, and it is not part of the layout.
-odb::dbGroup_destroy $fence_group
-odb::dbRegion_destroy $fence_region
 
 # Clock arrival of the new flops against release 1.0's
 set release_arrivals [clock_arrivals $release_flops]
@@ -987,6 +992,8 @@ foreach inst [$block getInsts] {
         set kind "read data gates"
     } elseif {[string match quality_clock_leaf_* $name]} {
         set kind "clock leaf buffers"
+    } elseif {[string match quality_scan_link_* $name]} {
+        set kind "scan link buffers"
     } elseif {[string match quality_*_tap_* $name]} {
         set kind "input taps"
     } elseif {[string match sg13g2_antenna* [$master getName]]} {
