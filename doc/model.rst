@@ -519,13 +519,16 @@ Release 1.1 adds the ``MSE`` register of *Viterbo-RX interface*, Signal
 quality, to the model as ``SignalQuality`` in ``model/rx_pair.py``. Each
 ``RxPair`` holds one. At edge *n* + 11, in the step after the LMS updates,
 the square of ``e(n)`` of a ready symbol is added to the window's sum.
-When the window holds 2\ :sup:`W` squares, ``MSE`` takes
-``min(S >> W, 0xFFFF)``, ``STATUS[3]`` is set and the next window starts
-empty. A core reset creates the unit afresh, so *W* returns to 12 and
-``MSE`` to 0. ``RxPair.write_mse_ctrl`` performs a write of ``MSE_CTRL`` at
-the next edge. It clamps bits 4:0 to 8 to 16, drops the running window and
-takes the place of that edge's square, so a window that would have ended
-there gives no result. No case writes ``MSE_CTRL``, because the testbench
+When the window holds 2\ :sup:`W` squares, its result
+``min(S >> W, 0xFFFF)`` is held and the next window starts empty. At the
+next edge ``MSE`` takes the result and ``STATUS[3]`` is set, so a last
+symbol *n* gives its result at edge *n* + 12. A core reset creates the unit
+afresh, so *W* returns to 12, ``MSE`` to 0 and a held result is lost.
+``RxPair.write_mse_ctrl`` performs a write of ``MSE_CTRL`` at the next
+edge. It clamps bits 4:0 to 8 to 16, drops the running window and takes
+the place of that edge's square, so a window whose last square would have
+been added there gives no result. A result held from the edge before still
+reaches ``MSE`` at the write's edge. No case writes ``MSE_CTRL``, because the testbench
 can't place an APB write at a known edge, so the cases carry what the
 bench needs to follow such a write itself.
 
@@ -549,8 +552,9 @@ underscore between pairs. The 32 bits of each pair are:
      - ``MSE`` after the row's edge, at the reset *W*
 
 ``gen_cases.py`` prints each change of ``MSE`` with the edge since the
-last reset, and fails unless the windows end exactly at edges 4,374 and
-8,470 after each reset (278 + 4,096 *k*). With ``--verify`` the quality
+last reset, and fails unless ``MSE`` takes the results exactly at edges
+4,375 and 8,471 after each reset. The last square of window *k* is added at
+edge 278 + 4,096 *k*, and its result comes at the edge after. With ``--verify`` the quality
 files are compared as well. The squared errors of the trained test channel
 are small, so ``MSE`` stays in the hundreds, about 25 dB:
 
@@ -559,22 +563,22 @@ are small, so ``MSE`` stays in the hundreds, about 25 dB:
    :widths: 20 30 50
 
    * - Case
-     - Window end, edge after the reset
+     - Result, edge after the reset
      - ``MSE`` of pairs A, B, C, D
    * - ``workload``
-     - 4,374 and 8,470
+     - 4,375 and 8,471
      - 178, 186, 178, 191, then 318, 341, 229, 326
    * - ``phase_step``
-     - 4,374 and 8,470
+     - 4,375 and 8,471
      - 178, 186, 178, 191, then 340, 361, 245, 342
    * - ``core_reset``
-     - 4,374, and 4,374 after the second reset
+     - 4,375, and 4,375 after the second reset
      - 178, 186, 178, 191, then 184, 180, 185, 201
    * - ``constant``
-     - 4,374
+     - 4,375
      - 55, 25, 45, 57
    * - ``alternating``
-     - 4,374
+     - 4,375
      - 49, 37, 51, 45
 
 Timing loop

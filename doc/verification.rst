@@ -679,12 +679,15 @@ those edges.
 With *W* at its reset value and no write, the due value is the model's. A
 write of ``MSE_CTRL`` that completes before edge 279, where the first ready
 symbol's square is added, starts the windows with symbol 268 whatever edge
-performed it, so window *j* ends exactly at edge 278 + 2\ :sup:`W` *j*, and
+performed it. Window *j* then adds its last square exactly at edge
+278 + 2\ :sup:`W` *j*, ``MSE`` takes its result at the edge after, and
 the bench computes the values from the errors. A write in traffic is
 performed at an edge that the ports don't show. The bench keeps every edge
 of its access as a candidate, computes the windows that each candidate
 gives, and drops a candidate as soon as a read doesn't fit it. A read that
-fits no candidate fails.
+fits no candidate fails. For a candidate edge *m*, a window whose last
+square came at edge *m* - 1 still gives its result, and the next window
+starts with the square of edge *m* + 1.
 
 Runs
 ~~~~
@@ -697,13 +700,13 @@ Runs
      - Signal quality checks
    * - ``workload``
      - ``MSE`` and ``STATUS`` of every pair at rows 2,000, 6,000 and 9,000
-       (before the first window ends, after edge 4,374 and after edge 8,470)
+       (before the first result, after edge 4,375 and after edge 8,471)
        against the model, and ``MSE_CTRL`` at 12
    * - ``phase_step``
      - *W* = 8 written to every pair before edge 279. ``MSE`` and ``STATUS``
-       of the four pairs from 60 edges before the first window end, then
-       one ``MSE`` read across each window end from window 2 to 36, started
-       from 31 edges before the end to 3 after it, and one read in
+       of the four pairs from 60 edges before the first result, then one
+       ``MSE`` read across each result edge from window 2 to 36, started
+       from 31 edges before that edge to 3 after it, and one read in
        mid-window (see below)
    * - ``core_reset``
      - *W* changed in mid-window in traffic: pair A to 9, pair B to 10 (with
@@ -740,7 +743,7 @@ Runs
 coefficient at its reset value but ``NEXT_1_0``, every symbol has
 ``e(n)`` = -(``NEXT_1_0`` >>> 4), since the transmit symbols are 0 and the
 decisions settle at once. Window lengths are written before edge 279, so
-the window ends are exact. The first window of each pair holds squares of
+the result edges are exact. The first window of each pair holds squares of
 0 from before the ``NEXT_1_0`` write and is only checked for its timing and
 range. After it the values are exact:
 
@@ -765,11 +768,11 @@ range. After it the values are exact:
    * - D
      - 10 (0x0A), 127, restarted at 9 (0xFFE9) about 400 edges before its
        first window would end
-     - ``STATUS[3]`` still 0 after edge 1,302, where the first window would
-       have ended, and 1 with ``MSE`` 16,129 from the end of the restarted
-       window
+     - ``STATUS[3]`` still 0 after edge 1,303, where the first window's
+       result would have come, and 1 with ``MSE`` 16,129 from the result of
+       the restarted window
 
-``MSE`` written with 0xFFFF in pair B before its first window ends still
+``MSE`` written with 0xFFFF in pair B before its first result still
 reads 0.
 
 **Repeating levels.** Every sample repeats every 256 rows with the level
@@ -783,13 +786,14 @@ before edge 279, pairs C and D the same in traffic at edge 700.
 A read at a window's end
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-In ``phase_step`` the window ends are exact and the case gives the value
-before and after each. A read whose access ends before the end edge must
-return the old value, one that starts at or after it the new value, and
-one that spans it either value, whole. The start of the read moves by one
-edge from each window to the next, so the reads cross the end edge at
-every offset. In run F2 14 of the reads that spanned an end returned the
-old value and 8 the new one, and the run fails unless both occur. Which
+In ``phase_step`` the result edges are exact and the case gives the value
+before and after each. A read whose access ends before the result edge
+must return the old value, one that starts at or after it the new value,
+and one that spans it either value, whole. The start of the read moves by
+one edge from each window to the next, so the reads cross the result edge
+at every offset. In run G2 16 of the reads that spanned a result edge
+returned the old value and 6 the new one, and the run fails unless both
+occur. Which
 value a spanning read must return depends on its capture edge, which the
 top's ports don't show, so the exact edge is checked at the partition's
 ports (below).
@@ -807,33 +811,46 @@ and compares every read with the value after its capture edge:
 
 * reads at edges 2, 3 and 4 after the reset return 0, 0 and 12;
 * *W* = 8 (written as 0xFFE0) from the first ready symbol, which the
-  partition captures at its edge 266, so windows end at 276 + 256 *j*;
-  ``STATUS[3]`` is read at every edge from 529 to 534 and ``MSE`` at every
+  partition captures at its edge 266, so window *j* adds its last square at
+  edge 276 + 256 *j* and ``MSE`` takes its result at edge 277 + 256 *j*;
+  ``STATUS[3]`` is read at every edge from 530 to 535 and ``MSE`` at every
   other edge from 520 to 1,479 and from 1,900 to 1,949, so a read at the
-  end edge and one at the edge before it are both checked;
+  result edge and one at the edge before it are both checked;
 * a write of *W* = 9 (0x29) performed at edge 901 restarts the window in
-  mid-window, so no result comes at edge 1,044, and a write of 9 performed
-  at edge 1,413, where that window ends, drops its result, so the next one
-  comes at edge 1,925;
+  mid-window, so no result comes at edge 1,045, and a write of 9 performed
+  at edge 1,413, where that window would add its last square, drops its
+  result, so none comes at edge 1,414 and the next one comes at edge 1,926;
 * the partition's reset alone at edge 2,100, in mid-window, clears
   ``cfg_rdata`` at once, and after it the reads at edges 2 to 4 return 12,
-  0 and 0 again and the first window of *W* = 8 ends at edge 532.
+  0 and 0 again;
+* the first window of *W* = 8 after that reset adds its last square at
+  edge 532, and a write of the same *W* performed at edge 533, where its
+  result is due, must leave the result in ``MSE`` and ``STATUS[3]`` at
+  that edge. The next window starts with the square of edge 534, so its
+  result comes at edge 790 and none at 789. ``STATUS[3]`` is read at every
+  edge from 530 to 535 but 532, which carries the write, ``MSE`` at every
+  other edge from 520 to 539 and from 780 to 799.
 
 ``run_checks.sh`` takes the RTL from its own root, so in the ECO's copy it
-simulates the copy's RTL. ``--demo-bad`` now also makes every signal quality
+simulates the copy's RTL. ``--demo-bad`` also makes every signal quality
 window one symbol longer in its copy of the RTL, and that run must fail
-with wrong reads in ``pair``.
+with wrong reads in ``pair``. In a second copy of the RTL it blocks the
+result of a window when a write of ``MSE_CTRL`` comes at the result edge,
+and ``pair`` on that copy (run ``pair_result``) must fail on the lost
+result. The second copy keeps the window length, because a window one
+symbol longer would meet the write with its last square and give no
+result anyway.
 
 Figures
 ~~~~~~~
 
-Runs F1 and F2 are ``signoff run signoff/rx_pair_eco.toml`` and
+Runs G1 and G2 are ``signoff run signoff/rx_pair_eco.toml`` and
 ``signoff run signoff/viterbo_rx_eco.toml``, each with ``--only
-lock,design,bench,coverage,mutants -j 4``, on the 1.1 RTL that registers
-the error again at stage 9 and the bench that follows it. Run F3 is F1
-with ``--seed 2``, another draw of mutants, which puts eight mutants in the
-new logic. Both levels pass the bench and coverage, and the figures
-count the main bench alone, as a release does.
+lock,design,bench,coverage,mutants -j 3``, on the 1.1 RTL that takes a
+window's result one edge after its last square and the bench that follows
+it. Run G3 is G1 with ``--seed 2``, another draw of mutants, which puts
+seven mutants in the new logic. Both levels pass the bench and coverage,
+and the figures count the main bench alone, as a release does.
 
 .. list-table::
    :header-rows: 1
@@ -844,21 +861,28 @@ count the main bench alone, as a release does.
      - Mutants ``all``
      - Mutants ``control``
      - In the new logic
-   * - F1, ``rx_pair``
-     - 99.1%, 98.3%
+   * - G1, ``rx_pair``
+     - 98.8%, 98.0%
      - 26 of 30 (bar 26)
      - 17 of 20 (bar 14)
-     - 4 drawn, 4 caught
-   * - F2, ``viterbo_rx``
-     - 99.4%, 99.0%
+     - 3 drawn, 3 caught
+   * - G2, ``viterbo_rx``
+     - 99.3%, 98.7%
      - 25 of 30, 26 at a release if the mutant drawn for 21 is caught
      - 14 of 20 (bar 14)
      - 2 drawn, 2 caught
-   * - F3, ``rx_pair``, ``--seed 2``
-     - 99.1%, 98.3%
+   * - G3, ``rx_pair``, ``--seed 2``
+     - 98.8%, 98.0%
      - 28 of 30
      - 15 of 20
-     - 8 drawn, 6 caught
+     - 7 drawn, 5 caught
+
+Coverage is 0.3 points lower than with the RTL before, because of one
+branch of the new logic and its line, which no run reaches. ``sum`` is
+cleared when a result is due and no square comes at that edge. Ready
+symbols follow one another without a gap until a reset, and the reset
+clears ``result_due``, so the square of the next symbol always comes at
+that edge and the other arms of the same ``if`` are taken instead.
 
 The mutants drawn in the new logic, with the first run that failed on
 each:
@@ -870,38 +894,34 @@ each:
    * - Run, number
      - Change
      - Caught by
-   * - F1, 5
+   * - G1, 5
      - bit 4 of *W* stuck at 1 in the window's first count
      - ``phase_step``
-   * - F1, 18
+   * - G1, 18
      - the window end condition inverted
-     - ``phase_step``
-   * - F1, 24
-     - bit 8 of the sum stuck at 0 before the shift by *W*
-     - ``phase_step``
-   * - F1, 100
+     - ``apb_reset_traffic``
+   * - G1, 100
      - the window's last count never matched
-     - ``phase_step``
-   * - F2, 2
+     - ``apb_reset_traffic``
+   * - G2, 2
      - ``STATUS[3]`` of pair B not reset
-     - ``apb_reset_traffic``
-   * - F2, 102
+     - ``core_reset``
+   * - G2, 102
      - pair B's error flag stuck at 1
-     - ``apb_reset_traffic``
-   * - F3, 6, 14, 22, 27, 109
-     - error flag stuck at 1, a sum bit stuck at 0, a count bit stuck at 1
-       after a write, square flag stuck at 0, ``MSE_CTRL`` write ignored
      - ``phase_step``
-   * - F3, 25
-     - the sum starts at 2 after an ``MSE_CTRL`` write
-     - ``registers``
+   * - G3, 6, 14, 25, 29
+     - error flag stuck at 1, ``result_due`` inverted, square flag stuck
+       at 0, a sum bit stuck at 0
+     - ``apb_reset_traffic``
+   * - G3, 100
+     - the ``MSE_CTRL`` write condition inverted
+     - ``apb_core_reset``
 
-Mutant 25 of F3 shows only in the first window after a write whose sum
-leaves a remainder of 2\ :sup:`W` - 2 or more, which the traffic of the
-other runs gives too rarely. It survived the first version of the bench,
-and the repeating levels in ``registers`` were added for it.
+None of the three runs drew a change to the update of ``MSE`` itself, and
+``result_due`` was drawn once (G3, 14). The exact edge of the result, and
+a write at that edge, are checked at the partition's ports (below).
 
-The survivors of F1 and F2 are the mutants of release 1.0 under new
+The survivors of G1 and G2 are the mutants of release 1.0 under new
 numbers, since the draw takes each expression's own text and only a few
 draws moved. Each keeps the reason given above:
 
@@ -954,23 +974,32 @@ figure at a release is not known yet. Release 1.0's mutant 13 of the top,
 a bit of pair C's ``cfg_rdata``, is no longer drawn. Its line is one that
 the patch changed.
 
-Two survivors of F3 in the new logic, ``square_valid`` and
-``error_valid`` not reset (95 and 107), change no port. Both flags follow
+Two survivors of G3 in the new logic, ``square_valid`` and
+``error_valid`` not reset (95 and 108), change no port. Both flags follow
 the ready flag of the pipeline, which the reset clears, and the
 partition's reset synchronizer holds the partition in reset for at least
 two edges after ``rst_n`` rises, so both are 0 when it ends. Only with
 ``scan_mode`` at 1, where the synchronizer is bypassed, could a reset
 pulse with no clock edge leave one set. ``held_valid``, the flag of the
 error register at stage 9, sits between the two and would change no port
-for the same reason. None of F1 to F3 drew its lost reset. The other
-survivors of F3 (9, 12 and 94) are in logic of release 1.0.
+for the same reason. None of G1 to G3 drew its lost reset. The other
+survivors of G3 (9, 12 and 94) are in logic of release 1.0.
+
+The main bench doesn't see the edge of a result by itself. Run G4 built it
+as in G1 on the earlier 1.1 RTL, which took a window's result at the edge
+of its last square, and ran ``phase_step``, ``registers`` and
+``workload``. All three passed, because a read at the top may have been
+captured at any edge of its access. ``pair_tb.sv`` on the same RTL (run
+G5) failed on 4 reads, each captured at the edge before a result edge,
+where that RTL already showed the new value.
 
 Readings of the specification for 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The first ready symbol is 268 in the top's edges. At the partition's own
   ports the bench takes partition cycle 264 as the rule, which is the
-  partition's edge 266, so its windows end at 276 + 2\ :sup:`W` *j*.
+  partition's edge 266, so its windows add their last squares at
+  276 + 2\ :sup:`W` *j* and give their results one edge later.
 * Squares are added for every ready symbol whatever the adaptation enables
   in ``PAIR_CTRL``, since Signal quality names only readiness. The constant
   error segments rely on this and pass.
