@@ -66,7 +66,7 @@
        dec_symbol <= final_decision;
 --- a/rtl/pair/signal_quality.sv
 +++ b/rtl/pair/signal_quality.sv
-@@ -0,0 +1,160 @@
+@@ -0,0 +1,171 @@
 +// Signal quality: the mean squared detector error over a window of ready
 +// symbols (MSE at 0x014), its window (MSE_CTRL at 0x018) and the completed
 +// flag (STATUS bit 3 at 0x010).
@@ -104,6 +104,7 @@
 +  localparam logic [4:0] WINDOW_RESET = 5'd12;
 +
 +  logic [4:0]  window_log;
++  logic [8:0]  window_select;
 +  logic        error_valid;
 +  logic [11:0] error_held;
 +  logic        held_valid;
@@ -120,7 +121,6 @@
 +  logic [4:0]  window_written;
 +  logic [32:0] sum_base;
 +  logic [32:0] total;
-+  logic [32:0] scaled;
 +  logic [15:0] mse_next;
 +  logic        window_last;
 +  logic [15:0] read_value;
@@ -170,12 +170,22 @@
 +  assign sum_base = result_due ? 33'd0 : sum;
 +  assign total = {1'b0, sum_base[31:0]} + {10'd0, square} | {sum_base[32], 32'd0};
 +  assign window_last = square_valid && (window_count == 16'hFFFF);
-+  assign scaled = sum >> window_log;
-+  assign mse_next = (|scaled[32:16]) ? 16'hFFFF : scaled[15:0];
++
++  // The result's scaling takes W one-hot (window_select[k] for W = 8 + k),
++  // which is held beside W and written with it, so that the shift is one
++  // level of AND-OR rather than a five-level shifter behind the fanout of W.
++  always_comb begin
++    mse_next = 16'd0;
++    for (int k = 0; k < 9; k++) begin
++      mse_next = mse_next | ({16{window_select[k]}}
++                             & ((|(sum >> (24 + k))) ? 16'hFFFF : sum[8 + k +: 16]));
++    end
++  end
 +
 +  always_ff @(posedge clk or negedge reset_n) begin
 +    if (!reset_n) begin
 +      window_log <= WINDOW_RESET;
++      window_select <= 9'd1 << (WINDOW_RESET - WINDOW_MIN);
 +      window_count <= window_start(WINDOW_RESET);
 +      sum <= 33'd0;
 +      result_due <= 1'b0;
@@ -184,6 +194,7 @@
 +      if (ctrl_write) begin
 +        // a new window length restarts the window
 +        window_log <= window_written;
++        window_select <= 9'd1 << (window_written - WINDOW_MIN);
 +        window_count <= window_start(window_written);
 +        sum <= 33'd0;
 +      end else if (window_last) begin
