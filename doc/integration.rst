@@ -982,6 +982,44 @@ Every group keeps its maximum budget in all four positions at every corner.
 
 Every group keeps its minimum delay in all four positions at every corner.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the signal quality register of each pair (``MSE``,
+``MSE_CTRL`` and ``STATUS[3]``, *Viterbo-RX interface*, Signal quality). It
+was made as a functional ECO on release 1.0's routed partition. Every cell
+of 1.0 keeps its master and its place, the new cells sit in free sites,
+and only the nets that the change reaches were routed again. The
+partition's outline, pins and pin order are unchanged, and so is the top's
+own layout, which is release 1.0's routed top with the new partition GDS
+merged in.
+
+A chip that took release 1.0 must take these views again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.1
+   * - GDS of the top
+     - new, since it contains the changed partition
+   * - partition GDS, netlist, Liberty and SPEF
+     - new
+   * - top netlist and SPEF
+     - unchanged apart from the partition's netlist and SPEF beside them
+   * - top Liberty and LEF, partition LEF
+     - re-written from the same layout; pins, outline and obstructions
+       unchanged
+   * - SDC
+     - the top's unchanged; the partition's with the 1.1 budgets
+       (Partition budgets)
+
+Firmware reads the link quality of pair *p* at ``MSE`` in the pair's
+window and converts it to a signal-to-error ratio of 48.16 - 10 log10(``MSE``)
+dB. The power and timing of the block change little, since the new unit has
+about 1,900 cells in each partition.
+
 Known limits
 ------------
 

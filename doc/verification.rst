@@ -850,7 +850,13 @@ lock,design,bench,coverage,mutants -j 3``, on the 1.1 RTL that takes a
 window's result one edge after its last square and the bench that follows
 it. Run G3 is G1 with ``--seed 2``, another draw of mutants, which puts
 seven mutants in the new logic. Both levels pass the bench and coverage,
-and the figures count the main bench alone, as a release does.
+and the figures count the main bench alone, as a release does. The RTL
+then took the window length one-hot for the result's scaling (commit
+9027ac4), which changes no port, and runs G6 and G7 repeated G1 and G2 on
+it with the benches unchanged: both pass, with 26 of 30 and 17 of 20 in
+the partition and 25 of 30 and 14 of 20 at the top by the main bench, the
+same survivors and coverage (98.8% and 98.0%, 99.3% and 98.7%), and the
+interface simulations pass on it too.
 
 .. list-table::
    :header-rows: 1

@@ -481,6 +481,108 @@ handoff``, each with its bad-input run) passed, 27 of 27. The kit's extra
 rules on the partition (``tests/drc/pair_extra.sh``) ran on R1's partition
 as run R1X and found 0 markers over 862 rules in 2,302 s.
 
+Release 1.1 ECO (C1, S1 to S14)
+-------------------------------
+
+Run C1 is a fresh clone at commit 4ed1418 with an empty build folder, in
+which ``make rx_pair-eco`` and ``make viterbo_rx-eco`` rebuilt release 1.0
+from the frozen sources in 66 and 20 minutes. The final netlists and DEFs of
+the partition's third round and of the top's ECO are bit-identical to
+release run R3's, so the 1.1 ECO starts from release 1.0 as signed off.
+
+The ECO stage (``make rx_pair-signal-quality``) copies the unit
+``u_quality`` from the whole synthesis of the changed RTL into the
+partition's final database under its synthesis names, with ABC's 98
+buffers left out, and puts an OR gate before each ``cfg_rdata`` flop's D
+pin. Every release 1.0 instance is locked while the new cells are placed,
+and the stage fails if one moved. Inputs are taken from nets of the same
+signal with spare fanout, the 111 new scan flops hang on 14 leaf buffers of
+their own on tree nets with spare fanout, and the chains take 27 flops
+each. Runs S1 to S5 went as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Run
+     - Outcome
+   * - S1
+     - stopped: the leaf buffers had landed on gated branches 400 to 900 um
+       away
+   * - S2
+     - net names equal to instance names left 99 nets without parasitics in
+       sign-off's extraction, and Icarus refused the netlist
+   * - S3
+     - every sign-off check of ``logic``, ``timing`` and ``layout`` passed
+       but setup (-1.100 ns, 16 endpoints) and ``frozen`` (new leaf buffers
+       not yet listed)
+   * - S4
+     - stopped: setup repair stalled on release 1.0 endpoints that it may
+       not change
+   * - S5
+     - 1.0 endpoints masked for the repairs and setup repaired against
+       scaled wire values; setup -1.723 ns at slow ``func`` on sign-off's
+       extraction, 22 endpoints, hold +0.0046 ns at fast
+
+Every failing endpoint is a ``square`` flop, at the end of the 12-bit
+squarer's 28 stages of mostly single-size XOR gates. The placer had spread
+the unit through the free sites of the dense channel between the memories,
+over about 1,000 um, so each stage drove a long wire (0.45 ns a stage,
+against 0.2 ns with short wires); with ideal wires the same logic has
+2.2 ns of slack. Sizing alone on sign-off's extraction moved -1.723 to
+-1.639 ns. Everything else held in S5: 0 release 1.0 cells moved, resized
+or removed, ``equiv`` against the changed RTL's synthesis, ``frozen``,
+structure, crossings, 0 router markers, antennas, and 4,016 flops shifting
+through the four chains of 1,004.
+
+Two causes were then taken on together. The stage now finds a fence by
+querying the free row area near the unit's input sources and places the
+unit inside it, and the RTL registers the error again beside the unit
+(stage 9), so that the wire from the control unit and the squarer each get
+a cycle. In every run the flow's placement estimate read 1.0 to 1.6 ns
+better than sign-off's extraction on the unit's long paths, so each idea
+was judged only after routing (the commit that added the fence names runs
+S6 to S11 as R1 to R6, and a later one names S14 as H3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Run
+     - Fence and RTL
+     - Worst setup, slow ``func``, sign-off's extraction
+   * - S6, S7
+     - east of the memories, density 0.56, previous RTL
+     - stopped at placement (a script fault, then -2.29 ns estimated)
+   * - S8 to S10
+     - west of the memories and two east patches, error held at stage 9
+     - stopped at placement or in repair
+   * - S11
+     - south-east corner beside the pins, density 0.70
+     - -1.694 ns, ``sum`` to ``mse`` (add, shift and saturation, 50
+       stages)
+   * - S12
+     - as S11, with the result taken from the registered sum one edge
+       later
+     - -5.992 ns, ``sum`` to ``mse``: nets of under 100 um between their
+       pins extracted at 0.09 to 0.14 pF, routed around the congestion of
+       the pin corner
+   * - S14
+     - east, density 0.55, 1,150 um from the sources
+     - -1.011 ns, ``window_log`` through three ``buf_1`` repair buffers
+       and the five-level shifter to ``mse``; hold +0.004 ns at fast
+
+Run S13 was stopped so that a fault of the timing step could be mended
+first. The step had read the flow's database, where 926 drivers have no
+parasitics, and in S12 it reported a hold miss of -0.079 ns on a release
+1.0 path that sign-off times at +0.039 ns. It now times sign-off's
+exported layout. After S14 the RTL takes the window length one-hot for the
+result's scaling, from a register written with it, which leaves one AND-OR
+level behind that fanout. The three RTL changes moved only the edges that
+the interface specification gives for the result, and the model and both
+benches follow them (runs
+G1 and G2, *Viterbo-RX verification*, Release 1.1).
+
 Not checked here
 ----------------
 

@@ -390,6 +390,136 @@ detailed routing. Area is standard cells and memories over the core.
      -
      - 0 markers; extra rules on the partition 0 markers, 2,256 s
      - release 1.0: SIGNOFF PASS with ``--release`` at both levels, figures equal to R1; own steps 32 of 32; ``closure``
+   * - C1
+     - both
+     - 4ed1418
+     - fresh clone, empty build folder: release 1.0's partition and its rounds (66 min) and top (20 min) with ``make``
+     -
+     -
+     -
+     -
+     -
+     - final netlists and DEFs bit-identical to R3's; ``closure``
+   * - Q1
+     - rx_pair
+     - 7bd8bcc (patch)
+     - release 1.1 bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - lines 99.1%, branches 98.3%; mutants by the main bench 26/30, 17/20
+   * - Q2
+     - viterbo_rx
+     - 7bd8bcc (patch)
+     - release 1.1 bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - lines 99.4%, branches 99.0%; mutants by the main bench 25/30, 14/20 (mutant 21 set aside at a release)
+   * - Q3
+     - rx_pair
+     - 7bd8bcc (patch)
+     - Q1 with ``--seed 2``
+     -
+     -
+     -
+     -
+     -
+     - mutants by the main bench 28/30, 15/20
+   * - FB1, FB2
+     - both
+     - 6f6a7b1
+     - flat budgets at three corners on release 1.0's layouts, 1.0 and 1.1 budgets
+     -
+     -
+     -
+     -
+     -
+     - FB1 11 rows beyond budget (fails); FB2 passes in all four positions
+   * - PB1, PB2
+     - rx_pair
+     - 6f6a7b1
+     - sign-off timing of release 1.0's final partition with the 1.1 budgets, with and without their SDC
+     - +0.127
+     -
+     - +0.003 (output, fast)
+     -
+     -
+     - PB1 passes; PB2 fails ``sdc`` on the changed ports
+   * - AS1 to AS3
+     - viterbo_rx
+     - 5901269
+     - strict antenna check of release 1.0's merged top
+     -
+     -
+     -
+     -
+     - 0 markers
+     - 13 min; highest gate 199.5 (AS2, diagnostic)
+   * - CI3
+     - both
+     - f8e44bc
+     - CI dry run (clean clone, empty HOME, ``make check``)
+     -
+     -
+     -
+     -
+     -
+     - 29 passed, 0 failed
+   * - S1 to S5
+     - rx_pair
+     - be4ec89 to 85089dc
+     - release 1.1 functional ECO on release 1.0's final partition, routed
+     - -1.723 (S5, sign-off extraction)
+     -
+     - +0.0046 (fast)
+     -
+     - 0 markers
+     - 0 release 1.0 cells moved; chains 1,004 x 4; everything but setup passes (``closure``)
+   * - F1, F2
+     - rx_pair, viterbo_rx
+     - 78c571c (patch)
+     - function checks after the error register at stage 9
+     -
+     -
+     -
+     -
+     -
+     - mutants by the main bench 26/30 and 17/20, 25/30 and 14/20
+   * - G1, G2
+     - rx_pair, viterbo_rx
+     - a6fe825 (patch)
+     - function checks with the result one edge after the last square
+     -
+     -
+     -
+     -
+     -
+     - lines 98.8% and 99.3%; mutants by the main bench 26/30 and 17/20, 25/30 and 14/20
+   * - G6, G7
+     - rx_pair, viterbo_rx
+     - 9027ac4 (patch)
+     - function checks after the one-hot window length
+     -
+     -
+     -
+     -
+     -
+     - lines 98.8% and 99.3%; mutants by the main bench 26/30 and 17/20, 25/30 and 14/20
+   * - S6 to S14
+     - rx_pair
+     - 089eab9 to ade5760
+     - functional ECO with a fence found by query; error held at stage 9 (S8 on), result one edge later (S12 on)
+     - -1.011 (S14, sign-off extraction)
+     -
+     - +0.004 (S14, fast)
+     -
+     - 0 markers
+     - S11 -1.694, S12 -5.992 (detours in the pin corner); ``closure``
    * - M1
      - both
      - e26fef0

@@ -229,7 +229,7 @@ else at `NUM_CORES` (4). Results go to `build/`, which is never committed.
 These scripts cover what it does not measure, and each is shown failing on a
 bad input.
 
-| Script | What it checks | Last result (run R1) |
+| Script | What it checks | Last result (run R1 unless named) |
 |---|---|---|
 | `tests/scan/run.sh` | a marker and a pattern through every scan chain of a final netlist, in Icarus | partition: 4 chains of 974 to 977 flops pass; top: all 20 chains pass, 16,919 flops |
 | `tests/reset/run.sh` | no output of either level is X or Z after reset, in four-state Icarus | pass at both levels |
@@ -238,11 +238,12 @@ bad input.
 | `tests/timing/flat.sh timing` | both levels timed flat in sta, slow and fast, `func` and `shift` | 4 of 4 pass: slow `func` setup +0.157 ns, hold +0.226 ns; fast hold +0.050 ns; no unannotated net |
 | `tests/timing/flat.sh insertion` | clock insertion to every flop and memory of both levels against 5.1 ns | 4.33 ns slow, 2.88 ns typical, 2.04 ns fast (largest, flat); passes |
 | `tests/timing/flat.sh skew` | clock skew between every bus station and the registers on both sides of it, and at the AFE, PCS and APB port registers, flat at slow and fast | stations -0.465 to +0.452 ns at slow, -0.158 to +0.152 ns at fast; AFE 0.165, PCS 0.181, APB 0.065 ns at slow (worst, flat) |
-| `tests/timing/flat.sh budgets` | the top-side segment at every partition pin against the partition's budgets, in all four positions | every group keeps its maximum budget in all four positions; the scan input's minimum delay in `func` is missed by 0.10 ns at `u_pair_b` and 0.01 ns at `u_pair_a` (integration notes, Partition budgets) |
+| `tests/timing/flat.sh budgets` | the top-side segment at every partition pin against the partition's budgets, in all four positions, at the slow, typical and fast corners; fails on any row beyond its budget | release 1.0's layouts with the 1.1 budgets: every row within budget at every corner (run FB2); the 1.0 budgets fail it with 11 rows (run FB1, integration notes, Partition budgets) |
 | `tests/timing/memory_clock.tcl` | the partition's memory clock lead against the flops' mean, and the delay cells before memory pins | lead 0.70 to 0.78 ns slow, 0.31 to 0.36 ns fast; 143 of 320 delay cells before memory pins |
 | `tests/flow/top_floorplan_check.tcl` | partition row and order, channels, delay-line memories and port edges of the top | all items pass: channels 29.76 to 30.24 um and 37.8 um to the strip |
 | `tests/bus/run.sh cycles` | registers on every long bus between its end register and the partition register, in both final netlists, against the bus plan's table | pass: 9 buses in four positions |
 | `tests/bus/run.sh segments` | delay into and out of every bus station on sign-off's extraction at the slow corner | all 28 stations pass |
 | `tests/bus/run.sh routes` | layers, repeaters and lengths of every long bus on the routed top | 64 legs measured |
 | `tests/drc/pair_extra.sh` | signoff's drc on the partition with the kit's extra rules on | 0 markers, 862 rules, 2,302 s (run R1X) |
+| `tests/drc/antenna_strict.sh` | antenna ratios of the merged top GDS by the kit's antenna deck read strictly, with a diode counted only from the layer that joins it upward; a Metal ratio up to 220 against 200 may stand | release 1.0's merged top: 0 markers in 13 min (run AS1) |
 | `flow/scripts/utilization.tcl`, `flow/viterbo_rx/strip_utilization.tcl` | utilization of each level | partition 51.3%; strip 185,775 um2 of cells and 192,533 um2 of delay-line memory over the 5,673.6 x 260.8 um that its rows span (25.6%) |
