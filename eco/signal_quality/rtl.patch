@@ -66,7 +66,7 @@
        dec_symbol <= final_decision;
 --- a/rtl/pair/signal_quality.sv
 +++ b/rtl/pair/signal_quality.sv
-@@ -0,0 +1,171 @@
+@@ -0,0 +1,174 @@
 +// Signal quality: the mean squared detector error over a window of ready
 +// symbols (MSE at 0x014), its window (MSE_CTRL at 0x018) and the completed
 +// flag (STATUS bit 3 at 0x010).
@@ -75,9 +75,9 @@
 +// control unit. We register it again at stage 9 beside this unit, so that
 +// the long wire from the control unit and the squarer each get a cycle, and
 +// register its square at stage 10 and add it to the window's sum at stage
-+// 11. A window's result is taken from the registered sum one edge after its
-+// last square was added, so that the adder and the scaling each get a cycle
-+// too. The window counts 2^W ready symbols with a 16-bit counter that starts
++// 11. A window's total is held in a register of its own at the edge that
++// adds its last square, and the result is scaled from it one edge later, so
++// that the adder and the scaling each get a cycle too. The window counts 2^W ready symbols with a 16-bit counter that starts
 +// at 2^16 - 2^W and ends at 0xFFFF, so that every bit of it takes part in
 +// every window, whatever W is. The sum has 32 bits and a sticky bit 32: a
 +// window's sum of at least 2^32 saturates MSE for every W, and below that
@@ -112,6 +112,7 @@
 +  logic        square_valid;
 +  logic [15:0] window_count;
 +  logic [32:0] sum;
++  logic [32:0] window_total;
 +  logic [15:0] mse;
 +  logic        mse_valid;
 +  logic        result_due;
@@ -119,7 +120,8 @@
 +  logic signed [22:0] error_wide;
 +  logic        ctrl_write;
 +  logic [4:0]  window_written;
-+  logic [32:0] sum_base;
++  logic [8:0]  window_over;
++  logic [15:0] window_value;
 +  logic [32:0] total;
 +  logic [15:0] mse_next;
 +  logic        window_last;
@@ -166,21 +168,22 @@
 +  end
 +
 +  // stage 11: the window's sum and its count
-+  // stage 12: the result, from the sum held after the window's last square
-+  assign sum_base = result_due ? 33'd0 : sum;
-+  assign total = {1'b0, sum_base[31:0]} + {10'd0, square} | {sum_base[32], 32'd0};
++  // stage 12: the result, from the window's total
++  assign total = {1'b0, sum[31:0]} + {10'd0, square} | {sum[32], 32'd0};
 +  assign window_last = square_valid && (window_count == 16'hFFFF);
 +
-+  // The result's scaling takes W one-hot (window_select[k] for W = 8 + k),
-+  // which is held beside W and written with it, so that the shift is one
-+  // level of AND-OR rather than a five-level shifter behind the fanout of W.
++  // The scaling takes W one-hot (window_select[k] for W = 8 + k), which is
++  // held beside W and written with it, so that the shift is one level of
++  // AND-OR rather than a five-level shifter behind the fanout of W.
 +  always_comb begin
-+    mse_next = 16'd0;
++    window_value = 16'd0;
 +    for (int k = 0; k < 9; k++) begin
-+      mse_next = mse_next | ({16{window_select[k]}}
-+                             & ((|(sum >> (24 + k))) ? 16'hFFFF : sum[8 + k +: 16]));
++      window_over[k] = window_select[k] && (|(window_total >> (24 + k)));
++      window_value = window_value | ({16{window_select[k]}} & window_total[8 + k +: 16]);
 +    end
 +  end
++
++  assign mse_next = (|window_over) ? 16'hFFFF : window_value;
 +
 +  always_ff @(posedge clk or negedge reset_n) begin
 +    if (!reset_n) begin
@@ -188,6 +191,7 @@
 +      window_select <= 9'd1 << (WINDOW_RESET - WINDOW_MIN);
 +      window_count <= window_start(WINDOW_RESET);
 +      sum <= 33'd0;
++      window_total <= 33'd0;
 +      result_due <= 1'b0;
 +    end else begin
 +      result_due <= window_last && !ctrl_write;
@@ -199,12 +203,11 @@
 +        sum <= 33'd0;
 +      end else if (window_last) begin
 +        window_count <= window_start(window_log);
-+        sum <= total;
++        window_total <= total;
++        sum <= 33'd0;
 +      end else if (square_valid) begin
 +        window_count <= window_count + 16'd1;
 +        sum <= total;
-+      end else if (result_due) begin
-+        sum <= 33'd0;
 +      end
 +    end
 +  end
