@@ -987,14 +987,15 @@ Release 1.1
 
 Release 1.1 adds the signal quality register of each pair (``MSE``,
 ``MSE_CTRL`` and ``STATUS[3]``, *Viterbo-RX interface*, Signal quality). It
-was made as a functional ECO on release 1.0's routed partition. Every cell
+is made as a functional ECO on release 1.0's routed partition. Every cell
 of 1.0 keeps its master and its place, the new cells sit in free sites,
-and only the nets that the change reaches were routed again. The
+and only the nets that the change reaches are routed again. The
 partition's outline, pins and pin order are unchanged, and so is the top's
 own layout, which is release 1.0's routed top with the new partition GDS
-merged in.
+merged in. Release 1.1 is not signed off yet (README, Status), so no view
+of it is handed over.
 
-A chip that took release 1.0 must take these views again:
+Once it is, a chip that took release 1.0 must take these views again:
 
 .. list-table::
    :header-rows: 1
@@ -1007,25 +1008,25 @@ A chip that took release 1.0 must take these views again:
    * - partition GDS, netlist, Liberty and SPEF
      - new
    * - top netlist and SPEF
-     - unchanged apart from the partition's netlist and SPEF beside them
-   * - top Liberty and LEF, partition LEF
-     - re-written from the same layout; pins, outline and obstructions
-       unchanged
-   * - SDC
-     - the top's unchanged; the partition's with the 1.1 budgets
-       (Partition budgets)
+     - unchanged, beside the partition's new netlist and SPEF
+   * - partition LEF
+     - unchanged: the abstract written from an ECO'd database (run S5)
+       equals release 1.0's apart from its header
+   * - SDC of the partition
+     - release 1.1's budgets (Partition budgets)
 
 Firmware reads the link quality of pair *p* at ``MSE`` in the pair's
 window and converts it to a signal-to-error ratio of 48.16 - 10 log10(``MSE``)
-dB. The power and timing of the block change little, since the new unit has
-about 1,900 cells in each partition.
+dB. The unit has about 1,900 cells and 133 flops in each partition.
 
 Known limits
 ------------
 
-* Both levels are signed off at the final outlines: SIGNOFF PASS in full
-  runs of both modes (run R1, which rebuilt both levels from an empty build
-  folder), and again with ``--release`` (run R1R). The top's mutants meet
+* Release 1.0's two levels are signed off at the final outlines: SIGNOFF
+  PASS in full runs of both modes (run R1, which rebuilt both levels from an
+  empty build folder), and again with ``--release`` (run R1R). Release 1.1
+  is not signed off: its ECO has not yet met setup at the slow corner
+  (README, Status). The top's mutants meet
   the release bars exactly (26 of 30 and 14 of 20 by its top-level bench),
   and its four survivors change no output of the block (*Viterbo-RX
   verification*, Surviving mutants).

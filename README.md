@@ -19,33 +19,39 @@ with its memories, rows and pins.
 
 ## Status
 
-**Both levels are signed off at the final outlines.** Run R1 built both
-levels in a fresh clone from an empty build folder (`make signoff`), and
-each level's full `signoff run` on those databases gave SIGNOFF PASS (29
-checks at the partition, 30 at the top), with nothing pending. With
-`--release` on the same databases and R1's record committed, both levels
-gave SIGNOFF PASS again (run R1R). The project's own checks on those
-layouts pass, 27 of 27, and the kit's extra rules on the partition find 0
-markers (run R1X). Release run R3 repeated all of it from a fresh clone
-with `RELEASE=1 make signoff` and passed end to end (Release 1.0).
+**Release 1.0 is signed off and tagged `v1.0`** (Release 1.0 below):
+SIGNOFF PASS at both levels in full runs, with `--release`, and again end to
+end from a fresh clone (runs R1, R1R and R3).
 
-The partition is built at the outlines of 52% utilization, with the
-memories' early clock branch built in the tree stage and `scan_en` timed in
-shift mode through a designed tree. Its three ECO rounds size the drivers of
-memory inputs against the macro's own slew limit and size cells for setup on
-sign-off's extraction. The top's flow and ECO take wire and via values from
-sign-off's extraction, so its setup repair sees the long Metal5 wires as
-sign-off does, and its ECO routes with the clock nets' non-default rule off,
-which the router read as markers. The closure record (`runs/closure.rst`)
-gives each class of violation before and after, with its cause and fix.
+**Release 1.1 is in progress and not signed off.** It adds each pair's
+signal quality register (`MSE`, `MSE_CTRL` and `STATUS[3]`, *Viterbo-RX
+interface*, Signal quality) as a functional ECO on release 1.0's routed
+partition (`eco/signal_quality`, `make rx_pair-signal-quality`), with the
+top's layout kept as it is. Done so far:
 
-Open, under Known limits in the integration notes: the scan input's
-minimum delay budget in `func` at two partitions, which flat hold timing
-meets, and checks that are not run here (density, crosstalk). The bus plan
-names two runs of the config read data whose repeaters sit at a quarter of
-the repeater interval, with no cause found yet. The top's mutants meet the
-release bars exactly, 26 of 30 and 14 of 20, and four survivors change no
-output (verification plan, Surviving mutants).
+* The register is specified, modelled bit-true and tested inside the
+  bench's twelve runs and at the partition's ports. Bench and coverage pass
+  at both levels, and the main bench alone catches 26 of 30 and 17 of 20
+  mutants in the partition and 25 of 30 and 14 of 20 at the top, where a
+  release sets one survivor aside and draws another (runs G6 and G7).
+* `make` rebuilds release 1.0 from the frozen sources exactly: a fresh
+  clone gave final netlists and DEFs bit-identical to release run R3's
+  (run C1). The ECO stage adds the unit to that partition with no release
+  1.0 cell moved, resized or removed, inside a fence that it finds by
+  query, and keeps every flop on the four scan chains.
+* The partition's budgets are judged at every corner and hold in all four
+  positions with release 1.1's budgets on release 1.0's layouts (runs FB2
+  and PB1), and the merged top has no antenna marker by the kit's deck read
+  strictly (run AS1).
+
+Open: the ECO has not yet met setup on sign-off's extraction at the slow
+corner. Its runs S1 to S15 took the miss from -1.72 ns to -0.69 ns, with
+three RTL steps that pipeline the unit and a fence for its placement
+(`runs/closure.rst`, Release 1.1 ECO). Until it passes, neither level's
+release 1.1 sign-off, the own checks on the 1.1 layouts, the release run
+nor the tag `v1.1` has been run. The checks that are not run here
+(density, crosstalk) and the bus plan's two runs of config read data with
+repeaters at a quarter of the interval stay open from release 1.0.
 
 ## RTL freeze
 
