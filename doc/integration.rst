@@ -1017,7 +1017,7 @@ Once it is, a chip that took release 1.0 must take these views again:
 
 Firmware reads the link quality of pair *p* at ``MSE`` in the pair's
 window and converts it to a signal-to-error ratio of 48.16 - 10 log10(``MSE``)
-dB. The unit has about 1,900 cells and 133 flops in each partition.
+dB. The unit has about 2,000 cells and 158 flops in each partition.
 
 Known limits
 ------------

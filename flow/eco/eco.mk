@@ -41,7 +41,7 @@ rx_pair-signal-quality: rx_pair-eco rx_pair-eco-synth
 	$(STAGE) $(PAIR_WORK)/$(ECO_NAME).sha256 $(ECO_RESULTS)/6_final.gds \
 	    $(PAIR_WORK)/eco3.sha256 $(PAIR_WORK)/$(ECO_NAME)_synth.sha256 $(PAIR_WORK)/$(ECO_NAME)_parasitics.sha256 \
 	    flow/eco/signal_quality.tcl flow/eco/quality_cells.py flow/eco/signal_quality_timing.tcl \
-	    flow/scripts/fastroute.tcl $(ECO_SDC_FILES) -- \
+	    flow/eco/eco.mk flow/scripts/fastroute.tcl $(ECO_SDC_FILES) -- \
 	    $(MAKE) --no-print-directory rx_pair-signal-quality-run
 
 rx_pair-signal-quality-run:
@@ -61,17 +61,24 @@ rx_pair-signal-quality-run:
 	cp $(PAIR_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(PAIR_FLOW) FLOW_VARIANT=$(ECO_NAME) do-6_report do-gds
 	signoff run signoff/rx_pair_eco.toml --only parasitics -j 1 --out $(PAIR_WORK)/$(ECO_NAME)_final_parasitics
+	# All four are timed before the round is judged, so that one failure
+	# does not hide another. They read sign-off's export of the layout, to
+	# which its extraction's names belong. On the flow's own database the
+	# clock nets of the gated trees (u_echo/write_clk) went unannotated, and
+	# release 1.0's hold on them read 0.12 ns short.
+	failed=0; \
 	for mode in func shift; do \
 	    for corner in slow_1p08V_125C fast_1p32V_m40C; do \
 	        libs="$(call pair_setting,SLOW_LIB_FILES)"; \
 	        [ $$corner = slow_1p08V_125C ] || libs="$(call pair_setting,FAST_LIB_FILES)"; \
-	        LAYOUT_DB=$(ECO_RESULTS)/6_final.odb SDC_FILES="$(ECO_SDC_FILES)" LIB_FILES="$$libs" \
+	        LAYOUT_DB=$(PAIR_WORK)/$(ECO_NAME)_final_parasitics/layout/final.odb SDC_FILES="$(ECO_SDC_FILES)" LIB_FILES="$$libs" \
 	        SPEF=$(PAIR_WORK)/$(ECO_NAME)_final_parasitics/parasitics/$$corner.spef \
 	        SIGNOFF_MODE=$$mode CORNER=$$corner REPORT=$(ECO_REPORTS)/signal_quality.rpt \
 	        $(OPENROAD) flow/eco/signal_quality_timing.tcl > $(ECO_RUN_LOGS)/timing_$${mode}_$$corner.log 2>&1 \
-	        || { tail -3 $(ECO_RUN_LOGS)/timing_$${mode}_$$corner.log; exit 1; }; \
+	        || { tail -3 $(ECO_RUN_LOGS)/timing_$${mode}_$$corner.log; failed=1; }; \
 	    done; \
-	done
-	cat $(ECO_REPORTS)/signal_quality.rpt
+	done; \
+	cat $(ECO_REPORTS)/signal_quality.rpt; \
+	exit $$failed
 
 -include flow/eco/release.mk

@@ -277,9 +277,11 @@ global_connect
 # between the memories, along some 1,000 um. The patch is the one nearest
 # the sources of the unit's inputs (weighted by their loads) and the read
 # data gates that release 1.0 leaves at least 80% free and that the unit
-# brings to 50 to 72% of its rows. The read data gates count since the
+# brings to 40 to 55% of its rows. The read data gates count since the
 # configuration reads go from the bottom edge through the unit and back
-# within one cycle.
+# within one cycle. We keep the patch this sparse because release 1.0's
+# wires stay where they are: at 72% the router took the unit's nets on
+# detours of up to ten times their length (0.14 pF on a 90 um hop).
 set bin 10000
 set core [$block getCoreArea]
 set columns [expr {([$core xMax] - [$core xMin] + $bin - 1) / $bin}]
@@ -382,7 +384,7 @@ for {set width 12} {$width <= 40} {incr width 2} {
                 }
                 set used [expr {$used_sum($k,$l) - $used_sum($i,$l) - $used_sum($k,$j) + $used_sum($i,$j)}]
                 set density [expr {($used + $need) / $rows}]
-                if {$used <= 0.2 * $rows && $density >= 0.5 && $density <= 0.72} {
+                if {$used <= 0.2 * $rows && $density >= 0.4 && $density <= 0.55} {
                     set fence [list $length $i $j $width $height $density $used]
                 }
             }
@@ -439,7 +441,7 @@ lock_release
 foreach gate $read_gates {
     $gate setPlacementStatus LOCKED
 }
-global_placement -density 0.75
+global_placement -density 0.6
 foreach gate $read_gates {
     $gate setPlacementStatus PLACED
 }
@@ -868,14 +870,27 @@ foreach net [$block getNets] {
 # Release 1.0's own endpoints are false paths in this session, so that the
 # repairs work on the paths that end in new logic. Otherwise setup repair
 # spends its passes on release 1.0's endpoints, which it may not change,
-# and leaves the unit's paths as they are. The cfg_rdata flops and the
-# flops behind the new scan links stay timed.
+# and leaves the unit's paths as they are. Only a release 1.0 pin on a new
+# net stays timed: the data input of a cfg_rdata flop behind its read data
+# gate and the scan input behind a new scan link. The functional input of
+# a flop behind a scan link is set aside as well (u_ffe/product[42] took
+# all of a setup repair's passes).
 set release_ends {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [$inst getMaster]
-    if {[info exists release($name)] && $name ni $fed_flops && ([$master isSequential] || [$master isBlock])} {
-        lappend release_ends {*}[get_pins -of_objects [get_cells $name] -filter "direction == input && is_clock == 0"]
+    if {![info exists release($name)] || !([$master isSequential] || [$master isBlock])} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || ![info exists release_net([$net getName])]} {
+            continue
+        }
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin] && ![get_property $pin is_clock]} {
+            lappend release_ends {*}$pin
+        }
     }
 }
 set_false_path -to $release_ends
@@ -883,15 +898,16 @@ set_false_path -to [all_outputs]
 utl::info FLW 1013 "[llength $release_ends] register and memory inputs of release 1.0 set aside for the repairs"
 
 # Setup is repaired on wires 30% more resistive and 50% more capacitive
-# than the platform's signal wire figures (setRC.tcl). On the plain
-# estimate the unit's multiplier paths kept +0.11 ns, and on sign-off's
-# extraction of the routed result they missed by 1.10 ns, since their wires
-# detour around release 1.0's cells. Hold is repaired on the plain estimate.
+# than the platform's signal wire figures (setRC.tcl), to a margin of
+# 0.8 ns. Even so scaled, the estimate read the unit's adder paths some
+# 0.85 ns better than sign-off's extraction of the routed result, since
+# their wires detour around release 1.0's cells. Hold is repaired on the
+# plain estimate.
 set_wire_rc -signal -resistance [expr {2.07259e-3 * 1.3}] -capacitance [expr {1.73072e-4 * 1.5}]
 estimate_parasitics -placement
 report_state "new cells placed, scaled placement estimate"
 repair_design -verbose
-repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.8 -repair_tns 100 -verbose
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05 -verbose
