@@ -856,7 +856,12 @@ then took the window length one-hot for the result's scaling (commit
 it with the benches unchanged: both pass, with 26 of 30 and 17 of 20 in
 the partition and 25 of 30 and 14 of 20 at the top by the main bench, the
 same survivors and coverage (98.8% and 98.0%, 99.3% and 98.7%), and the
-interface simulations pass on it too.
+interface simulations pass on it too. The last RTL step holds a window's
+total in a register of its own (commit 356cacc), which again changes no
+port and leaves out the clear whose branch no run could reach. On it the
+CI dry run CI4 gave the same mutant figures by the main bench, with
+coverage of 99.1% and 98.4% in the partition and 99.5% and 99.0% at the
+top, and the interface simulations pass.
 
 .. list-table::
    :header-rows: 1

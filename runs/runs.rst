@@ -510,6 +510,16 @@ detailed routing. Area is standard cells and memories over the core.
      -
      -
      - lines 98.8% and 99.3%; mutants by the main bench 26/30 and 17/20, 25/30 and 14/20
+   * - CI4
+     - both
+     - e814050
+     - CI dry run (clean clone, empty HOME, ``make check``) on the last RTL step
+     -
+     -
+     -
+     -
+     -
+     - 29 passed, 0 failed; lines 99.1% and 99.5%; mutants by the main bench 26/30 and 17/20, 25/30 and 14/20
    * - S6 to S14
      - rx_pair
      - 089eab9 to ade5760
