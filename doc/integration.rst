@@ -1025,7 +1025,7 @@ Known limits
 * Release 1.0's two levels are signed off at the final outlines: SIGNOFF
   PASS in full runs of both modes (run R1, which rebuilt both levels from an
   empty build folder), and again with ``--release`` (run R1R). Release 1.1
-  is not signed off: its ECO has not yet met setup at the slow corner
+  is not signed off: its ECO has not yet met timing on sign-off's extraction
   (README, Status). The top's mutants meet
   the release bars exactly (26 of 30 and 14 of 20 by its top-level bench),
   and its four survivors change no output of the block (*Viterbo-RX

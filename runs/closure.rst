@@ -481,7 +481,7 @@ handoff``, each with its bad-input run) passed, 27 of 27. The kit's extra
 rules on the partition (``tests/drc/pair_extra.sh``) ran on R1's partition
 as run R1X and found 0 markers over 862 rules in 2,302 s.
 
-Release 1.1 ECO (C1, S1 to S14)
+Release 1.1 ECO (C1, S1 to S16)
 -------------------------------
 
 Run C1 is a fresh clone at commit 4ed1418 with an empty build folder, in
@@ -578,10 +578,48 @@ parasitics, and in S12 it reported a hold miss of -0.079 ns on a release
 1.0 path that sign-off times at +0.039 ns. It now times sign-off's
 exported layout. After S14 the RTL takes the window length one-hot for the
 result's scaling, from a register written with it, which leaves one AND-OR
-level behind that fanout. The three RTL changes moved only the edges that
+level behind that fanout. The RTL changes moved only the edges that
 the interface specification gives for the result, and the model and both
 benches follow them (runs
 G1 and G2, *Viterbo-RX verification*, Release 1.1).
+
+Runs S15 and S16 are the last of this series:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Run
+     - Change
+     - Sign-off's extraction
+   * - S15
+     - one-hot window length; fence at 40 to 55% of its rows, global
+       placement at 0.6
+     - setup -0.693 ns at slow ``func``, 20 endpoints: ``sum`` from
+       ``result_due`` through the clear in front of the 33-bit adder, and
+       ``mse`` by up to 0.19 ns; hold +0.001 ns at fast
+   * - S16
+     - the window's total in a register of its own (no clear in front of
+       the adder); the setup repair aims 0.8 ns past the scaled estimate
+       and leaves out release 1.0 inputs it can't change
+     - the adder and result paths pass; setup -1.036 ns on the squarer
+       (``error_held`` to ``square``, 11 endpoints), whose path now carries
+       nine repair buffers worth about 2.1 ns; hold -0.003 ns at fast on
+       ``sts_ready``
+
+S16's repair read +0.75 ns on the scaled estimate for the same path that
+sign-off's extraction reads at -1.04 ns, so the estimate's optimism is not
+a fixed offset, and the larger margin only added series buffers that cost
+more on the routed wires than the estimate shows. The hold miss is on a
+release 1.0 output whose cells did not change: the new leaf buffers load
+the register tree and move 1.0's arrivals by a few picoseconds, and the
+output budget of release 1.1 leaves that path only +0.003 ns on release
+1.0's own layout (run PB1). The next runs should repair timing after global
+routing on its parasitics, keep the setup repair to sizing on the squarer,
+and settle the ``sts_ready`` margin (clock leaves hung where they don't
+move that flop's arrival, or an output budget with more room); if the
+squarer can't make one cycle on the routed wires, it takes a pipeline
+stage in the RTL.
 
 Not checked here
 ----------------

@@ -530,6 +530,16 @@ detailed routing. Area is standard cells and memories over the core.
      -
      - 0 markers
      - S11 -1.694, S12 -5.992 (detours in the pin corner); ``closure``
+   * - S15, S16
+     - rx_pair
+     - 9027ac4, 356cacc and e814050
+     - functional ECO, one-hot window length (S15); window total held, repair margin 0.8 ns (S16)
+     - -0.693 (S15), -1.036 (S16), sign-off extraction
+     -
+     - +0.001 (S15), -0.003 (S16, ``sts_ready``, fast)
+     -
+     - 0 markers
+     - 0 release 1.0 cells moved; chains 1,016 x 3 and 1,015 (S16); ``closure``
    * - M1
      - both
      - e26fef0

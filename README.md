@@ -33,7 +33,8 @@ top's layout kept as it is. Done so far:
   bench's twelve runs and at the partition's ports. Bench and coverage pass
   at both levels, and the main bench alone catches 26 of 30 and 17 of 20
   mutants in the partition and 25 of 30 and 14 of 20 at the top, where a
-  release sets one survivor aside and draws another (runs G6 and G7).
+  release sets one survivor aside and draws another (CI dry run CI4 on the
+  last RTL step, 29 passed).
 * `make` rebuilds release 1.0 from the frozen sources exactly: a fresh
   clone gave final netlists and DEFs bit-identical to release run R3's
   (run C1). The ECO stage adds the unit to that partition with no release
@@ -44,10 +45,13 @@ top's layout kept as it is. Done so far:
   and PB1), and the merged top has no antenna marker by the kit's deck read
   strictly (run AS1).
 
-Open: the ECO has not yet met setup on sign-off's extraction at the slow
-corner. Its runs S1 to S15 took the miss from -1.72 ns to -0.69 ns, with
-three RTL steps that pipeline the unit and a fence for its placement
-(`runs/closure.rst`, Release 1.1 ECO). Until it passes, neither level's
+Open: the ECO has not yet met timing on sign-off's extraction. Its runs S1
+to S16 took the unit's setup miss at the slow corner from -1.72 ns to
+-0.69 ns (S15) with four RTL steps that pipeline the unit and a fence for
+its placement, and the last run (S16) missed by -1.04 ns on the squarer,
+where the repair had added series buffers, and by -0.003 ns of hold on a
+release 1.0 output at the fast corner (`runs/closure.rst`, Release 1.1
+ECO). Until it passes, neither level's
 release 1.1 sign-off, the own checks on the 1.1 layouts, the release run
 nor the tag `v1.1` has been run. The checks that are not run here
 (density, crosstalk) and the bus plan's two runs of config read data with
