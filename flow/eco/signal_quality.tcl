@@ -898,16 +898,18 @@ set_false_path -to [all_outputs]
 utl::info FLW 1013 "[llength $release_ends] register and memory inputs of release 1.0 set aside for the repairs"
 
 # Setup is repaired on wires 30% more resistive and 50% more capacitive
-# than the platform's signal wire figures (setRC.tcl), to a margin of
-# 0.8 ns. Even so scaled, the estimate read the unit's adder paths some
-# 0.85 ns better than sign-off's extraction of the routed result, since
-# their wires detour around release 1.0's cells. Hold is repaired on the
-# plain estimate.
+# than the platform's signal wire figures (setRC.tcl). Even so scaled, the
+# estimate read the unit's long paths 0.85 to 1.8 ns better than sign-off's
+# extraction of the routed result, since their wires detour around release
+# 1.0's cells. A margin of 0.8 ns only strung repair buffers along the
+# squarer (run S16), which cost more once routed, so the margin stays small
+# and the RTL's pipelining carries the rest. Hold is repaired on the plain
+# estimate.
 set_wire_rc -signal -resistance [expr {2.07259e-3 * 1.3}] -capacitance [expr {1.73072e-4 * 1.5}]
 estimate_parasitics -placement
 report_state "new cells placed, scaled placement estimate"
 repair_design -verbose
-repair_timing -setup -setup_margin 0.8 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05 -verbose
