@@ -481,7 +481,7 @@ handoff``, each with its bad-input run) passed, 27 of 27. The kit's extra
 rules on the partition (``tests/drc/pair_extra.sh``) ran on R1's partition
 as run R1X and found 0 markers over 862 rules in 2,302 s.
 
-Release 1.1 ECO (C1, S1 to S16)
+Release 1.1 ECO (C1, S1 to S17)
 -------------------------------
 
 Run C1 is a fresh clone at commit 4ed1418 with an empty build folder, in
@@ -620,6 +620,13 @@ and settle the ``sts_ready`` margin (clock leaves hung where they don't
 move that flop's arrival, or an output budget with more room); if the
 squarer can't make one cycle on the routed wires, it takes a pipeline
 stage in the RTL.
+
+Run S17 put the repair's margin back to 0.15 ns on S16's RTL. The adder
+and result paths pass, hold is +0.001 ns at fast, and setup misses by
+0.679 ns at slow ``func`` on the squarer (``error_held[0]`` to
+``square[20]``), the only class left. With ideal wires that path has 3.2 ns
+of slack, so the squarer's placement and routing inside the fence, or a
+pipeline stage in it, is the next step.
 
 Not checked here
 ----------------

@@ -540,6 +540,16 @@ detailed routing. Area is standard cells and memories over the core.
      -
      - 0 markers
      - 0 release 1.0 cells moved; chains 1,016 x 3 and 1,015 (S16); ``closure``
+   * - S17
+     - rx_pair
+     - 4ee75da
+     - functional ECO, repair margin 0.15 ns on S16's RTL
+     - -0.679 (sign-off extraction, squarer)
+     -
+     - +0.001 (fast)
+     -
+     - 0 markers
+     - 0 release 1.0 cells moved; chains 1,016 x 3 and 1,015; ``closure``
    * - M1
      - both
      - e26fef0

@@ -46,12 +46,10 @@ top's layout kept as it is. Done so far:
   strictly (run AS1).
 
 Open: the ECO has not yet met timing on sign-off's extraction. Its runs S1
-to S16 took the unit's setup miss at the slow corner from -1.72 ns to
+to S17 took the unit's setup miss at the slow corner from -1.72 ns to
 -0.69 ns (S15) with four RTL steps that pipeline the unit and a fence for
-its placement, and the last run (S16) missed by -1.04 ns on the squarer,
-where the repair had added series buffers, and by -0.003 ns of hold on a
-release 1.0 output at the fast corner (`runs/closure.rst`, Release 1.1
-ECO). Until it passes, neither level's
+its placement. The last run (S17) meets hold and misses setup by
+0.68 ns on the squarer alone (`runs/closure.rst`, Release 1.1 ECO). Until it passes, neither level's
 release 1.1 sign-off, the own checks on the 1.1 layouts, the release run
 nor the tag `v1.1` has been run. The checks that are not run here
 (density, crosstalk) and the bus plan's two runs of config read data with
