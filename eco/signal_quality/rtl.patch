@@ -66,21 +66,23 @@
        dec_symbol <= final_decision;
 --- a/rtl/pair/signal_quality.sv
 +++ b/rtl/pair/signal_quality.sv
-@@ -0,0 +1,174 @@
+@@ -0,0 +1,193 @@
 +// Signal quality: the mean squared detector error over a window of ready
 +// symbols (MSE at 0x014), its window (MSE_CTRL at 0x018) and the completed
 +// flag (STATUS bit 3 at 0x010).
 +//
 +// The error e(n) that the adaptation uses is registered at stage 8 in the
-+// control unit. We register it again at stage 9 beside this unit, so that
-+// the long wire from the control unit and the squarer each get a cycle, and
-+// register its square at stage 10 and add it to the window's sum at stage
-+// 11. A window's total is held in a register of its own at the edge that
++// control unit. At stage 9, beside this unit, we register the three
++// products of its six-bit halves, so that the long wire from the control
++// unit and the small multipliers share a cycle; at stage 10 we register
++// their sum, the square; and at stage 11 we add the square to the window's
++// sum. A window's total is held in a register of its own at the edge that
 +// adds its last square, and the result is scaled from it one edge later, so
-+// that the adder and the scaling each get a cycle too. The window counts 2^W ready symbols with a 16-bit counter that starts
-+// at 2^16 - 2^W and ends at 0xFFFF, so that every bit of it takes part in
-+// every window, whatever W is. The sum has 32 bits and a sticky bit 32: a
-+// window's sum of at least 2^32 saturates MSE for every W, and below that
++// that the adder and the scaling each get a cycle too. The window counts
++// 2^W ready symbols with a 16-bit counter that starts at 2^16 - 2^W and
++// ends at 0xFFFF, so that every bit of it takes part in every window,
++// whatever W is. The sum has 32 bits and a sticky bit 32: a window's sum of
++// at least 2^32 saturates MSE for every W, and below that
 +// MSE = min(sum >> W, 0xFFFF).
 +module signal_quality (
 +  input  logic        clk,
@@ -106,7 +108,9 @@
 +  logic [4:0]  window_log;
 +  logic [8:0]  window_select;
 +  logic        error_valid;
-+  logic [11:0] error_held;
++  logic [10:0] high_square;
++  logic [11:0] low_square;
++  logic signed [11:0] cross_term;
 +  logic        held_valid;
 +  logic [22:0] square;
 +  logic        square_valid;
@@ -117,7 +121,11 @@
 +  logic        mse_valid;
 +  logic        result_due;
 +
-+  logic signed [22:0] error_wide;
++  logic signed [5:0]  error_high;
++  logic [5:0]  error_low;
++  logic signed [11:0] high_product;
++  logic [11:0] low_product;
++  logic signed [11:0] cross_product;
 +  logic        ctrl_write;
 +  logic [4:0]  window_written;
 +  logic [8:0]  window_over;
@@ -146,23 +154,34 @@
 +    end
 +  end
 +
-+  assign error_wide = 23'(signed'(error_held));
++  // e = 64 eh + el with eh = e[11:6] signed and el = e[5:0] unsigned, so
++  // e^2 = 4096 eh^2 + 128 eh el + el^2. The three products of six bits are
++  // registered at stage 9 and summed at stage 10.
++  assign error_high = signed'(error[11:6]);
++  assign error_low = error[5:0];
++  assign high_product = error_high * error_high;
++  assign low_product = error_low * error_low;
++  assign cross_product = error_high * signed'({1'b0, error_low});
 +
 +  // stage 8: the error register's symbol is ready
-+  // stage 9: the error held beside the unit
-+  // stage 10: its square
++  // stage 9: the products of the error's halves, beside the unit
++  // stage 10: the square
 +  always_ff @(posedge clk or negedge reset_n) begin
 +    if (!reset_n) begin
 +      error_valid <= 1'b0;
-+      error_held <= 12'd0;
++      high_square <= 11'd0;
++      low_square <= 12'd0;
++      cross_term <= 12'sd0;
 +      held_valid <= 1'b0;
 +      square <= 23'd0;
 +      square_valid <= 1'b0;
 +    end else begin
 +      error_valid <= error_ready;
-+      error_held <= error;
++      high_square <= high_product[10:0];
++      low_square <= low_product;
++      cross_term <= cross_product;
 +      held_valid <= error_valid;
-+      square <= 23'(error_wide * error_wide);
++      square <= {high_square, low_square} + {{4{cross_term[11]}}, cross_term, 7'd0};
 +      square_valid <= held_valid;
 +    end
 +  end

@@ -416,7 +416,10 @@ foreach inst $unit_cells {
 # The unit's inputs join their release 1.0 nets for the time being, so that
 # the global placer pulls each part of the unit toward its sources and the
 # read data gates. Release 1.0's cells and the read data gates are locked,
-# and the unit is placed into the free sites of the fence.
+# and the unit is placed into the free sites of the fence. At a target
+# density of 0.6 the unit spread over the whole fence (331 um by 211 um for
+# 26,000 um2 of cells in run S17), and its deepest path crossed 230 um and
+# back; at 0.75 it keeps to a smaller part of the fence.
 foreach name [array names input_net] {
     foreach iterm $input_loads($name) {
         $iterm connect $input_net($name)
@@ -441,7 +444,7 @@ lock_release
 foreach gate $read_gates {
     $gate setPlacementStatus LOCKED
 }
-global_placement -density 0.6
+global_placement -density 0.75
 foreach gate $read_gates {
     $gate setPlacementStatus PLACED
 }
