@@ -992,7 +992,7 @@ partition's reset synchronizer holds the partition in reset for at least
 two edges after ``rst_n`` rises, so both are 0 when it ends. Only with
 ``scan_mode`` at 1, where the synchronizer is bypassed, could a reset
 pulse with no clock edge leave one set. ``held_valid``, the flag of the
-error register at stage 9, sits between the two and would change no port
+product registers at stage 9, sits between the two and would change no port
 for the same reason. None of G1 to G3 drew its lost reset. The other
 survivors of G3 (9, 12 and 94) are in logic of release 1.0.
 
