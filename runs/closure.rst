@@ -481,7 +481,7 @@ handoff``, each with its bad-input run) passed, 27 of 27. The kit's extra
 rules on the partition (``tests/drc/pair_extra.sh``) ran on R1's partition
 as run R1X and found 0 markers over 862 rules in 2,302 s.
 
-Release 1.1 ECO (C1, S1 to S17)
+Release 1.1 ECO (C1, S1 to S18)
 -------------------------------
 
 Run C1 is a fresh clone at commit 4ed1418 with an empty build folder, in
@@ -627,6 +627,54 @@ and result paths pass, hold is +0.001 ns at fast, and setup misses by
 ``square[20]``), the only class left. With ideal wires that path has 3.2 ns
 of slack, so the squarer's placement and routing inside the fence, or a
 pipeline stage in it, is the next step.
+
+The squarer was ``23'(error_wide * error_wide)`` on the error extended to
+23 bits, which the synthesis mapped as a 23-bit product, 30 gates deep.
+S17's timing on sign-off's extraction also showed 5.7 ns of slack into
+``error_held`` (the long wire from the control unit) and 0.0 to 0.35 ns on
+the adder (``sum`` and ``window_total``), and the placer had spread the unit
+over 331 by 211 um of its fence. The squarer now splits the error into its
+signed upper and unsigned lower six bits, e = 64 eh + el, registers the
+three products eh², el² and eh·el at stage 9 in place of the error, and
+registers e² = 4096 eh² + 128 eh·el + el² at stage 10, so no edge of the
+interface specification moves and the model and benches are unchanged.
+Mapped alone with ideal wires (the flow's area script), the square's
+arrival went from 4.41 ns to 2.81 ns and the unit from 1,947 to 1,475 cells;
+the products arrive at 2.50 to 2.66 ns. The old and new units, simulated
+side by side on every 12-bit error and 400,000 random cycles, gave the
+same squares and register reads in every cycle (a scratch comparison, not
+kept, that failed on a wrong shift of the cross term). Global placement
+in the fence went from a target density of 0.6 to 0.75.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Run
+     - Change
+     - Sign-off's extraction
+   * - S18
+     - squarer of three products; placement density 0.75; fence of
+       200 by 359 um, 818 um from the inputs' sources, for 22,970 um2 of
+       unit
+     - passes: setup +0.139 ns at slow ``func`` (release 1.0 logic,
+       ``u_echo/table_lane[0].forward_match`` to ``write_data[30]``),
+       +2.382 ns at slow ``shift``; hold +0.004 ns at fast in both modes
+       (``sts_ready``); no slew or capacitance violation
+   * - S18B
+     - as S18 with global placement at 0.6, in a second clone beside it
+     - setup -0.144 ns at slow ``func`` on the adder
+       (``window_total[25]``); hold +0.004 ns at fast
+
+S18 added 1,307 logic cells, 179 scan flops, 23 clock leaf buffers, 87
+input taps, 16 read data gates, 185 repair buffers, 4 scan link buffers and
+14 antenna diodes; it moved, resized and removed no release 1.0 cell,
+routed 78 release 1.0 nets again and 1,801 new ones with 0 markers, and
+left the chains at 1,021 flops each (release 1.0: 977, 977, 977, 974). The
+flow's scaled estimate read +1.131 ns after repair. CI dry run CI5 on the
+same commit passed 29 of 29, with the main bench catching 30 of 30 and 20 of
+20 mutants in the partition and 28 of 30 and 17 of 20 at the top; the new
+RTL changed the draw.
 
 Not checked here
 ----------------

@@ -550,6 +550,36 @@ detailed routing. Area is standard cells and memories over the core.
      -
      - 0 markers
      - 0 release 1.0 cells moved; chains 1,016 x 3 and 1,015; ``closure``
+   * - CI5
+     - both
+     - f4a262c
+     - CI dry run (clean clone, empty HOME, ``make check``) on the squarer of three products
+     -
+     -
+     -
+     -
+     -
+     - 29 passed, 0 failed in 17 min; mutants 30/30 and 20/20 (partition), 28/30 and 17/20 (top)
+   * - S18
+     - rx_pair
+     - f4a262c
+     - functional ECO, squarer as three six-bit products at stage 9 and their sum at stage 10; placement density 0.75
+     - +0.139 (sign-off extraction, in release 1.0 logic)
+     -
+     - +0.004 (fast)
+     -
+     - 0 markers
+     - passes at both corners in both modes; 0 release 1.0 cells moved; chains 1,021 x 4; 1,420 s; ``closure``
+   * - S18B
+     - rx_pair
+     - f4a262c (density 0.6)
+     - as S18 with global placement at 0.6, second clone
+     - -0.144 (sign-off extraction, ``window_total[25]``)
+     -
+     -
+     -
+     - 0 markers
+     - not kept; ``closure``
    * - M1
      - both
      - e26fef0
