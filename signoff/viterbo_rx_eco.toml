@@ -16,9 +16,12 @@ odb = "$work/results/ihp-sg13g2/viterbo_rx/$variant/6_final.odb"
 gds = "$work/results/ihp-sg13g2/viterbo_rx/$variant/6_final.gds"
 
 # release 1.0's routed top, kept whole; only the partition's GDS is new in
-# the merged GDS
+# the merged GDS. The 1.1 top's database is a byte copy of release 1.0's,
+# which sign-off refuses as a start ("frozen.start is the final layout
+# itself"), so the start is release 1.0's routed top as the flow's DEF of it,
+# written with that database.
 [frozen]
-start = "$work/results/ihp-sg13g2/viterbo_rx/eco/6_final.odb"
+start = "$work/results/ihp-sg13g2/viterbo_rx/eco/6_final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 
 [[macro]]

@@ -48,11 +48,14 @@ step() {
 
 # SIGNOFF PASS signs a level off. OPEN (every miss pending) lets the next
 # steps run but still counts as a failure here.
+# The verdict is read from the run's own output, since the step's log is
+# named after the step and not after the configuration.
 sign_off() {
     local name=$1
-    signoff run "signoff/$name.toml" "${release[@]}" -j "$threads" --out "$out/$name"
-    local status=$?
-    [ $status -eq 0 ] && tail -n 1 "$out/logs/$name-signoff.log" | grep -q "^SIGNOFF PASS"
+    local verdict=$out/$name.verdict
+    signoff run "signoff/$name.toml" "${release[@]}" -j "$threads" --out "$out/$name" | tee "$verdict"
+    local status=${PIPESTATUS[0]}
+    [ $status -eq 0 ] && tail -n 1 "$verdict" | grep -q "^SIGNOFF PASS"
 }
 
 # Release 1.1: release 1.0's partition, rebuilt from the frozen sources,

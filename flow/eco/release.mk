@@ -35,6 +35,7 @@ viterbo_rx-signal-quality: viterbo_rx-eco rx_pair-eco-views
 # release 1.0's routed top as it is, streamed again with the new partition GDS
 viterbo_rx-signal-quality-run:
 	rm -rf $(TOP_SIGNAL_QUALITY)
-	mkdir -p $(TOP_SIGNAL_QUALITY)
+	mkdir -p $(TOP_SIGNAL_QUALITY) $(TOP_WORK)/logs/ihp-sg13g2/viterbo_rx/$(ECO_NAME) \
+	    $(TOP_WORK)/reports/ihp-sg13g2/viterbo_rx/$(ECO_NAME)
 	cp $(addprefix $(TOP_ECO)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef) $(TOP_SIGNAL_QUALITY)/
 	$(TOP_FLOW) FLOW_VARIANT=$(ECO_NAME) RX_PAIR_GDS=$(CURDIR)/$(ECO_RESULTS)/6_final.gds do-gds
