@@ -17,6 +17,24 @@ rx_pair,setup_slack_ns,0.12657
 rx_pair,synth_cells,44109
 rx_pair,timed_endpoints,27596
 rx_pair,wire_length_um,2.09817e+06
+rx_pair_eco,bench_pair_symbols_per_kcycle,1000
+rx_pair_eco,bench_sample_to_phase_cycles,17
+rx_pair_eco,bench_tx_arrival_spread_cycles,0
+rx_pair_eco,bench_workload_end_ns,106320
+rx_pair_eco,bench_workload_start_ns,38813
+rx_pair_eco,cell_area_um2,740894
+rx_pair_eco,core_area_um2,2.14241e+06
+rx_pair_eco,die_area_um2,2.17835e+06
+rx_pair_eco,excepted_endpoints,7952
+rx_pair_eco,exceptions,5
+rx_pair_eco,hold_slack_ns,0.000204
+rx_pair_eco,max_delays_ns,13
+rx_pair_eco,period_ns,7.5
+rx_pair_eco,power_mw,117.027
+rx_pair_eco,setup_slack_ns,0.139147
+rx_pair_eco,synth_cells,45164
+rx_pair_eco,timed_endpoints,28849
+rx_pair_eco,wire_length_um,2.24001e+06
 viterbo_rx,bench_pair_symbols_per_kcycle,1000
 viterbo_rx,bench_sample_to_phase_cycles,17
 viterbo_rx,bench_tx_arrival_spread_cycles,0
@@ -35,3 +53,21 @@ viterbo_rx,setup_slack_ns,0.243089
 viterbo_rx,synth_cells,7113
 viterbo_rx,timed_endpoints,9749
 viterbo_rx,wire_length_um,1.47547e+06
+viterbo_rx_eco,bench_pair_symbols_per_kcycle,1000
+viterbo_rx_eco,bench_sample_to_phase_cycles,17
+viterbo_rx_eco,bench_tx_arrival_spread_cycles,0
+viterbo_rx_eco,bench_workload_end_ns,106320
+viterbo_rx_eco,bench_workload_start_ns,38813
+viterbo_rx_eco,cell_area_um2,185775
+viterbo_rx_eco,core_area_um2,1.05515e+07
+viterbo_rx_eco,die_area_um2,1.09406e+07
+viterbo_rx_eco,excepted_endpoints,2666
+viterbo_rx_eco,exceptions,18
+viterbo_rx_eco,hold_slack_ns,0.147854
+viterbo_rx_eco,max_delays_ns,67.5
+viterbo_rx_eco,period_ns,7.5
+viterbo_rx_eco,power_mw,492.631
+viterbo_rx_eco,setup_slack_ns,0.243089
+viterbo_rx_eco,synth_cells,7113
+viterbo_rx_eco,timed_endpoints,9749
+viterbo_rx_eco,wire_length_um,1.47547e+06

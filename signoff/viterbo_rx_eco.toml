@@ -19,10 +19,14 @@ gds = "$work/results/ihp-sg13g2/viterbo_rx/$variant/6_final.gds"
 # the merged GDS. The 1.1 top's database is a byte copy of release 1.0's,
 # which sign-off refuses as a start ("frozen.start is the final layout
 # itself"), so the start is release 1.0's routed top as the flow's DEF of it,
-# written with that database.
+# written with that database. The outline is not kept: a DEF has no core
+# box, and sign-off takes the start's core from its rows, which cover only
+# the strip (core up to 283.5 um), against the database's floorplan core
+# (up to 1,882.44 um). The top's database being a byte copy, its die and
+# core are release 1.0's.
 [frozen]
 start = "$work/results/ihp-sg13g2/viterbo_rx/eco/6_final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
