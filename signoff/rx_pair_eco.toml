@@ -41,6 +41,12 @@ output_ns = [-0.3, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# data inputs' minimum of release 1.1, which the top keeps at the fast
+# corner where 0.2 ns left u_pair_d's samples 0.003 ns short
+[[timing.port]]
+name = ["smp_*", "tx_*", "fe_*", "cfg_sel", "cfg_write", "cfg_addr*", "cfg_wdata*"]
+input_ns = [0.15, 3.0]
+
 # With scan_en held at 0 in func, the scan inputs reach only the scan
 # flops' SI pins and carry no data, so they take the shift minimum.
 [[timing.port]]

@@ -15,7 +15,7 @@ report_worst_slack -min -digits 3
 # of release 1.1) as {max min} by mode, in ns from the clock arrival at the
 # partition's registers. A group has no entry for a mode in which case
 # analysis leaves it no timed path, as scan_en in func.
-set data_inputs {func {3.0 0.2} shift {3.0 0.2}}
+set data_inputs {func {3.0 0.15} shift {3.0 0.15}}
 set read_data {func {3.0 -0.36} shift {3.0 -0.36}}
 set held_outputs {func {3.0 -0.335} shift {3.0 -0.335}}
 set port_groups [list \
