@@ -255,9 +255,14 @@ to 22 are its faults.
        top restreamed with the new partition GDS
        (``make viterbo_rx-signal-quality``), and its sign-off keeps it
        whole under ``[frozen]``.
-     - run C1 built release 1.0's top on 1.0's views; the 1.1 top's
-       sign-off, whose ``[frozen]`` table keeps the netlist, placement,
-       clock tree and base layers, is not yet run
+     - run C1 built release 1.0's top on 1.0's views, and run R4 rebuilt
+       it byte for byte equal to C1's; the 1.1 top's sign-off in R4 passed
+       every check but ``frozen``, which failed on the outline alone (its
+       start is 1.0's routed top as a DEF, since sign-off refuses a start
+       byte-identical to the final database, and a DEF's core comes from its
+       rows); with the outline left out, ``frozen`` keeps ports, netlist,
+       clock tree, placement, base layers, pins and pin order and passes 7
+       of 7 (run R4F)
    * - 20
      - The bench already has the twelve runs that sign-off allows, and a
        partition's reset alone can't be made from the top, whose partitions

@@ -277,7 +277,8 @@ crosses the partition's edge:
      - 0
      - below 100
 
-Release 1.1's merged top has not been checked yet.
+Release 1.1's merged top (run R4) has no marker either, in 14 minutes on two
+threads. Run AS2's lowered limit was not repeated on it.
 
 Partition budgets
 -----------------
@@ -297,9 +298,18 @@ delay is the earliest time after the partition's mean clock arrival at which
 the top may change it. An output's minimum delay is minus the time for which
 the partition holds the output after that arrival, so a more negative value
 asks more of the partition and gives more to the top. Release 1.1 changes
-three of them in the partition's sign-off configuration and in constraints
+four of them in the partition's sign-off configuration and in constraints
 that are read after release 1.0's (``constraints/rx_pair_eco.sdc``), so
 release 1.0's flow is unchanged:
+
+* The data inputs (``smp_*``, ``tx_*``, ``fe_*`` and the config request)
+  take 0.15 ns, where release 1.0 gave them 0.2 ns. The signal quality
+  unit's flops moved the partition's mean clock arrival at the fast corner
+  a few picoseconds later, and on release 1.1's layouts the top's earliest
+  sample at ``u_pair_d`` came 0.197 ns after it (run R4), 0.003 ns inside
+  the old budget. The partition's input registers hold these inputs with
+  0.21 ns or more to spare at 0.2 ns (S18's layout at the fast corner), so
+  they hold 0.15 ns with 0.16 ns to spare.
 
 * ``cfg_rdata`` is held for 0.36 ns (minimum delay -0.36 ns), and
   ``ted_*``, ``dec_*`` and ``sts_*`` for 0.335 ns, where release 1.0 gave
@@ -308,7 +318,11 @@ release 1.0's flow is unchanged:
   (``sts_fe_ready`` at ``u_pair_a``), measured in run FB1. The partition's
   output flops hold them longer at every corner. The least they leave is at
   the fast corner, where the clock-to-output delay is shortest: 0.003 ns on
-  ``cfg_rdata[14]`` and 0.008 ns on ``sts_ready`` (run PB1).
+  ``cfg_rdata[14]`` and 0.008 ns on ``sts_ready`` on release 1.0's layout
+  (run PB1), and 0.0002 ns on ``sts_ready`` on release 1.1's (run R4),
+  whose new clock leaves load the register tree. On release 1.1's layouts
+  the top keeps 0.015 ns on ``cfg_rdata[0]`` at ``u_pair_b`` and 0.017 ns
+  on ``sts_fe_ready`` at ``u_pair_a`` at the slow corner (run FB3).
 * The scan inputs take 0.0 ns in ``func``, as in ``shift``. With ``scan_en``
   held at 0 they reach only the scan flops' scan data pins, whose value is
   never captured, so the 0.2 ns of the data inputs protected no data there.
@@ -335,25 +349,25 @@ other two give what the top uses of them.
      - in
      - both
      - 3.0
-     - 0.2
+     - 0.15
    * - transmit symbols
      - ``tx_*``
      - in
      - both
      - 3.0
-     - 0.2
+     - 0.15
    * - far echo
      - ``fe_*``
      - in
      - both
      - 3.0
-     - 0.2
+     - 0.15
    * - config request
      - ``cfg_sel`` ``cfg_write`` ``cfg_addr[*]`` ``cfg_wdata[*]``
      - in
      - both
      - 3.0
-     - 0.2
+     - 0.15
    * - config read data
      - ``cfg_rdata[*]``
      - out
@@ -421,13 +435,13 @@ other two give what the top uses of them.
      - insertion cap less the partition's own tree
      -  
 
-Measured in flat timing of both levels on release 1.0's final layouts (run
-FB2), on both sides at each corner (slow_1p08V_125C, typ_1p20V_25C,
-fast_1p32V_m40C). Each figure is the worst pin of its group. The segment of an
-input is its latest arrival at the partition pin, and that of an output is the
-time the top needs from the pin to its register. Both count from the
-partition's own clock arrival, as its budgets do. The slack is what is left of
-the budget, in ns.
+Measured in flat timing of both levels on release 1.1's final layouts (run
+FB3, on R4's layouts), on both sides at each corner (slow_1p08V_125C,
+typ_1p20V_25C, fast_1p32V_m40C). Each figure is the worst pin of its group.
+The segment of an input is its latest arrival at the partition pin, and
+that of an output is the time the top needs from the pin to its register.
+Both count from the partition's own clock arrival, as its budgets do. The
+slack is what is left of the budget, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -443,16 +457,16 @@ the budget, in ns.
    * - samples
      - both
      - slow
+     - 0.81 / 2.19
+     - 0.86 / 2.14
      - 0.82 / 2.18
-     - 0.87 / 2.13
-     - 0.83 / 2.17
-     - 0.79 / 2.21
+     - 0.78 / 2.22
    * - samples
      - both
      - typical
-     - 0.48 / 2.52
-     - 0.49 / 2.51
      - 0.47 / 2.53
+     - 0.49 / 2.51
+     - 0.46 / 2.54
      - 0.45 / 2.55
    * - samples
      - both
@@ -464,93 +478,93 @@ the budget, in ns.
    * - transmit symbols
      - both
      - slow
-     - 0.80 / 2.20
-     - 0.86 / 2.14
-     - 0.78 / 2.22
-     - 0.76 / 2.24
+     - 0.79 / 2.21
+     - 0.85 / 2.15
+     - 0.77 / 2.23
+     - 0.75 / 2.25
    * - transmit symbols
      - both
      - typical
      - 0.46 / 2.54
      - 0.49 / 2.51
-     - 0.45 / 2.56
-     - 0.43 / 2.56
-   * - transmit symbols
-     - both
-     - fast
-     - 0.30 / 2.70
-     - 0.30 / 2.69
-     - 0.27 / 2.73
-     - 0.27 / 2.73
-   * - far echo
-     - both
-     - slow
-     - 0.79 / 2.21
-     - 0.85 / 2.15
-     - 0.77 / 2.23
-     - 0.73 / 2.27
-   * - far echo
-     - both
-     - typical
-     - 0.46 / 2.54
-     - 0.48 / 2.52
      - 0.44 / 2.56
-     - 0.42 / 2.58
-   * - far echo
+     - 0.43 / 2.57
+   * - transmit symbols
      - both
      - fast
      - 0.29 / 2.71
      - 0.30 / 2.70
      - 0.27 / 2.73
      - 0.26 / 2.74
+   * - far echo
+     - both
+     - slow
+     - 0.78 / 2.22
+     - 0.84 / 2.16
+     - 0.77 / 2.23
+     - 0.72 / 2.28
+   * - far echo
+     - both
+     - typical
+     - 0.45 / 2.55
+     - 0.48 / 2.52
+     - 0.44 / 2.56
+     - 0.41 / 2.59
+   * - far echo
+     - both
+     - fast
+     - 0.29 / 2.71
+     - 0.29 / 2.71
+     - 0.27 / 2.73
+     - 0.25 / 2.75
    * - config request
      - both
      - slow
-     - 0.88 / 2.12
-     - 0.95 / 2.05
+     - 0.87 / 2.13
+     - 0.94 / 2.06
      - 1.18 / 1.82
-     - 0.76 / 2.24
+     - 0.75 / 2.25
    * - config request
      - both
      - typical
-     - 0.50 / 2.50
+     - 0.49 / 2.51
      - 0.54 / 2.46
      - 0.67 / 2.33
-     - 0.43 / 2.56
+     - 0.43 / 2.57
    * - config request
      - both
      - fast
      - 0.31 / 2.69
      - 0.33 / 2.67
-     - 0.40 / 2.60
+     - 0.39 / 2.61
      - 0.27 / 2.73
    * - config read data
      - both
      - slow
-     - 0.19 / 2.81
+     - 0.20 / 2.80
      - 0.21 / 2.79
-     - 0.23 / 2.77
-     - 0.28 / 2.72
+     - 0.24 / 2.76
+     - 0.29 / 2.71
    * - config read data
      - both
      - typical
      - 0.15 / 2.85
      - 0.17 / 2.83
-     - 0.18 / 2.82
+     - 0.19 / 2.81
      - 0.21 / 2.79
    * - config read data
      - both
      - fast
-     - 0.10 / 2.90
-     - 0.12 / 2.88
+     - 0.11 / 2.89
      - 0.13 / 2.87
+     - 0.14 / 2.87
      - 0.15 / 2.85
    * - timing error
      - both
      - slow
-     - 0.17 / 2.83
-     - 0.21 / 2.79
-     - 0.24 / 2.76
+     - 0.18 / 2.82
+     - 0.22 / 2.78
+     - 0.25 / 2.75
      - 0.27 / 2.73
    * - timing error
      - both
@@ -563,23 +577,23 @@ the budget, in ns.
      - both
      - fast
      - 0.10 / 2.90
-     - 0.12 / 2.88
+     - 0.13 / 2.87
      - 0.14 / 2.86
      - 0.14 / 2.86
    * - decisions and status
      - both
      - slow
-     - 0.15 / 2.85
-     - 0.19 / 2.81
-     - 0.23 / 2.77
-     - 0.26 / 2.74
+     - 0.16 / 2.84
+     - 0.20 / 2.80
+     - 0.24 / 2.76
+     - 0.27 / 2.73
    * - decisions and status
      - both
      - typical
-     - 0.13 / 2.87
+     - 0.14 / 2.87
      - 0.16 / 2.84
      - 0.19 / 2.81
-     - 0.20 / 2.81
+     - 0.20 / 2.80
    * - decisions and status
      - both
      - fast
@@ -592,12 +606,12 @@ the budget, in ns.
      - slow
      - 2.52 / 1.48
      - 2.23 / 1.77
-     - 2.71 / 1.29
+     - 2.70 / 1.30
      - 3.27 / 0.73
    * - scan in
      - shift
      - slow
-     - 10.65 / 3.35
+     - 10.64 / 3.36
      - 10.36 / 3.64
      - 10.83 / 3.17
      - 11.39 / 2.61
@@ -607,13 +621,13 @@ the budget, in ns.
      - 2.27 / 1.73
      - 2.09 / 1.91
      - 2.36 / 1.64
-     - 2.71 / 1.28
+     - 2.71 / 1.29
    * - scan in
      - shift
      - typical
-     - 10.40 / 3.60
+     - 10.39 / 3.60
      - 10.21 / 3.79
-     - 10.49 / 3.51
+     - 10.48 / 3.52
      - 10.84 / 3.16
    * - scan in
      - func
@@ -639,8 +653,8 @@ the budget, in ns.
    * - scan out
      - shift
      - slow
-     - 11.29 / 2.71
-     - 10.49 / 3.51
+     - 11.30 / 2.70
+     - 10.49 / 3.50
      - 11.04 / 2.96
      - 11.11 / 2.89
    * - scan out
@@ -670,7 +684,7 @@ the budget, in ns.
      - 10.47 / 3.53
      - 10.17 / 3.83
      - 10.38 / 3.62
-     - 10.53 / 3.48
+     - 10.53 / 3.47
    * - scan enable
      - shift
      - slow
@@ -689,7 +703,7 @@ the budget, in ns.
      - shift
      - fast
      - 11.05 / 2.95
-     - 10.76 / 3.25
+     - 10.75 / 3.25
      - 10.98 / 3.02
      - 11.12 / 2.88
    * - reset
@@ -737,10 +751,10 @@ the budget, in ns.
    * - clock
      - both
      - slow
-     - 2.32 / 0.79
+     - 2.32 / 0.78
      - 2.33 / 0.77
-     - 2.33 / 0.77
-     - 2.29 / 0.81
+     - 2.34 / 0.77
+     - 2.30 / 0.81
    * - clock
      - both
      - typical
@@ -772,113 +786,113 @@ Every group keeps its maximum budget in all four positions at every corner.
    * - samples
      - both
      - slow
-     - 0.45
-     - 0.49
-     - 0.44
-     - 0.37
-   * - samples
-     - both
-     - typical
-     - 0.17
-     - 0.19
-     - 0.16
-     - 0.12
-   * - samples
-     - both
-     - fast
-     - 0.04
-     - 0.04
-     - 0.02
-     - 0.00
-   * - transmit symbols
-     - both
-     - slow
-     - 0.46
-     - 0.50
-     - 0.45
-     - 0.42
-   * - transmit symbols
-     - both
-     - typical
-     - 0.18
-     - 0.19
-     - 0.16
-     - 0.16
-   * - transmit symbols
-     - both
-     - fast
-     - 0.04
-     - 0.04
-     - 0.01
-     - 0.02
-   * - far echo
-     - both
-     - slow
      - 0.49
      - 0.53
      - 0.49
-     - 0.45
+     - 0.41
+   * - samples
+     - both
+     - typical
+     - 0.22
+     - 0.23
+     - 0.21
+     - 0.17
+   * - samples
+     - both
+     - fast
+     - 0.08
+     - 0.09
+     - 0.07
+     - 0.05
+   * - transmit symbols
+     - both
+     - slow
+     - 0.51
+     - 0.54
+     - 0.49
+     - 0.47
+   * - transmit symbols
+     - both
+     - typical
+     - 0.22
+     - 0.24
+     - 0.21
+     - 0.20
+   * - transmit symbols
+     - both
+     - fast
+     - 0.08
+     - 0.09
+     - 0.06
+     - 0.07
+   * - far echo
+     - both
+     - slow
+     - 0.53
+     - 0.57
+     - 0.54
+     - 0.50
    * - far echo
      - both
      - typical
-     - 0.19
-     - 0.21
-     - 0.20
-     - 0.17
+     - 0.24
+     - 0.26
+     - 0.24
+     - 0.22
    * - far echo
      - both
      - fast
-     - 0.05
-     - 0.06
-     - 0.04
-     - 0.03
+     - 0.09
+     - 0.10
+     - 0.09
+     - 0.08
    * - config request
      - both
      - slow
-     - 0.49
-     - 0.51
-     - 0.44
-     - 0.41
+     - 0.54
+     - 0.55
+     - 0.48
+     - 0.45
    * - config request
      - both
      - typical
+     - 0.24
+     - 0.25
      - 0.20
-     - 0.20
-     - 0.16
-     - 0.14
+     - 0.19
    * - config request
      - both
      - fast
-     - 0.05
-     - 0.05
-     - 0.02
-     - 0.01
+     - 0.10
+     - 0.10
+     - 0.06
+     - 0.06
    * - config read data
      - both
      - slow
-     - 0.04
+     - 0.05
      - 0.01
-     - 0.11
-     - 0.16
+     - 0.12
+     - 0.17
    * - config read data
      - both
      - typical
      - 0.19
      - 0.18
      - 0.24
-     - 0.26
+     - 0.27
    * - config read data
      - both
      - fast
-     - 0.25
+     - 0.26
      - 0.25
      - 0.29
      - 0.30
    * - timing error
      - both
      - slow
-     - 0.02
-     - 0.06
+     - 0.03
+     - 0.07
      - 0.09
      - 0.13
    * - timing error
@@ -886,36 +900,36 @@ Every group keeps its maximum budget in all four positions at every corner.
      - typical
      - 0.17
      - 0.20
-     - 0.20
-     - 0.23
+     - 0.21
+     - 0.24
    * - timing error
      - both
      - fast
-     - 0.22
-     - 0.25
+     - 0.23
      - 0.26
-     - 0.27
+     - 0.26
+     - 0.28
    * - decisions and status
      - both
      - slow
-     - 0.01
-     - 0.05
-     - 0.05
-     - 0.12
+     - 0.02
+     - 0.06
+     - 0.06
+     - 0.13
    * - decisions and status
      - both
      - typical
-     - 0.16
+     - 0.17
      - 0.20
-     - 0.19
-     - 0.23
+     - 0.20
+     - 0.24
    * - decisions and status
      - both
      - fast
-     - 0.22
-     - 0.25
-     - 0.25
-     - 0.27
+     - 0.23
+     - 0.26
+     - 0.26
+     - 0.28
    * - scan in
      - both
      - slow
@@ -940,15 +954,15 @@ Every group keeps its maximum budget in all four positions at every corner.
    * - scan out
      - both
      - slow
-     - 1.05
+     - 1.06
      - 0.62
      - 0.76
-     - 0.96
+     - 0.97
    * - scan out
      - both
      - typical
      - 0.74
-     - 0.48
+     - 0.49
      - 0.59
      - 0.71
    * - scan out
@@ -961,7 +975,7 @@ Every group keeps its maximum budget in all four positions at every corner.
    * - scan enable
      - shift
      - slow
-     - 2.21
+     - 2.20
      - 1.59
      - 2.10
      - 2.40
@@ -969,7 +983,7 @@ Every group keeps its maximum budget in all four positions at every corner.
      - shift
      - typical
      - 1.34
-     - 0.97
+     - 0.96
      - 1.27
      - 1.46
    * - scan enable
@@ -992,10 +1006,12 @@ of 1.0 keeps its master and its place, the new cells sit in free sites,
 and only the nets that the change reaches are routed again. The
 partition's outline, pins and pin order are unchanged, and so is the top's
 own layout, which is release 1.0's routed top with the new partition GDS
-merged in. Release 1.1 is not signed off yet (README, Status), so no view
-of it is handed over.
+merged in. Its partition is signed off (SIGNOFF PASS, run R4), and its
+top passed every sign-off check in R4 but ``frozen``, whose table was
+corrected and passed on R4's layouts (run R4F); the release run of 1.1 is
+still to come (README, Status).
 
-Once it is, a chip that took release 1.0 must take these views again:
+A chip that took release 1.0 must take these views again:
 
 .. list-table::
    :header-rows: 1
@@ -1010,33 +1026,74 @@ Once it is, a chip that took release 1.0 must take these views again:
    * - top netlist and SPEF
      - unchanged, beside the partition's new netlist and SPEF
    * - partition LEF
-     - unchanged: the abstract written from an ECO'd database (run S5)
-       equals release 1.0's apart from its header
+     - unchanged: the abstract written from S18's database equals release
+       1.0's byte for byte
    * - SDC of the partition
      - release 1.1's budgets (Partition budgets)
 
 Firmware reads the link quality of pair *p* at ``MSE`` in the pair's
 window and converts it to a signal-to-error ratio of 48.16 - 10 log10(``MSE``)
-dB. The unit has about 2,000 cells and 158 flops in each partition.
+dB. The ECO adds 1,801 cells to each partition (run S18): 1,307 of the
+unit's logic and 179 scan flops, 23 clock leaf buffers, 87 input taps, 16
+read data gates, 185 repair buffers, 4 scan link buffers and 14 antenna
+diodes. The partition's chains grow to 1,021 flops each, its utilization
+to 52.6% and its power on the workload to 117.0 mW (run R4).
+
+Release 1.1's figures, from run R4 (commit 8e1d826) on S18's partition and
+the merged top, with the budgets of commit 30cb3bc in run FB3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Partition
+     - Top
+   * - Setup, slow ``func``
+     - +0.139 ns
+     - +0.243 ns
+   * - Hold, fast
+     - +0.0002 ns (``sts_ready`` output budget), +0.040 ns between
+       registers
+     - +0.148 ns
+   * - Flat timing
+     - slow ``func`` setup +0.170 ns, hold +0.226 ns; fast hold +0.051 ns
+     -
+   * - Clock insertion (flat)
+     - 4.334 ns slow, 2.880 ns typical, 2.041 ns fast
+     -
+   * - Memory clock lead
+     - 0.708 to 0.783 ns slow, 0.308 to 0.361 ns fast
+     -
+   * - Scan chains
+     - 4 x 1,021 flops
+     - 20 chains, 17,635 flops
+   * - Power on the workload
+     - 117.0 mW
+     - 492.6 mW
+   * - Budgets
+     - all rows in all four positions at all three corners (FB3)
+     -
+
 
 Known limits
 ------------
 
 * Release 1.0's two levels are signed off at the final outlines: SIGNOFF
   PASS in full runs of both modes (run R1, which rebuilt both levels from an
-  empty build folder), and again with ``--release`` (run R1R). Release 1.1
-  is not signed off: its ECO has not yet met timing on sign-off's extraction
-  (README, Status). The top's mutants meet
-  the release bars exactly (26 of 30 and 14 of 20 by its top-level bench),
-  and its four survivors change no output of the block (*Viterbo-RX
-  verification*, Surviving mutants).
+  empty build folder), and again with ``--release`` (run R1R). Release
+  1.1's partition is signed off (run R4), its top passed every check of R4
+  but ``frozen`` (corrected, run R4F), and its release run is still to
+  come. The top's mutants met the release bars of 1.0 exactly (26 of 30 and
+  14 of 20 by its top-level bench), and its four survivors change no output
+  of the block (*Viterbo-RX verification*, Surviving mutants).
 * The output minimum delays of release 1.1 leave little on either side of
-  the boundary. On release 1.0's layouts the top keeps 0.008 ns on
-  ``cfg_rdata[0]`` at ``u_pair_b`` and 0.009 ns on ``sts_fe_ready`` at
-  ``u_pair_a`` at the slow corner (run FB2), and the partition keeps
-  0.003 ns on ``cfg_rdata[14]`` at the fast corner (run PB1). A change to
-  the top's wiring at these pins or to the partition's output flops needs
-  both measured again.
+  the boundary. On release 1.1's layouts the top keeps 0.015 ns on
+  ``cfg_rdata[0]`` at ``u_pair_b`` and 0.017 ns on ``sts_fe_ready`` at
+  ``u_pair_a`` at the slow corner (run FB3), and the partition keeps
+  0.0002 ns on ``sts_ready`` at the fast corner (run R4). A change to the
+  top's wiring at these pins, to the partition's output flops or to its
+  register tree needs both measured again.
 * The top's ``max_clock_tree_path`` in its Liberty follows the partitions'
   clock pins, not the insertion to the top's own flops; take the insertion
   from this document.

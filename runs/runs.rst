@@ -580,6 +580,36 @@ detailed routing. Area is standard cells and memories over the core.
      -
      - 0 markers
      - not kept; ``closure``
+   * - R4
+     - both
+     - 8e1d826
+     - ``RECORD=1 make signoff`` on the working build: release 1.0's layouts as built (the top rebuilt, equal to C1's byte for byte), S18's partition, the merged top
+     - +0.139 partition, +0.243 top (sign-off)
+     -
+     - +0.0002 partition (``sts_ready`` output at fast), +0.148 top (sign-off)
+     -
+     - 0 markers at both levels
+     - partition SIGNOFF PASS (30 checks); top 30 checks passed, ``frozen`` failed on the outline alone (DEF start); record written; ``closure``
+   * - R4F
+     - viterbo_rx
+     - a65a057
+     - ``signoff run --only frozen`` on R4's layouts, outline left out of the top's frozen table
+     -
+     -
+     -
+     -
+     -
+     - ``frozen`` 7 of 7
+   * - FB3
+     - both
+     - 30cb3bc
+     - ``make flat-budgets`` and its demo on R4's layouts, data input minimum 0.15 ns
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 sessions pass; least top margin 0.047 ns (inputs, fast), 0.015 ns (outputs, slow); demo 5 of 5 bad inputs fail
    * - M1
      - both
      - e26fef0

@@ -23,37 +23,52 @@ with its memories, rows and pins.
 SIGNOFF PASS at both levels in full runs, with `--release`, and again end to
 end from a fresh clone (runs R1, R1R and R3).
 
-**Release 1.1 is in progress and not signed off.** It adds each pair's
-signal quality register (`MSE`, `MSE_CTRL` and `STATUS[3]`, *Viterbo-RX
-interface*, Signal quality) as a functional ECO on release 1.0's routed
-partition (`eco/signal_quality`, `make rx_pair-signal-quality`), with the
-top's layout kept as it is. Done so far:
+**Release 1.1 is built and signed off at the partition; the top's sign-off
+passed every check but one configuration item, since mended.** Release 1.1
+adds each pair's signal quality register (`MSE`, `MSE_CTRL` and
+`STATUS[3]`, *Viterbo-RX interface*, Signal quality) as a functional ECO on
+release 1.0's routed partition (`eco/signal_quality`, `make
+rx_pair-signal-quality`), with the top's layout kept as it is.
 
 * The register is specified, modelled bit-true and tested inside the
   bench's twelve runs and at the partition's ports. Bench and coverage pass
   at both levels, and the main bench alone catches 26 of 30 and 17 of 20
   mutants in the partition and 25 of 30 and 14 of 20 at the top, where a
-  release sets one survivor aside and draws another (CI dry run CI4 on the
-  last RTL step, 29 passed).
+  release sets one survivor aside and draws another (CI dry run CI5, 29
+  passed; run R4).
 * `make` rebuilds release 1.0 from the frozen sources exactly: a fresh
   clone gave final netlists and DEFs bit-identical to release run R3's
-  (run C1). The ECO stage adds the unit to that partition with no release
-  1.0 cell moved, resized or removed, inside a fence that it finds by
-  query, and keeps every flop on the four scan chains.
+  (run C1), and so did the top's rebuild in run R4.
+* The ECO (run S18) adds 1,801 cells to that partition with no release 1.0
+  cell moved, resized or removed, inside a fence that it finds by query,
+  keeps every flop on the four scan chains (1,021 flops each) and meets
+  timing at both corners in both modes on sign-off's extraction. Its
+  squarer is three six-bit products at stage 9 and their sum at stage 10,
+  after a 23-bit product had missed by 0.68 ns in run S17
+  (`runs/closure.rst`, Release 1.1 ECO).
+* Run R4 (`RECORD=1 make signoff` on the working build, commit 8e1d826):
+  the partition **SIGNOFF PASS** (30 checks, setup +0.139 ns, hold
+  +0.0002 ns at the fast corner on the `sts_ready` output's 1.1 budget);
+  the top passed 30 checks and failed `frozen` on its outline alone, where
+  a DEF start gives sign-off the core of its rows. The top's frozen table
+  now keeps everything but the outline (the top's database is a byte copy
+  of release 1.0's), and `frozen` passes 7 of 7 on R4's layouts (run R4F).
+  R4 wrote the record, `runs/signoff.csv`. Of its 37 steps 34 passed; the
+  other three were the top's sign-off (`frozen`, above), the budgets check
+  and its demo, on a sample input at
+  `u_pair_d` that the top changed 0.197 ns after the partition's clock,
+  0.003 ns inside the 0.2 ns budget. Release 1.1's data inputs take
+  0.15 ns, which the partition holds with 0.16 ns to spare, and the
+  budgets check and its demo pass on R4's layouts (run FB3).
 * The partition's budgets are judged at every corner and hold in all four
-  positions with release 1.1's budgets on release 1.0's layouts (runs FB2
-  and PB1), and the merged top has no antenna marker by the kit's deck read
-  strictly (run AS1).
+  positions with release 1.1's budgets (run FB3 on release 1.1's layouts),
+  and the merged 1.1 top has no antenna marker by the kit's deck read
+  strictly (run R4, as release 1.0's in run AS1).
 
-Open: the ECO has not yet met timing on sign-off's extraction. Its runs S1
-to S17 took the unit's setup miss at the slow corner from -1.72 ns to
--0.69 ns (S15) with four RTL steps that pipeline the unit and a fence for
-its placement. The last run (S17) meets hold and misses setup by
-0.68 ns on the squarer alone (`runs/closure.rst`, Release 1.1 ECO). Until it passes, neither level's
-release 1.1 sign-off, the own checks on the 1.1 layouts, the release run
-nor the tag `v1.1` has been run. The checks that are not run here
-(density, crosstalk) and the bus plan's two runs of config read data with
-repeaters at a quarter of the interval stay open from release 1.0.
+Open: the release run of 1.1 (`RELEASE=1 make signoff` from a fresh clone,
+run R5) and the tag `v1.1`. The checks that are not run here (density,
+crosstalk) and the bus plan's two runs of config read data with repeaters
+at a quarter of the interval stay open from release 1.0.
 
 ## RTL freeze
 
