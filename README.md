@@ -99,12 +99,12 @@ derived here.
 
 ## Targets and results
 
-Figures are from run R1 (a fresh clone at commit 6376c18 with an empty
-build folder, `make signoff`): each level's full sign-off (`signoff run`,
-both modes) unless the row names one of the project's own checks, which ran
-on the same layouts. Later commits change no input of the build or the
-design; they add the record (`runs/signoff.csv`) and documents. The run
-records are `runs/closure.rst` and `runs/runs.rst`.
+The first table gives release 1.0's figures and the second release 1.1's.
+Release 1.0's figures are from run R1 (a fresh clone at commit 6376c18 with
+an empty build folder, `make signoff`): each level's full sign-off
+(`signoff run`, both modes) unless the row names one of the project's own
+checks, which ran on the same layouts. The run records are
+`runs/closure.rst` and `runs/runs.rst`.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -129,6 +129,28 @@ records are `runs/closure.rst` and `runs/runs.rst`.
 | Power | figure only | 114.5 mW a partition on the workload; 482.5 mW the whole top | R1 | 6376c18 |
 | Bench, coverage, mutants, gate-level | bars of `signoff` | pass at both levels; mutants with the gating bench 30 of 30 and 20 of 20 in the partition, 28 of 30 and 17 of 20 at the top; at a release, where only the main bench counts, 26 of 30 and 16 of 20 in the partition and 26 of 30 and 14 of 20 at the top (bars 26 and 14; one survivor set aside by sign-off's rule and redrawn); every survivor has a reason in the verification plan; gatesim, equivalence and RTL match pass | R1, R1R | 6376c18 |
 | Scan | every chain shifts | partition 977, 977, 977, 974 flops; top 415, 415, 416 (`core_clk`) and 53 (`apb_pclk`) flops, 16,919 in all | R1 | 6376c18 |
+
+Release 1.1's figures are from run R4 (`RECORD=1 make signoff` at commit
+8e1d826, on S18's partition and release 1.0's top with its GDS merged in),
+with the top's frozen table of run R4F and the budgets of run FB3 (commit
+30cb3bc). Rows that the ECO leaves as in release 1.0 are not repeated.
+
+| Target | Specification | Measured, release 1.1 | Run | Commit |
+|---|---|---|---|---|
+| Symbol clock, partition | as above | setup WNS +0.139 ns at slow `func`, +2.448 ns at slow `shift`; SIGNOFF PASS | R4 | 8e1d826 |
+| Hold, partition | as above | +0.040 ns between registers; +0.0002 ns on the `sts_ready` output against its 1.1 budget (fast) | R4 | 8e1d826 |
+| Symbol clock and hold, top | as above | setup +0.243 ns, hold +0.148 ns; every check passed but `frozen` (outline, mended: 7 of 7 in R4F) | R4, R4F | 8e1d826, a65a057 |
+| Flat timing across both levels | as above | slow `func` setup +0.170 ns, hold +0.226 ns; fast `func` hold +0.051 ns; slow `shift` setup +22.400 ns | R4 | 8e1d826 |
+| Partition budgets | one set in all four positions at every corner | all rows pass at slow, typical and fast, with the 1.1 budgets (data inputs 0.15 ns, config read data -0.36 ns, other outputs -0.335 ns) | FB3 | 30cb3bc |
+| Clock insertion | at most 5.1 ns | 4.334 ns slow, 2.880 ns typical, 2.041 ns fast | R4 | 8e1d826 |
+| Memory clock | about 0.7 ns before the flops | 0.708 to 0.783 ns at slow, 0.308 to 0.361 ns at fast | R4 | 8e1d826 |
+| Partition size | about 17,000 cells | 45,164 synthesized cells, 42,334 logic cells by sign-off's count; 50,839 placed; the ECO added 1,801 cells and moved, resized or removed none | R4, S18 | 8e1d826 |
+| Partition utilization | 52% | 52.6% | R4 | 8e1d826 |
+| Routing, DRC, LVS, antennas | clean | 0 router markers; drc 0 markers (partition 590 main rules, top 862 rules with black boxes); the kit's extra rules on the partition 0 markers (862 rules, 2,122 s); lvs and antennas pass; strict antenna check of the merged top 0 markers | R4 | 8e1d826 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.21%, top 0.50% | R4 | 8e1d826 |
+| Power | figure only | 117.0 mW a partition on the workload; 492.6 mW the whole top | R4 | 8e1d826 |
+| Bench, coverage, mutants | bars of `signoff` | pass at both levels; lines 99.1% and 99.5%; main bench alone 26 of 30 and 17 of 20 (partition), 25 of 30 and 14 of 20 (top, where a release sets mutant 21 aside and draws another) | R4 | 8e1d826 |
+| Scan | every chain shifts | partition 4 x 1,021 flops; top 20 chains, 17,635 flops | R4 | 8e1d826 |
 
 ## Release 1.0
 
