@@ -985,6 +985,15 @@ figure at a release is not known yet. Release 1.0's mutant 13 of the top,
 a bit of pair C's ``cfg_rdata``, is no longer drawn. Its line is one that
 the patch changed.
 
+The squarer of three products (commit f4a262c) changed the text of the
+new logic again. On it, CI dry run CI5 and sign-off run R4 drew the same
+survivors as G1 and G2 with two shifts of number: in ``rx_pair`` the read
+register's bit 5 is now 21 and the clock gate of NEXT 3 is 22, and at the
+top the extra byte load and the FFE read register are now 107 and 108.
+The main bench alone again catches 26 of 30 and 17 of 20 in ``rx_pair``
+and 25 of 30 and 14 of 20 at the top, with mutant 21 of the top (the echo
+table's read enable stuck at 1) the one that a release sets aside.
+
 Two survivors of G3 in the new logic, ``square_valid`` and
 ``error_valid`` not reset (95 and 108), change no port. Both flags follow
 the ready flag of the pipeline, which the reset clears, and the
