@@ -274,7 +274,7 @@ to 22 are its faults.
      - runs Q1 and Q2 (``registers``, ``core_reset``, ``apb_reset``,
        ``workload`` and ``phase_step``, *Viterbo-RX verification*, Release
        1.1), and ``tests/interface/run_checks.sh`` on release 1.1's copy
-       (CI dry run CI3)
+       (CI dry runs CI3 to CI6)
    * - 21
      - Resizing or re-clustering release 1.0 cells breaks the placement
        freeze and moves 1.0's clock arrivals, whose setup and hold margins
@@ -283,10 +283,12 @@ to 22 are its faults.
      - Every 1.0 instance is locked. New cells go into free sites, and the
        new flops get leaf buffers of their own on tree nets with spare
        fanout.
-     - sign-off's ``frozen`` check on the ECO'd partition (run S5): pins,
-       pin order, outline, placement and clock tree kept, 0 release 1.0
-       cells moved, resized or removed, with only the unit's flops and its
-       14 leaf buffers as new sinks of the tree
+     - sign-off's ``frozen`` check on the ECO'd partition (run S5, and run
+       R4 on the final ECO S18): pins, pin order, outline, placement and
+       clock tree kept, 0 release 1.0 cells moved, resized or removed, with
+       only the unit's flops and its leaf buffers (23 in S18) as new sinks
+       of the tree; setup +0.139 ns and hold +0.040 ns between registers
+       in R4
    * - 22
      - Correcting the scan input's minimum-delay budget on the line that
        the ``flow`` and ``func`` modes share changes release 1.0's flow,
@@ -295,5 +297,6 @@ to 22 are its faults.
      - The correction is made for ``func`` in the 1.1 sign-off
        configuration only, and the flow's constraints stay as they are.
      - runs FB2 and PB1 (*Viterbo-RX integration notes*, Partition
-       budgets), and run C1, whose release 1.0 layouts are bit-identical to
-       R3's
+       budgets), run FB3 on release 1.1's layouts, and run C1, whose release
+       1.0 layouts are bit-identical to R3's; the data inputs' 1.1 minimum
+       of 0.15 ns is likewise in the 1.1 constraints and configuration only

@@ -560,6 +560,16 @@ detailed routing. Area is standard cells and memories over the core.
      -
      -
      - 29 passed, 0 failed in 17 min; mutants 30/30 and 20/20 (partition), 28/30 and 17/20 (top)
+   * - CI6
+     - both
+     - 9527d7d
+     - CI dry run (clean clone, empty HOME, ``make check``) after the 1.1 budgets
+     -
+     -
+     -
+     -
+     -
+     - 29 passed, 0 failed in 14 min
    * - S18
      - rx_pair
      - f4a262c
