@@ -1006,10 +1006,8 @@ of 1.0 keeps its master and its place, the new cells sit in free sites,
 and only the nets that the change reaches are routed again. The
 partition's outline, pins and pin order are unchanged, and so is the top's
 own layout, which is release 1.0's routed top with the new partition GDS
-merged in. Its partition is signed off (SIGNOFF PASS, run R4), and its
-top passed every sign-off check in R4 but ``frozen``, whose table was
-corrected and passed on R4's layouts (run R4F); the release run of 1.1 is
-still to come (README, Status).
+merged in. Both levels are signed off with ``--release`` in release run
+R5 (README, Release 1.1).
 
 A chip that took release 1.0 must take these views again:
 
@@ -1082,9 +1080,7 @@ Known limits
 * Release 1.0's two levels are signed off at the final outlines: SIGNOFF
   PASS in full runs of both modes (run R1, which rebuilt both levels from an
   empty build folder), and again with ``--release`` (run R1R). Release
-  1.1's partition is signed off (run R4), its top passed every check of R4
-  but ``frozen`` (corrected, run R4F), and its release run is still to
-  come. The top's mutants met the release bars of 1.0 exactly (26 of 30 and
+  1.1 is signed off at both levels with ``--release`` (release run R5). The top's mutants met the release bars of 1.0 exactly (26 of 30 and
   14 of 20 by its top-level bench), and its four survivors change no output
   of the block (*Viterbo-RX verification*, Surviving mutants).
 * The output minimum delays of release 1.1 leave little on either side of

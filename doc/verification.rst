@@ -992,7 +992,9 @@ register's bit 5 is now 21 and the clock gate of NEXT 3 is 22, and at the
 top the extra byte load and the FFE read register are now 107 and 108.
 The main bench alone again catches 26 of 30 and 17 of 20 in ``rx_pair``
 and 25 of 30 and 14 of 20 at the top, with mutant 21 of the top (the echo
-table's read enable stuck at 1) the one that a release sets aside.
+table's read enable stuck at 1) the one that a release sets aside. In
+release run R5 sign-off set it aside and its replacement was caught, so the
+top stands at 26 of 30 and 14 of 20 at the release, as in release 1.0.
 
 Two survivors of G3 in the new logic, ``square_valid`` and
 ``error_valid`` not reset (95 and 108), change no port. Both flags follow

@@ -620,6 +620,16 @@ detailed routing. Area is standard cells and memories over the core.
      -
      -
      - 6 of 6 sessions pass; least top margin 0.047 ns (inputs, fast), 0.015 ns (outputs, slow); demo 5 of 5 bad inputs fail
+   * - R5
+     - both
+     - 30cb3bc
+     - fresh clone, empty build folder, ``RELEASE=1 make signoff`` end to end (2 h 24 min)
+     - +0.139 partition, +0.243 top (sign-off)
+     -
+     - +0.0002 partition (output, fast), +0.148 top (sign-off)
+     -
+     - 0 markers; extra rules on the partition 0 markers, 2,624 s
+     - release 1.1: SIGNOFF PASS with ``--release`` at both levels, record compared; 37 of 37 own steps; ECO equal to S18; mutants at the release 26/30 and 17/20, 26/30 and 14/20
    * - M1
      - both
      - e26fef0

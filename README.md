@@ -10,7 +10,7 @@ four copies of the hardened partition `rx_pair` and 18 two-port SRAMs.
 
 ![Viterbo-RX layout](doc/viterbo_rx.png)
 
-The picture is drawn from the top's final GDS (run R1) by `make
+The picture is drawn from release 1.1's merged top GDS (run R5) by `make
 viterbo_rx-gds-picture`: the four partitions along the north with their
 echo-table memories (amber), standard cells (blue) and routing, and the
 strip with its two delay-line memories along the south. Fill cells and
@@ -23,8 +23,7 @@ with its memories, rows and pins.
 SIGNOFF PASS at both levels in full runs, with `--release`, and again end to
 end from a fresh clone (runs R1, R1R and R3).
 
-**Release 1.1 is built and signed off at the partition; the top's sign-off
-passed every check but one configuration item, since mended.** Release 1.1
+**Release 1.1 is signed off and tagged `v1.1`** (Release 1.1 below). Release 1.1
 adds each pair's signal quality register (`MSE`, `MSE_CTRL` and
 `STATUS[3]`, *Viterbo-RX interface*, Signal quality) as a functional ECO on
 release 1.0's routed partition (`eco/signal_quality`, `make
@@ -65,10 +64,9 @@ rx_pair-signal-quality`), with the top's layout kept as it is.
   and the merged 1.1 top has no antenna marker by the kit's deck read
   strictly (run R4, as release 1.0's in run AS1).
 
-Open: the release run of 1.1 (`RELEASE=1 make signoff` from a fresh clone,
-run R5) and the tag `v1.1`. The checks that are not run here (density,
+Open from release 1.0: the checks that are not run here (density,
 crosstalk) and the bus plan's two runs of config read data with repeaters
-at a quarter of the interval stay open from release 1.0.
+at a quarter of the interval.
 
 ## RTL freeze
 
@@ -169,6 +167,34 @@ The tag `v1.0` is on the commit that adds this section. It differs from
 `doc/`, and `runs/` without `runs/signoff.csv`). The build reads none of
 them, and sign-off only checks that the plan, named as the design's
 specification, exists.
+
+## Release 1.1
+
+Release 1.1 is run R5: `RELEASE=1 make signoff` in a fresh clone at commit
+30cb3bc with an empty build folder, run end to end (2 h 24 min). It
+rebuilt release 1.0's partition and top, made the signal quality ECO (its
+final netlist and DEF equal run S18's byte for byte), and gave **SIGNOFF
+PASS** at both levels with `signoff run --release` (30 checks at the
+partition, 31 at the top, the comparison with the record among them), and
+passed every step of its own, 37 of 37, the kit's extra rules on the
+partition (0 markers, 2,624 s) and the strict antenna check of the merged
+top (0 markers) among them. At the release the main bench alone caught 26
+of 30 and 17 of 20 mutants in the partition and 26 of 30 and 14 of 20 at
+the top, where sign-off set mutant 21 aside and its replacement was caught.
+The check lines of both sign-offs are in `runs/release_1_1_signoff.txt`.
+
+What changed from release 1.0: each partition has the signal quality unit
+(`MSE` at 0x014, `MSE_CTRL` at 0x018, `STATUS[3]`), added as an ECO with no
+release 1.0 cell moved; the partition's 1.1 budgets ask the top for 0.15 ns
+on the data inputs and hold config read data 0.36 ns and the other outputs
+0.335 ns; the top's own layout is release 1.0's. A chip integrator takes
+again the partition's GDS, netlist, Liberty and SPEF and the top's merged
+GDS; the partition's LEF and the top's netlist and SPEF are unchanged
+(*Viterbo-RX integration notes*, Release 1.1).
+
+The tag `v1.1` is on the commit that adds this section. It differs from
+30cb3bc only in documents, run records and pictures (`README.md`, `doc/`,
+and `runs/` without `runs/signoff.csv`).
 
 ## Layout of the repository
 
