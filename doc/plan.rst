@@ -365,8 +365,74 @@ through a second ``reset_sync`` two edges later. ``test_mode`` (``scan_mode``
 in the partition) bypasses the synchronizers. What each reset does alone is
 specified in *Viterbo-RX interface*, Resets.
 
-Clock gates (``clock_gate`` around ``sg13g2_slgcp_1``, test input on
-``scan_en``) stop the LMS update logic of a unit whose adaptation is off.
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is a ``clock_gate`` (around ``sg13g2_slgcp_1``) with its
+test input on ``scan_en``, so that scan shifts every flop. In release 1.2
+each partition has ten gates. The echo tables' port enables are as in
+release 1.0 (*Viterbo-RX datapath*, Echo canceller): port A reads once for
+each ready symbol at edge *n* + 2, and port B writes once for each ready
+symbol with ``PAIR_CTRL[1]`` set at edge *n* + 10 and once for each address
+of the sweep. The power analysis of release 1.1 found that every read is
+used and that 2.6% of the writes store the word already held, so the
+memory enables were left as they are.
+
+A gate passes an edge only in the cases listed below, and in every edge
+while the partition is in reset (``rst_n`` low), so that the asynchronous
+clear does not depend on an edge of the reset. Edges are numbered as in
+*Viterbo-RX datapath*, Pipeline, and a config request captured at edge *k*
+is performed or sampled at edge *k* + 1 (*Viterbo-RX interface*, Config
+bus timing).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Gate
+     - Registers behind it
+     - Edges that it passes
+   * - ``u_ffe``, ``u_next_1`` to ``u_next_3``, ``u_far_echo``, ``u_dfe``
+       (``u_coefficient_gate``)
+     - the unit's coefficients and its read register
+     - edge *n* + 10 when the unit's update of symbol *n* is due
+       (*Viterbo-RX datapath*, LMS updates) and its rounded increment
+       ``g(n) >> S`` is not 0; edge *k* + 1 for a config write to one of
+       the unit's coefficients; edge *k* + 1 for every config read of the
+       partition, whatever its address
+   * - ``u_echo.u_write_gate``
+     - the four write addresses and write words of port B
+     - edge *n* + 9 for each write of port B at edge *n* + 10, sweep or
+       write-back
+   * - ``u_control.u_control_gate``
+     - ``PAIR_CTRL``, ``STEP``, ``STEP_FE``, ``HOLD_AFTER``, the control
+       unit's read register and the partition cycle counter
+     - edge *k* + 1 for every config request, read or write; the 303
+       edges after the partition leaves reset, while the cycle counter runs
+   * - ``u_control.u_flag_gate``
+     - the readiness, timing-live, hold and far-echo valid flags that
+       travel with each symbol
+     - edge *t* when a flag differs between two consecutive symbols *m* - 1
+       and *m* of its window: readiness for *m* from *t* - 8 to *t* - 1,
+       timing-live (*m* >= 268 + ``HOLD_AFTER`` and ready) from *t* - 9 to
+       *t* - 1, hold (``STATUS[2]``) from *t* - 8 to *t* - 1, and ``v(m)``
+       from *t* - 39 to *t* - 1
+   * - ``u_quality.u_result_gate``
+     - ``MSE_CTRL``, the window's total, ``MSE``, ``STATUS[3]`` and the unit's
+       read register
+     - edge *k* + 1 for a write of ``MSE_CTRL`` and for every config read of
+       the partition; the edge that adds a window's last square and the edge
+       after it (*Viterbo-RX interface*, Signal quality)
+
+With the test channel's workload the NEXT gates pass 2 to 5% of the edges
+and the far-echo gate about 30%, where in release 1.1 every coefficient
+gate passed every edge of an adapting unit. An update whose rounded
+increment is 0 changes no coefficient, since ``sat16(C + 0) = C``, so the
+gate's rule keeps every value that release 1.1 would compute. Behind a
+closed coefficient gate the step and the tap signs that feed the
+coefficient adders are held at 0, so the adders do not switch either.
+Releases 1.0 and 1.1 have only the coefficient gates, opened on every due
+update and on a config write, and the echo write gate.
 
 Scan chains
 ~~~~~~~~~~~
