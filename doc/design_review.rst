@@ -300,3 +300,75 @@ to 22 are its faults.
        budgets), run FB3 on release 1.1's layouts, and run C1, whose release
        1.0 layouts are bit-identical to R3's; the data inputs' 1.1 minimum
        of 0.15 ns is likewise in the 1.1 constraints and configuration only
+
+Release 1.2
+-----------
+
+The plan for release 1.2, the partition's power brought from 117.0 mW to at
+most 100 mW with its function, outline and pins as in release 1.1, was read
+the same way before the work began. Rows 23 to 27 are its faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - Release 1.1's gating bench checks 1.1's rules exactly (each
+       coefficient gate pulses at every due update), so it fails on every
+       1.2 lever, and outside a release the mutants check needs every bench
+       run to pass.
+     - serious
+     - The 1.1 gating bench stays as it is and keeps serving releases 1.0
+       and 1.1. Release 1.2 gets a gating bench of its own, written from
+       the plan's Clock gates section and not from the RTL, and the 1.2
+       configurations name it under ``[[extra_bench]]``.
+     - runs G1 and G2 (not yet run)
+   * - 24
+     - Every top-side budget row counts from the partition's mean flop
+       clock arrival, and the top's tree is frozen. A new partition tree
+       shifts that mean (run V1's first tree came 0.114 ns early at the slow
+       corner), which moves every row at once.
+     - serious
+     - The 1.2 tree is built to 1.1's mean flop arrival (1.881 ns slow,
+       0.821 ns fast, on sign-off's extraction) within 25 ps, checked after
+       the tree stage (``make rx_pair-low-power-clock``), and the 1.2
+       budgets are set from the measured shift so that every row keeps
+       +0.020 ns.
+     - runs V1 (clock check failed, -0.114 ns slow, -0.040 ns fast) and V2
+       (not yet run); the budgets check on the 1.2 layouts (not yet run)
+   * - 25
+     - An assertion that a gated register holds its value while its gate is
+       closed is true by construction and can't fail, so it proves nothing
+       about a new enable.
+     - serious
+     - Each new enable is proved against release 1.1's form: the 1.2
+       partition RTL is sequentially equivalent to 1.1's, with every clock
+       gate taken as the enable it stands for, so in every cycle where 1.2
+       keeps a gate closed and 1.1 would load, 1.1 loads the value held.
+     - run F1 (``tests/formal/equivalence.sh``, 7,250 points proven), which
+       fails on a NEXT canceller whose zero test drops real updates
+   * - 26
+     - A pending row can't stand in a ``--release`` run, so a missed power
+       goal or mutant bar would stop the release run instead of being
+       recorded.
+     - moderate
+     - With a row open, the release run is made without ``--release``
+       (SIGNOFF OPEN), and the README says that the release is not signed
+       off and gives each open row's figure and cause.
+     - the release 1.2 run (not yet run)
+   * - 27
+     - Sign-off judges power on one named instance and counts it four times
+       at the top. With enables from data the pairs no longer draw alike, so
+       a goal met by pair A can be missed by another pair.
+     - moderate
+     - The power of all four instances is measured, and the 1.2 design
+       description names the one that draws most (pair B in release 1.1,
+       117.19 mW against 116.53 to 117.08 mW), so that the goals bound every
+       pair.
+     - runs B1 to B4 on release 1.1; the four instances of 1.2 (not yet
+       run)
