@@ -384,7 +384,22 @@
  
    input  logic        config_write,
    input  logic        config_read,
-@@ -65,6 +66,7 @@
+@@ -37,7 +38,7 @@
+   localparam logic [4:0] WINDOW_RESET = 5'd12;
+ 
+   logic [4:0]  window_log;
+-  logic [8:0]  window_select;
++  logic [7:0]  window_select_low;
+   logic        error_valid;
+   logic [10:0] high_square;
+   logic [11:0] low_square;
+@@ -60,11 +61,13 @@
+   logic        ctrl_write;
+   logic [4:0]  window_written;
+   logic [8:0]  window_over;
++  logic [8:0]  window_select;
+   logic [15:0] window_value;
+   logic [32:0] total;
    logic [15:0] mse_next;
    logic        window_last;
    logic [15:0] read_value;
@@ -392,7 +407,18 @@
  
    // first count of a window of 2^W symbols
    function automatic logic [15:0] window_start(logic [4:0] log2);
-@@ -137,23 +139,17 @@
+@@ -125,6 +128,10 @@
+   // The scaling takes W one-hot (window_select[k] for W = 8 + k), which is
+   // held beside W and written with it, so that the shift is one level of
+   // AND-OR rather than a five-level shifter behind the fanout of W.
++  // The bit for W = 16 is window_log[4] itself. A register of its own would
++  // be a twin that synthesis merges into window_log[4].
++  assign window_select = {window_log[4], window_select_low};
++
+   always_comb begin
+     window_value = 16'd0;
+     for (int k = 0; k < 9; k++) begin
+@@ -137,23 +144,17 @@
  
    always_ff @(posedge clk or negedge reset_n) begin
      if (!reset_n) begin
@@ -416,7 +442,7 @@
          sum <= 33'd0;
        end else if (square_valid) begin
          window_count <= window_count + 16'd1;
-@@ -162,7 +158,30 @@
+@@ -162,7 +163,30 @@
      end
    end
  
@@ -434,11 +460,11 @@
 +  always_ff @(posedge result_clk or negedge reset_n) begin
 +    if (!reset_n) begin
 +      window_log <= WINDOW_RESET;
-+      window_select <= 9'd1 << (WINDOW_RESET - WINDOW_MIN);
++      window_select_low <= 8'd1 << (WINDOW_RESET - WINDOW_MIN);
 +      window_total <= 33'd0;
 +    end else if (ctrl_write) begin
 +      window_log <= window_written;
-+      window_select <= 9'd1 << (window_written - WINDOW_MIN);
++      window_select_low <= 8'd1 << (window_written - WINDOW_MIN);
 +    end else if (window_last) begin
 +      window_total <= total;
 +    end
@@ -448,7 +474,7 @@
      if (!reset_n) begin
        mse <= 16'd0;
        mse_valid <= 1'b0;
-@@ -182,7 +201,7 @@
+@@ -182,7 +206,7 @@
      endcase
    end
  
