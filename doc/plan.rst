@@ -379,7 +379,8 @@ used and that 2.6% of the writes store the word already held, so the
 memory enables were left as they are.
 
 A gate passes an edge only in the cases listed below, and in every edge
-while the partition is in reset (``rst_n`` low), so that the asynchronous
+while the partition is held in reset (``rst_n`` low, and the two edges after
+it that the partition's reset synchronizer takes), so that the asynchronous
 clear does not depend on an edge of the reset. Edges are numbered as in
 *Viterbo-RX datapath*, Pipeline, and a config request captured at edge *k*
 is performed or sampled at edge *k* + 1 (*Viterbo-RX interface*, Config
@@ -408,15 +409,16 @@ bus timing).
      - ``PAIR_CTRL``, ``STEP``, ``STEP_FE``, ``HOLD_AFTER``, the control
        unit's read register and the partition cycle counter
      - edge *k* + 1 for every config request, read or write; the 303
-       edges after the partition leaves reset, while the cycle counter runs
+       edges that end partition cycles 0 to 302, while the cycle counter
+       runs
    * - ``u_control.u_flag_gate``
      - the readiness, timing-live, hold and far-echo valid flags that
        travel with each symbol
      - edge *t* when a flag differs between two consecutive symbols *m* - 1
-       and *m* of its window: readiness for *m* from *t* - 8 to *t* - 1,
-       timing-live (*m* >= 268 + ``HOLD_AFTER`` and ready) from *t* - 9 to
-       *t* - 1, hold (``STATUS[2]``) from *t* - 8 to *t* - 1, and ``v(m)``
-       from *t* - 39 to *t* - 1
+       and *m*, for readiness with *m* from *t* - 7 to *t* - 1, timing-live
+       (*m* >= 268 + ``HOLD_AFTER`` and ready) with *m* from *t* - 8 to
+       *t* - 1, hold (``STATUS[2]``) with *m* from *t* - 7 to *t* - 1, and
+       ``v(m)`` with *m* from *t* - 38 to *t* - 1
    * - ``u_quality.u_result_gate``
      - ``MSE_CTRL``, the window's total, ``MSE``, ``STATUS[3]`` and the unit's
        read register

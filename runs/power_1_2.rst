@@ -162,19 +162,19 @@ clock pin and 8.5 uW of free tree a flop).
      - Measured
    * - Coefficient gates open only when the rounded increment is not 0
      - 11.5 mW (NEXT 9.2, far echo 1.9, FFE and DFE 0.3)
-     - run V1, below
+     - 10.9 mW (NEXT 9.1, far echo 1.9, FFE and DFE 0)
    * - Step and tap signs held at 0 behind a closed coefficient gate, so
        that the tap adders stop
      - 3 to 5 mW of the NEXT and far-echo units' 9.1 mW of logic
-     - run V1
+     - 4.0 mW
    * - Gates for quiet registers: control registers, read value and cycle
        counter; flag pipelines; signal quality's window length, total,
        result and read value; read registers behind the coefficient gates
      - 3 mW (about 270 flops off the free tree, less four new gates)
-     - run V1
+     - 2.9 mW
    * - Register tree of smaller buffers in place of ``buf_16``
-     - studied at the tree (runs K0 to K2)
-     -
+     - 7.6 to 12.6 mW at the tree stage (runs K1 to K3)
+     - not built, see below
    * - Echo write skipped when the word would not change
      - 0.4 mW (2.6% of writes), not built
      - 
@@ -193,3 +193,54 @@ proven in 74 s), and the same proof fails on a NEXT canceller whose zero
 test drops real updates. The main testbench passes on the 1.2 RTL at every
 run (15 of 15 items), and on the workload the NEXT gates now pass 2.2 to
 5.1% of the edges and the far-echo gate 25 to 32% (run A2).
+
+Measured on the 1.2 partition
+-----------------------------
+
+Run V1 is the 1.2 RTL through the partition's own flow at release 1.0's
+floorplan and 1.1's pins, with the three ECO rounds (about 70 minutes). Its
+sign-off, with pair B named, gives 98.76 mW (98.74 mW on the routed
+database before the ECO rounds). Against pair B in release 1.1 (run B2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, mW
+     - 1.1 (B2)
+     - 1.2 (V1)
+     - Change
+   * - clock network
+     - 34.03
+     - 26.03
+     - -8.01
+   * - registers
+     - 30.12
+     - 23.68
+     - -6.44
+   * - combinational
+     - 20.82
+     - 16.81
+     - -4.01
+   * - memories
+     - 32.23
+     - 32.23
+     - 0.00
+   * - total
+     - 117.19
+     - 98.74
+     - -18.45
+
+The measured savings in the table above come from the same comparison: the
+clocking of each gated branch (gate, tree and flops' clock pins), the
+logic of the NEXT and far-echo units, and the clocking of the free tree,
+which lost 294 flops. The NEXT branches fell from 9.59 to 0.50 mW, the far
+echo's from 2.75 to 0.90 mW. The layout is new, so the figures also carry
+the flow's own changes (repair buffers 0.46 to 0.32 mW, for example).
+
+The smaller buffers of runs K1 to K3 were not taken. Each lighter register
+tree clocked the flops later at the slow corner relative to the fast one,
+so that no root delay could bring the mean flop arrival within 25 ps of
+release 1.1's at both corners (K3, buf_8 leaves: 46 ps early at slow and
+36 ps at fast, and a delay stage moves the slow corner several times as
+much as the fast one). The tree of ``sg13g2_buf_16`` stays, with a single
+stage at the root that sets the mean arrival.

@@ -3,7 +3,8 @@
 #   tree.sh NAME TREE
 # The patches listed in eco/NAME/series (paths under eco/), else
 # eco/NAME/*.patch in name order, apply with patch -p1 from the copy's
-# root, and the cases are then generated again by the patched model.
+# root, and the cases are then generated again by the patched model, with
+# the further case generators that eco/NAME/generate lists.
 set -euo pipefail
 name=$1
 tree=$2
@@ -22,3 +23,8 @@ for patch_file in "${patches[@]}"; do
 done
 find "$tree" -name '*.orig' -o -name '*.rej' | grep . && { echo "tree.sh: leftovers from patch" >&2; exit 1; }
 (cd "$tree" && python3 model/gen_cases.py)
+if [[ -f eco/$name/generate ]]; then
+    grep -v '^#' eco/"$name"/generate | sed '/^$/d' | while read -r command; do
+        (cd "$tree" && $command)
+    done
+fi
