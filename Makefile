@@ -34,9 +34,14 @@ signoff:
 
 PAIR_CONFIG := flow/rx_pair/config.mk
 PAIR_WORK ?= build/rx_pair
+PAIR_RTL ?= rtl
+PAIR_SIGNOFF_CONFIG ?= signoff/rx_pair.toml
 PAIR_RESULTS := $(PAIR_WORK)/results/ihp-sg13g2/rx_pair/base
 PAIR_FLOW := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(PAIR_CONFIG) WORK_HOME=$(CURDIR)/$(PAIR_WORK)
-PAIR_FLOW_FILES := $(PAIR_CONFIG) flow/rx_pair constraints/rx_pair.sdc \
+# Release 1.0's stages hash its own hooks alone, so that the hooks of later
+# releases beside them (low_power_*) leave its stamps as they are.
+PAIR_HOOKS ?= $(filter-out flow/rx_pair/low_power_%,$(sort $(wildcard flow/rx_pair/*)))
+PAIR_FLOW_FILES := $(PAIR_CONFIG) $(PAIR_HOOKS) constraints/rx_pair.sdc \
                    flow/scripts/tracks.tcl flow/scripts/fastroute.tcl \
                    flow/scripts/scan_enable_tree.tcl flow/scripts/clock_repair.tcl
 
@@ -51,7 +56,7 @@ RX_PAIR_ABSTRACT_SOURCE ?= 3_place
 .PHONY: rx_pair-synth rx_pair-gp rx_pair-place rx_pair-cts rx_pair-grt rx_pair-route rx_pair-final rx_pair-abstract
 rx_pair-synth:
 	$(STAGE) $(PAIR_WORK)/synth.sha256 $(PAIR_RESULTS)/1_synth.odb \
-	    rtl/lib rtl/pair flow/rx_pair/synth.mk constraints/rx_pair.sdc -- \
+	    $(PAIR_RTL)/lib $(PAIR_RTL)/pair flow/rx_pair/synth.mk constraints/rx_pair.sdc -- \
 	    $(PAIR_FLOW) clean_synth synth
 
 # Floorplan, power grid and global placement with the scan chains
@@ -101,7 +106,7 @@ PAIR_ECO := $(PAIR_WORK)/results/ihp-sg13g2/rx_pair/eco3
 define eco_round
 	$(STAGE) $(PAIR_WORK)/$(2)_parasitics.sha256 $(PAIR_WORK)/$(2)_parasitics/parasitics/slow_1p08V_125C.spef \
 	    $(PAIR_WORK)/$(3).sha256 -- \
-	    signoff run signoff/rx_pair.toml --only parasitics -D variant=$(1) -j 1 \
+	    signoff run $(PAIR_SIGNOFF_CONFIG) --only parasitics -D variant=$(1) -j 1 \
 	    --out $(PAIR_WORK)/$(2)_parasitics
 	$(STAGE) $(PAIR_WORK)/$(2).sha256 $(PAIR_WORK)/results/ihp-sg13g2/rx_pair/$(2)/6_final.gds \
 	    $(PAIR_WORK)/$(2)_parasitics.sha256 flow/eco/rx_pair.tcl -- \
@@ -305,3 +310,9 @@ bus-check-demo:
 
 # Strict antenna check on the merged top
 -include tests/drc/antenna.mk
+
+# Release 1.2 partition
+-include flow/eco/low_power.mk
+
+# Release 1.2 views and top
+-include flow/eco/low_power_top.mk

@@ -650,3 +650,93 @@ detailed routing. Area is standard cells and memories over the core.
      -
      -
      - ``timing_loop_model``
+   * - A1
+     - rx_pair
+     - c1bad0b
+     - workload activity, release 1.1 RTL
+     -
+     -
+     -
+     -
+     -
+     - all seven gates open in every cycle; rounded increment 0 in 95 to 98% of NEXT updates, 69 to 75% of far echo's; ``power_1_2``
+   * - B1 to B4
+     - rx_pair
+     - c1bad0b
+     - sign-off power of 1.1's final partition at pairs A to D
+     -
+     -
+     -
+     -
+     -
+     - 117.03, 117.19, 116.53, 117.08 mW; clock 34.03, registers 29.8 to 30.1, logic 20.5 to 20.8, memories 32.2; ``power_1_2``
+   * - F1
+     - rx_pair
+     - c1bad0b
+     - 1.2 RTL against 1.1's, gates as enables (yosys)
+     -
+     -
+     -
+     -
+     -
+     - 7,250 points proven in 74 s; a copy whose zero test drops updates fails
+   * - A2
+     - rx_pair
+     - c1bad0b
+     - workload activity, release 1.2 RTL
+     -
+     -
+     -
+     -
+     -
+     - NEXT gates open 2.2 to 5.1% of edges, far echo 25 to 32%, new gates under 0.2%
+   * - K0 to K3
+     - rx_pair
+     - c1bad0b
+     - tree stage of the 1.1 RTL with buf_16, buf_8, buf_4/8/16 and buf_8/16 trees
+     -
+     -
+     -
+     -
+     -
+     - clock 32.6, 20.0, 21.1, 25.0 mW (typical, default activity); mean flop arrival -0.133/-0.052, +0.045/-0.057, +0.101/+0.005, -0.046/-0.036 ns off 1.1's (slow/fast, estimate)
+   * - V1
+     - rx_pair
+     - c1bad0b
+     - 1.2 RTL, full partition flow and three ECO rounds; sign-off
+     - +0.032 (sign-off)
+     -
+     - +0.039 (sign-off)
+     -
+     - 0
+     - 98.76 mW at pair B; 29 checks passed, ``rtl`` failed on 16 ``MSE`` registers (twin register, fixed in the RTL after); mean flop arrival -0.108 ns slow, -0.029 ns fast
+   * - G1 to G4
+     - rx_pair
+     - f41cc56
+     - 1.2 gating bench
+     -
+     -
+     -
+     -
+     -
+     - passes on the 1.2 RTL (G1); fails with an enable held closed (G2, G3) and on the 1.1 RTL (G4)
+   * - U1
+     - viterbo_rx
+     - f41cc56
+     - 1.0's routed top with V1's GDS merged, on V1's views; sign-off without the 1.2 gating bench
+     - +0.243 (views)
+     -
+     - +0.148 (views)
+     -
+     - 0
+     - 419.56 mW; 28 checks passed, ``levels``, ``mutants`` (no gating bench yet) and ``record`` failed; flat budgets: two output-hold rows at slow, -0.024 and -0.003 ns
+   * - V1C
+     - rx_pair
+     - this commit
+     - V1 with a ``buf_4`` stage at the clock port on the routed database (``flow/eco/low_power_clock.tcl``)
+     -
+     -
+     -
+     -
+     -
+     - see Release 1.2 in the README

@@ -44,13 +44,21 @@ check model-cases python3 model/gen_cases.py --verify
 check eco-tree make --no-print-directory eco-tree
 tree=build/eco/signal_quality
 
-# function at both levels on release 1.1's RTL and bench, beside the
-# partition flow
+# release 1.2: its RTL proved equal to 1.1's with the clock gates as
+# enables, and the same proof on a copy with a wrong enable
+check low-power-tree make --no-print-directory low-power-tree
+check low-power-equivalence tests/formal/equivalence.sh "$tree" build/eco/low_power "$out/equivalence"
+check low-power-equivalence-fails-on-bad-input tests/formal/equivalence.sh --demo build/eco/low_power "$out/equivalence-demo"
+
+# function at both levels on release 1.1's RTL and bench, and the 1.2
+# partition's main and gating benches, beside the partition flow
 (
     check rx_pair-function signoff_run "$out/rx_pair-function.signoff" signoff/rx_pair_eco.toml \
         --only lock,design,bench,coverage,mutants -j 4 --out "$out/rx_pair-function"
     check viterbo_rx-function signoff_run "$out/viterbo_rx-function.signoff" signoff/viterbo_rx_eco.toml \
         --only lock,design,bench,coverage,mutants -j 4 --out "$out/viterbo_rx-function"
+    check rx_pair-low-power-function signoff_run "$out/rx_pair-low-power-function.signoff" signoff/rx_pair_low_power.toml \
+        --only lock,design,bench,coverage -j 4 --out "$out/rx_pair-low-power-function"
 ) > "$out/function.summary" 2>&1 &
 function_job=$!
 

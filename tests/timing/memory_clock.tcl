@@ -1,12 +1,16 @@
 # Memory clock lead and hold cells before memory pins, one corner of a partition
 
-foreach name {LAYOUT_DB SDC_FILE LIB_FILES SPEF CORNER} {
+# Parasitics from SPEF, or from the flow's placement estimate with the RC
+# settings named in ESTIMATE_RC (for the tree stage, before routing)
+set estimate [expr {[info exists ::env(ESTIMATE_RC)] && $::env(ESTIMATE_RC) ne ""}]
+set parasitics [expr {$estimate ? "ESTIMATE_RC" : "SPEF"}]
+foreach name [list LAYOUT_DB SDC_FILE LIB_FILES CORNER $parasitics] {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL $name is not set"
     exit 1
   }
 }
-foreach file [concat $::env(LAYOUT_DB) $::env(SDC_FILE) $::env(SPEF) $::env(LIB_FILES)] {
+foreach file [concat $::env(LAYOUT_DB) $::env(SDC_FILE) $::env($parasitics) $::env(LIB_FILES)] {
   if {![file exists $file]} {
     puts "FAIL no file $file"
     exit 1
@@ -21,7 +25,12 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
+if {$estimate} {
+  source $::env(ESTIMATE_RC)
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(SPEF)
+}
 set block [ord::get_db_block]
 
 # Memory clock pins and flop clock pins
@@ -98,7 +107,36 @@ foreach inst [$block getInsts] {
 puts [format "MEMORY_CLOCK %s flops %d flop_mean %.3f memory_pins %d lead_min %.3f lead_mean %.3f lead_max %.3f delay_cells %d before_memory_pins %d" \
   $::env(CORNER) $count $flop_mean [expr {[llength $memory_arrivals] / 2}] [lindex $leads 0] $mean_lead [lindex $leads end] \
   $delay_cells $hold_cells]
+set failed 0
 if {[lindex $leads 0] < 0} {
   puts [format "FAIL a memory clock pin %.3f ns after the flops' mean" [expr {-[lindex $leads 0]}]]
-  exit 1
+  set failed 1
 }
+
+# Flops' mean against its goal
+# The top's tree is balanced to a partition's mean flop arrival, and its
+# port budgets count from it, so a new implementation must keep that mean.
+if {[info exists ::env(FLOP_MEAN_GOAL)] && $::env(FLOP_MEAN_GOAL) ne ""} {
+  set tolerance 0.025
+  set offset [expr {$flop_mean - $::env(FLOP_MEAN_GOAL)}]
+  puts [format "FLOP_MEAN %s flop_mean %.3f goal %.3f offset %+.3f tolerance %.3f" \
+    $::env(CORNER) $flop_mean $::env(FLOP_MEAN_GOAL) $offset $tolerance]
+  if {abs($offset) > $tolerance} {
+    puts [format "FAIL flops' mean clock arrival %.3f ns is %+.3f ns off its goal %.3f ns" \
+      $flop_mean $offset $::env(FLOP_MEAN_GOAL)]
+    set failed 1
+  }
+}
+
+# Memory clock lead against its range, to the picosecond
+if {[info exists ::env(LEAD_RANGE)] && $::env(LEAD_RANGE) ne ""} {
+  lassign $::env(LEAD_RANGE) lead_low lead_high
+  set lead_min [expr {round([lindex $leads 0] * 1000) / 1000.0}]
+  set lead_max [expr {round([lindex $leads end] * 1000) / 1000.0}]
+  if {$lead_min < $lead_low || $lead_max > $lead_high} {
+    puts [format "FAIL memory clock lead %.3f to %.3f ns, outside %.3f to %.3f ns" \
+      $lead_min $lead_max $lead_low $lead_high]
+    set failed 1
+  }
+}
+exit $failed

@@ -1,0 +1,75 @@
+# Release 1.2 partition (power recovery), implemented again by the
+# partition's own rules from the RTL of build/eco/low_power at release 1.0's
+# floorplan. The rules run with a work folder, RTL folder, hooks and sign-off
+# configuration of the release's own, so that release 1.0's stamps and
+# results stay as they are.
+
+LOW_POWER_TREE := build/eco/low_power
+LOW_POWER_WORK := build/rx_pair_low_power
+LOW_POWER_BASE := $(LOW_POWER_WORK)/results/ihp-sg13g2/rx_pair/base
+LOW_POWER_FINAL := $(LOW_POWER_WORK)/results/ihp-sg13g2/rx_pair/eco3
+low_power_rules = $(MAKE) --no-print-directory PAIR_WORK=$(LOW_POWER_WORK) PAIR_RTL=$(LOW_POWER_TREE)/rtl \
+	    PAIR_SIGNOFF_CONFIG=signoff/rx_pair_low_power.toml PAIR_HOOKS="$(sort $(wildcard flow/rx_pair/*))" \
+	    VERILOG_FILES="$$(echo $(CURDIR)/$(LOW_POWER_TREE)/rtl/lib/*.sv $(CURDIR)/$(LOW_POWER_TREE)/rtl/pair/*.sv)" \
+	    POST_CTS_TCL=$(CURDIR)/flow/rx_pair/low_power_post_cts.tcl
+
+# The frozen sources with release 1.1's and 1.2's patches, and their cases
+.PHONY: low-power-tree
+low-power-tree:
+	$(STAGE) build/eco/low_power.sha256 $(LOW_POWER_TREE)/tests/cases/gating_1_2.hex \
+	    rtl tb model tests eco/signal_quality eco/low_power flow/eco/tree.sh -- \
+	    bash flow/eco/tree.sh low_power $(LOW_POWER_TREE)
+
+# Through the tree, its clock check, then routing and the three ECO rounds
+.PHONY: rx_pair-low-power
+rx_pair-low-power: low-power-tree
+	+$(low_power_rules) rx_pair-cts
+	+$(MAKE) --no-print-directory rx_pair-low-power-clock
+	+$(low_power_rules) rx_pair-eco
+
+# Flops' mean clock arrival and memory clock lead
+# The top's tree is balanced to release 1.1's partition and its budgets
+# count from the partition's mean flop arrival, which sign-off's extraction
+# of 1.1's final partition gives as 1.881 ns at the slow corner and 0.821 ns
+# at the fast one (run M11). Release 1.2 must keep it within 0.025 ns. After
+# the tree it is judged on the flow's placement estimate, which reads later
+# than sign-off's extraction of the routed result: by 0.061 ns at slow and
+# 0.133 ns at fast on the base flow of run L1. The offset follows the
+# tree's root, since the estimate reads the long run from the clock port
+# slower than the extraction does: with a buf_4 alone driving that run it
+# was 0.102 and 0.167 ns (run L0), and with none 0.113 and 0.191 ns (release
+# 1.0's base flow).
+LOW_POWER_FLOP_MEAN_SLOW := 1.881
+LOW_POWER_FLOP_MEAN_FAST := 0.821
+LOW_POWER_ESTIMATE_SLOW := 0.061
+LOW_POWER_ESTIMATE_FAST := 0.133
+LOW_POWER_CLOCK_DB ?= $(LOW_POWER_BASE)/4_cts.odb
+# $(call low_power_clock,DB,CORNER,LIBS,PARASITICS,GOAL[,LEAD_RANGE])
+low_power_clock = LAYOUT_DB=$(1) SDC_FILE=constraints/rx_pair.sdc CORNER=$(2) \
+	    LIB_FILES="$(call pair_setting,$(3)_LIB_FILES)" $(4) FLOP_MEAN_GOAL=$(5) LEAD_RANGE="$(6)" \
+	    $(OPENROAD) tests/timing/memory_clock.tcl
+add = $(shell echo '$(1) $(2)' | awk '{printf "%.3f", $$1 + $$2}')
+
+# Both corners are judged before the check fails, so that one miss does
+# not hide the other.
+.PHONY: rx_pair-low-power-clock rx_pair-low-power-clock-final
+rx_pair-low-power-clock:
+	failed=0; \
+	$(call low_power_clock,$(LOW_POWER_CLOCK_DB),slow_1p08V_125C,SLOW,ESTIMATE_RC="$(call pair_setting,PLATFORM_DIR)/setRC.tcl",$(call add,$(LOW_POWER_FLOP_MEAN_SLOW),$(LOW_POWER_ESTIMATE_SLOW))) || failed=1; \
+	$(call low_power_clock,$(LOW_POWER_CLOCK_DB),fast_1p32V_m40C,FAST,ESTIMATE_RC="$(call pair_setting,PLATFORM_DIR)/setRC.tcl",$(call add,$(LOW_POWER_FLOP_MEAN_FAST),$(LOW_POWER_ESTIMATE_FAST))) || failed=1; \
+	exit $$failed
+
+# On sign-off's extraction of a routed result, read with the flow's own
+# database. Sign-off's exported layout names the gated trees' clock nets
+# with a plain slash, which the extraction's names do not match, and it
+# left those nets unannotated (1.1's mean read 0.037 ns early). The
+# memories' lead is held to release 1.1's range as well (run M11).
+LOW_POWER_CLOCK_FINAL ?= $(LOW_POWER_FINAL)/6_final.odb
+LOW_POWER_CLOCK_SPEF ?= build/signoff/rx_pair_low_power/parasitics
+LOW_POWER_LEAD_SLOW := 0.708 0.783
+LOW_POWER_LEAD_FAST := 0.308 0.361
+rx_pair-low-power-clock-final:
+	failed=0; \
+	$(call low_power_clock,$(LOW_POWER_CLOCK_FINAL),slow_1p08V_125C,SLOW,SPEF=$(LOW_POWER_CLOCK_SPEF)/slow_1p08V_125C.spef,$(LOW_POWER_FLOP_MEAN_SLOW),$(LOW_POWER_LEAD_SLOW)) || failed=1; \
+	$(call low_power_clock,$(LOW_POWER_CLOCK_FINAL),fast_1p32V_m40C,FAST,SPEF=$(LOW_POWER_CLOCK_SPEF)/fast_1p32V_m40C.spef,$(LOW_POWER_FLOP_MEAN_FAST),$(LOW_POWER_LEAD_FAST)) || failed=1; \
+	exit $$failed

@@ -68,6 +68,15 @@ Open from release 1.0: the checks that are not run here (density,
 crosstalk) and the bus plan's two runs of config read data with repeaters
 at a quarter of the interval.
 
+**Release 1.2 is in progress and not signed off** (Release 1.2 below). It
+brings the partition's power from 117.0 mW to at most 100 mW on the
+workload with the function, outline and pins of release 1.1, by clock
+gates whose enables come from the data. The 1.2 RTL is proved equivalent to
+1.1's, both testbenches pass on it, and its first implementation (run V1)
+draws 98.76 mW at pair B, the pair that draws most. Its partition sign-off
+and its boundary budgets are not yet clean, and the release run has not
+been made.
+
 ## RTL freeze
 
 The RTL is frozen at release 1.0. The frozen sources (`rtl/`, `tb/`,
@@ -195,6 +204,65 @@ GDS; the partition's LEF and the top's netlist and SPEF are unchanged
 The tag `v1.1` is on the commit that adds this section. It differs from
 30cb3bc only in documents, run records and pictures (`README.md`, `doc/`,
 and `runs/` without `runs/signoff.csv`).
+
+## Release 1.2
+
+Release 1.2 re-implements the partition with its own flow from the 1.2 RTL
+(`eco/low_power`, applied after release 1.1's patches), at release 1.0's
+floorplan and memory places and with 1.1's outline, pins and pin order. The
+top's own layout stays release 1.0's. The levers were chosen from a power
+analysis of release 1.1 (`runs/power_1_2.rst`): every LMS unit updated in
+every cycle, so every coefficient gate was always open, while 95 to 98% of
+the NEXT cancellers' updates and 69 to 75% of the far echo's had a rounded
+increment of 0.
+
+| Lever | Estimated | Measured (run V1 against B2, pair B) |
+|---|---|---|
+| coefficient gates open only on a non-zero rounded increment | 11.5 mW | 10.9 mW |
+| step and tap signs held at 0 behind a closed gate | 3 to 5 mW | 4.0 mW |
+| gates for the control registers, flag pipelines, signal quality results and read registers | 3 mW | 2.9 mW |
+| register tree of smaller buffers | 7.6 to 12.6 mW | not taken: no root delay then meets the mean clock arrival at both corners (runs K0 to K3) |
+| echo writes of an unchanged word skipped, unused reads skipped | 0.4 mW, 0 | not built (2.6% of writes, every read used) |
+
+| Power, mW | Release 1.1 (B2, pair B) | Release 1.2 (V1, pair B) |
+|---|---|---|
+| clock network | 34.03 | 26.03 |
+| registers | 30.12 | 23.68 |
+| combinational | 20.82 | 16.81 |
+| memories | 32.23 | 32.23 |
+| partition | 117.19 | 98.74 |
+| whole top (run U1) | 492.6 | 419.56 |
+
+What stands (commit of this README, runs named in `runs/runs.rst`):
+
+* The 1.2 partition RTL is sequentially equivalent to 1.1's with every
+  clock gate taken as its enable (run F1, `tests/formal/equivalence.sh`,
+  7,250 points), and the proof fails on a copy whose zero test drops real
+  updates. The locked main testbench passes on it, and the 1.2 gating
+  bench (`tb/viterbo_rx_gating_1_2_tb.sv`, from *Viterbo-RX plan*, Clock
+  gates) passes and fails on a copy with one enable held closed (runs G1
+  to G4).
+* Run V1 (the 1.2 RTL before the window select change below, through the
+  partition's flow and three ECO rounds in about 70 minutes): setup
+  +0.032 ns and hold +0.039 ns on sign-off's extraction, 29 sign-off checks
+  passed, `frozen` against 1.1's outline, ports, pins and pin order among
+  them, and the power goal of 100 mW met.
+* The top on V1's views (run U1): 419.56 mW against the 425 mW goal, flat
+  timing, insertion and skew pass.
+
+Open, with cause:
+
+| Item | Figure | Cause and next step |
+|---|---|---|
+| partition `rtl` check | 16 `MSE` registers reported as differing (V1) | a twin register that synthesis merged under the other name; the RTL now takes the bit from `MSE_CTRL` itself (committed, not yet implemented) |
+| mean flop clock arrival within 25 ps of 1.1's | V1: -0.108 ns slow, -0.029 ns fast; with a `buf_4` stage at the clock port (run V1C) see `runs/runs.rst` | the tree built afresh is faster than 1.1's; the stage goes on the routed database (`flow/eco/low_power_clock.tcl`) |
+| top-side budgets, at least +0.020 ns | U1: `dec_symbol` at `u_pair_a` -0.024 ns, `cfg_rdata[2]` at `u_pair_b` -0.003 ns (slow) | the early tree of V1; to be measured again after the root stage, then the 1.2 budget lines |
+| top `levels`, `mutants`, `record` | U1 | need the partition's PASS, the 1.2 gating bench in the top's run, and a recorded run |
+| release run | not made | after the items above |
+
+To build release 1.2's partition: `make rx_pair-low-power`, then `make
+rx_pair-low-power-views` and `make viterbo_rx-low-power` for the top.
+Releases 1.0 and 1.1 build as before (Build and sign-off).
 
 ## Layout of the repository
 
