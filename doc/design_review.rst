@@ -331,16 +331,17 @@ the same way before the work began. Rows 23 to 27 are its faults.
    * - 24
      - Every top-side budget row counts from the partition's mean flop
        clock arrival, and the top's tree is frozen. A new partition tree
-       shifts that mean (run V1's first tree came 0.114 ns early at the slow
-       corner), which moves every row at once.
+       shifts that mean (run V1's tree came 0.067 ns early at the slow corner
+       on sign-off's extraction), which moves every row at once.
      - serious
      - The 1.2 tree is built to 1.1's mean flop arrival (1.881 ns slow,
        0.821 ns fast, on sign-off's extraction) within 25 ps, checked after
        the tree stage (``make rx_pair-low-power-clock``), and the 1.2
        budgets are set from the measured shift so that every row keeps
        +0.020 ns.
-     - runs V1 (clock check failed, -0.114 ns slow, -0.040 ns fast) and V2
-       (not yet run); the budgets check on the 1.2 layouts (not yet run)
+     - runs V1 (-0.067 ns slow, -0.010 ns fast) and V1C (+0.041 ns, +0.024
+       ns), both outside at the slow corner; run U1's budgets on V1 fail two
+       output-hold rows; not covered yet
    * - 25
      - An assertion that a gated register holds its value while its gate is
        closed is true by construction and can't fail, so it proves nothing

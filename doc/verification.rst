@@ -1050,3 +1050,40 @@ the clock gate, and runs ``workload``. The build then takes about five
 minutes, so CI gives it the log of sign-off's ``workload`` run instead.
 ``tests/reset/run.sh`` needs Icarus and Yosys and takes about 15 s for both
 levels.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the clock gates' rules on purpose (*Viterbo-RX plan*,
+Clock gates), so release 1.1's gating bench stays as it is for releases 1.0
+and 1.1, and release 1.2 has a gating bench of its own,
+``viterbo_rx_gating_1_2_tb`` (``+test=gating_1_2``), which the 1.2
+configurations list under ``[[extra_bench]]`` at both levels. Its case is
+played through the reference model by ``tests/power/gating_cases.py``,
+which the 1.2 tree step runs after the usual case generation, and carries
+for every row and pair the model's error, whether each unit's update is due
+and whether its rounded increment is 0, the flags of each symbol, the
+write-back words and every config access. The bench binds to every clock
+gate cell and memory macro, as the 1.1 bench does, and checks that each of
+the ten gates of a partition passes exactly the edges that the plan gives,
+that every memory read and write lands at its address and edge, and that the
+case exercises every rule (zero and non-zero increments in every unit, reads
+at addresses without a register, window ends, both counter runs after a
+reset, a change of far-echo valid). It passes on the 1.2 RTL (run G1), and
+fails with one enable held closed (G2, the NEXT gate's read term; G3, the
+control gate's counter term) and on the 1.1 RTL (G4). With both benches the
+partition's mutants came to 30 of 30 and 20 of 20 and the main bench alone
+to 26 of 30 and 17 of 20 (G6, a scratch configuration on the 1.2 RTL).
+
+The bench does not check that the step and tap signs behind a closed gate
+are held at 0 (a top-level mutant there survived in G7), the scan test
+input, or read data of the tables. Request capture edges are those that the
+design showed in the bench's first run, and the bench checks them at every
+access.
+
+Each new enable is proved against release 1.1's form rather than asserted:
+``tests/formal/equivalence.sh`` proves the 1.2 partition RTL sequentially
+equivalent to 1.1's, with every clock gate taken as the enable that its
+latch samples at each rising edge (run F1, 7,250 points), and the landing
+checks run it together with a copy whose zero test drops real updates, on
+which it must fail.

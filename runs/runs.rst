@@ -709,7 +709,7 @@ detailed routing. Area is standard cells and memories over the core.
      - +0.039 (sign-off)
      -
      - 0
-     - 98.76 mW at pair B; 29 checks passed, ``rtl`` failed on 16 ``MSE`` registers (twin register, fixed in the RTL after); mean flop arrival -0.108 ns slow, -0.029 ns fast
+     - 98.76 mW at pair B; 29 checks passed, ``rtl`` failed on 16 ``MSE`` registers (twin register, fixed in the RTL after); mean flop arrival -0.067 ns slow, -0.010 ns fast
    * - G1 to G4
      - rx_pair
      - f41cc56
@@ -739,4 +739,4 @@ detailed routing. Area is standard cells and memories over the core.
      -
      -
      -
-     - see Release 1.2 in the README
+     - mean flop arrival +0.041 ns slow, +0.024 ns fast (V1: -0.067, -0.010), memory lead 0.670 to 0.817 ns slow, 0.319 to 0.390 ns fast; sign-off run on it not finished at this commit

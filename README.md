@@ -246,7 +246,9 @@ What stands (commit of this README, runs named in `runs/runs.rst`):
   partition's flow and three ECO rounds in about 70 minutes): setup
   +0.032 ns and hold +0.039 ns on sign-off's extraction, 29 sign-off checks
   passed, `frozen` against 1.1's outline, ports, pins and pin order among
-  them, and the power goal of 100 mW met.
+  them, and the power goal of 100 mW met. The clock root stage of run V1C
+  was put on V1's routed database by `flow/eco/low_power_clock.tcl` run by
+  hand; its make rule is not written yet.
 * The top on V1's views (run U1): 419.56 mW against the 425 mW goal, flat
   timing, insertion and skew pass.
 
@@ -255,7 +257,7 @@ Open, with cause:
 | Item | Figure | Cause and next step |
 |---|---|---|
 | partition `rtl` check | 16 `MSE` registers reported as differing (V1) | a twin register that synthesis merged under the other name; the RTL now takes the bit from `MSE_CTRL` itself (committed, not yet implemented) |
-| mean flop clock arrival within 25 ps of 1.1's | V1: -0.108 ns slow, -0.029 ns fast; with a `buf_4` stage at the clock port (run V1C) see `runs/runs.rst` | the tree built afresh is faster than 1.1's; the stage goes on the routed database (`flow/eco/low_power_clock.tcl`) |
+| mean flop clock arrival within 25 ps of 1.1's | V1: -0.067 ns slow, -0.010 ns fast; V1C, with a `buf_4` stage at the clock port: +0.041 ns slow, +0.024 ns fast | the tree built afresh is faster than 1.1's at the slow corner; a port stage moves slow about three times as far as fast, and `buf_4` overshoots while `buf_8` adds almost nothing (probe of `flow/eco/low_power_clock.tcl`, placement estimate); the stage's place along the port's run is the next knob |
 | top-side budgets, at least +0.020 ns | U1: `dec_symbol` at `u_pair_a` -0.024 ns, `cfg_rdata[2]` at `u_pair_b` -0.003 ns (slow) | the early tree of V1; to be measured again after the root stage, then the 1.2 budget lines |
 | top `levels`, `mutants`, `record` | U1 | need the partition's PASS, the 1.2 gating bench in the top's run, and a recorded run |
 | release run | not made | after the items above |
