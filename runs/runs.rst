@@ -732,7 +732,7 @@ detailed routing. Area is standard cells and memories over the core.
      - 419.56 mW; 28 checks passed, ``levels``, ``mutants`` (no gating bench yet) and ``record`` failed; flat budgets: two output-hold rows at slow, -0.024 and -0.003 ns
    * - V1C
      - rx_pair
-     - this commit
+     - a68ba25
      - V1 with a ``buf_4`` stage at the clock port on the routed database (``flow/eco/low_power_clock.tcl``)
      -
      -
