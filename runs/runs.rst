@@ -740,3 +740,13 @@ detailed routing. Area is standard cells and memories over the core.
      -
      -
      - mean flop arrival +0.041 ns slow, +0.024 ns fast (V1: -0.067, -0.010), memory lead 0.670 to 0.817 ns slow, 0.319 to 0.390 ns fast; sign-off 29 checks passed (setup +0.054 ns, hold +0.047 ns, 98.80 mW at pair B), ``rtl`` failed as in V1 and ``record`` (no row)
+   * - CI7
+     - both
+     - a68ba25
+     - CI dry run, fresh clone, empty build folder, ``make check``
+     -
+     -
+     -
+     -
+     -
+     - 33 passed, 0 failed in 25 min, the 1.2 equivalence proof, its bad-input run and the 1.2 partition's benches among them
