@@ -90,10 +90,11 @@ rx_pair-route: rx_pair-grt
 	    $(PAIR_FLOW) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, netlist, extracted parasitics and GDS
+PAIR_GDS_RULE ?= $(CURDIR)/$(PAIR_RESULTS)/6_final.gds
 rx_pair-final: rx_pair-route
 	$(STAGE) $(PAIR_WORK)/final.sha256 $(PAIR_RESULTS)/6_final.gds \
 	    $(PAIR_WORK)/route.sha256 -- \
-	    $(PAIR_FLOW) do-finish $(CURDIR)/$(PAIR_RESULTS)/6_final.gds
+	    $(PAIR_FLOW) do-finish $(PAIR_GDS_RULE)
 
 # Timing ECO on the routed database (flow/eco/rx_pair.tcl), in three rounds,
 # each a variant of its own (eco, eco2, then eco3) from which the final

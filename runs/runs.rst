@@ -750,3 +750,43 @@ detailed routing. Area is standard cells and memories over the core.
      -
      -
      - 33 passed, 0 failed in 25 min, the 1.2 equivalence proof, its bad-input run and the 1.2 partition's benches among them
+   * - M10, M11
+     - rx_pair
+     - a68ba25
+     - mean flop clock arrival of 1.0's base flow and of 1.1's final partition (flow database, sign-off's extraction)
+     -
+     -
+     -
+     -
+     -
+     - 1.1: 1.881 ns slow, 0.821 ns fast, memory lead 0.708 to 0.783 and 0.308 to 0.361 ns; 1.0's base: 1.867 and 0.815 ns, against 1.980 and 1.006 ns on the estimate after the tree
+   * - V0A, V0
+     - rx_pair
+     - a68ba25
+     - 1.1's RTL through the 1.2 flow, without (V0A, to the tree) and with a ``buf_4`` stage at the clock port, to the third ECO round
+     -
+     -
+     -
+     -
+     -
+     - V0A: check after the tree fails, -0.133/-0.052 ns; V0: mean +0.056/+0.030 ns off 1.1's, memory lead too long; 117.69 mW, frozen passes
+   * - V0B
+     - rx_pair
+     - a68ba25
+     - as V0 with a ``buf_8`` at the port, a ``buf_16`` at the top of the run and a memory lead of 0.6 ns
+     -
+     -
+     -
+     -
+     -
+     - mean +0.032/+0.029 ns off 1.1's, memory lead within 1.1's range; setup -0.081 ns after three rounds on the echo write data (rebuffer chains)
+   * - V0C
+     - rx_pair
+     - a68ba25
+     - as V0B with the ``buf_16`` three quarters up the run
+     -
+     -
+     -
+     -
+     -
+     - check after the tree passes (-0.016/-0.006 ns); stopped before routing when its tree changed

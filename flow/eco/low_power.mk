@@ -8,8 +8,13 @@ LOW_POWER_TREE := build/eco/low_power
 LOW_POWER_WORK := build/rx_pair_low_power
 LOW_POWER_BASE := $(LOW_POWER_WORK)/results/ihp-sg13g2/rx_pair/base
 LOW_POWER_FINAL := $(LOW_POWER_WORK)/results/ihp-sg13g2/rx_pair/eco3
+# The final stage makes its GDS by ORFS's do-gds. ORFS's rule for the GDS
+# file goes back through the results' dates to the RTL, so a tree made
+# again after synthesis started the whole flow again inside that stage (run
+# V0C), past the stamps and with detailed routing at NUM_CORES.
 low_power_rules = $(MAKE) --no-print-directory PAIR_WORK=$(LOW_POWER_WORK) PAIR_RTL=$(LOW_POWER_TREE)/rtl \
 	    PAIR_SIGNOFF_CONFIG=signoff/rx_pair_low_power.toml PAIR_HOOKS="$(sort $(wildcard flow/rx_pair/*))" \
+	    PAIR_GDS_RULE=do-gds \
 	    VERILOG_FILES="$$(echo $(CURDIR)/$(LOW_POWER_TREE)/rtl/lib/*.sv $(CURDIR)/$(LOW_POWER_TREE)/rtl/pair/*.sv)" \
 	    POST_CTS_TCL=$(CURDIR)/flow/rx_pair/low_power_post_cts.tcl
 
@@ -34,10 +39,10 @@ rx_pair-low-power: low-power-tree
 # at the fast one (run M11). Release 1.2 must keep it within 0.025 ns. After
 # the tree it is judged on the flow's placement estimate, which reads later
 # than sign-off's extraction of the routed result: by 0.061 ns at slow and
-# 0.133 ns at fast on the base flow of run L1. The offset follows the
+# 0.133 ns at fast on the base flow of run V0B. The offset follows the
 # tree's root, since the estimate reads the long run from the clock port
 # slower than the extraction does: with a buf_4 alone driving that run it
-# was 0.102 and 0.167 ns (run L0), and with none 0.113 and 0.191 ns (release
+# was 0.102 and 0.167 ns (run V0), and with none 0.113 and 0.191 ns (release
 # 1.0's base flow).
 LOW_POWER_FLOP_MEAN_SLOW := 1.881
 LOW_POWER_FLOP_MEAN_FAST := 0.821

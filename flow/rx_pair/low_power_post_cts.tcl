@@ -6,12 +6,12 @@ source [file join [file dirname [info script]] .. scripts clock_repair.tcl]
 # Delay stage at the root
 # The top's tree is balanced to release 1.1's partition. The tree built
 # afresh from 1.1's netlist clocked the flops 0.084 ns (slow) and 0.011 ns
-# (fast) earlier on average: run L0's first tree, which had no such stage,
+# (fast) earlier on average: run V0's first tree, which had no such stage,
 # on the placement estimate less that estimate's offset from sign-off's
-# extraction of L0's routed result. The port drives the 700 um run up to
+# extraction of V0's routed result. The port drives the 700 um run up to
 # the tree's two root buffers. The stage is a buf_8 beside the port that
 # drives the run and a buf_16 that drives the root buffers. With the buf_16
-# at the run's end (run L1) the flops came 0.031 and 0.028 ns late on
+# at the run's end (run V0B) the flops came 0.031 and 0.028 ns late on
 # sign-off's extraction, so it stands three quarters of the way up, which
 # the estimate reads 0.047 and 0.034 ns earlier. The stage goes in after the
 # far-sink repair, which would buffer the run again, and before the
@@ -46,12 +46,12 @@ foreach stage [list $run_start $run_end] {
 utl::info FLW 915 "[get_full_name $run_start] and [get_full_name $run_end] ahead of [llength $root_loads] root buffers"
 
 # Memory clock lead
-# On L0's routed result sign-off's extraction read the memories' lead 0.15
+# On V0's routed result sign-off's extraction read the memories' lead 0.15
 # to 0.18 ns longer than the placement estimate at the slow corner: 0.833 to
 # 0.877 ns, and 0.356 to 0.381 ns at the fast one, against release 1.1's
 # 0.708 to 0.783 and 0.308 to 0.361 ns. Padded to 0.6 ns, 0.1 ns short of
 # release 1.0's lead, they read 0.727 to 0.775 and 0.324 to 0.345 ns (run
-# L1).
+# V0B).
 set ::env(MEMORY_CLOCK_LEAD) 0.6
 source [file join [file dirname [info script]] memory_clock.tcl]
 detailed_placement
