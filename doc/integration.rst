@@ -45,8 +45,11 @@ unannotated net), and lists every file with its sha256 in
 ``manifest.sha256``. The block's Liberty and abstract are written like the
 partition's, one corner to an OpenROAD session, since with several corners
 loaded the fast view gets the slow delays. The SDC of each mode is written
-out in plain SDC with each port budget's reference register named, because
-the source constraints need the ``signoff`` command to resolve the budgets.
+from every constraint file that the level's sign-off read in that mode, in
+its order (for the partition the release's budget files after
+``rx_pair.sdc``), each checked against the sign-off record, and out in plain
+SDC with each port budget's reference register named, because the source
+constraints need the ``signoff`` command to resolve the budgets.
 The partition's own views are handed off beside the block's, for a chip
 that wants to time the partitions inside it.
 

@@ -75,6 +75,7 @@ views=(MEMORY_CLOCK_DB="$pair_results/6_final.odb" MEMORY_CLOCK_SPEF="$PAIR_SIGN
        HANDOFF_PAIR_GDS="$pair_results/6_final.gds" HANDOFF_PAIR_VIEWS="$pair_views"
        HANDOFF_PAIR_SIGNOFF="$PAIR_SIGNOFF" HANDOFF_TOP_DB="$top_results/6_final.odb"
        HANDOFF_TOP_GDS="$top_results/6_final.gds" HANDOFF_TOP_SIGNOFF="$TOP_SIGNOFF"
+       HANDOFF_PAIR_CONFIG=signoff/rx_pair_low_power.toml HANDOFF_TOP_CONFIG=signoff/viterbo_rx_low_power.toml
        PICTURE_TOP_GDS="$top_results/6_final.gds" PICTURE_PAIR_GDS="$pair_results/6_final.gds")
 
 # background step, waited for by name

@@ -13,8 +13,13 @@ HANDOFF_TOP_DB ?= $(HANDOFF_BUILD)/viterbo_rx/results/ihp-sg13g2/viterbo_rx/eco/
 HANDOFF_TOP_GDS ?= $(HANDOFF_BUILD)/viterbo_rx/results/ihp-sg13g2/viterbo_rx/eco/6_final.gds
 HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_BUILD)/signoff/viterbo_rx
 
-# The constraints that the layouts were signed off with
+# The constraints that the layouts were signed off with: each level's
+# sign-off configuration names them by mode, in the order read, and
+# HANDOFF_CONSTRAINTS is the folder that stands for constraints/. Both
+# configurations must be given, as the release's make signoff does.
 HANDOFF_CONSTRAINTS ?= constraints
+HANDOFF_PAIR_CONFIG ?=
+HANDOFF_TOP_CONFIG ?=
 
 HANDOFF_OUT ?= build/handoff
 HANDOFF_THREADS ?= 2
@@ -29,7 +34,6 @@ HANDOFF_TYP := typ_1p20V_25C
 HANDOFF_FAST := fast_1p32V_m40C
 
 HANDOFF_INPUTS := $(HANDOFF_PAIR_GDS) $(HANDOFF_PAIR_VIEWS)/rx_pair.lef \
-    $(HANDOFF_CONSTRAINTS)/rx_pair.sdc $(HANDOFF_CONSTRAINTS)/viterbo_rx.sdc \
     $(HANDOFF_PAIR_SIGNOFF)/report.json $(HANDOFF_TOP_SIGNOFF)/report.json \
     $(foreach corner,slow typ fast,$(HANDOFF_PAIR_VIEWS)/rx_pair_$(corner).lib) \
     $(HANDOFF_TOP_DB) $(HANDOFF_TOP_GDS) \
@@ -49,7 +53,12 @@ HANDOFF_KIT_GDS := $(call handoff_setting,GDS_FILES)
 HANDOFF_SLOW_KIT := $(call handoff_setting,SLOW_LIB_FILES)
 HANDOFF_TYP_KIT := $(call handoff_setting,TYP_LIB_FILES)
 HANDOFF_FAST_KIT := $(call handoff_setting,FAST_LIB_FILES)
+# SDC files by level, and by level and mode, as sign-off read them
+handoff_config_sdc = $(if $(1),$(shell python3 flow/handoff/mode_sdc.py $(1) $(2)))
+HANDOFF_PAIR_SDC := $(call handoff_config_sdc,$(HANDOFF_PAIR_CONFIG))
+HANDOFF_TOP_SDC := $(call handoff_config_sdc,$(HANDOFF_TOP_CONFIG))
 endif
+handoff_sdc_path = $(patsubst constraints/%,$(HANDOFF_CONSTRAINTS)/%,$(1))
 
 .PHONY: handoff handoff-inputs handoff-copy handoff-gds handoff-views handoff-sdc handoff-check \
         handoff-manifest handoff-demo
@@ -61,17 +70,21 @@ handoff: handoff-manifest
 handoff_recorded = $(patsubst $(HANDOFF_BUILD)/%,build/%,$(1))=$(1)
 
 handoff-inputs:
-	@for file in $(HANDOFF_INPUTS); do \
+	@test -n "$(HANDOFF_PAIR_CONFIG)" -a -n "$(HANDOFF_TOP_CONFIG)" || \
+	    { echo "FAIL handoff: HANDOFF_PAIR_CONFIG and HANDOFF_TOP_CONFIG must name the sign-off configurations"; exit 1; }
+	@test -n "$(HANDOFF_PAIR_SDC)" -a -n "$(HANDOFF_TOP_SDC)" || \
+	    { echo "FAIL handoff: no SDC files in $(HANDOFF_PAIR_CONFIG) or $(HANDOFF_TOP_CONFIG)"; exit 1; }
+	@for file in $(HANDOFF_INPUTS) $(call handoff_sdc_path,$(HANDOFF_PAIR_SDC) $(HANDOFF_TOP_SDC)); do \
 	    test -s $$file || { echo "FAIL handoff: missing input $$file"; exit 1; }; \
 	done
 	@test -n "$(HANDOFF_SLOW_KIT)" || { echo "FAIL handoff: no kit Liberty from the partition's flow"; exit 1; }
 	python3 flow/handoff/signed_off.py --report $(HANDOFF_PAIR_SIGNOFF)/report.json \
 	    --file $(call handoff_recorded,$(HANDOFF_PAIR_GDS)) \
-	    --file constraints/rx_pair.sdc=$(HANDOFF_CONSTRAINTS)/rx_pair.sdc
+	    $(foreach file,$(HANDOFF_PAIR_SDC),--file $(file)=$(call handoff_sdc_path,$(file)))
 	python3 flow/handoff/signed_off.py --report $(HANDOFF_TOP_SIGNOFF)/report.json \
 	    $(foreach file,$(HANDOFF_TOP_DB) $(HANDOFF_TOP_GDS) $(HANDOFF_PAIR_GDS) $(HANDOFF_PAIR_VIEWS)/rx_pair.lef \
 	        $(foreach corner,slow typ fast,$(HANDOFF_PAIR_VIEWS)/rx_pair_$(corner).lib),--file $(call handoff_recorded,$(file))) \
-	    --file constraints/viterbo_rx.sdc=$(HANDOFF_CONSTRAINTS)/viterbo_rx.sdc
+	    $(foreach file,$(HANDOFF_TOP_SDC),--file $(file)=$(call handoff_sdc_path,$(file)))
 
 # Partition views and both levels' netlists and parasitics, as signed off.
 # The partition's abstract and Liberty are the ones that the top was built
@@ -114,10 +127,12 @@ handoff-views: handoff-copy
 	$(call handoff_top_view,typ,TYP)
 	$(call handoff_top_view,fast,FAST,ABSTRACT=$(HANDOFF_TOP)/viterbo_rx.lef)
 
-# One SDC per level and mode, written from constraints/ with all three
-# corners loaded. The source files need the signoff command, SIGNOFF_MODE
-# and a loaded layout, while the written ones are plain SDC.
-handoff_sdc = DESIGN=$(1) NETLIST=$(2)/$(1).v SDC_FILE=$(HANDOFF_CONSTRAINTS)/$(1).sdc SIGNOFF_MODE=$(3) \
+# One SDC per level and mode, written with all three corners loaded from
+# the files that the level's sign-off read in that mode, in its order. The
+# source files need the signoff command, SIGNOFF_MODE and a loaded layout,
+# while the written ones are plain SDC.
+handoff_sdc = DESIGN=$(1) NETLIST=$(2)/$(1).v SIGNOFF_MODE=$(3) \
+	    SDC_FILES="$$(python3 flow/handoff/mode_sdc.py $(6) $(3) | sed 's|\<constraints/|$(HANDOFF_CONSTRAINTS)/|g')" \
 	    LEF_FILES="$(HANDOFF_KIT_LEFS) $(4)" \
 	    SLOW_LIB_FILES="$(HANDOFF_SLOW_KIT) $(subst CORNER,slow,$(5))" \
 	    TYP_LIB_FILES="$(HANDOFF_TYP_KIT) $(subst CORNER,typ,$(5))" \
@@ -128,8 +143,8 @@ handoff_sdc = DESIGN=$(1) NETLIST=$(2)/$(1).v SDC_FILE=$(HANDOFF_CONSTRAINTS)/$(
 
 handoff-sdc: handoff-copy
 	for mode in func shift; do \
-	    $(call handoff_sdc,rx_pair,$(HANDOFF_PAIR),$$mode) || exit 1; \
-	    $(call handoff_sdc,viterbo_rx,$(HANDOFF_TOP),$$mode,$(HANDOFF_PAIR)/rx_pair.lef,$(HANDOFF_PAIR)/rx_pair_CORNER.lib) || exit 1; \
+	    $(call handoff_sdc,rx_pair,$(HANDOFF_PAIR),$$mode,,,$(HANDOFF_PAIR_CONFIG)) || exit 1; \
+	    $(call handoff_sdc,viterbo_rx,$(HANDOFF_TOP),$$mode,$(HANDOFF_PAIR)/rx_pair.lef,$(HANDOFF_PAIR)/rx_pair_CORNER.lib,$(HANDOFF_TOP_CONFIG)) || exit 1; \
 	done
 
 # Read-back of every view (flow/handoff/check.sh)
@@ -147,7 +162,8 @@ handoff-manifest: handoff-check
 	@echo "handoff: $$(wc -l < $(HANDOFF_OUT)/manifest.sha256) files in $(HANDOFF_OUT), manifest.sha256"
 
 # The read-back must fail on a truncated Liberty view and on a missing SPEF,
-# and the input check on a partition view changed after sign-off. The bad
+# and the input check on a partition view and on the partition's last SDC
+# file changed after sign-off. The bad
 # copies are made from the last make handoff.
 HANDOFF_DEMO := $(HANDOFF_OUT)/demo
 handoff-demo:
@@ -160,6 +176,11 @@ handoff-demo:
 	    --file $(patsubst $(HANDOFF_BUILD)/%,build/%,$(HANDOFF_PAIR_VIEWS))/rx_pair_slow.lib=$(HANDOFF_DEMO)/rx_pair_slow.lib \
 	    > $(HANDOFF_DEMO)/signed_off.log
 	grep -q "^FAIL viterbo_rx: .*rx_pair_slow.lib is not the .* that was signed off" $(HANDOFF_DEMO)/signed_off.log
+	cp $(call handoff_sdc_path,$(lastword $(HANDOFF_PAIR_SDC))) $(HANDOFF_DEMO)/changed.sdc
+	echo "set_input_delay 0.2 -min [all_inputs]" >> $(HANDOFF_DEMO)/changed.sdc
+	! python3 flow/handoff/signed_off.py --report $(HANDOFF_PAIR_SIGNOFF)/report.json \
+	    --file $(lastword $(HANDOFF_PAIR_SDC))=$(HANDOFF_DEMO)/changed.sdc >> $(HANDOFF_DEMO)/signed_off.log
+	grep -q "^FAIL rx_pair: .*changed.sdc is not the $(lastword $(HANDOFF_PAIR_SDC)) that was signed off" $(HANDOFF_DEMO)/signed_off.log
 	cp -rs $(abspath $(HANDOFF_PAIR) $(HANDOFF_TOP)) $(HANDOFF_DEMO)/
 	rm $(HANDOFF_DEMO)/rx_pair/rx_pair_typ.lib
 	head -c 40000 $(HANDOFF_PAIR)/rx_pair_typ.lib > $(HANDOFF_DEMO)/rx_pair/rx_pair_typ.lib
@@ -168,4 +189,4 @@ handoff-demo:
 	grep -q "^FAIL rx_pair typ .*rx_pair_typ.lib" $(HANDOFF_DEMO)/check.log
 	grep -q "^FAIL viterbo_rx fast .*missing file .*viterbo_rx_fast.spef" $(HANDOFF_DEMO)/check.log
 	@grep -h "^FAIL" $(HANDOFF_DEMO)/signed_off.log $(HANDOFF_DEMO)/check.log
-	@echo "handoff checks failed on the changed view, the truncated Liberty and the missing SPEF, as they must"
+	@echo "handoff checks failed on the changed view and SDC, the truncated Liberty and the missing SPEF, as they must"

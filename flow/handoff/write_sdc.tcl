@@ -1,6 +1,7 @@
-# Hand-off SDC of one level and mode, written from the project's constraints
+# Hand-off SDC of one level and mode, written from the constraints that the
+# level's sign-off read in that mode (SDC_FILES, in its order)
 
-foreach name {DESIGN NETLIST LEF_FILES SDC_FILE SIGNOFF_MODE SDC_OUT SLACK_OUT
+foreach name {DESIGN NETLIST LEF_FILES SDC_FILES SIGNOFF_MODE SDC_OUT SLACK_OUT
               SLOW_LIB_FILES TYP_LIB_FILES FAST_LIB_FILES SLOW_SPEF TYP_SPEF FAST_SPEF} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
         puts "FAIL $name is not set"
@@ -8,7 +9,7 @@ foreach name {DESIGN NETLIST LEF_FILES SDC_FILE SIGNOFF_MODE SDC_OUT SLACK_OUT
     }
 }
 set corners {slow typ fast}
-set inputs [concat $::env(NETLIST) $::env(LEF_FILES) $::env(SDC_FILE)]
+set inputs [concat $::env(NETLIST) $::env(LEF_FILES) $::env(SDC_FILES)]
 foreach corner $corners {
     set role [string toupper $corner]
     lappend inputs {*}$::env(${role}_LIB_FILES) $::env(${role}_SPEF)
@@ -45,7 +46,10 @@ foreach corner $corners {
 # With all three corners loaded, each port budget refers to the register
 # nearest the mean arrival at every corner, so one file serves them all.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+foreach file $::env(SDC_FILES) {
+    read_sdc $file
+    puts "SDC $::env(DESIGN) $::env(SIGNOFF_MODE) read $file"
+}
 
 set slack [open $::env(SLACK_OUT) w]
 foreach corner $corners {
