@@ -152,7 +152,7 @@ reason = "held in the APB domain from before the request rises until the acknowl
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_block.read_data"]
-reason = "held in the core domain while the acknowledge is high, and taken in the APB domain only once the synchronized acknowledge is high"
+reason = "held in the core domain while the acknowledge is high, and taken in the APB domain only once the synchronized acknowledge is high, except that a core reset clears it: a read whose acknowledge is inside the APB synchronizer when core_rst_n falls then completes with 0 and no apb_pslverr, a known fault of this release"
 
 # crossings, shift mode
 [[crossing]]
