@@ -180,16 +180,27 @@ rx_pair-views:
 
 # Checks on the placed partition
 
-.PHONY: rx_pair-ci rx_pair-floorplan-check rx_pair-utilization rx_pair-check-demo
+.PHONY: rx_pair-ci rx_pair-ci-demo rx_pair-floorplan-check rx_pair-utilization rx_pair-check-demo
 
 # Constraints, macros and supplies of the globally placed partition, in
-# both sign-off modes
+# both sign-off modes, with the constraint files read in order
+PAIR_CHECK_SDC ?= constraints/rx_pair.sdc
 rx_pair-ci: rx_pair-gp
 	for mode in func shift; do \
-	    LAYOUT_DB=$(PAIR_RESULTS)/3_3_place_gp.odb SDC_FILE=constraints/rx_pair.sdc \
+	    LAYOUT_DB=$(PAIR_RESULTS)/3_3_place_gp.odb SDC_FILE="$(PAIR_CHECK_SDC)" \
 	    SLOW_LIB_FILES="$(call pair_setting,SLOW_LIB_FILES)" SIGNOFF_MODE=$$mode \
 	    $(OPENROAD) flow/scripts/placement_check.tcl || exit 1; \
 	done
+
+# The placement check must fail on a constraint that matches nothing.
+rx_pair-ci-demo: rx_pair-gp
+	mkdir -p $(DEMO_WORK)
+	echo 'set_load 0.020 [get_ports no_such_port]' > $(DEMO_WORK)/unmatched.sdc
+	! LAYOUT_DB=$(PAIR_RESULTS)/3_3_place_gp.odb SDC_FILE="$(PAIR_CHECK_SDC) $(DEMO_WORK)/unmatched.sdc" \
+	    SLOW_LIB_FILES="$(call pair_setting,SLOW_LIB_FILES)" SIGNOFF_MODE=func \
+	    $(OPENROAD) flow/scripts/placement_check.tcl > $(DEMO_WORK)/unmatched.log
+	grep -q "^FAIL unmatched.sdc read without a warning" $(DEMO_WORK)/unmatched.log
+	@echo "placement check failed on the unmatched constraint, as it must"
 
 # Floorplan and scan targets, held against the flow's settings
 FLOORPLAN_CHECK_DB ?= $(PAIR_RESULTS)/3_place.odb

@@ -143,3 +143,14 @@ rx_pair-low-power-ports-demo:
 	echo "$$out" | grep "^FAIL"; \
 	[ $$status -ne 0 ] && echo "$$out" | grep -q "^FAIL no file"
 	@echo "port margin check failed on both bad inputs, as it must"
+
+# The 1.2 partition through placement, its own checks there and its placed
+# views (for the top's placement in CI), by the partition's rules. The
+# placement check reads the release's three constraint files in order.
+LOW_POWER_PLACED := place ci ci-demo floorplan-check check-demo
+.PHONY: $(addprefix rx_pair-low-power-,$(LOW_POWER_PLACED)) rx_pair-low-power-placed-views
+$(addprefix rx_pair-low-power-,$(LOW_POWER_PLACED)): low-power-tree
+	+$(low_power_rules) PAIR_CHECK_SDC="$(LOW_POWER_SDC)" $(@:rx_pair-low-power-%=rx_pair-%)
+
+rx_pair-low-power-placed-views: low-power-tree
+	+$(low_power_rules) RX_PAIR_ABSTRACT_SOURCE=3_place rx_pair-abstract

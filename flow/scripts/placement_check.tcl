@@ -1,8 +1,8 @@
 # Placed-database check for CI: constraints, macros and supplies
 
-# LAYOUT_DB is the placed database, SDC_FILE the constraints as committed
-# (read in the mode that SIGNOFF_MODE names) and SLOW_LIB_FILES the Liberty
-# files of the slow corner, macros included.
+# LAYOUT_DB is the placed database, SDC_FILE the constraints as committed,
+# one file or several read in order (in the mode that SIGNOFF_MODE names),
+# and SLOW_LIB_FILES the Liberty files of the slow corner, macros included.
 foreach name {LAYOUT_DB SDC_FILE SLOW_LIB_FILES SIGNOFF_MODE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "placement_check.tcl: $name is not set"
@@ -46,8 +46,10 @@ set block [ord::get_db_block]
 puts "mode $::env(SIGNOFF_MODE)"
 
 # Constraints: every object found, every endpoint constrained
-tee -quiet -variable output [list read_sdc $::env(SDC_FILE)]
-judge "constraints read without a warning" $output
+foreach file $::env(SDC_FILE) {
+    tee -quiet -variable output [list read_sdc $file]
+    judge "[file tail $file] read without a warning" $output
+}
 tee -quiet -variable output {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
 judge "check_setup clean" $output
 
