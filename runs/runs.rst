@@ -900,3 +900,23 @@ detailed routing. Area is standard cells and memories over the core.
      -
      -
      - scan: partition 4 chains of 1,021 flops, top 20 chains of 53 to 1,021 flops pass; reset X pass; latency 17 cycles at every pair (18 allowed)
+   * - I1
+     - both
+     - 51ebf65
+     - ``tests/interface/run_checks.sh`` on release 1.2's tree
+     -
+     -
+     -
+     -
+     -
+     - 5 of 6 runs pass; the partition run fails 2 of 20 write-against-update trials (9 and 17) on "no NEXT update due at the write edge", the written value landed in all 20; the interface checks stay on release 1.1's tree in CI
+   * - CI9
+     - both
+     - a8a1a4d
+     - CI run on release 1.2: empty build folder, empty HOME, ``make check``, beside other jobs at a load average of about 22 on 15 cores
+     -
+     -
+     -
+     -
+     -
+     - 34 passed, 0 failed in 26 min 47 s; 1.2 partition placed in 7 min, top synthesized in 5 min and placed in 3 min on its views; mutants, both benches: partition 30 of 30 and 20 of 20, top 26 of 30 and 19 of 20 (main bench alone 23 of 30 and 13 of 20)

@@ -290,6 +290,7 @@ Open, with cause:
 | mean flop clock arrival within 25 ps of 1.1's (1.881 ns slow, 0.821 ns fast) | W4S: +0.033 ns slow, +0.008 ns fast (sign-off's extraction, `make rx_pair-low-power-clock-final`) | the 1.2 tree without a root stage is later than 1.1's, and every root stage tried made it later still (W1: +0.111 ns); CTS's balancing buffers and the ECO rounds move it by a few ps only. The top-side budget rows, which this target protects, are measured directly (below) |
 | memory clock lead as 1.1's (0.708 to 0.783 ns slow, 0.308 to 0.361 ns fast) | W4S: 0.802 to 0.901 ns and 0.366 to 0.403 ns | the memory branch's lead was raised from 0.70 to 0.78 ns after W2 read 0.627 to 0.709 ns, and the extraction of W4's branch read 0.09 ns more than the tree stage's estimate, against 0.02 ns less in W2; sign-off's setup and hold pass with it |
 | own checks on the 1.2 layouts not yet run | bus checks, strict antenna deck on the merged GDS, the partition's extra DRC rules, hand-off | all are steps of `make signoff` and run in the release run |
+| interface simulations on the 1.2 tree | 5 of 6 runs pass; the partition run fails 2 of its 20 write-against-update trials, although the written value lands in all twenty | the locked partition bench expects an LMS update of the NEXT canceller to be due at every edge, and the 1.2 RTL skips an update whose rounded step is 0. `make check` runs the simulations on release 1.1's tree |
 | release run | not made | `RELEASE=1 make signoff` in a fresh clone, then the tag `v1.2` |
 
 To build release 1.2: `make rx_pair-low-power`, then `make
@@ -307,7 +308,7 @@ sign-off).
 | `tests/` | generated cases (`python3 model/gen_cases.py`), the landing and sign-off scripts, and the project's own checks |
 | `constraints/` | one SDC per level, all modes |
 | `flow/` | ORFS configurations and hooks of both levels, the ECOs of both levels and shared scripts |
-| `signoff/` | sign-off configurations and the locked limits; a pending list (`pending`) stands there only while a miss is open, and there is none |
+| `signoff/` | sign-off configurations and the locked limits; a pending list (`pending`) of the misses still open (Release 1.2, Open) |
 | `designs/` | design descriptions for `signoff` |
 | `doc/` | plan, interface, datapath, bus plan, reference model, verification, review, integration |
 | `runs/` | run table, run records and the recorded sign-off figures |
@@ -323,16 +324,29 @@ NumPy, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
     make check
 
-runs, in about 40 minutes: the model's cases against the model, the bench,
-coverage and mutants at both levels through `signoff run --only
-lock,design,bench,coverage,mutants`, the interface simulations, the
-four-state reset simulation of both levels and the per-pair latency check,
-the partition flow through placement with its placement check, floorplan
-check and scan shift simulation, the top placed on the placed partition's
-views with the top floorplan check, and `signoff run --early` on the placed
-partition and on the top's synthesized netlist. Each of the project's own
-checks also runs once on a bad input, where it must fail. It ends with a
-line `N passed, M failed`.
+runs the landing checks on release 1.2, in about 27 minutes (run CI9):
+
+* the model's cases against the model, release 1.1's and 1.2's trees, and
+  the proof that the 1.2 RTL is equivalent to 1.1's
+* bench, coverage and mutants of both levels by `signoff run --only
+  lock,design,bench,coverage,mutants` on `signoff/rx_pair_low_power.toml`
+  and `signoff/viterbo_rx_low_power.toml`, and the per-pair latency check
+  on the top's workload run
+* the four-state reset simulation of both levels on the 1.2 tree
+* the 1.2 partition's own flow through placement (`make
+  rx_pair-low-power-place`), its placement check with the three 1.2
+  constraint files, its floorplan check, its scan shift simulation and
+  `signoff run --early` on the placed database
+* the top synthesized and placed on the placed 1.2 partition's views, the
+  top floorplan check, and `signoff run --early` on the placed top with
+  those views
+
+Each of the project's own checks also runs once on a bad input, where it
+must fail. The output ends with a line `N passed, M failed`.
+
+The interface simulations run on release 1.1's tree, a miss of release 1.2
+(Release 1.2, Open). The configurations of releases 1.0 and 1.1 are not
+run in CI.
 
 ## Build and sign-off
 
@@ -393,8 +407,8 @@ sign-off's extraction, writes its views, merges its GDS into release 1.0's
 routed top, signs off the top and runs the project's own checks below on
 release 1.2's layouts, the pictures and the hand-off. Release 1.1's own
 sign-offs are not run. Only
-SIGNOFF PASS at both levels signs the design off. A miss would stand in
-`signoff/pending`, and there is none. The partition's run must end before the
+SIGNOFF PASS at both levels signs the design off. A miss stands in
+`signoff/pending` while it is open. The partition's run must end before the
 top's, whose lvs and levels checks read it. `RELEASE=1` runs both sign-offs
 with `--release`, which compares each level's main figures with
 `runs/signoff.csv`. `RECORD=1` writes that file instead (sign-off's
@@ -415,7 +429,7 @@ bad input.
 | `tests/scan/run.sh` | a marker and a pattern through every scan chain of a final netlist, in Icarus | partition: 4 chains of 974 to 977 flops pass; top: all 20 chains pass, 16,919 flops |
 | `tests/reset/run.sh` | no output of either level is X or Z after reset, in four-state Icarus | pass at both levels |
 | `tests/latency/check.py` | each pair's sample-to-phase latency and transmit arrival from the workload run | 17 cycles, arrival 3, every pair |
-| `tests/interface/run_checks.sh` | the interface specification's statements on APB wait states, resets, the partition port and the delay line, in Icarus | 6 runs pass (`make check`) |
+| `tests/interface/run_checks.sh` | the interface specification's statements on APB wait states, resets, the partition port and the delay line, in Icarus | 6 runs pass on release 1.1's tree (`make check`); 5 of 6 on 1.2's (Release 1.2, Open) |
 | `tests/timing/flat.sh timing` | both levels timed flat in sta, slow and fast, `func` and `shift` | 4 of 4 pass: slow `func` setup +0.157 ns, hold +0.226 ns; fast hold +0.050 ns; no unannotated net |
 | `tests/timing/flat.sh insertion` | clock insertion to every flop and memory of both levels against 5.1 ns | 4.33 ns slow, 2.88 ns typical, 2.04 ns fast (largest, flat); passes |
 | `tests/timing/flat.sh skew` | clock skew between every bus station and the registers on both sides of it, and at the AFE, PCS and APB port registers, flat at slow and fast | stations -0.465 to +0.452 ns at slow, -0.158 to +0.152 ns at fast; AFE 0.165, PCS 0.181, APB 0.065 ns at slow (worst, flat) |
