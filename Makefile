@@ -328,3 +328,6 @@ bus-check-demo:
 
 # Release 1.2 views and top
 -include flow/eco/low_power_top.mk
+
+# Release 1.3 partition and top
+-include flow/eco/release_1_3.mk

@@ -4,8 +4,10 @@
 # configuration of the release's own, so that release 1.0's stamps and
 # results stay as they are.
 
+LOW_POWER_SERIES := low_power
 LOW_POWER_TREE := build/eco/low_power
 LOW_POWER_WORK := build/rx_pair_low_power
+LOW_POWER_CONFIG := signoff/rx_pair_low_power.toml
 LOW_POWER_BASE := $(LOW_POWER_WORK)/results/ihp-sg13g2/rx_pair/base
 LOW_POWER_FINAL := $(LOW_POWER_WORK)/results/ihp-sg13g2/rx_pair/eco4
 # The final stage makes its GDS by ORFS's do-gds. ORFS's rule for the GDS
@@ -13,7 +15,7 @@ LOW_POWER_FINAL := $(LOW_POWER_WORK)/results/ihp-sg13g2/rx_pair/eco4
 # again after synthesis started the whole flow again inside that stage (run
 # V0C), past the stamps and with detailed routing at NUM_CORES.
 low_power_rules = $(MAKE) --no-print-directory PAIR_WORK=$(LOW_POWER_WORK) PAIR_RTL=$(LOW_POWER_TREE)/rtl \
-	    PAIR_SIGNOFF_CONFIG=signoff/rx_pair_low_power.toml PAIR_HOOKS="$(sort $(wildcard flow/rx_pair/*))" \
+	    PAIR_SIGNOFF_CONFIG=$(LOW_POWER_CONFIG) PAIR_HOOKS="$(sort $(wildcard flow/rx_pair/*))" \
 	    PAIR_GDS_RULE=do-gds \
 	    VERILOG_FILES="$$(echo $(CURDIR)/$(LOW_POWER_TREE)/rtl/lib/*.sv $(CURDIR)/$(LOW_POWER_TREE)/rtl/pair/*.sv)" \
 	    POST_CTS_TCL=$(CURDIR)/flow/rx_pair/low_power_post_cts.tcl \
@@ -25,9 +27,9 @@ low_power_rules = $(MAKE) --no-print-directory PAIR_WORK=$(LOW_POWER_WORK) PAIR_
 # without it every 1.2 bench run stops on a missing case file.
 .PHONY: low-power-tree
 low-power-tree: eco-tree
-	$(STAGE) build/eco/low_power.sha256 $(LOW_POWER_TREE)/tests/cases/gating_1_2.hex \
-	    rtl tb model tests eco/signal_quality eco/low_power flow/eco/tree.sh -- \
-	    bash flow/eco/tree.sh low_power $(LOW_POWER_TREE)
+	$(STAGE) build/eco/$(LOW_POWER_SERIES).sha256 $(LOW_POWER_TREE)/tests/cases/gating_1_2.hex \
+	    rtl tb model tests eco flow/eco/tree.sh -- \
+	    bash flow/eco/tree.sh $(LOW_POWER_SERIES) $(LOW_POWER_TREE)
 
 # Through the tree, routing and the three ECO rounds. The tree's clock
 # check (rx_pair-low-power-clock) is a step of its own in make signoff

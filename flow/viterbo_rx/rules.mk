@@ -2,6 +2,7 @@
 
 TOP_CONFIG := flow/viterbo_rx/config.mk
 TOP_WORK ?= build/viterbo_rx
+TOP_RTL ?= rtl
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/viterbo_rx/base
 
 # Partition views. By default they are the partition's own, which the
@@ -25,7 +26,7 @@ TOP_PLACE_FILES := $(TOP_CONFIG) flow/viterbo_rx/synth.mk constraints/viterbo_rx
 # The partition is a hard macro of the top, so its views come first.
 viterbo_rx-synth: $(TOP_VIEWS_BUILD)
 	$(STAGE) $(TOP_WORK)/synth.sha256 $(TOP_RESULTS)/1_synth.odb \
-	    rtl/lib rtl/pair rtl/top flow/viterbo_rx/synth.mk flow/viterbo_rx/synth.tcl \
+	    $(TOP_RTL)/lib $(TOP_RTL)/pair $(TOP_RTL)/top flow/viterbo_rx/synth.mk flow/viterbo_rx/synth.tcl \
 	    constraints/viterbo_rx.sdc $(TOP_VIEWS) -- \
 	    $(TOP_FLOW) clean_synth synth
 

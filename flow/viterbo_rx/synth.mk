@@ -35,9 +35,10 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 # The top's own paths are long wires between registers, so ABC maps against
 # the slow corner where they bind. The partition stays a black box of its
 # RTL, because its Liberty cell lacks the RTL's parameter.
-export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/lib/*.sv)) \
-                        $(sort $(wildcard $(PROJECT_DIR)/rtl/pair/*.sv)) \
-                        $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+TOP_RTL ?= rtl
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/$(TOP_RTL)/lib/*.sv)) \
+                        $(sort $(wildcard $(PROJECT_DIR)/$(TOP_RTL)/pair/*.sv)) \
+                        $(sort $(wildcard $(PROJECT_DIR)/$(TOP_RTL)/top/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = rx_pair
 export LIB_FILES = $(filter-out $(call RX_PAIR_LIB,slow),$(SLOW_LIB_FILES))

@@ -1,0 +1,62 @@
+# Release 1.3: release 1.2's series with the top's core-reset handshake
+# (eco/core_reset) and the partition's start-up restart (eco/start_up). The
+# partition is implemented again by release 1.2's rules from the 1.3 RTL, and
+# the top by its own rules from the 1.3 top RTL on release 1.0's partition
+# views, as release 1.0's top was built. The 1.3 partition's GDS is merged in
+# afterwards, and sign-off reads the 1.3 partition's final views.
+
+RELEASE_1_3_TREE := build/eco/release_1_3
+RELEASE_1_3_WORK := build/rx_pair_release_1_3
+RELEASE_1_3_FINAL := $(RELEASE_1_3_WORK)/results/ihp-sg13g2/rx_pair/eco4
+RELEASE_1_3_TOP_WORK := build/viterbo_rx_release_1_3
+
+release_1_3_pair = $(MAKE) --no-print-directory LOW_POWER_SERIES=release_1_3 LOW_POWER_TREE=$(RELEASE_1_3_TREE) \
+	    LOW_POWER_WORK=$(RELEASE_1_3_WORK) LOW_POWER_CONFIG=signoff/rx_pair_release_1_3.toml \
+	    LOW_POWER_CLOCK_SPEF=build/signoff/rx_pair_release_1_3/parasitics \
+	    LOW_POWER_PORTS_OUT=build/port_margins_release_1_3
+
+.PHONY: release-1-3-tree rx_pair-release-1-3 rx_pair-release-1-3-clock rx_pair-release-1-3-clock-final \
+        rx_pair-release-1-3-ports rx_pair-release-1-3-views viterbo_rx-release-1-3-route \
+        viterbo_rx-release-1-3 viterbo_rx-release-1-3-run
+
+release-1-3-tree:
+	+$(release_1_3_pair) low-power-tree
+
+rx_pair-release-1-3:
+	+$(release_1_3_pair) rx_pair-low-power
+
+rx_pair-release-1-3-clock:
+	+$(release_1_3_pair) rx_pair-low-power-clock
+
+rx_pair-release-1-3-clock-final:
+	+$(release_1_3_pair) rx_pair-low-power-clock-final
+
+rx_pair-release-1-3-ports:
+	+$(release_1_3_pair) rx_pair-low-power-ports
+
+rx_pair-release-1-3-views:
+	+$(release_1_3_pair) rx_pair-low-power-views
+
+# The top from its 1.3 RTL through routing and its ECO round, in a work
+# folder of its own
+viterbo_rx-release-1-3-route: release-1-3-tree
+	+$(MAKE) --no-print-directory TOP_WORK=$(RELEASE_1_3_TOP_WORK) TOP_RTL=$(RELEASE_1_3_TREE)/rtl \
+	    RX_PAIR_ABSTRACT_SOURCE=6_final viterbo_rx-eco
+
+# The routed 1.3 top as it is, streamed again with the 1.3 partition's GDS,
+# as variant release_1_3 of the top's work folder, which its sign-off reads
+TOP_RELEASE_1_3 = $(TOP_WORK)/results/ihp-sg13g2/viterbo_rx/release_1_3
+RELEASE_1_3_TOP_ECO = $(RELEASE_1_3_TOP_WORK)/results/ihp-sg13g2/viterbo_rx/eco
+viterbo_rx-release-1-3: viterbo_rx-release-1-3-route rx_pair-release-1-3-views
+	$(STAGE) $(TOP_WORK)/release_1_3.sha256 $(TOP_RELEASE_1_3)/6_final.gds \
+	    $(RELEASE_1_3_TOP_WORK)/eco.sha256 $(RELEASE_1_3_WORK)/results/ihp-sg13g2/rx_pair/views/views.sha256 \
+	    $(RELEASE_1_3_FINAL)/6_final.gds -- \
+	    $(MAKE) --no-print-directory viterbo_rx-release-1-3-run
+
+viterbo_rx-release-1-3-run:
+	rm -rf $(TOP_RELEASE_1_3)
+	mkdir -p $(TOP_RELEASE_1_3) $(TOP_WORK)/logs/ihp-sg13g2/viterbo_rx/release_1_3 \
+	    $(TOP_WORK)/reports/ihp-sg13g2/viterbo_rx/release_1_3
+	cp $(addprefix $(RELEASE_1_3_TOP_ECO)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef) $(TOP_RELEASE_1_3)/
+	cp $(RELEASE_1_3_TOP_WORK)/results/ihp-sg13g2/viterbo_rx/base/1_2_yosys.v $(TOP_RELEASE_1_3)/
+	$(TOP_FLOW) FLOW_VARIANT=release_1_3 RX_PAIR_GDS=$(CURDIR)/$(RELEASE_1_3_FINAL)/6_final.gds do-gds
