@@ -1,0 +1,6 @@
+# release 1.2, then the start-up restart of the FFE and DFE
+signal_quality/bench.patch
+signal_quality/rtl.patch
+low_power/rtl.patch
+start_up/model.patch
+start_up/rtl.patch
