@@ -254,9 +254,10 @@ LMS updates
 -----------
 
 Every update of symbol *n* is written at edge *n* + 10, only for a ready
-symbol and only when the unit's ``PAIR_CTRL`` bit is set. The enables and
-step shifts for symbol *n* are those held after edge *n* + 7. Step shifts come
-from ``STEP`` and ``STEP_FE``. With ``g(n) = e(n) <<< 4`` and the rounded
+symbol and only when the unit's ``PAIR_CTRL`` bit is set. The FFE and DFE
+are not updated during a restart hold either (see Restart after a false
+lock). The enables and step shifts for symbol *n* are those held after edge
+*n* + 7. Step shifts come from ``STEP`` and ``STEP_FE``. With ``g(n) = e(n) <<< 4`` and the rounded
 shift ``g(n) >> S = (g(n) + 2^(S-1)) >>> S`` (just ``g(n)`` when S is 0):
 
 .. list-table::
@@ -292,8 +293,43 @@ taps' timing derivative, so the FFE keeps the timing it had when the hold
 began and cannot follow a phase error. With only the main tap held, the free
 taps re-time the FFE as fast as the loop moves the phase.
 
-A config write to a coefficient at the same edge as its update stores the
-written value, and the update is lost.
+A config write to a coefficient at the same edge as its update or restart
+stores the written value, and the update or restart of that coefficient is
+lost.
+
+Restart after a false lock
+--------------------------
+
+Decision-directed adaptation has a false state. Once the decisions repeat
+with ``a(n) = a(n-2)``, the target is 0 and the error is ``-r(n)``, so LMS
+drives the FFE to null its input, and the error of that state is smaller
+than a working pair's. From reset, an echo that the tables have not yet
+learned can push the FFE there, because the FFE adapts much faster than
+the tables. The partition therefore watches for this state and restarts
+the FFE and DFE when it finds it.
+
+The ready symbols are counted in blocks of 1,024 from symbol 268. The block
+that ends with symbol *n* restarts the FFE and DFE when all of these hold:
+
+* ``a(m) = a(m-2)`` for every symbol *m* of the block
+* at least 256 symbols *m* of the block have ``|x(2m)| >= 128``
+* ``PAIR_CTRL[0]`` is 1 for symbol *n*, as for its update
+* no restart hold is on
+
+At edge *n* + 10 every FFE and DFE coefficient then takes its reset value in
+place of the update of symbol *n*. The FFE and DFE are not updated for the
+next 32 blocks (32,768 symbols), the restart hold, and no block is judged
+during it. The echo, NEXT and far-echo cancellers adapt as usual, so they
+settle while the FFE keeps its reset taps. A core reset clears the count and
+the hold.
+
+A far end whose symbols repeat every second symbol also gives
+``a(n) = a(n-2)``, but its 1-D² signal is then zero, so only interference
+reaches the sample threshold and the pair is not restarted. For example,
+with echo, NEXT and far echo about 10 dB below the signal, a pair usually
+restarts at the end of its second block (symbol 2,315) and its FFE adapts
+again from symbol 35,084. A pair that falls into the false state once more
+is restarted at the end of the first block that shows it.
 
 Timing detector and loop filter
 -------------------------------
