@@ -313,7 +313,8 @@ that ends with symbol *n* restarts the FFE and DFE when all of these hold:
 
 * ``a(m) = a(m-2)`` for every symbol *m* of the block
 * at least 256 symbols *m* of the block have ``|x(2m)| >= 128``
-* ``PAIR_CTRL[0]`` is 1 for symbol *n*, as for its update
+* ``PAIR_CTRL[0]`` and ``PAIR_CTRL[4]`` are both 1 for symbol *n*, as for
+  its updates
 * no restart hold is on
 
 At edge *n* + 10 every FFE and DFE coefficient then takes its reset value in
@@ -321,7 +322,8 @@ place of the update of symbol *n*. The FFE and DFE are not updated for the
 next 32 blocks (32,768 symbols), the restart hold, and no block is judged
 during it. The echo, NEXT and far-echo cancellers adapt as usual, so they
 settle while the FFE keeps its reset taps. A core reset clears the count and
-the hold.
+the hold. A pair whose FFE or DFE is frozen is never restarted, so it keeps
+the coefficients that firmware wrote.
 
 A far end whose symbols repeat every second symbol also gives
 ``a(n) = a(n-2)``, but its 1-D² signal is then zero, so only interference

@@ -66,7 +66,7 @@
 +        held = self.lock.holding()
 +        repeat = self.decisions[slot] == self.decisions[(symbol - 2) % HISTORY]
 +        early = self.samples[(2 * symbol) % (2 * HISTORY)]
-+        restart = self.lock.symbol(repeat, early, control.enabled(0))
++        restart = self.lock.symbol(repeat, early, control.enabled(0) and control.enabled(4))
 +        if control.enabled(0) and not held:
              self.ffe.update(self.window(symbol), scale(gradient, control.shift(0)), control.held(symbol))
          if control.enabled(1):

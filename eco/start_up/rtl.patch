@@ -154,7 +154,7 @@
    logic        control_clk;
    logic        flag_clk;
    logic        flags_moving;
-@@ -206,6 +224,50 @@
+@@ -206,6 +224,51 @@
    // ready flag of the symbol whose error is registered at the next edge
    assign error_ready = ready_pipe[7];
  
@@ -174,7 +174,8 @@
 +  assign block_end = error_ready && block_count == 10'd1023;
 +  assign repeating_next = block_repeating && decision == decision_lag_2;
 +  assign signal_next = signal_count + 9'(signal_pipe[7] && !signal_count[8]);
-+  assign restart_now = block_end && !restart_hold && pair_ctrl[0] && repeating_next && signal_next[8];
++  assign restart_now = block_end && !restart_hold && pair_ctrl[0] && pair_ctrl[4] && repeating_next
++                     && signal_next[8];
 +
 +  always_ff @(posedge clk or negedge reset_n) begin
 +    if (!reset_n) begin
@@ -205,7 +206,7 @@
    // error
    always_comb begin
      case ({decision, decision_lag_2})
-@@ -248,17 +310,19 @@
+@@ -248,17 +311,19 @@
        next_round <= 1'b0;
        far_echo_round <= 1'b0;
        dfe_round <= 1'b0;
