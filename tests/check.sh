@@ -42,11 +42,13 @@ check model-cases python3 model/gen_cases.py --verify
 
 # Release trees
 # Release 1.1's tree holds the cases that the locked main bench reads, and
-# release 1.2's is made on top of it.
+# releases 1.2 and 1.3 are made on top of it.
 check eco-tree make --no-print-directory eco-tree
 check low-power-tree make --no-print-directory low-power-tree
+check release-1-3-tree make --no-print-directory release-1-3-tree
 tree_1_1=build/eco/signal_quality
 tree=build/eco/low_power
+tree_1_3=build/eco/release_1_3
 
 # 1.2 RTL equivalence
 # The 1.2 RTL is proved equal to 1.1's with the clock gates taken as
@@ -60,6 +62,11 @@ check low-power-equivalence-fails-on-bad-input tests/formal/equivalence.sh --dem
         --only lock,design,bench,coverage,mutants -j 4 --out "$out/rx_pair-function"
     check viterbo_rx-function signoff_run "$out/viterbo_rx-function.signoff" signoff/viterbo_rx_low_power.toml \
         --only lock,design,bench,coverage,mutants -j 4 --out "$out/viterbo_rx-function"
+    # release 1.3's RTL, bench and coverage; its mutants are run by hand
+    check rx_pair-1-3-function signoff_run "$out/rx_pair-1-3-function.signoff" signoff/rx_pair_release_1_3.toml \
+        --only lock,design,bench,coverage -j 4 --out "$out/rx_pair-1-3-function"
+    check viterbo_rx-1-3-function signoff_run "$out/viterbo_rx-1-3-function.signoff" signoff/viterbo_rx_release_1_3.toml \
+        --only lock,design,bench,coverage -j 4 --out "$out/viterbo_rx-1-3-function"
 ) > "$out/function.summary" 2>&1 &
 function_job=$!
 
@@ -76,6 +83,26 @@ check interface-fails-on-bad-input "$tree_1_1/tests/interface/run_checks.sh" --d
 # Four-state reset of both levels, and a copy with one reset removed
 check reset-x "$tree/tests/reset/run.sh" --out "$PWD/$out/reset"
 check reset-x-fails-on-bad-input "$tree/tests/reset/run.sh" --out "$PWD/$out/reset-demo" --demo-bad
+
+# Release 1.3 RTL
+# The top's core-reset handshake and the partition's restart after a false
+# lock, each tested at the top's ports on the 1.3 tree. Release 1.2's tree
+# is the bad input of both tests: it must build, and fail on the faults.
+fails_on_release_1_2() {
+    local log=$1 failing=$2 passing=$3
+    shift 3
+    "$@" > "$log" 2>&1
+    local status=$?
+    cat "$log"
+    [ $status -eq 1 ] && grep -qE "$failing" "$log" && { [ -z "$passing" ] || ! grep -qE "$passing" "$log"; }
+}
+check core-reset tests/core_reset/run.sh "$tree_1_3" --out "$PWD/$out/core-reset"
+check core-reset-fails-on-release-1-2 fails_on_release_1_2 "$out/core-reset-1-2.run" "^FAIL case [1-4] " "" \
+    tests/core_reset/run.sh "$tree" --out "$PWD/$out/core-reset-1-2"
+check start-up tests/start_up/run.sh "$tree_1_3" --out "$PWD/$out/start-up"
+check start-up-fails-on-release-1-2 fails_on_release_1_2 "$out/start-up-1-2.run" "^FAIL start_up_" "^(PASS start_up_|FAIL control_)" \
+    tests/start_up/run.sh "$tree" --out "$PWD/$out/start-up-1-2"
+check start-up-fails-on-bad-input tests/start_up/run.sh "$tree_1_3" --demo-bad --out "$PWD/$out/start-up-demo"
 
 # 1.2 partition through global placement
 # Its own flow synthesizes the 1.2 RTL and places it with the 1.2 hooks,
@@ -95,7 +122,7 @@ check rx_pair-scan-fails-on-cut-chain tests/scan/run.sh --demo-broken --out "$ou
     "$pair_placed/3_place.odb"
 
 # Top on the placed 1.2 partition's views
-# The top's RTL is release 1.0's in every release. Its --early run reads the
+# The top's RTL is release 1.0's up to release 1.2. Its --early run reads the
 # placed top, constraints/viterbo_rx.sdc, the design file and the
 # partition's three timing views from the configuration's pair folder, so
 # the placed views are copied there. Without them it reads the partition's
