@@ -18,15 +18,31 @@
    input  logic        acknowledge,
    input  logic [31:0] acknowledge_data
  );
-@@ -36,6 +38,7 @@
-   state_t state_next;
-   logic   acknowledge_seen;
-   logic   core_released;
-+  logic   core_ready_seen;
-   logic   core_reset_seen;
-   logic   fail;
-   logic   succeed;
-@@ -60,10 +63,24 @@
+@@ -32,13 +34,16 @@
+     COMPLETE
+   } state_t;
+ 
+-  state_t state;
+-  state_t state_next;
+-  logic   acknowledge_seen;
+-  logic   core_released;
+-  logic   core_reset_seen;
+-  logic   fail;
+-  logic   succeed;
++  state_t     state;
++  state_t     state_next;
++  logic       acknowledge_seen;
++  logic       core_released;
++  logic       core_ready_seen;
++  logic       core_reset_seen;
++  logic [1:0] flag_stale;
++  logic       core_reset_pending;
++  logic       fail;
++  logic       succeed;
+ 
+   // An APB reset starts this synchronizer at 1, so an acknowledge left over
+   // from an access cut short by the reset must be seen low before the next
+@@ -60,10 +65,24 @@
      .reset_n_out(core_released)
    );
  
@@ -52,6 +68,35 @@
        core_reset_flag <= 1'b0;
      end
    end
+@@ -77,6 +96,19 @@
+     .q(core_reset_seen)
+   );
+ 
++  // u_flag_sync still shows the flag for two edges after it clears. Once the
++  // core is ready these two samples are ignored, so that they do not fail the
++  // first access after a core reset.
++  always_ff @(posedge apb_pclk or negedge rst_n) begin
++    if (!rst_n) begin
++      flag_stale <= '0;
++    end else begin
++      flag_stale <= {flag_stale[0], core_reset_seen && core_ready_seen && state == IDLE};
++    end
++  end
++
++  assign core_reset_pending = core_reset_seen && flag_stale == 2'b00;
++
+   // access control
+   always_comb begin
+     state_next = state;
+@@ -104,7 +136,7 @@
+       default: begin
+       end
+     endcase
+-    if (state != COMPLETE && (state != IDLE || apb_psel) && core_reset_seen) begin
++    if (state != COMPLETE && (state != IDLE || apb_psel) && core_reset_pending) begin
+       fail = 1'b1;
+       succeed = 1'b0;
+     end
 --- a/rtl/top/register_block.sv
 +++ b/rtl/top/register_block.sv
 @@ -3,7 +3,8 @@
