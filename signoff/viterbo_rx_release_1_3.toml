@@ -168,7 +168,7 @@ reason = "the request, acknowledge and core-reset flag of the APB handshake, eac
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_block.core_ready"]
-reason = "the core's ready level, which rises once the core has left its reset and seen the request low and falls only with a core reset; the APB side clears its core-reset flag on it only after u_core_release_sync has seen the release, so a level from before the reset is never taken"
+reason = "the core's ready level, which rises once the core has left its reset and seen the request low and falls only with a core reset; the APB side clears its core-reset flag on it only after u_core_release_sync has seen the release, so a level from before the reset never clears the flag"
 
 [[crossing]]
 scheme = "qualified"
