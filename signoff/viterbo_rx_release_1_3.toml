@@ -5,10 +5,10 @@ patience = 6
 
 # The top's work folder and variant, and the 1.3 partition's results and
 # sign-off run. The layout of release 1.3 is not built yet, so these and the
-# files below name where its runs will write. Another partition run is judged with -D pair=... and
-# -D pair_signoff=..., and with a design file (-D design=...) that names
-# the RTL tree it was built from, since levels compares the RTL that both
-# runs read.
+# files below name where its runs will write. Another partition run is
+# judged with -D pair=... and -D pair_signoff=..., and with a design file
+# (-D design=...) that names the RTL tree it was built from, since levels
+# compares the RTL that both runs read.
 [vars]
 work = "build/viterbo_rx"
 variant = "release_1_3"
