@@ -15,7 +15,8 @@ Notation
 
 * Symbol *n* is the sample pair that the partition's input register captures
   at edge *n* (edges are counted as in *Viterbo-RX interface*,
-  Conventions). The partition's own cycle *q* is edge *q* + 4.
+  Conventions). The partition's own cycle *q* is edge *q* + 2 at the
+  partition's ports and edge *q* + 4 at the top.
 * ``s(b)`` maps a symbol bit to +1 (b = 1) or -1 (b = 0).
 * ``x >>> k`` is an arithmetic shift right (rounding toward minus infinity),
   ``x <<< k`` a shift left. ``satW(x)`` clamps *x* to the range of a W-bit
@@ -37,17 +38,21 @@ symbols -3 to -1 with ``r = 0`` (branch metrics 0, 0, 128 and 128).
 Readiness
 ---------
 
-Symbol *n* is ready when ``n >= 268`` (partition cycle 264 or later). The
-echo tables are cleared during partition cycles 0 to 255, and the eight
-cycles after that empty the write-back pipeline. For symbols that are not
-ready the echo estimate is 0 and no coefficient or table is updated. The
-timing error stays 0 for symbols before ``268 + HOLD_AFTER``, the symbol
-from which the main tap can be held, so the timing loop starts only once the
-FFE has trained and its timing is fixed. The FFE, NEXT, far-echo and DFE estimates are computed as
-usual, with their reset coefficients.
+A symbol is ready when it is captured at partition cycle 264 or later (edge
+266 at the partition's ports, edge 268 at the top). The echo tables are
+cleared during partition cycles 0 to 255, and the eight cycles after that
+empty the write-back pipeline. For symbols that are not ready the echo
+estimate is 0 and no coefficient or table is updated. The timing error
+stays 0 for symbols captured before partition cycle 264 + ``HOLD_AFTER``
+(edge 266 + ``HOLD_AFTER`` at the partition's ports, 268 + ``HOLD_AFTER`` at
+the top), the symbol from which the main tap can be held, so the timing
+loop starts only once the FFE has trained and its timing is fixed. The
+FFE, NEXT, far-echo and DFE estimates are computed as usual, with their
+reset coefficients.
 
-The main tap is held for symbol *n* when ``PAIR_CTRL[5]`` is 1 and
-``n >= 268 + HOLD_AFTER``, with both registers as held after edge *n*.
+The main tap is held for symbol *n* when ``PAIR_CTRL[5]`` is 1 and *n* was
+captured at partition cycle 264 + ``HOLD_AFTER`` or later, with both
+registers as held after edge *n*.
 ``STATUS[2]`` shows the same condition.
 
 Pipeline
@@ -241,9 +246,9 @@ Error and timing error
 ``e(n) = sat12(128 * (s(a(n)) - s(a(n-2))) - r(n))``
 
 ``te(n) = sat11(e(n) - (D_1 >>> 4) * s(a(n-1)) - (D_3 >>> 4) * s(a(n-3)))``
-for a symbol with ``n >= 268 + HOLD_AFTER`` (``HOLD_AFTER`` as held after edge
-*n*, as for the hold) and 0 otherwise, with ``D_1`` and ``D_3`` as held after
-edge *n* + 8.
+for a symbol captured at partition cycle 264 + ``HOLD_AFTER`` or later
+(``HOLD_AFTER`` as held after edge *n*, as for the hold) and 0 otherwise,
+with ``D_1`` and ``D_3`` as held after edge *n* + 8.
 
 ``ted_error`` = ``te(n)`` and ``ted_decision`` = ``a(n)`` from edge *n* + 9.
 The lag-1 and lag-3 terms are added back into the timing error because those

@@ -752,15 +752,15 @@ firmware can judge a pair's link quality from ``MSE``. The error is
 datapath*, LMS updates), in which the 1-D² target levels are -256, 0 and
 +256.
 
-* **Window.** Only ready symbols count (*n* >= 268 after a reset,
-  *Viterbo-RX datapath*, Readiness). A window is 2\ :sup:`W` ready symbols
-  in a row, with *W* from ``MSE_CTRL``. The square ``e(n)²`` of ready symbol
-  *n* is added to the window's sum *S* at edge *n* + 11, one edge after
-  its LMS updates. A symbol that is not ready adds nothing and does not advance
-  the window. Readiness falls only in the partition's reset, which restarts
-  the window, so within a run of the core the windows follow one another
-  without a gap: the first begins with symbol 268 and each begins with the
-  symbol after the last one of the window before.
+* **Window.** Only ready symbols count (*Viterbo-RX datapath*, Readiness).
+  A window is 2\ :sup:`W` ready symbols in a row, with *W* from
+  ``MSE_CTRL``. The square ``e(n)²`` of ready symbol *n* is added to the
+  window's sum *S* at edge *n* + 11, one edge after its LMS updates. A
+  symbol that is not ready adds nothing and does not advance the window.
+  Readiness falls only in the partition's reset, which restarts the window,
+  so within a run of the core the windows follow one another without a gap:
+  the first begins with the symbol captured at partition cycle 264 and each
+  begins with the symbol after the last one of the window before.
 * **Result.** One edge after the edge that adds a window's last square,
   ``MSE`` takes ``min(floor(S / 2^W), 0xFFFF)`` and ``STATUS[3]`` is set.
   For a last symbol *n* that is edge *n* + 12. ``MSE``
@@ -794,7 +794,8 @@ datapath*, LMS updates), in which the 1-D² target levels are -256, 0 and
   ``STATUS[3]``.
 * **Reset.** The partition's reset, and with it a core reset of the top,
   sets ``MSE`` to 0, clears ``STATUS[3]``, sets *W* to 12 and drops the
-  running window; the first window after it begins with symbol 268.
+  running window; the first window after it begins with the symbol captured
+  at partition cycle 264.
 
 Resets
 ------
@@ -964,8 +965,9 @@ for a while the symbols that it hands out mix the two delays:
   ``v`` stays 1 whatever the delay.
 
 While ``v(k)`` is 1 the partition uses ``f(k)`` in the far-echo estimate and
-its update, so a change from edge 4,100 on costs up to 22 symbols of wrong
-far-echo estimate and trains the far-echo coefficients on them. To
+its update. Each estimate reads 16 symbols of ``f``, so a change from edge
+4,100 on costs up to 37 symbols of wrong far-echo estimate (*w* + 3 to
+*w* + 39) and trains the far-echo coefficients on them. To
 keep the coefficients, clear ``PAIR_CTRL[3]`` of that pair before the write
 and set it again no sooner than 50 cycles (375 ns) after the write has
 completed. The estimate itself is still wrong for those symbols. An
