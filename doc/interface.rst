@@ -462,8 +462,21 @@ acknowledge of the last. With ``apb_pclk`` at 20 ns and ``core_clk`` at
 An idle cycle is an ``apb_pclk`` cycle with ``apb_psel`` low between the edge
 that ends one access and the setup phase of the next. Where two counts are
 given, the phase of the two clocks decides. For a partition access it is 8
-when the first ``core_clk`` edge after edge 1 comes within 5 ns of it. The
-first access after an APB reset takes up to four cycles more.
+when the first ``core_clk`` edge after edge 1 comes within 5 ns of it. After
+an access that ended with ``apb_pslverr``, the next one takes the count of
+two or more idle cycles. The first access after an APB reset takes up to
+four cycles more, whichever its outcome.
+
+After two or more idle cycles the slave raises the request at edge 1, and
+the first ``core_clk`` edge after edge 1 takes it. A top register is then
+written at the fourth core edge after edge 1, and a top read returns the
+registers (``PHASE`` and ``PAIR_STATUS`` included) as held after the third.
+A partition write is performed, and a partition read samples its register,
+at the seventh core edge, so the read returns the value as held after the
+sixth. The request synchronizer may take the request one core edge later,
+which moves each of these edges by one. After fewer idle cycles the slave
+raises the request only once it has seen the acknowledge of the last access
+low, so all of them come later.
 
 ``apb_pslverr`` is 1 only for an access that meets a core reset (see Core
 reset alone). An address without a register reads 0, ignores writes and
@@ -492,8 +505,8 @@ Top registers
 ~~~~~~~~~~~~~
 
 All top registers are in the core domain. A write takes effect at one core
-edge, and each stage of the timing loop uses ``TIMING_CTRL`` as held after
-the edge before it.
+edge (see APB access), and each stage of the timing loop uses
+``TIMING_CTRL`` as held after the edge before it.
 
 .. list-table::
    :header-rows: 1
@@ -542,21 +555,20 @@ the edge before it.
      - 11:0
      - RO
      - 0
-     - ``afe_phase`` at one edge during the access
+     - ``afe_phase`` at the core edge given in APB access
    * - 0x00C
      - ``PAIR_STATUS``
      - 3:0
      - RO
      - 0
-     - ready bits of pairs A to D, as ``pcs_pair_status`` bits 6, 4, 2, 0
-       carry them at one edge during the access
+     - bit *p*: ready of pair *p* (``pcs_pair_status[2p]``), at the core
+       edge given in APB access
    * -
      -
      - 7:4
      - RO
      - 0
-     - far-echo ready bits of pairs A to D, as ``pcs_pair_status`` bits 7,
-       5, 3, 1
+     - bit 4 + *p*: far-echo ready of pair *p* (``pcs_pair_status[2p+1]``)
    * - 0x010 + 4p
      - ``DESKEW_p``
      - 3:0
