@@ -849,14 +849,16 @@ seen the end of the reset through their synchronizers. With the APB clock
 running:
 
 * Every access that overlaps a core reset, from its setup phase until four
-  cycles before the edge that ends it, ends with ``apb_pslverr`` = 1.
-* An access whose setup phase begins within five cycles after
+  ``apb_pclk`` cycles before the edge that ends it, ends with
+  ``apb_pslverr`` = 1.
+* An access whose setup phase begins within five ``apb_pclk`` cycles after
   ``core_rst_n`` rises may also end with ``apb_pslverr`` = 1.
-* An access that ends within four cycles after ``core_rst_n`` falls may
-  complete without error. It was then performed before the reset, which
-  cleared its effect, and a read returns the value from before the reset.
+* An access that ends within four ``apb_pclk`` cycles after ``core_rst_n``
+  falls may complete without error. It was then performed before the reset,
+  which cleared its effect, and a read returns the value from before the
+  reset.
 * An access that ended before the reset, or whose setup phase begins more
-  than five cycles after it, is performed normally.
+  than five ``apb_pclk`` cycles after it, is performed normally.
 
 An access with ``apb_pslverr`` = 1 was either not performed or performed
 before the reset and cleared by it, and never performed after the reset. A
