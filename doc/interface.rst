@@ -436,8 +436,11 @@ core has performed the access. A partition access is acknowledged only after
 the partition has performed it, so a write to a partition register is in
 place before its ``apb_pready``. One access is in the core at a time, and the
 slave raises the request of the next one only once the core has dropped the
-acknowledge of the last. With ``apb_pclk`` at 20 ns and ``core_clk`` at
-7.5 ns, ``apb_pready`` is sampled high at these edges:
+acknowledge of the last. The handshake works at any ratio and phase of the
+two clocks up to their rated frequencies, and with either clock stopped.
+The access table and the cycle windows of Core reset alone hold at the
+rated clocks, ``apb_pclk`` at 20 ns and ``core_clk`` at 7.5 ns, where
+``apb_pready`` is sampled high at these edges:
 
 .. list-table::
    :header-rows: 1
@@ -455,17 +458,24 @@ acknowledge of the last. With ``apb_pclk`` at 20 ns and ``core_clk`` at
      - 8 or 9
      - 9 or 10
    * - an access that begins while the APB side holds the core-reset flag
-     - 2, with ``apb_pslverr``
-     - 2, with ``apb_pslverr``
-     - 2, with ``apb_pslverr``
+     - 2, or 3 when ``core_rst_n`` fell in the cycle before the setup
+       phase, with ``apb_pslverr``
+     - 2, or 3 when ``core_rst_n`` fell in the cycle before the setup
+       phase, with ``apb_pslverr``
+     - 2, or 3 when ``core_rst_n`` fell in the cycle before the setup
+       phase, with ``apb_pslverr``
 
 An idle cycle is an ``apb_pclk`` cycle with ``apb_psel`` low between the edge
 that ends one access and the setup phase of the next. Where two counts are
 given, the phase of the two clocks decides. For a partition access it is 8
-when the first ``core_clk`` edge after edge 1 comes within 5 ns of it. After
-an access that ended with ``apb_pslverr``, the next one takes the count of
-two or more idle cycles. The first access after an APB reset takes up to
-four cycles more, whichever its outcome.
+when the first ``core_clk`` edge after edge 1 comes within 5 ns of it. Where
+edges of the two clocks meet, a synchronizer can take its level one edge
+late, and a partition access after one idle cycle or none then takes one
+cycle more. After an access that ended with ``apb_pslverr``, the next one
+takes the count of two or more idle cycles. The first access after an APB
+reset takes up to four cycles more, whichever its outcome. ``apb_pclk`` may
+stop between accesses, and the first access after it starts again may take
+one cycle more than the table.
 
 After two or more idle cycles the slave raises the request at edge 1, and
 the first ``core_clk`` edge after edge 1 takes it. A top register is then
@@ -844,21 +854,24 @@ ready, and the far-echo symbols stay invalid until edge *D* + 27. The outputs th
 from edge 310, far-echo ready from edge *D* + 69.
 
 ``core_rst_n`` also sets a flag in the APB domain asynchronously. The APB
-side clears it, and the core accepts requests again, once both sides have
-seen the end of the reset through their synchronizers. With the APB clock
-running:
+side clears it once its own synchronizer has seen the end of the reset and
+the core has signalled through a second synchronizer that it is out of
+reset and has seen the request low. The core takes requests again once it
+has seen the flag clear. Either clock may be stopped when ``core_rst_n``
+rises. The windows below count from the release, which is the later of the
+rise and the first edge after it of each clock that was stopped then:
 
 * Every access that overlaps a core reset, from its setup phase until four
   ``apb_pclk`` cycles before the edge that ends it, ends with
   ``apb_pslverr`` = 1.
-* An access whose setup phase begins within five ``apb_pclk`` cycles after
-  ``core_rst_n`` rises may also end with ``apb_pslverr`` = 1.
+* An access whose setup phase begins within seven ``apb_pclk`` cycles after
+  the release may also end with ``apb_pslverr`` = 1.
 * An access that ends within four ``apb_pclk`` cycles after ``core_rst_n``
   falls may complete without error. It was then performed before the reset,
   which cleared its effect, and a read returns the value from before the
   reset.
 * An access that ended before the reset, or whose setup phase begins more
-  than five ``apb_pclk`` cycles after it, is performed normally.
+  than seven ``apb_pclk`` cycles after the release, is performed normally.
 
 An access with ``apb_pslverr`` = 1 was either not performed or performed
 before the reset and cleared by it, and never performed after the reset. A
@@ -1014,6 +1027,6 @@ The rest was read from the RTL and not simulated here: a deskew or timing
 control change in traffic, loop enable cleared, the echo table's bypass and
 forwarding (the main bench covers them), the core's first access after a
 core reset, ``test_mode`` and the scan ports, the unused ``apb_penable``,
-``apb_prdata`` holding its value, and the 50-cycle advice on far-echo
-adaptation. The figures assume exactly 20 ns and 7.5 ns clocks and ideal
+``apb_prdata`` holding its value, the 50-cycle advice on far-echo
+adaptation, other clock ratios and a stopped clock. The figures assume exactly 20 ns and 7.5 ns clocks and ideal
 synchronizers, and the simulations are zero-delay.

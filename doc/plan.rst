@@ -348,16 +348,25 @@ the clocks stay unrelated in both modes.
 
 The only crossings between the domains are the APB request and acknowledge
 (levels through ``bit_sync``), the address, data and direction holding
-registers that the core copies on the edge where it sees the request, and the
-core-reset flag in the APB domain. The core's request synchronizer resets to
-1, so after a core reset only a real low on the request arms the core.
+registers that the core copies on the edge where it sees the request, the
+core-reset flag in the APB domain and the core's ready level that lets the
+flag clear. The core's request synchronizer resets to 1, so after a core
+reset only a real low on the request arms the core.
 
-The flag clears two core edges and two ``apb_pclk`` edges after the reset
-ends, plus one edge for the flag itself. An access whose setup phase begins
-within five ``apb_pclk`` cycles after ``core_rst_n`` rises can therefore
-still end with ``PSLVERR`` (*Viterbo-RX interface*, Core reset alone). The
-first bench run found this window, which had been estimated at four cycles
-(*First testbench and mutant runs*).
+The core raises its ready level when it leaves ``REARM``, that is once it is
+out of reset and has seen the request low. The flag clears at an
+``apb_pclk`` edge where the APB side's own synchronizer has seen the end of
+the reset, the ready level has passed a second synchronizer and the slave is
+idle. No request therefore reaches a core that is still in reset, whichever
+clock starts first. The slave ignores the two samples of the flag that its
+synchronizer still holds after the flag clears, and the core takes requests
+again once it has seen the flag low. The window is longest after a reset
+shorter than an ``apb_pclk`` cycle while an access has its request raised,
+because the core then waits for the failed access to drop the request
+before it raises the ready level. An access whose setup phase begins within
+seven ``apb_pclk`` cycles after ``core_rst_n`` rises, or after the first
+edge of a clock that was stopped then, can therefore still end with
+``PSLVERR`` (*Viterbo-RX interface*, Core reset alone).
 
 ``core_rst_n`` and ``apb_presetn`` are asserted asynchronously and released
 through ``reset_sync`` in their own domain. Each partition releases its reset
