@@ -1028,5 +1028,6 @@ control change in traffic, loop enable cleared, the echo table's bypass and
 forwarding (the main bench covers them), the core's first access after a
 core reset, ``test_mode`` and the scan ports, the unused ``apb_penable``,
 ``apb_prdata`` holding its value, the 50-cycle advice on far-echo
-adaptation, other clock ratios and a stopped clock. The figures assume exactly 20 ns and 7.5 ns clocks and ideal
-synchronizers, and the simulations are zero-delay.
+adaptation, other clock ratios and a stopped clock. The figures assume
+exactly 20 ns and 7.5 ns clocks and ideal synchronizers, and the
+simulations are zero-delay.
