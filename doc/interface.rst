@@ -436,8 +436,11 @@ core has performed the access. A partition access is acknowledged only after
 the partition has performed it, so a write to a partition register is in
 place before its ``apb_pready``. One access is in the core at a time, and the
 slave raises the request of the next one only once the core has dropped the
-acknowledge of the last. With ``apb_pclk`` at 20 ns and ``core_clk`` at
-7.5 ns, ``apb_pready`` is sampled high at these edges:
+acknowledge of the last. The handshake works at any ratio and phase of the
+two clocks up to their rated frequencies, and with either clock stopped.
+The access table and the cycle windows of Core reset alone hold at the
+rated clocks, ``apb_pclk`` at 20 ns and ``core_clk`` at 7.5 ns, where
+``apb_pready`` is sampled high at these edges:
 
 .. list-table::
    :header-rows: 1
@@ -455,15 +458,35 @@ acknowledge of the last. With ``apb_pclk`` at 20 ns and ``core_clk`` at
      - 8 or 9
      - 9 or 10
    * - an access that begins while the APB side holds the core-reset flag
-     - 2, with ``apb_pslverr``
-     - 2, with ``apb_pslverr``
-     - 2, with ``apb_pslverr``
+     - 2, or 3 when ``core_rst_n`` fell in the cycle before the setup
+       phase, with ``apb_pslverr``
+     - 2, or 3 when ``core_rst_n`` fell in the cycle before the setup
+       phase, with ``apb_pslverr``
+     - 2, or 3 when ``core_rst_n`` fell in the cycle before the setup
+       phase, with ``apb_pslverr``
 
 An idle cycle is an ``apb_pclk`` cycle with ``apb_psel`` low between the edge
 that ends one access and the setup phase of the next. Where two counts are
 given, the phase of the two clocks decides. For a partition access it is 8
-when the first ``core_clk`` edge after edge 1 comes within 5 ns of it. The
-first access after an APB reset takes up to four cycles more.
+when the first ``core_clk`` edge after edge 1 comes within 5 ns of it. Where
+edges of the two clocks meet, a synchronizer can take its level one edge
+late, and a partition access after one idle cycle or none then takes one
+cycle more. After an access that ended with ``apb_pslverr``, the next one
+takes the count of two or more idle cycles. The first access after an APB
+reset takes up to four cycles more, whichever its outcome. ``apb_pclk`` may
+stop between accesses, and the first access after it starts again may take
+one cycle more than the table.
+
+After two or more idle cycles the slave raises the request at edge 1, and
+the first ``core_clk`` edge after edge 1 takes it. A top register is then
+written at the fourth core edge after edge 1, and a top read returns the
+registers (``PHASE`` and ``PAIR_STATUS`` included) as held after the third.
+A partition write is performed, and a partition read samples its register,
+at the seventh core edge, so the read returns the value as held after the
+sixth. The request synchronizer may take the request one core edge later,
+which moves each of these edges by one. After fewer idle cycles the slave
+raises the request only once it has seen the acknowledge of the last access
+low, so all of them come later.
 
 ``apb_pslverr`` is 1 only for an access that meets a core reset (see Core
 reset alone). An address without a register reads 0, ignores writes and
@@ -492,8 +515,8 @@ Top registers
 ~~~~~~~~~~~~~
 
 All top registers are in the core domain. A write takes effect at one core
-edge, and each stage of the timing loop uses ``TIMING_CTRL`` as held after
-the edge before it.
+edge (see APB access), and each stage of the timing loop uses
+``TIMING_CTRL`` as held after the edge before it.
 
 .. list-table::
    :header-rows: 1
@@ -542,21 +565,20 @@ the edge before it.
      - 11:0
      - RO
      - 0
-     - ``afe_phase`` at one edge during the access
+     - ``afe_phase`` at the core edge given in APB access
    * - 0x00C
      - ``PAIR_STATUS``
      - 3:0
      - RO
      - 0
-     - ready bits of pairs A to D, as ``pcs_pair_status`` bits 6, 4, 2, 0
-       carry them at one edge during the access
+     - bit *p*: ready of pair *p* (``pcs_pair_status[2p]``), at the core
+       edge given in APB access
    * -
      -
      - 7:4
      - RO
      - 0
-     - far-echo ready bits of pairs A to D, as ``pcs_pair_status`` bits 7,
-       5, 3, 1
+     - bit 4 + *p*: far-echo ready of pair *p* (``pcs_pair_status[2p+1]``)
    * - 0x010 + 4p
      - ``DESKEW_p``
      - 3:0
@@ -752,15 +774,15 @@ firmware can judge a pair's link quality from ``MSE``. The error is
 datapath*, LMS updates), in which the 1-D² target levels are -256, 0 and
 +256.
 
-* **Window.** Only ready symbols count (*n* >= 268 after a reset,
-  *Viterbo-RX datapath*, Readiness). A window is 2\ :sup:`W` ready symbols
-  in a row, with *W* from ``MSE_CTRL``. The square ``e(n)²`` of ready symbol
-  *n* is added to the window's sum *S* at edge *n* + 11, one edge after
-  its LMS updates. A symbol that is not ready adds nothing and does not advance
-  the window. Readiness falls only in the partition's reset, which restarts
-  the window, so within a run of the core the windows follow one another
-  without a gap: the first begins with symbol 268 and each begins with the
-  symbol after the last one of the window before.
+* **Window.** Only ready symbols count (*Viterbo-RX datapath*, Readiness).
+  A window is 2\ :sup:`W` ready symbols in a row, with *W* from
+  ``MSE_CTRL``. The square ``e(n)²`` of ready symbol *n* is added to the
+  window's sum *S* at edge *n* + 11, one edge after its LMS updates. A
+  symbol that is not ready adds nothing and does not advance the window.
+  Readiness falls only in the partition's reset, which restarts the window,
+  so within a run of the core the windows follow one another without a gap:
+  the first begins with the symbol captured at partition cycle 264 and each
+  begins with the symbol after the last one of the window before.
 * **Result.** One edge after the edge that adds a window's last square,
   ``MSE`` takes ``min(floor(S / 2^W), 0xFFFF)`` and ``STATUS[3]`` is set.
   For a last symbol *n* that is edge *n* + 12. ``MSE``
@@ -794,7 +816,8 @@ datapath*, LMS updates), in which the 1-D² target levels are -256, 0 and
   ``STATUS[3]``.
 * **Reset.** The partition's reset, and with it a core reset of the top,
   sets ``MSE`` to 0, clears ``STATUS[3]``, sets *W* to 12 and drops the
-  running window; the first window after it begins with symbol 268.
+  running window; the first window after it begins with the symbol captured
+  at partition cycle 264.
 
 Resets
 ------
@@ -831,19 +854,24 @@ ready, and the far-echo symbols stay invalid until edge *D* + 27. The outputs th
 from edge 310, far-echo ready from edge *D* + 69.
 
 ``core_rst_n`` also sets a flag in the APB domain asynchronously. The APB
-side clears it, and the core accepts requests again, once both sides have
-seen the end of the reset through their synchronizers. With the APB clock
-running:
+side clears it once its own synchronizer has seen the end of the reset and
+the core has signalled through a second synchronizer that it is out of
+reset and has seen the request low. The core takes requests again once it
+has seen the flag clear. Either clock may be stopped when ``core_rst_n``
+rises. The windows below count from the release, which is the later of the
+rise and the first edge after it of each clock that was stopped then:
 
 * Every access that overlaps a core reset, from its setup phase until four
-  cycles before the edge that ends it, ends with ``apb_pslverr`` = 1.
-* An access whose setup phase begins within five cycles after
-  ``core_rst_n`` rises may also end with ``apb_pslverr`` = 1.
-* An access that ends within four cycles after ``core_rst_n`` falls may
-  complete without error. It was then performed before the reset, which
-  cleared its effect, and a read returns the value from before the reset.
+  ``apb_pclk`` cycles before the edge that ends it, ends with
+  ``apb_pslverr`` = 1.
+* An access whose setup phase begins within seven ``apb_pclk`` cycles after
+  the release may also end with ``apb_pslverr`` = 1.
+* An access that ends within four ``apb_pclk`` cycles after ``core_rst_n``
+  falls may complete without error. It was then performed before the reset,
+  which cleared its effect, and a read returns the value from before the
+  reset.
 * An access that ended before the reset, or whose setup phase begins more
-  than five cycles after it, is performed normally.
+  than seven ``apb_pclk`` cycles after the release, is performed normally.
 
 An access with ``apb_pslverr`` = 1 was either not performed or performed
 before the reset and cleared by it, and never performed after the reset. A
@@ -964,8 +992,9 @@ for a while the symbols that it hands out mix the two delays:
   ``v`` stays 1 whatever the delay.
 
 While ``v(k)`` is 1 the partition uses ``f(k)`` in the far-echo estimate and
-its update, so a change from edge 4,100 on costs up to 22 symbols of wrong
-far-echo estimate and trains the far-echo coefficients on them. To
+its update. Each estimate reads 16 symbols of ``f``, so a change from edge
+4,100 on costs up to 37 symbols of wrong far-echo estimate (*w* + 3 to
+*w* + 39) and trains the far-echo coefficients on them. To
 keep the coefficients, clear ``PAIR_CTRL[3]`` of that pair before the write
 and set it again no sooner than 50 cycles (375 ns) after the write has
 completed. The estimate itself is still wrong for those symbols. An
@@ -998,6 +1027,7 @@ The rest was read from the RTL and not simulated here: a deskew or timing
 control change in traffic, loop enable cleared, the echo table's bypass and
 forwarding (the main bench covers them), the core's first access after a
 core reset, ``test_mode`` and the scan ports, the unused ``apb_penable``,
-``apb_prdata`` holding its value, and the 50-cycle advice on far-echo
-adaptation. The figures assume exactly 20 ns and 7.5 ns clocks and ideal
-synchronizers, and the simulations are zero-delay.
+``apb_prdata`` holding its value, the 50-cycle advice on far-echo
+adaptation, other clock ratios and a stopped clock. The figures assume
+exactly 20 ns and 7.5 ns clocks and ideal synchronizers, and the
+simulations are zero-delay.
