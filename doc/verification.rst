@@ -453,16 +453,17 @@ Where the specification leaves a choice, the bench takes these readings.
 
 * The setup phase of an access begins at the rising edge of ``apb_pclk``
   before the one that samples ``apb_psel``. The windows around a core reset
-  in *Viterbo-RX interface*, Core reset alone (five cycles after its end,
+  in *Viterbo-RX interface*, Core reset alone (seven cycles after its end,
   four before the edge that ends the access), are measured from that edge
   and from the edge that ends the access, with 0.5 ns of margin.
-* The first bench run of ``apb_core_reset`` failed at 10 of 200 points, each
-  an access whose setup phase began 82 to 92 ns after ``core_rst_n`` rose
-  and which ended with ``apb_pslverr``. The interface then stated a window
-  of four cycles, an estimate. The path is two core edges in the core's
-  reset synchronizer, two ``apb_pclk`` edges in the APB side's synchronizer
-  and one edge to clear the flag, so the window is five cycles, and the
-  interface now says so. No access in that window was performed.
+* The main bench's ``apb_core_reset`` run reads the window after a reset as
+  five cycles. The flag clears after five core edges (two in the core's
+  reset synchronizer, two in its request synchronizer and one to raise
+  ``core_ready``) and three ``apb_pclk`` edges (two in the ready
+  synchronizer and one to clear the flag). Seven cycles are reached only
+  after a reset shorter than an ``apb_pclk`` cycle that meets a partition
+  write with the next access's request raised, and none of the run's 200
+  points does so: it passes on release 1.3's RTL.
 * An access that ends with ``apb_pslverr`` in the window after a core reset
   is tried again, and the register is checked after the retry.
 

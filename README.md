@@ -340,6 +340,12 @@ runs the landing checks on release 1.2, in about 27 minutes (run CI9):
 * the top synthesized and placed on the placed 1.2 partition's views, the
   top floorplan check, and `signoff run --early` on the placed top with
   those views
+* release 1.3's tree, bench and coverage of its two configurations
+  (`signoff/rx_pair_release_1_3.toml`, `signoff/viterbo_rx_release_1_3.toml`),
+  and its two tests at the top's ports: `tests/core_reset/run.sh` (reads
+  and writes across a core reset, stopped and slow clocks) and
+  `tests/start_up/run.sh` (adaptation from reset on a mild channel). Both
+  run again on release 1.2's tree, where they must fail on its faults
 
 Each of the project's own checks also runs once on a bad input, where it
 must fail. The output ends with a line `N passed, M failed`.
