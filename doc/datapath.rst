@@ -313,7 +313,7 @@ learned can push the FFE there, because the FFE adapts much faster than
 the tables. The partition therefore watches for this state and restarts
 the FFE and DFE when it finds it.
 
-The ready symbols are counted in blocks of 1,024 from symbol 268. The block
+The ready symbols are counted in blocks of 1,024 from the first ready symbol. The block
 that ends with symbol *n* restarts the FFE and DFE when all of these hold:
 
 * ``a(m) = a(m-2)`` for every symbol *m* of the block
