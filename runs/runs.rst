@@ -920,3 +920,43 @@ detailed routing. Area is standard cells and memories over the core.
      -
      -
      - 34 passed, 0 failed in 26 min 47 s; 1.2 partition placed in 7 min, top synthesized in 5 min and placed in 3 min on its views; mutants, both benches: partition 30 of 30 and 20 of 20, top 26 of 30 and 19 of 20 (main bench alone 23 of 30 and 13 of 20)
+   * - D1
+     - viterbo_rx
+     - f438973
+     - ``signoff run signoff/viterbo_rx_release_1_3.toml --only lock,design,bench,coverage,mutants`` on the 1.3 tree (core-reset handshake)
+     -
+     -
+     -
+     -
+     -
+     - SIGNOFF PARTIAL; bench 16 of 16, coverage 99.5% lines and 99.0% branches; mutants 26 of 30 and 19 of 20 with the gating bench, 23 of 30 and 13 of 20 with the main bench alone (the same figures and survivors as the 1.2 configuration); crossings not run (no layout)
+   * - D2
+     - rx_pair
+     - 4b01b7c
+     - ``signoff run signoff/rx_pair_release_1_3.toml --only lock,design,bench,coverage,mutants`` on the 1.3 tree (restart after a false lock)
+     -
+     -
+     -
+     -
+     -
+     - SIGNOFF PARTIAL; bench 15 of 15, coverage 97.8% lines and 96.3% branches (1.2: 99.1%, 98.4%); mutants 28 of 30 and 18 of 20 (1.2: 30 and 20), main bench alone 24 of 30 and 14 of 20 (1.2: 26 and 17); all four survivors in the restart logic, which no case of the main bench reaches
+   * - D3
+     - viterbo_rx
+     - 8a97e16
+     - ``tests/core_reset/run.sh`` on the 1.2 tree and on the 1.3 tree at f438973
+     -
+     -
+     -
+     -
+     -
+     - 1.2: 6 of 6 cases fail (ID reads return 0 without ``apb_pslverr`` in 20 of 101 fall times, STEP in 20 of 131; 16 of 17 stopped-clock reads never complete; 60 time-outs in 220 points at 30 ns core and 10 ns APB); 1.3: 6 of 6 pass, 21 s
+   * - D4
+     - viterbo_rx
+     - f4be16f
+     - ``tests/start_up/run.sh`` on the 1.2 tree and on the 1.3 tree at 4b01b7c, four seeds of 60,000 symbols and four training controls
+     -
+     -
+     -
+     -
+     -
+     - 1.2: 16 of 16 pairs lock falsely (about 5,000 decoded errors in the last 10,000 symbols, ``MSE`` 48 to 83), controls pass; 1.3: 16 of 16 pairs with no decoded error (``MSE`` 241 to 1,004), controls pass; seeds 5 to 20: 0 of 64 and 64 of 64 pairs; 18 s a run
