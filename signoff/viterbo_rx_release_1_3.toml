@@ -53,11 +53,11 @@ extra_rules = false
 # modes
 [[mode]]
 name = "func"
-sdc = ["constraints/viterbo_rx.sdc"]
+sdc = ["constraints/viterbo_rx_release_1_3.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/viterbo_rx.sdc"]
+sdc = ["constraints/viterbo_rx_release_1_3.sdc"]
 
 # port electrical environment: on-chip neighbours, in both modes
 [[timing.port]]

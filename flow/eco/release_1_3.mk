@@ -41,6 +41,7 @@ rx_pair-release-1-3-views:
 # folder of its own
 viterbo_rx-release-1-3-route: release-1-3-tree
 	+$(MAKE) --no-print-directory TOP_WORK=$(RELEASE_1_3_TOP_WORK) TOP_RTL=$(RELEASE_1_3_TREE)/rtl \
+	    TOP_SDC=constraints/viterbo_rx_release_1_3.sdc \
 	    RX_PAIR_ABSTRACT_SOURCE=6_final viterbo_rx-eco
 
 # The routed 1.3 top as it is, streamed again with the 1.3 partition's GDS,

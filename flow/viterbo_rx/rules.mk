@@ -3,6 +3,7 @@
 TOP_CONFIG := flow/viterbo_rx/config.mk
 TOP_WORK ?= build/viterbo_rx
 TOP_RTL ?= rtl
+TOP_SDC ?= constraints/viterbo_rx.sdc
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/viterbo_rx/base
 
 # Partition views. By default they are the partition's own, which the
@@ -15,7 +16,7 @@ TOP_VIEWS_BUILD := $(if $(filter $(CURDIR)/$(PAIR_RESULTS),$(RX_PAIR_VIEWS)),rx_
 TOP_FLOW := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP_WORK) \
             RX_PAIR_VIEWS=$(RX_PAIR_VIEWS)
 TOP_HOOKS := flow/viterbo_rx
-TOP_PLACE_FILES := $(TOP_CONFIG) flow/viterbo_rx/synth.mk constraints/viterbo_rx.sdc \
+TOP_PLACE_FILES := $(TOP_CONFIG) flow/viterbo_rx/synth.mk $(TOP_SDC) \
                    $(addprefix $(TOP_HOOKS)/,layer_rc.tcl floorplan.tcl macro_place.tcl pins.tcl pdn.tcl regions.tcl \
                    regions_release.tcl scan_replace.tcl scan_stitch.tcl place_repair.tcl rebuffer_chains.tcl) \
                    flow/scripts/tracks.tcl flow/scripts/fastroute.tcl flow/scripts/scan_enable_tree.tcl
@@ -27,7 +28,7 @@ TOP_PLACE_FILES := $(TOP_CONFIG) flow/viterbo_rx/synth.mk constraints/viterbo_rx
 viterbo_rx-synth: $(TOP_VIEWS_BUILD)
 	$(STAGE) $(TOP_WORK)/synth.sha256 $(TOP_RESULTS)/1_synth.odb \
 	    $(TOP_RTL)/lib $(TOP_RTL)/pair $(TOP_RTL)/top flow/viterbo_rx/synth.mk flow/viterbo_rx/synth.tcl \
-	    constraints/viterbo_rx.sdc $(TOP_VIEWS) -- \
+	    $(TOP_SDC) $(TOP_VIEWS) -- \
 	    $(TOP_FLOW) clean_synth synth
 
 # Floorplan with the scan flops, power grid and placement, with the scan
@@ -102,7 +103,7 @@ viterbo_rx-eco: viterbo_rx-eco-parasitics
 viterbo_rx-eco-run:
 	mkdir -p $(TOP_ECO) $(TOP_ECO_LOGS)
 	LAYOUT_DB=$(TOP_RESULTS)/6_final.odb ECO_DB=$(TOP_ECO)/6_1_fill.odb \
-	    SDC_FILE=constraints/viterbo_rx.sdc \
+	    SDC_FILE=$(TOP_SDC) \
 	    SLOW_LIB_FILES="$(call top_setting,SLOW_LIB_FILES)" \
 	    FAST_LIB_FILES="$(call top_setting,FAST_LIB_FILES)" \
 	    SLOW_SPEF=$(SLOW_SPEF) FAST_SPEF=$(FAST_SPEF) \

@@ -1,0 +1,10 @@
+# viterbo_rx release 1.3: release 1.0's constraints and the core-ready level
+
+source [file join [file dirname [info script]] viterbo_rx.sdc]
+
+# Core to APB: the core-ready level, into the APB side's synchronizer
+set ready_sync [get_pins {u_apb_slave.u_ready_sync.first_stage*/D}]
+# core ready into its synchronizer: bounded like the acknowledge
+set_max_delay $crossing_bound -ignore_clock_latency -to $ready_sync
+# core ready into its synchronizer: no hold check across the clocks
+set_false_path -hold -to $ready_sync
