@@ -1,6 +1,12 @@
 # viterbo_rx release 1.3: release 1.0's constraints and the core-ready level
 
-source [file join [file dirname [info script]] viterbo_rx.sdc]
+# The flow reads a copy of this file from its results folder, so it names
+# release 1.0's file in TOP_BASE_SDC. Sign-off reads it from the project's root.
+if {[info exists ::env(TOP_BASE_SDC)]} {
+  source $::env(TOP_BASE_SDC)
+} else {
+  source constraints/viterbo_rx.sdc
+}
 
 # Core to APB: the core-ready level, into the APB side's synchronizer
 set ready_sync [get_pins {u_apb_slave.u_ready_sync.first_stage*/D}]

@@ -44,6 +44,7 @@ export SYNTH_BLACKBOXES = rx_pair
 export LIB_FILES = $(filter-out $(call RX_PAIR_LIB,slow),$(SLOW_LIB_FILES))
 TOP_SDC ?= constraints/viterbo_rx.sdc
 export SDC_FILE = $(PROJECT_DIR)/$(TOP_SDC)
+export TOP_BASE_SDC = $(PROJECT_DIR)/constraints/viterbo_rx.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 7500
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1

@@ -298,6 +298,50 @@ viterbo_rx-low-power` for its views and the merged top; `make signoff`
 runs the whole release. Releases 1.0 and 1.1 build as before (Build and
 sign-off).
 
+## Release 1.3
+
+Release 1.3 mends three faults of release 1.2 that tests at its ports
+found, and hands off the partition's SDC with the budgets it was signed
+off with. Its tree is release 1.2's series with two more changes
+(`eco/release_1_3/series`), and each fault has a test of its own that
+fails on release 1.2's tree and passes on 1.3's (runs D3 and D4, and in
+`make check`).
+
+| Fault of release 1.2 | Mend | Test |
+|---|---|---|
+| a read that completes across a core reset returns 0 without `apb_pslverr` | the config read data stay out of the core reset, so such a read returns the word read before the reset (`eco/core_reset`) | `tests/core_reset`, cases 1 and 2 |
+| an APB access hangs when `core_rst_n` is released with `core_clk` stopped, or with `core_clk` slower than about a third of `apb_pclk` | the APB side clears its core-reset flag only once a `core_ready` level from the core, raised as it leaves its reset, has passed a synchronizer (`eco/core_reset`) | `tests/core_reset`, cases 3 to 6 |
+| from reset on a mild channel most pairs adapt to a false state that nulls the signal, and `MSE` reads it as a good link | a block of 1,024 ready symbols whose decisions all repeat with a(n) = a(n-2) while the input carries signal restarts the FFE and DFE and holds them for 32 blocks (`eco/start_up`; *Viterbo-RX datapath*, Restart after a false lock) | `tests/start_up` |
+| the partition's hand-off SDC carried release 1.0's budgets | `make handoff` writes each level's SDC from every file its sign-off read, and checks each against the sign-off record | `make handoff-demo` |
+
+The five cases of the locked main bench come out of the 1.3 model byte for
+byte as from 1.1's, since no block there ever repeats. The core-reset
+window after the release grows to seven `apb_pclk` cycles (*Viterbo-RX
+interface*, Core reset alone).
+
+LAYOUT_STATUS
+
+Known limits of release 1.3:
+
+* At a release, where only the main bench counts, the partition's mutants
+  are 24 of 30 and 14 of 20 (run D2, bars 26 and 14) and the top's 23 of
+  30 and 13 of 20 (run D1, the same as release 1.2's configuration). The
+  partition's four new survivors lie in the restart logic, which no case
+  of the locked main bench reaches, and `tests/start_up` (60,000 symbols a
+  run) is beyond the 40 s that sign-off allows a bench. With the gating
+  bench the figures are 28 of 30 and 18 of 20, and 26 of 30 and 19 of 20.
+* The restart is armed only while both the FFE and DFE adapt, so a pair
+  whose FFE or DFE firmware has frozen is never restarted.
+* On the closed-loop channel with interference four to eight times the
+  bench's, pairs still do not converge (a timing acquisition problem), but
+  `MSE` then reads 2,500 to 10,000 and no longer reports a good link.
+* The interface simulations' partition run fails 2 of its 20
+  write-against-update trials on the 1.2 and 1.3 trees (run I1).
+* After the core-reset flag clears, its synchronizer's two stale samples
+  are masked, so a new core reset within those two edges is reported up to
+  two `apb_pclk` edges late. Where edges of the two clocks meet, a
+  partition access can take one cycle more than the access table.
+
 ## Layout of the repository
 
 | Folder | Contents |
