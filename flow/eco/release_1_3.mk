@@ -19,7 +19,9 @@ release_1_3_pair = $(MAKE) --no-print-directory LOW_POWER_SERIES=release_1_3 LOW
         rx_pair-release-1-3-ports rx_pair-release-1-3-views viterbo_rx-release-1-3-route \
         viterbo_rx-release-1-3 viterbo_rx-release-1-3-run
 
-release-1-3-tree:
+# The 1.2 gating bench, which the 1.3 configurations run too, reads its
+# cases from release 1.2's tree, so that tree is made first.
+release-1-3-tree: low-power-tree
 	+$(release_1_3_pair) low-power-tree
 
 rx_pair-release-1-3:
