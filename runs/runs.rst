@@ -960,3 +960,13 @@ detailed routing. Area is standard cells and memories over the core.
      -
      -
      - 1.2: 16 of 16 pairs lock falsely (about 5,000 decoded errors in the last 10,000 symbols, ``MSE`` 48 to 83), controls pass; 1.3: 16 of 16 pairs with no decoded error (``MSE`` 241 to 1,004), controls pass; seeds 5 to 20: 0 of 64 and 64 of 64 pairs; 18 s a run
+   * - X1
+     - rx_pair
+     - 99393c2
+     - release 1.3 partition by release 1.2's rules from the 1.3 tree (``make rx_pair-release-1-3``): tree, routing, three ECO rounds and the clock slew round; ``signoff run signoff/rx_pair_release_1_3.toml``
+     - -0.277 (sign-off)
+     - -0.592
+     - +0.031 (sign-off)
+     -
+     - 0 markers
+     - SIGNOFF FAIL: setup -0.277 ns on 3 of 8,460 endpoints (``u_control/cycle_count[8]`` through a chain of ``buf_2`` and ``buf_1`` fanout buffers and five wire repeaters to ``u_echo/table_lane[0].forward_match``); the ECO rounds read -0.028 ns on the extraction of the round before and could not improve it, and the third round's reroute took it to -0.277; coverage and mutants could not run (the 1.2 tree's gating cases missing from that build; mended in the 1.3 tree target); 99.96 mW at pair B; 46,326 synthesized cells; mean clock arrival -0.051/-0.025 ns off 1.1's, memory lead 0.655 to 0.882 and 0.285 to 0.416 ns (after the tree, on the estimate: -0.057/-0.026 ns, 0.630 to 0.785 ns)
