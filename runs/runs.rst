@@ -962,7 +962,7 @@ detailed routing. Area is standard cells and memories over the core.
      - 1.2: 16 of 16 pairs lock falsely (about 5,000 decoded errors in the last 10,000 symbols, ``MSE`` 48 to 83), controls pass; 1.3: 16 of 16 pairs with no decoded error (``MSE`` 241 to 1,004), controls pass; seeds 5 to 20: 0 of 64 and 64 of 64 pairs; 18 s a run
    * - X1
      - rx_pair
-     - 99393c2
+     - c2c0bd0 (series and RTL)
      - release 1.3 partition by release 1.2's rules from the 1.3 tree (``make rx_pair-release-1-3``): tree, routing, three ECO rounds and the clock slew round; ``signoff run signoff/rx_pair_release_1_3.toml``
      - -0.277 (sign-off)
      - -0.592
