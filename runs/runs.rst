@@ -969,4 +969,4 @@ detailed routing. Area is standard cells and memories over the core.
      - +0.031 (sign-off)
      -
      - 0 markers
-     - SIGNOFF FAIL: setup -0.277 ns on 3 of 8,460 endpoints (``u_control/cycle_count[8]`` through a chain of ``buf_2`` and ``buf_1`` fanout buffers and five wire repeaters to ``u_echo/table_lane[0].forward_match``); the ECO rounds read -0.028 ns on the extraction of the round before and could not improve it, and the third round's reroute took it to -0.277; coverage and mutants could not run (the 1.2 tree's gating cases missing from that build; mended in the 1.3 tree target); 99.96 mW at pair B; 46,326 synthesized cells; mean clock arrival -0.051/-0.025 ns off 1.1's, memory lead 0.655 to 0.882 and 0.285 to 0.416 ns (after the tree, on the estimate: -0.057/-0.026 ns, 0.630 to 0.785 ns)
+     - SIGNOFF FAIL: setup -0.277 ns on 3 of 8,460 endpoints (``u_control/cycle_count[8]`` through a chain of ``buf_2`` and ``buf_1`` fanout buffers and five wire repeaters to ``u_echo/table_lane[0].forward_match``); the ECO rounds read -0.028 ns on the extraction of the round before and could not improve it, and the third round's reroute took it to -0.277; coverage and mutants could not run there (the 1.2 tree's gating cases missing from that build; mended in the 1.3 tree target) and passed in a run of their own with the 1.2 tree made (``--only coverage,mutants``); 99.96 mW at pair B; 46,326 synthesized cells; mean clock arrival -0.051/-0.025 ns off 1.1's, memory lead 0.655 to 0.882 and 0.285 to 0.416 ns (after the tree, on the estimate: -0.057/-0.026 ns, 0.630 to 0.785 ns)
