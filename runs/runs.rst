@@ -900,3 +900,13 @@ detailed routing. Area is standard cells and memories over the core.
      -
      -
      - scan: partition 4 chains of 1,021 flops, top 20 chains of 53 to 1,021 flops pass; reset X pass; latency 17 cycles at every pair (18 allowed)
+   * - R6
+     - both
+     - 51ebf65
+     - release run of release 1.2: fresh clone, empty build folder, ``make signoff`` (without ``--release``, with the two tree rows in ``signoff/pending``), about 3 h 55 min beside other jobs
+     - +0.049 / +0.243 (sign-off)
+     -
+     - +0.030 / +0.148 (sign-off)
+     -
+     - 0 markers
+     - partition SIGNOFF PASS (31 checks, ``lock`` compared), top SIGNOFF PASS (32 checks); 99.404 and 422.15 mW; own steps 40 of 42, the tree steps failing with W3's and W4S's figures (+0.027 ns after the tree; +0.033/+0.008 ns and leads 0.802 to 0.901 and 0.366 to 0.403 ns on sign-off's extraction); strict antenna 8 markers at 2 gates within the 220 allowance; extra DRC rules 0 markers; hand-off 22 files; check lines in ``runs/release_1_2_signoff.txt``
