@@ -970,3 +970,13 @@ detailed routing. Area is standard cells and memories over the core.
      -
      - 0 markers
      - SIGNOFF FAIL: setup -0.277 ns on 3 of 8,460 endpoints (``u_control/cycle_count[8]`` through a chain of ``buf_2`` and ``buf_1`` fanout buffers and five wire repeaters to ``u_echo/table_lane[0].forward_match``); the ECO rounds read -0.028 ns on the extraction of the round before and could not improve it, and the third round's reroute took it to -0.277; coverage and mutants could not run there (the 1.2 tree's gating cases missing from that build; mended in the 1.3 tree target) and passed in a run of their own with the 1.2 tree made (``--only coverage,mutants``); 99.96 mW at pair B; 46,326 synthesized cells; mean clock arrival -0.051/-0.025 ns off 1.1's, memory lead 0.655 to 0.882 and 0.285 to 0.416 ns (after the tree, on the estimate: -0.057/-0.026 ns, 0.630 to 0.785 ns)
+   * - R6
+     - both
+     - 51ebf65
+     - release run of release 1.2: fresh clone, empty build folder, ``make signoff`` (without ``--release``, with the two tree rows in ``signoff/pending``), about 3 h 55 min beside other jobs
+     - +0.049 / +0.243 (sign-off)
+     -
+     - +0.030 / +0.148 (sign-off)
+     -
+     - 0 markers
+     - partition SIGNOFF PASS (31 checks, ``lock`` compared), top SIGNOFF PASS (32 checks); 99.404 and 422.15 mW; own steps 40 of 42, the tree steps failing with W3's and W4S's figures (+0.027 ns after the tree; +0.033/+0.008 ns and leads 0.802 to 0.901 and 0.366 to 0.403 ns on sign-off's extraction); strict antenna 8 markers at 2 gates within the 220 allowance; extra DRC rules 0 markers; hand-off 22 files; check lines in ``runs/release_1_2_signoff.txt``
