@@ -79,6 +79,13 @@ from release 1.1, which stand in `signoff/pending` with their figures. With
 those rows open the run was made without `--release`, so release 1.2 is
 not signed off in the sense of the requirements.
 
+**Release 1.3 is in progress.** It mends three faults of release 1.2 (a
+read across a core reset returning 0, an APB hang after a core reset with
+`core_clk` stopped or slow, and a false lock of the adaptation from reset)
+and the partition's hand-off SDC (Release 1.3 below). Its RTL, model and
+tests are in place and pass on the 1.3 tree, and its layouts are not yet
+signed off.
+
 ## RTL freeze
 
 The RTL is frozen at release 1.0. The frozen sources (`rtl/`, `tb/`,
@@ -334,7 +341,25 @@ byte as from 1.1's, since no block there ever repeats. The core-reset
 window after the release grows to seven `apb_pclk` cycles (*Viterbo-RX
 interface*, Core reset alone).
 
-LAYOUT_STATUS
+The 1.3 layouts are not finished, and neither level of release 1.3 is
+signed off. Run X1 (`make rx_pair-release-1-3`, release 1.2's rules on the
+1.3 RTL) reached sign-off at 99.96 mW with setup -0.277 ns on 3 endpoints:
+one control counter (`u_control/cycle_count[8]`) fans out through a chain
+of small buffers and wire repeaters to the echo table's forward match. The
+ECO rounds read -0.028 ns there on the extraction of the round before and
+could not improve it, and the third round's reroute made it -0.277 ns. The
+next step is a sized fanout tree for that counter before the tree stage.
+X1's tree arrives 0.051 ns early at slow against release 1.1's mean, and
+its memory lead spreads from 0.655 to 0.882 ns. Run Y1 (`make
+viterbo_rx-release-1-3-route`, release 1.0's top flow on the 1.3 top RTL
+and release 1.0's partition views, with `constraints/viterbo_rx_release_1_3.sdc`
+for the new synchronizer) routed with setup +0.267 ns and hold +0.148 ns
+in its ECO round. Y1_SIGNOFF
+
+`make signoff` still runs release 1.2. The scripts of release 1.1's
+partition ECO and of release 1.2's merged top stay in use there, and the
+1.3 rules (`flow/eco/release_1_3.mk`) take the place of both once the 1.3
+layouts sign off.
 
 Known limits of release 1.3:
 
