@@ -980,3 +980,33 @@ detailed routing. Area is standard cells and memories over the core.
      -
      - 0 markers
      - partition SIGNOFF PASS (31 checks, ``lock`` compared), top SIGNOFF PASS (32 checks); 99.404 and 422.15 mW; own steps 40 of 42, the tree steps failing with W3's and W4S's figures (+0.027 ns after the tree; +0.033/+0.008 ns and leads 0.802 to 0.901 and 0.366 to 0.403 ns on sign-off's extraction); strict antenna 8 markers at 2 gates within the 220 allowance; extra DRC rules 0 markers; hand-off 22 files; check lines in ``runs/release_1_2_signoff.txt``
+   * - CI10
+     - both
+     - 74a429e
+     - CI run with release 1.3's tests: empty build folder, empty HOME, ``make check``, beside the release run and other jobs
+     -
+     -
+     -
+     -
+     -
+     - 42 passed, 0 failed in 24 min 54 s; the core-reset and start-up tests pass on the 1.3 tree and fail on release 1.2's as they must
+   * - Y1
+     - viterbo_rx
+     - f7329e4
+     - release 1.3 top by release 1.0's top flow from the 1.3 top RTL on release 1.0's final partition views (``make viterbo_rx-release-1-3-route``), then X1's GDS merged and its views read (``make viterbo_rx-release-1-3``); ``signoff run signoff/viterbo_rx_release_1_3.toml``
+     - +0.267 (ECO round)
+     - 0
+     - +0.148 (ECO round)
+     -
+     -
+     - first try stopped in the ECO round on the new synchronizer, unconstrained (-1.601 ns into ``u_apb_slave.u_ready_sync``), and the second in synthesis on the SDC's relative path; sign-off on X1: crossings 12 of 12, frozen 3 of 3 (ports, pins, pin order against release 1.0's top), slack 39 of 39, bench 16 of 16; ``lvs`` fails because X1 is not signed off; gatesim, mutants and drc with the extra rules still running after 75 minutes when the record was written, so no verdict
+   * - CI11
+     - both
+     - 1d56b0c
+     - CI dry run of the landing: fresh clone, empty build folder, empty HOME, ``make check``
+     -
+     -
+     -
+     -
+     -
+     - 42 passed, 0 failed in 25 min 25 s

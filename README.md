@@ -354,7 +354,12 @@ its memory lead spreads from 0.655 to 0.882 ns. Run Y1 (`make
 viterbo_rx-release-1-3-route`, release 1.0's top flow on the 1.3 top RTL
 and release 1.0's partition views, with `constraints/viterbo_rx_release_1_3.sdc`
 for the new synchronizer) routed with setup +0.267 ns and hold +0.148 ns
-in its ECO round. Y1_SIGNOFF
+in its ECO round.
+Its sign-off on X1's partition passed crossings (the new synchronizer
+among them), frozen ports, pins and pin order against release 1.0's top,
+slack, bench and coverage, and failed `lvs` only because X1 is not signed
+off. Its gatesim, mutants and drc with the kit's extra rules had not
+ended when this README was written, after more than an hour.
 
 `make signoff` still runs release 1.2. The scripts of release 1.1's
 partition ECO and of release 1.2's merged top stay in use there, and the
@@ -408,7 +413,8 @@ NumPy, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
     make check
 
-runs the landing checks on release 1.2, in about 27 minutes (run CI9):
+runs the landing checks on release 1.2 and on release 1.3's RTL, in about
+25 minutes (run CI11):
 
 * the model's cases against the model, release 1.1's and 1.2's trees, and
   the proof that the 1.2 RTL is equivalent to 1.1's
