@@ -7,13 +7,15 @@
 
 RELEASE_1_3_TREE := build/eco/release_1_3
 RELEASE_1_3_WORK := build/rx_pair_release_1_3
-RELEASE_1_3_FINAL := $(RELEASE_1_3_WORK)/results/ihp-sg13g2/rx_pair/eco4
+# After release 1.2's rounds (eco to eco4) the partition takes a capture-clock
+# delay round of its own (eco5, flow/eco/release_1_3_skew.tcl).
+RELEASE_1_3_FINAL := $(RELEASE_1_3_WORK)/results/ihp-sg13g2/rx_pair/eco5
 RELEASE_1_3_TOP_WORK := build/viterbo_rx_release_1_3
 
 release_1_3_pair = $(MAKE) --no-print-directory LOW_POWER_SERIES=release_1_3 LOW_POWER_TREE=$(RELEASE_1_3_TREE) \
 	    LOW_POWER_WORK=$(RELEASE_1_3_WORK) LOW_POWER_CONFIG=signoff/rx_pair_release_1_3.toml \
 	    LOW_POWER_CLOCK_SPEF=build/signoff/rx_pair_release_1_3/parasitics \
-	    LOW_POWER_PORTS_OUT=build/port_margins_release_1_3
+	    LOW_POWER_PORTS_OUT=build/port_margins_release_1_3 LOW_POWER_FINAL=$(RELEASE_1_3_FINAL)
 
 .PHONY: release-1-3-tree rx_pair-release-1-3 rx_pair-release-1-3-clock rx_pair-release-1-3-clock-final \
         rx_pair-release-1-3-ports rx_pair-release-1-3-views viterbo_rx-release-1-3-route \
@@ -26,6 +28,39 @@ release-1-3-tree: low-power-tree
 
 rx_pair-release-1-3:
 	+$(release_1_3_pair) rx_pair-low-power
+	+$(release_1_3_pair) rx_pair-release-1-3-skew-rules
+
+# The capture-clock delay round, on sign-off's extraction of eco4, by the
+# partition's rules in the 1.3 work folder
+.PHONY: rx_pair-release-1-3-skew-rules rx_pair-release-1-3-skew rx_pair-release-1-3-skew-run
+rx_pair-release-1-3-skew-rules:
+	+$(low_power_rules) rx_pair-release-1-3-skew
+
+rx_pair-release-1-3-skew:
+	$(STAGE) $(PAIR_WORK)/eco5_parasitics.sha256 $(PAIR_WORK)/eco5_parasitics/parasitics/slow_1p08V_125C.spef \
+	    $(PAIR_WORK)/eco4.sha256 -- \
+	    signoff run $(PAIR_SIGNOFF_CONFIG) --only parasitics -D variant=eco4 -j 1 \
+	    --out $(PAIR_WORK)/eco5_parasitics
+	$(STAGE) $(PAIR_WORK)/eco5.sha256 $(PAIR_WORK)/results/ihp-sg13g2/rx_pair/eco5/6_final.gds \
+	    $(PAIR_WORK)/eco5_parasitics.sha256 flow/eco/release_1_3_skew.tcl $(LOW_POWER_SDC) -- \
+	    $(MAKE) --no-print-directory rx_pair-release-1-3-skew-run
+
+rx_pair-release-1-3-skew-run:
+	mkdir -p $(PAIR_WORK)/results/ihp-sg13g2/rx_pair/eco5 $(PAIR_WORK)/logs/ihp-sg13g2/rx_pair/eco5
+	LAYOUT_DB=$(PAIR_WORK)/results/ihp-sg13g2/rx_pair/eco4/6_final.odb \
+	    ECO_DB=$(PAIR_WORK)/results/ihp-sg13g2/rx_pair/eco5/6_1_fill.odb \
+	    SDC_FILES="$(LOW_POWER_SDC)" \
+	    SLOW_LIB_FILES="$(call pair_setting,SLOW_LIB_FILES)" \
+	    FAST_LIB_FILES="$(call pair_setting,FAST_LIB_FILES)" \
+	    SLOW_SPEF=$(PAIR_WORK)/eco5_parasitics/parasitics/slow_1p08V_125C.spef \
+	    FAST_SPEF=$(PAIR_WORK)/eco5_parasitics/parasitics/fast_1p32V_m40C.spef \
+	    PLATFORM_DIR="$(call pair_setting,PLATFORM_DIR)" \
+	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FASTROUTE_TCL=flow/scripts/fastroute.tcl \
+	    REPORT_DIR=$(PAIR_WORK)/reports/ihp-sg13g2/rx_pair/eco5 \
+	    openroad -exit -no_splash -threads $(ROUTE_CORES) flow/eco/release_1_3_skew.tcl 2>&1 \
+	    | tee $(PAIR_WORK)/logs/ihp-sg13g2/rx_pair/eco5/skew.log
+	cp $(PAIR_RESULTS)/6_final.sdc $(PAIR_WORK)/results/ihp-sg13g2/rx_pair/eco5/6_1_fill.sdc
+	$(PAIR_FLOW) FLOW_VARIANT=eco5 do-6_report do-gds
 
 rx_pair-release-1-3-clock:
 	+$(release_1_3_pair) rx_pair-low-power-clock
