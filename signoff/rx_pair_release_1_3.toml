@@ -4,10 +4,11 @@ include = "signoff/rx_pair.limits.toml"
 design = "designs/rx_pair_release_1_3.json"
 patience = 4
 
-# The 1.3 layout is not built yet, so the paths below name the folder of its
-# later flow run.
+# The final layout is the capture-clock delay round (eco5) after release
+# 1.2's timing and clock slew rounds; the rounds' parasitics runs name their
+# variant with -D.
 [vars]
-variant = "base"
+variant = "eco5"
 
 [files]
 synth = "build/rx_pair_release_1_3/results/ihp-sg13g2/rx_pair/base/1_2_yosys.v"
