@@ -28,11 +28,14 @@ release-1-3-tree: low-power-tree
 
 rx_pair-release-1-3:
 	+$(release_1_3_pair) rx_pair-low-power
-	+$(release_1_3_pair) rx_pair-release-1-3-skew-rules
+	+$(MAKE) --no-print-directory rx_pair-release-1-3-eco5
 
 # The capture-clock delay round, on sign-off's extraction of eco4, by the
 # partition's rules in the 1.3 work folder
-.PHONY: rx_pair-release-1-3-skew-rules rx_pair-release-1-3-skew rx_pair-release-1-3-skew-run
+.PHONY: rx_pair-release-1-3-eco5 rx_pair-release-1-3-skew-rules rx_pair-release-1-3-skew rx_pair-release-1-3-skew-run
+rx_pair-release-1-3-eco5:
+	+$(release_1_3_pair) rx_pair-release-1-3-skew-rules
+
 rx_pair-release-1-3-skew-rules:
 	+$(low_power_rules) rx_pair-release-1-3-skew
 
