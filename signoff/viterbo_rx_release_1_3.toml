@@ -4,8 +4,8 @@ design = "$design"
 patience = 6
 
 # The top's work folder and variant, and the 1.3 partition's results and
-# sign-off run. The layout of release 1.3 is not built yet, so these and the
-# files below name where its runs will write. Another partition run is
+# sign-off run, as the release 1.3 rules write them (the partition's final
+# variant is eco5). Another partition run is
 # judged with -D pair=... and -D pair_signoff=..., and with a design file
 # (-D design=...) that names the RTL tree it was built from, since levels
 # compares the RTL that both runs read.
@@ -41,7 +41,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "rx_pair"
 lef = "$pair/views/rx_pair.lef"
-gds = "$pair/eco4/6_final.gds"
+gds = "$pair/eco5/6_final.gds"
 report = "$pair_signoff/report.json"
 lib = { slow = "$pair/views/rx_pair_slow.lib", fast = "$pair/views/rx_pair_fast.lib", typical = "$pair/views/rx_pair_typ.lib" }
 

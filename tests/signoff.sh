@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Release 1.2: both levels built to GDS, sign-off of each, and the project's
+# Release 1.3: both levels built to GDS, sign-off of each, and the project's
 # own checks on the final layouts. Prints one line per step and a closing count.
 
 set -uo pipefail
@@ -58,24 +58,29 @@ sign_off() {
     [ $status -eq 0 ] && tail -n 1 "$verdict" | grep -q "^SIGNOFF PASS"
 }
 
-# Release 1.2: the partition implemented again by its own flow from release
-# 1.2's RTL, and release 1.0's top with its GDS merged in. Release 1.0's
-# partition and top and release 1.1's final partition are built only as far
-# as release 1.2 needs them: the top's routed layout, and 1.1's partition
-# for the partition's frozen check. Their own sign-offs are left to their
-# own configurations (tags v1.0 and v1.1). The own checks below read the
-# 1.2 layouts and the two 1.2 sign-off runs.
-pair_results=build/rx_pair_low_power/results/ihp-sg13g2/rx_pair/eco4
-pair_views=build/rx_pair_low_power/results/ihp-sg13g2/rx_pair/views
-top_results=build/viterbo_rx/results/ihp-sg13g2/viterbo_rx/low_power
-export PAIR_SIGNOFF=$out/rx_pair_low_power TOP_SIGNOFF=$out/viterbo_rx_low_power
+# Release 1.3: the partition implemented again by release 1.2's flow from
+# release 1.3's RTL, with a capture-clock delay round after its ECO rounds;
+# the top built by its own flow from release 1.3's top RTL on release 1.0's
+# final partition views, with the 1.3 partition's GDS merged in. Release
+# 1.0's partition and top and release 1.1's final partition are built only
+# as far as release 1.3 needs them: 1.0's final partition views for the
+# top's flow, 1.0's routed top for the top's frozen check, and 1.1's
+# partition for the partition's frozen check. Their own sign-offs, and
+# release 1.2's, are left to their own configurations (tags v1.0 to v1.2).
+# The own checks below read the 1.3 layouts and the two 1.3 sign-off runs.
+pair_config=rx_pair_release_1_3
+top_config=viterbo_rx_release_1_3
+pair_results=build/rx_pair_release_1_3/results/ihp-sg13g2/rx_pair/eco5
+pair_views=build/rx_pair_release_1_3/results/ihp-sg13g2/rx_pair/views
+top_results=build/viterbo_rx/results/ihp-sg13g2/viterbo_rx/release_1_3
+export PAIR_SIGNOFF=$out/$pair_config TOP_SIGNOFF=$out/$top_config
 export TOP_DB=$top_results/6_final.odb PAIR_VIEWS=$pair_views
 views=(MEMORY_CLOCK_DB="$pair_results/6_final.odb" MEMORY_CLOCK_SPEF="$PAIR_SIGNOFF/parasitics"
        LOW_POWER_CLOCK_SPEF="$PAIR_SIGNOFF/parasitics"
        HANDOFF_PAIR_GDS="$pair_results/6_final.gds" HANDOFF_PAIR_VIEWS="$pair_views"
        HANDOFF_PAIR_SIGNOFF="$PAIR_SIGNOFF" HANDOFF_TOP_DB="$top_results/6_final.odb"
        HANDOFF_TOP_GDS="$top_results/6_final.gds" HANDOFF_TOP_SIGNOFF="$TOP_SIGNOFF"
-       HANDOFF_PAIR_CONFIG=signoff/rx_pair_low_power.toml HANDOFF_TOP_CONFIG=signoff/viterbo_rx_low_power.toml
+       HANDOFF_PAIR_CONFIG=signoff/$pair_config.toml HANDOFF_TOP_CONFIG=signoff/$top_config.toml
        PICTURE_TOP_GDS="$top_results/6_final.gds" PICTURE_PAIR_GDS="$pair_results/6_final.gds")
 
 # background step, waited for by name
@@ -91,39 +96,46 @@ wait_step() {
     fi
 }
 
-# Release 1.2's partition from its RTL through its tree, routing and three
-# ECO rounds, beside release 1.0's partition; then 1.0's top on 1.0's final
-# views beside 1.1's ECO, which the 1.2 partition's frozen check reads
-low_power_start=$SECONDS
-make --no-print-directory rx_pair-low-power NUM_CORES="$threads" > "$out/logs/rx_pair-low-power-layout.log" 2>&1 &
-low_power_pid=$!
+# The 1.3 tree (and release 1.2's, whose gating cases the 1.3 benches read)
+step release-1-3-tree make --no-print-directory release-1-3-tree
+# Release 1.3's partition from its RTL through its tree, routing, release
+# 1.2's four ECO rounds and its own delay round, beside release 1.0's
+# partition; then release 1.0's final views, and from them 1.0's top (for
+# the frozen check) beside 1.3's top, with 1.1's ECO partition meanwhile
+release_start=$SECONDS
+make --no-print-directory rx_pair-release-1-3 NUM_CORES="$threads" > "$out/logs/rx_pair-release-1-3-layout.log" 2>&1 &
+release_pid=$!
 step rx_pair-layout make --no-print-directory rx_pair-eco NUM_CORES="$threads"
+step rx_pair-final-views make --no-print-directory rx_pair-abstract NUM_CORES="$threads"
 top_start=$SECONDS
 make --no-print-directory viterbo_rx-eco NUM_CORES="$threads" > "$out/logs/viterbo_rx-layout.log" 2>&1 &
 top_pid=$!
+make --no-print-directory viterbo_rx-release-1-3-route NUM_CORES="$threads" > "$out/logs/viterbo_rx-release-1-3-layout.log" 2>&1 &
+release_top_pid=$!
 step rx_pair-signal-quality make --no-print-directory rx_pair-signal-quality NUM_CORES="$threads"
-wait_step rx_pair-low-power-layout "$low_power_pid" "$low_power_start"
+wait_step rx_pair-release-1-3-layout "$release_pid" "$release_start"
 # the tree's mean flop arrival and memory lead after the tree stage, on the
 # flow's estimate less its offset from sign-off's extraction
-step rx_pair-tree-clock make --no-print-directory rx_pair-low-power-clock NUM_CORES="$threads"
-step rx_pair-signoff sign_off rx_pair_low_power
+step rx_pair-tree-clock make --no-print-directory rx_pair-release-1-3-clock NUM_CORES="$threads"
+step rx_pair-signoff sign_off $pair_config
 # signoff's drc on the partition with the kit's extra rules on, which its
 # own sign-off leaves out over 10,000 cells. It reads only the partition's
-# final layout and takes about 45 minutes (run R5), so it runs beside the
-# top's steps and is waited for at the end.
+# final layout and took about 45 minutes on release 1.2's (run R5), so it
+# runs beside the top's steps and is waited for at the end.
 extra_start=$SECONDS
-tests/drc/pair_extra.sh --config rx_pair_low_power -j "$threads" --out build/drc/rx_pair_signoff > "$out/logs/rx_pair-extra-drc.log" 2>&1 &
+tests/drc/pair_extra.sh --config $pair_config -j "$threads" --out build/drc/rx_pair_signoff > "$out/logs/rx_pair-extra-drc.log" 2>&1 &
 extra_pid=$!
 # the tree's mean flop arrival and memory lead on sign-off's extraction,
 # against release 1.1's
-step rx_pair-clock make --no-print-directory rx_pair-low-power-clock-final "${views[@]}" NUM_CORES="$threads"
+step rx_pair-clock make --no-print-directory rx_pair-release-1-3-clock-final "${views[@]}" NUM_CORES="$threads"
 # the partition's own port paths keep 0.020 ns of hold at every corner
-step rx_pair-port-margins make --no-print-directory rx_pair-low-power-ports "${views[@]}" NUM_CORES="$threads"
-step rx_pair-port-margins-fail-on-bad-input make --no-print-directory rx_pair-low-power-ports-demo "${views[@]}" NUM_CORES="$threads"
-step rx_pair-views make --no-print-directory rx_pair-low-power-views NUM_CORES="$threads"
+step rx_pair-port-margins make --no-print-directory rx_pair-release-1-3-ports "${views[@]}" NUM_CORES="$threads"
+step rx_pair-port-margins-fail-on-bad-input make --no-print-directory rx_pair-release-1-3-ports-demo "${views[@]}" NUM_CORES="$threads"
+step rx_pair-views make --no-print-directory rx_pair-release-1-3-views NUM_CORES="$threads"
 wait_step viterbo_rx-layout "$top_pid" "$top_start"
-step viterbo_rx-merge make --no-print-directory viterbo_rx-low-power NUM_CORES="$threads"
-step viterbo_rx-signoff sign_off viterbo_rx_low_power
+wait_step viterbo_rx-release-1-3-layout "$release_top_pid" "$top_start"
+step viterbo_rx-merge make --no-print-directory viterbo_rx-release-1-3 NUM_CORES="$threads"
+step viterbo_rx-signoff sign_off $top_config
 # antennas of the merged top by the kit's deck read strictly, beside the
 # own checks (about 15 minutes on one core)
 antenna_start=$SECONDS
@@ -135,17 +147,17 @@ antenna_pid=$!
 step rx_pair-scan tests/scan/run.sh --out "$out/scan/rx_pair" rx_pair "$pair_results/6_final.odb"
 step viterbo_rx-scan tests/scan/run.sh --out "$out/scan/viterbo_rx" viterbo_rx "$top_results/6_final.odb" "$pair_results/6_final.odb"
 step scan-fails-on-bad-input tests/scan/run.sh --demo-broken --out "$out/scan/demo" rx_pair "$pair_results/6_final.odb"
-step reset-x build/eco/low_power/tests/reset/run.sh --out "$PWD/$out/reset"
+step reset-x build/eco/release_1_3/tests/reset/run.sh --out "$PWD/$out/reset"
 step latency python3 tests/latency/check.py --log "$TOP_SIGNOFF/bench/run.test=workload.log"
-step flat-timing make --no-print-directory low-power-flat-timing NUM_CORES="$threads"
-step flat-summary make --no-print-directory low-power-flat-summary NUM_CORES="$threads"
-step flat-summary-fails-on-bad-input make --no-print-directory low-power-flat-summary-demo NUM_CORES="$threads"
-step flat-budgets make --no-print-directory low-power-flat-budgets NUM_CORES="$threads"
-step flat-budgets-fails-on-bad-input make --no-print-directory low-power-flat-budgets-demo NUM_CORES="$threads"
-step clock-insertion make --no-print-directory low-power-flat-insertion NUM_CORES="$threads"
-step flat-fails-on-bad-input make --no-print-directory low-power-flat-demo NUM_CORES="$threads"
-step flat-skew make --no-print-directory low-power-flat-skew NUM_CORES="$threads"
-step flat-skew-fails-on-bad-input make --no-print-directory low-power-flat-skew-demo NUM_CORES="$threads"
+step flat-timing make --no-print-directory release-1-3-flat-timing NUM_CORES="$threads"
+step flat-summary make --no-print-directory release-1-3-flat-summary NUM_CORES="$threads"
+step flat-summary-fails-on-bad-input make --no-print-directory release-1-3-flat-summary-demo NUM_CORES="$threads"
+step flat-budgets make --no-print-directory release-1-3-flat-budgets NUM_CORES="$threads"
+step flat-budgets-fails-on-bad-input make --no-print-directory release-1-3-flat-budgets-demo NUM_CORES="$threads"
+step clock-insertion make --no-print-directory release-1-3-flat-insertion NUM_CORES="$threads"
+step flat-fails-on-bad-input make --no-print-directory release-1-3-flat-demo NUM_CORES="$threads"
+step flat-skew make --no-print-directory release-1-3-flat-skew NUM_CORES="$threads"
+step flat-skew-fails-on-bad-input make --no-print-directory release-1-3-flat-skew-demo NUM_CORES="$threads"
 step bus-routes make --no-print-directory bus-routes NUM_CORES="$threads"
 step bus-segments make --no-print-directory bus-segments NUM_CORES="$threads"
 step bus-cycles make --no-print-directory bus-cycles NUM_CORES="$threads"

@@ -62,11 +62,12 @@ LOW_POWER_TOP_SIGNOFF ?= build/signoff/viterbo_rx_low_power
 LOW_POWER_PAIR_SIGNOFF ?= build/signoff/rx_pair_low_power
 LOW_POWER_FLAT_OUT ?= build/flat_timing_low_power
 LOW_POWER_FLAT_LABEL ?= Release 1.2's final layouts.
+LOW_POWER_FLAT_SOURCE ?= release 1.2's final layouts
 LOW_POWER_FLAT_TASKS := timing insertion skew summary budgets demo skew-demo summary-demo budgets-demo
 
 .PHONY: $(addprefix low-power-flat-,$(LOW_POWER_FLAT_TASKS))
 $(addprefix low-power-flat-,$(LOW_POWER_FLAT_TASKS)):
 	TOP_SIGNOFF=$(LOW_POWER_TOP_SIGNOFF) PAIR_SIGNOFF=$(LOW_POWER_PAIR_SIGNOFF) FLAT_OUT=$(LOW_POWER_FLAT_OUT) \
-	    BUDGET_SOURCE="release 1.2's final layouts" FLAT_LABEL="$(LOW_POWER_FLAT_LABEL)" \
+	    BUDGET_SOURCE="$(LOW_POWER_FLAT_SOURCE)" FLAT_LABEL="$(LOW_POWER_FLAT_LABEL)" \
 	    BUDGET_LINES=1.2 BUDGET_MARGIN_NS=0.020 \
 	    $(flat_libs) tests/timing/flat.sh $(@:low-power-flat-%=%)

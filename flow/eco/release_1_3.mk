@@ -74,8 +74,23 @@ rx_pair-release-1-3-clock-final:
 rx_pair-release-1-3-ports:
 	+$(release_1_3_pair) rx_pair-low-power-ports
 
+rx_pair-release-1-3-ports-demo:
+	+$(release_1_3_pair) rx_pair-low-power-ports-demo
+
 rx_pair-release-1-3-views:
 	+$(release_1_3_pair) rx_pair-low-power-views
+
+# Flat checks on release 1.3's layouts (low-power-flat-TASK on the two 1.3
+# sign-off runs), with release 1.2's budgets, which 1.3 keeps
+RELEASE_1_3_FLAT := $(addprefix release-1-3-flat-,$(LOW_POWER_FLAT_TASKS))
+.PHONY: rx_pair-release-1-3-ports-demo $(RELEASE_1_3_FLAT)
+$(RELEASE_1_3_FLAT):
+	+$(MAKE) --no-print-directory $(@:release-1-3-flat-%=low-power-flat-%) \
+	    LOW_POWER_TOP_SIGNOFF=build/signoff/viterbo_rx_release_1_3 \
+	    LOW_POWER_PAIR_SIGNOFF=build/signoff/rx_pair_release_1_3 \
+	    LOW_POWER_FLAT_OUT=build/flat_timing_release_1_3 \
+	    LOW_POWER_FLAT_LABEL="Release 1.3's final layouts." \
+	    LOW_POWER_FLAT_SOURCE="release 1.3's final layouts"
 
 # The top from its 1.3 RTL through routing and its ECO round, in a work
 # folder of its own

@@ -59,33 +59,28 @@ read_spef -corner slow $::env(SLOW_SPEF)
 read_spef -corner fast $::env(FAST_SPEF)
 set block [ord::get_db_block]
 
-proc slack_of {paths} {
-    if {[llength $paths] == 0} {
-        return 1e9
-    }
-    return [get_property [lindex $paths 0] slack]
-}
-
-# Setup endpoints below the target at the slow corner
-set ends [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max $setup_target]
-utl::info FLW 991 "[llength $ends] setup endpoints below [format %.3f $setup_target] ns at the slow corner"
+# Setup endpoints below the target (the worst corner's slack, which is the
+# slow corner's), their hold (the fast corner's), and the setup of the paths
+# that each flop launches, read at its Q pin
+set ends [sta::find_timing_paths -path_delay max -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max [expr {$setup_target * 1e-9}]]
+utl::info FLW 991 "[llength $ends] setup endpoints below [format %.3f $setup_target] ns"
 set treated {}
-set leaf_nets {}
 foreach path $ends {
-    set pin [get_property $path endpoint]
+    set pin [$path pin]
     set pin_name [get_full_name $pin]
-    set slack [get_property $path slack]
+    set slack [get_property $pin slack_max]
     set cell [get_cells -of_objects $pin]
     set cell_name [get_full_name $cell]
-    if {![string match sg13g2_*df* [get_property $cell ref_name]] || [llength [get_pins -quiet $cell_name/CLK]] != 1} {
+    if {![string match sg13g2_*df* [get_property $cell ref_name]] || [llength [get_pins -quiet $cell_name/CLK]] != 1
+        || [llength [get_pins -quiet $cell_name/Q]] != 1} {
         utl::warn FLW 992 "$pin_name ([format %.4f $slack] ns) is no flop's data pin: left as it is"
         continue
     }
-    set hold [slack_of [find_timing_paths -path_delay min -corner fast -to $pin]]
-    set launch [slack_of [find_timing_paths -path_delay max -corner slow -from [get_pins $cell_name/CLK]]]
+    set hold [get_property $pin slack_min]
+    set launch [get_property [get_pins $cell_name/Q] slack_max]
     if {$hold < $hold_floor || $launch < $launch_floor} {
-        utl::warn FLW 993 [format "%s (%.4f ns): hold %.4f ns at fast, launch %.4f ns at slow, below the floors: left as it is" \
+        utl::warn FLW 993 [format "%s (%.4f ns): hold %.4f ns, launch %.4f ns, below the floors: left as it is" \
             $pin_name $slack $hold $launch]
         continue
     }
@@ -105,7 +100,6 @@ foreach entry $treated {
     lassign $entry cell_name slack hold launch
     set clock_pin [get_pins $cell_name/CLK]
     set net [get_nets -of_objects $clock_pin]
-    lappend leaf_nets [get_full_name $net]
     set inst [sta::sta_to_db_inst [get_cells $cell_name]]
     lassign [$inst getLocation] x y
     set at [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
