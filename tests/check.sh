@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks of release 1.2 at both levels; prints one line per check and a closing count.
+# Landing checks of release 1.3 at both levels; prints one line per check and a closing count.
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -56,17 +56,17 @@ tree_1_3=build/eco/release_1_3
 check low-power-equivalence tests/formal/equivalence.sh "$tree_1_1" "$tree" "$out/equivalence"
 check low-power-equivalence-fails-on-bad-input tests/formal/equivalence.sh --demo "$tree" "$out/equivalence-demo"
 
-# Bench, coverage and mutants of both 1.2 levels, beside the flow
+# Bench, coverage and mutants of both 1.3 levels, and bench and coverage of
+# release 1.2's (tag v1.2), beside the flow
 (
-    check rx_pair-function signoff_run "$out/rx_pair-function.signoff" signoff/rx_pair_low_power.toml \
+    check rx_pair-function signoff_run "$out/rx_pair-function.signoff" signoff/rx_pair_release_1_3.toml \
         --only lock,design,bench,coverage,mutants -j 4 --out "$out/rx_pair-function"
-    check viterbo_rx-function signoff_run "$out/viterbo_rx-function.signoff" signoff/viterbo_rx_low_power.toml \
+    check viterbo_rx-function signoff_run "$out/viterbo_rx-function.signoff" signoff/viterbo_rx_release_1_3.toml \
         --only lock,design,bench,coverage,mutants -j 4 --out "$out/viterbo_rx-function"
-    # release 1.3's RTL, bench and coverage; its mutants are run by hand
-    check rx_pair-1-3-function signoff_run "$out/rx_pair-1-3-function.signoff" signoff/rx_pair_release_1_3.toml \
-        --only lock,design,bench,coverage -j 4 --out "$out/rx_pair-1-3-function"
-    check viterbo_rx-1-3-function signoff_run "$out/viterbo_rx-1-3-function.signoff" signoff/viterbo_rx_release_1_3.toml \
-        --only lock,design,bench,coverage -j 4 --out "$out/viterbo_rx-1-3-function"
+    check rx_pair-1-2-function signoff_run "$out/rx_pair-1-2-function.signoff" signoff/rx_pair_low_power.toml \
+        --only lock,design,bench,coverage -j 4 --out "$out/rx_pair-1-2-function"
+    check viterbo_rx-1-2-function signoff_run "$out/viterbo_rx-1-2-function.signoff" signoff/viterbo_rx_low_power.toml \
+        --only lock,design,bench,coverage -j 4 --out "$out/viterbo_rx-1-2-function"
 ) > "$out/function.summary" 2>&1 &
 function_job=$!
 
@@ -81,8 +81,8 @@ check interface "$tree_1_1/tests/interface/run_checks.sh"
 check interface-fails-on-bad-input "$tree_1_1/tests/interface/run_checks.sh" --demo-bad
 
 # Four-state reset of both levels, and a copy with one reset removed
-check reset-x "$tree/tests/reset/run.sh" --out "$PWD/$out/reset"
-check reset-x-fails-on-bad-input "$tree/tests/reset/run.sh" --out "$PWD/$out/reset-demo" --demo-bad
+check reset-x "$tree_1_3/tests/reset/run.sh" --out "$PWD/$out/reset"
+check reset-x-fails-on-bad-input "$tree_1_3/tests/reset/run.sh" --out "$PWD/$out/reset-demo" --demo-bad
 
 # Release 1.3 RTL
 # The top's core-reset handshake and the partition's restart after a false
@@ -104,16 +104,16 @@ check start-up-fails-on-release-1-2 fails_on_release_1_2 "$out/start-up-1-2.run"
     tests/start_up/run.sh "$tree" --out "$PWD/$out/start-up-1-2"
 check start-up-fails-on-bad-input tests/start_up/run.sh "$tree_1_3" --demo-bad --out "$PWD/$out/start-up-demo"
 
-# 1.2 partition through global placement
-# Its own flow synthesizes the 1.2 RTL and places it with the 1.2 hooks,
-# and the placement check reads the release's three constraint files.
-pair_placed=build/rx_pair_low_power/results/ihp-sg13g2/rx_pair/base
-check rx_pair-place make --no-print-directory rx_pair-low-power-place NUM_CORES=4
-check rx_pair-placement-check make --no-print-directory rx_pair-low-power-ci NUM_CORES=4
-check rx_pair-placement-check-fails-on-bad-input make --no-print-directory rx_pair-low-power-ci-demo NUM_CORES=4
-check rx_pair-floorplan-check make --no-print-directory rx_pair-low-power-floorplan-check NUM_CORES=4
-check rx_pair-floorplan-check-fails-on-bad-input make --no-print-directory rx_pair-low-power-check-demo NUM_CORES=4
-check rx_pair-early signoff_run "$out/rx_pair-early.signoff" signoff/rx_pair_low_power.toml \
+# 1.3 partition through global placement
+# Its own flow synthesizes the 1.3 RTL and places it with release 1.2's
+# hooks, and the placement check reads the release's three constraint files.
+pair_placed=build/rx_pair_release_1_3/results/ihp-sg13g2/rx_pair/base
+check rx_pair-place make --no-print-directory rx_pair-release-1-3-place NUM_CORES=4
+check rx_pair-placement-check make --no-print-directory rx_pair-release-1-3-ci NUM_CORES=4
+check rx_pair-placement-check-fails-on-bad-input make --no-print-directory rx_pair-release-1-3-ci-demo NUM_CORES=4
+check rx_pair-floorplan-check make --no-print-directory rx_pair-release-1-3-floorplan-check NUM_CORES=4
+check rx_pair-floorplan-check-fails-on-bad-input make --no-print-directory rx_pair-release-1-3-check-demo NUM_CORES=4
+check rx_pair-early signoff_run "$out/rx_pair-early.signoff" signoff/rx_pair_release_1_3.toml \
     --early "$pair_placed/3_place.odb" -j 4 --out "$out/rx_pair-early"
 
 # Scan shift through the placed chains, and a cut chain that it must find
@@ -121,25 +121,27 @@ check rx_pair-scan tests/scan/run.sh --out "$out/rx_pair-scan" rx_pair "$pair_pl
 check rx_pair-scan-fails-on-cut-chain tests/scan/run.sh --demo-broken --out "$out/rx_pair-scan-demo" rx_pair \
     "$pair_placed/3_place.odb"
 
-# Top on the placed 1.2 partition's views
-# The top's RTL is release 1.0's up to release 1.2. Its --early run reads the
-# placed top, constraints/viterbo_rx.sdc, the design file and the
-# partition's three timing views from the configuration's pair folder, so
-# the placed views are copied there. Without them it reads the partition's
-# ports from release 1.2's RTL and leaves the paths through it unjudged.
+# 1.3 top on the placed 1.3 partition's views
+# The top's own flow synthesizes the 1.3 top RTL with its constraints in a
+# work folder of its own. Its --early run reads the placed top, the
+# configuration's constraints, the design file and the partition's three
+# timing views from the configuration's pair folder, so the placed views
+# are copied there. Without them it reads the partition's ports from the
+# RTL and leaves the paths through it unjudged.
 placed_views() {
-    make --no-print-directory rx_pair-low-power-placed-views NUM_CORES=4 &&
+    make --no-print-directory rx_pair-release-1-3-placed-views NUM_CORES=4 &&
         mkdir -p "$out/rx_pair-placed/views" &&
         cp "$pair_placed"/rx_pair_{slow,typ,fast}.lib "$out/rx_pair-placed/views/"
 }
 check rx_pair-placed-views placed_views
-top_views=RX_PAIR_VIEWS=$PWD/$pair_placed
-check viterbo_rx-synth make --no-print-directory viterbo_rx-synth "$top_views" NUM_CORES=4
-check viterbo_rx-place make --no-print-directory viterbo_rx-place "$top_views" NUM_CORES=4
-check viterbo_rx-floorplan-check make --no-print-directory viterbo_rx-floorplan-check "$top_views" NUM_CORES=4
-check viterbo_rx-floorplan-check-fails-on-bad-input make --no-print-directory viterbo_rx-check-demo "$top_views" NUM_CORES=4
-check viterbo_rx-early signoff_run "$out/viterbo_rx-early.signoff" signoff/viterbo_rx_low_power.toml \
-    --early build/viterbo_rx/results/ihp-sg13g2/viterbo_rx/base/3_place.odb -D pair="$out/rx_pair-placed" \
+top=(TOP_WORK=build/viterbo_rx_release_1_3 TOP_RTL="$tree_1_3/rtl" TOP_SDC=constraints/viterbo_rx_release_1_3.sdc
+     RX_PAIR_VIEWS="$PWD/$pair_placed")
+check viterbo_rx-synth make --no-print-directory viterbo_rx-synth "${top[@]}" NUM_CORES=4
+check viterbo_rx-place make --no-print-directory viterbo_rx-place "${top[@]}" NUM_CORES=4
+check viterbo_rx-floorplan-check make --no-print-directory viterbo_rx-floorplan-check "${top[@]}" NUM_CORES=4
+check viterbo_rx-floorplan-check-fails-on-bad-input make --no-print-directory viterbo_rx-check-demo "${top[@]}" NUM_CORES=4
+check viterbo_rx-early signoff_run "$out/viterbo_rx-early.signoff" signoff/viterbo_rx_release_1_3.toml \
+    --early build/viterbo_rx_release_1_3/results/ihp-sg13g2/viterbo_rx/base/3_place.odb -D pair="$out/rx_pair-placed" \
     -j 4 --out "$out/viterbo_rx-early"
 
 wait $function_job

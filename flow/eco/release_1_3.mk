@@ -80,6 +80,13 @@ rx_pair-release-1-3-ports-demo:
 rx_pair-release-1-3-views:
 	+$(release_1_3_pair) rx_pair-low-power-views
 
+# The 1.3 partition through placement, its own checks there and its placed
+# views (for the top's placement in CI), by release 1.2's rules
+RELEASE_1_3_PLACED := $(addprefix rx_pair-release-1-3-,$(LOW_POWER_PLACED) placed-views)
+.PHONY: $(RELEASE_1_3_PLACED)
+$(RELEASE_1_3_PLACED):
+	+$(release_1_3_pair) $(@:rx_pair-release-1-3-%=rx_pair-low-power-%)
+
 # Flat checks on release 1.3's layouts (low-power-flat-TASK on the two 1.3
 # sign-off runs), with release 1.2's budgets, which 1.3 keeps
 RELEASE_1_3_FLAT := $(addprefix release-1-3-flat-,$(LOW_POWER_FLAT_TASKS))
