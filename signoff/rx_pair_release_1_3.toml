@@ -128,3 +128,9 @@ to_ns = "workload_end_ns"
 top = "viterbo_rx_gating_1_2_tb"
 files = ["build/eco/release_1_3/rtl/top/apb_slave.sv", "build/eco/release_1_3/rtl/top/bus_station.sv", "build/eco/release_1_3/rtl/top/config_bus.sv", "build/eco/release_1_3/rtl/top/delay_line.sv", "build/eco/release_1_3/rtl/top/deskew.sv", "build/eco/release_1_3/rtl/top/register_block.sv", "build/eco/release_1_3/rtl/top/timing_detector.sv", "build/eco/release_1_3/rtl/top/tx_distribution.sv", "build/eco/release_1_3/rtl/top/viterbo_rx.sv", "build/eco/release_1_3/tb/test_channel.sv", "build/eco/release_1_3/tb/viterbo_rx_gating_1_2_tb.sv"]
 plusargs = ["+test=gating_1_2"]
+
+# restart of the FFE and DFE after a false lock, at the top's ports
+[[extra_bench]]
+top = "restart_tb"
+files = ["build/eco/release_1_3/rtl/top/apb_slave.sv", "build/eco/release_1_3/rtl/top/bus_station.sv", "build/eco/release_1_3/rtl/top/config_bus.sv", "build/eco/release_1_3/rtl/top/delay_line.sv", "build/eco/release_1_3/rtl/top/deskew.sv", "build/eco/release_1_3/rtl/top/register_block.sv", "build/eco/release_1_3/rtl/top/timing_detector.sv", "build/eco/release_1_3/rtl/top/tx_distribution.sv", "build/eco/release_1_3/rtl/top/viterbo_rx.sv", "build/eco/release_1_3/tb/test_channel.sv", "tests/start_up/restart_tb.sv"]
+plusargs = ["+test=restart"]
