@@ -53,6 +53,24 @@ rx_pair_low_power,setup_slack_ns,0.048523
 rx_pair_low_power,synth_cells,46141
 rx_pair_low_power,timed_endpoints,28851
 rx_pair_low_power,wire_length_um,2.19394e+06
+rx_pair_release_1_3,bench_pair_symbols_per_kcycle,1000
+rx_pair_release_1_3,bench_sample_to_phase_cycles,17
+rx_pair_release_1_3,bench_tx_arrival_spread_cycles,0
+rx_pair_release_1_3,bench_workload_end_ns,106320
+rx_pair_release_1_3,bench_workload_start_ns,38813
+rx_pair_release_1_3,cell_area_um2,754527
+rx_pair_release_1_3,core_area_um2,2.14241e+06
+rx_pair_release_1_3,die_area_um2,2.17835e+06
+rx_pair_release_1_3,excepted_endpoints,8014
+rx_pair_release_1_3,exceptions,5
+rx_pair_release_1_3,hold_slack_ns,0.031893
+rx_pair_release_1_3,max_delays_ns,13
+rx_pair_release_1_3,period_ns,7.5
+rx_pair_release_1_3,power_mw,99.9463
+rx_pair_release_1_3,setup_slack_ns,0.017967
+rx_pair_release_1_3,synth_cells,46326
+rx_pair_release_1_3,timed_endpoints,29102
+rx_pair_release_1_3,wire_length_um,2.22862e+06
 viterbo_rx,bench_pair_symbols_per_kcycle,1000
 viterbo_rx,bench_sample_to_phase_cycles,17
 viterbo_rx,bench_tx_arrival_spread_cycles,0
@@ -107,3 +125,21 @@ viterbo_rx_low_power,setup_slack_ns,0.243089
 viterbo_rx_low_power,synth_cells,7113
 viterbo_rx_low_power,timed_endpoints,9749
 viterbo_rx_low_power,wire_length_um,1.47547e+06
+viterbo_rx_release_1_3,bench_pair_symbols_per_kcycle,1000
+viterbo_rx_release_1_3,bench_sample_to_phase_cycles,17
+viterbo_rx_release_1_3,bench_tx_arrival_spread_cycles,0
+viterbo_rx_release_1_3,bench_workload_end_ns,106320
+viterbo_rx_release_1_3,bench_workload_start_ns,38813
+viterbo_rx_release_1_3,cell_area_um2,185624
+viterbo_rx_release_1_3,core_area_um2,1.05515e+07
+viterbo_rx_release_1_3,die_area_um2,1.09406e+07
+viterbo_rx_release_1_3,excepted_endpoints,2642
+viterbo_rx_release_1_3,exceptions,20
+viterbo_rx_release_1_3,hold_slack_ns,0.150101
+viterbo_rx_release_1_3,max_delays_ns,67.5
+viterbo_rx_release_1_3,period_ns,7.5
+viterbo_rx_release_1_3,power_mw,424.486
+viterbo_rx_release_1_3,setup_slack_ns,0.161552
+viterbo_rx_release_1_3,synth_cells,7123
+viterbo_rx_release_1_3,timed_endpoints,9745
+viterbo_rx_release_1_3,wire_length_um,1.4919e+06
