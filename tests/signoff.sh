@@ -75,6 +75,9 @@ pair_views=build/rx_pair_release_1_3/results/ihp-sg13g2/rx_pair/views
 top_results=build/viterbo_rx/results/ihp-sg13g2/viterbo_rx/release_1_3
 export PAIR_SIGNOFF=$out/$pair_config TOP_SIGNOFF=$out/$top_config
 export TOP_DB=$top_results/6_final.odb PAIR_VIEWS=$pair_views
+# the flat and bus checks read the top's 1.3 constraints, which add the
+# core-ready synchronizer's crossing to release 1.0's
+export TOP_SDC_FILE=constraints/viterbo_rx_release_1_3.sdc
 views=(MEMORY_CLOCK_DB="$pair_results/6_final.odb" MEMORY_CLOCK_SPEF="$PAIR_SIGNOFF/parasitics"
        LOW_POWER_CLOCK_SPEF="$PAIR_SIGNOFF/parasitics"
        HANDOFF_PAIR_GDS="$pair_results/6_final.gds" HANDOFF_PAIR_VIEWS="$pair_views"

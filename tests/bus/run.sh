@@ -67,7 +67,7 @@ segments() {
     mkdir -p "$folder"
     rm -f "$folder"/*.json
     verdict "$folder/openroad.log" "stations reported" \
-        env LAYOUT_DB="$top/layout/final.odb" SDC_FILE=constraints/viterbo_rx.sdc SPEF="$spef" \
+        env LAYOUT_DB="$top/layout/final.odb" SDC_FILE="${TOP_SDC_FILE:-constraints/viterbo_rx.sdc}" SPEF="$spef" \
         LIB_FILES="$slow_libs $pair_views/rx_pair_slow.lib" REPORT_DIR="$folder" \
         openroad -no_splash -exit -threads "$threads" tests/timing/bus_segments.tcl || return 1
     python3 tests/timing/bus_segments.py "$folder" | tee "$folder/summary.txt"

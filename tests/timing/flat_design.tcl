@@ -35,7 +35,11 @@ foreach name {CORNER SIGNOFF_MODE LIB_FILES TOP_NETLIST PAIR_NETLIST TOP_SPEF PA
     exit 1
   }
 }
+# the top's sign-off SDC, release 1.0's unless TOP_SDC_FILE names another
 set sdc_file constraints/viterbo_rx.sdc
+if {[info exists ::env(TOP_SDC_FILE)] && $::env(TOP_SDC_FILE) ne ""} {
+  set sdc_file $::env(TOP_SDC_FILE)
+}
 set inputs [concat $::env(LIB_FILES) $::env(TOP_NETLIST) $::env(PAIR_NETLIST) \
   $::env(TOP_SPEF) $::env(PAIR_SPEF) $sdc_file]
 foreach file $inputs {
