@@ -969,7 +969,7 @@ detailed routing. Area is standard cells and memories over the core.
      - +0.031 (sign-off)
      -
      - 0 markers
-     - SIGNOFF FAIL: setup -0.277 ns on 3 of 8,460 endpoints (``u_control/cycle_count[8]`` through a chain of ``buf_2`` and ``buf_1`` fanout buffers and five wire repeaters to ``u_echo/table_lane[0].forward_match``); the ECO rounds read -0.028 ns on the extraction of the round before and could not improve it, and the third round's reroute took it to -0.277; coverage and mutants could not run there (the 1.2 tree's gating cases missing from that build; mended in the 1.3 tree target) and passed in a run of their own with the 1.2 tree made (``--only coverage,mutants``); 99.96 mW at pair B; 46,326 synthesized cells; mean clock arrival -0.051/-0.025 ns off 1.1's, memory lead 0.655 to 0.882 and 0.285 to 0.416 ns (after the tree, on the estimate: -0.057/-0.026 ns, 0.630 to 0.785 ns)
+     - SIGNOFF FAIL, on the routed database before the ECO rounds: the 1.3 configuration still named the variant ``base``, so this run judged the routing stage's result and not the clock slew round's (``eco4``). There setup is -0.277 ns on 3 of 8,460 endpoints (``u_control/cycle_count[8]`` through a chain of ``buf_2`` and ``buf_1`` fanout buffers and five wire repeaters to ``u_echo/table_lane[0].forward_match``), the figure that the first ECO round read too; the rounds took it to -0.028 ns (run X1E); coverage and mutants could not run there (the 1.2 tree's gating cases missing from that build; mended in the 1.3 tree target) and passed in a run of their own with the 1.2 tree made (``--only coverage,mutants``); 99.96 mW at pair B; 46,326 synthesized cells; mean clock arrival -0.051/-0.025 ns off 1.1's, memory lead 0.655 to 0.882 and 0.285 to 0.416 ns (after the tree, on the estimate: -0.057/-0.026 ns, 0.630 to 0.785 ns)
    * - R6
      - both
      - 51ebf65
@@ -1010,3 +1010,83 @@ detailed routing. Area is standard cells and memories over the core.
      -
      -
      - 42 passed, 0 failed in 25 min 25 s
+   * - X1E
+     - rx_pair
+     - ba6e0bb
+     - X1's clock slew round (``eco4``) judged by ``signoff run signoff/rx_pair_release_1_3.toml --only parasitics,slack,clocks -D variant=eco4``
+     - -0.028 (sign-off)
+     - -0.028
+     - +0.032 (sign-off)
+     -
+     -
+     - 1 of 8,460 endpoints misses: ``u_echo/table_lane[0].write_data[30]``, the 32-bit adder's carry chain of ``nand3_1`` stages from the forward-match flop, whose clock comes through a far-sink buffer 0.27 ns after the capture flop's on the write gate's subtree; clocks 10 of 10
+   * - X2
+     - rx_pair
+     - 520d40e
+     - X1 and its capture-clock delay round ``eco5`` (``make rx_pair-release-1-3-eco5``, ``flow/eco/release_1_3_skew.tcl``) on sign-off's extraction of ``eco4``; ``signoff run --only parasitics,slack,clocks,electrical``
+     - +0.018 (sign-off)
+     - 0
+     - +0.032 (sign-off)
+     -
+     - 0 (router)
+     - one endpoint below the round's 0.05 ns target (the X1E miss, hold 0.298 ns, launch 5.03 ns), given an ``sg13g2_buf_1`` between its clock leaf and its clock pin; one buffer placed, its two nets routed again, 0 antenna violations; slack 39 of 39, clocks 10 of 10, electrical 19 of 19; the round took 8 min 18 s with routing at 8 threads
+   * - CI12
+     - both
+     - 6adc49a
+     - CI dry run with CI on release 1.3: fresh clone, empty build folder, empty HOME, ``make check``, beside run Z1
+     -
+     -
+     -
+     -
+     -
+     - 42 passed, 0 failed in 22 min 43 s; mutants of both 1.3 levels pass with their extra benches; the 1.3 partition placed (synthesis and placement about 6 minutes), the 1.3 top synthesized and placed on its placed views, ``--early`` PARTIAL on both 1.3 configurations
+   * - Z1
+     - both
+     - 520d40e
+     - ``make signoff`` (release 1.3) on the working build that made X1 and X2 (stages kept by their stamps; the 1.0 top's stamps taken from R6's build, whose inputs differ from this commit only in the top rules' ``TOP_RTL`` and ``TOP_SDC`` settings, with equal defaults); stopped after the partition's sign-off
+     - +0.018 (sign-off)
+     -
+     - +0.032 (sign-off)
+     -
+     - 0 markers
+     - partition sign-off 30 passed, failed ``record`` alone (no row for ``rx_pair_release_1_3`` in ``runs/signoff.csv``); mutants 80% and 70% by the main bench alone (24 of 30, 14 of 20); tree steps fail (mean -0.057/-0.026 ns after the tree, -0.051/-0.026 ns and memory lead 0.655 to 0.881 and 0.285 to 0.415 ns on sign-off's extraction); port margins and their demo pass; stopped there, since the top's lvs reads the partition's verdict, and run again with ``RECORD=1`` (Z2)
+   * - I2
+     - both
+     - 520d40e
+     - ``tests/interface/run_checks.sh`` on release 1.3's tree
+     -
+     -
+     -
+     -
+     -
+     - 5 of 6 runs pass; the partition run fails 2 of 20 write-against-update trials (edges 462 and 510) on "no NEXT update due at the write edge", as on release 1.2's tree (run I1); 1 min 12 s
+   * - D5
+     - rx_pair
+     - 6adc49a and the new bench
+     - ``tests/start_up/restart_tb.sv`` (restart after a false lock, forced by zeroing the FFE of pairs A to C, pair D's FFE frozen) in Verilator on the 1.3 and 1.2 trees and on four hand-made mutants; then ``signoff run signoff/rx_pair_release_1_3.toml --only lock,design,bench,mutants`` with it as an extra bench
+     -
+     -
+     -
+     -
+     -
+     - 1.3 tree: pass for seeds 1 to 9 (restart at edge 2,325, hold until edge 35,093), under 1 s a run; 1.2 tree: fails (no restart); fails on each of the four restart-logic survivors of Z1 (hold compare bit 4, hold count bit 0, signal term stuck at 1, signal count bit 0); sign-off: bench 15 of 15, mutants 30 of 30 and 20 of 20 with the extra benches (24 and 14 by the main bench alone); two conditions of the rule (no restart during the hold, the DFE enable) and the threshold values are not exercised, each shown by a scratch mutant that survives
+   * - Z2
+     - both
+     - 520d40e
+     - ``RECORD=1 make signoff`` (release 1.3) on Z1's working build, all layout stages kept by their stamps; writes the 1.3 rows of ``runs/signoff.csv``
+     - +0.018 / +0.162 (sign-off)
+     -
+     - +0.032 / +0.150 (sign-off)
+     -
+     - 0 markers
+     - partition SIGNOFF PASS (30 checks, 99.946 mW at pair B, 46,326 synthesized cells), top SIGNOFF PASS (31 checks, 424.49 mW against 425, ``frozen`` 3 of 3 on release 1.0's top, ``levels`` 1 of 1); tree steps fail as in Z1; flat timing fails on release 1.0's SDC (-1.609 ns into the new core-ready synchronizer, left unconstrained there); the other own steps are in the release 1.3 record
+   * - Z2F
+     - both
+     - c1b5220 (flat timing)
+     - ``tests/timing/flat.sh timing`` on Z2's sign-off runs with ``TOP_SDC_FILE=constraints/viterbo_rx_release_1_3.sdc``
+     - +0.046 (flat)
+     - 0
+     - +0.039 (flat, fast)
+     -
+     -
+     - 4 of 4 sessions pass, no unannotated net; slow shift setup +22.3 ns, slow hold +0.137 ns

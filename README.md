@@ -79,12 +79,15 @@ from release 1.1, which stand in `signoff/pending` with their figures. With
 those rows open the run was made without `--release`, so release 1.2 is
 not signed off in the sense of the requirements.
 
-**Release 1.3 is in progress.** It mends three faults of release 1.2 (a
-read across a core reset returning 0, an APB hang after a core reset with
-`core_clk` stopped or slow, and a false lock of the adaptation from reset)
-and the partition's hand-off SDC (Release 1.3 below). Its RTL, model and
-tests are in place and pass on the 1.3 tree, and its layouts are not yet
-signed off.
+**Release 1.3 gives SIGNOFF PASS at both levels on a working build, with
+the two tree targets open** (Release 1.3 below). It mends three faults of
+release 1.2 (a read across a core reset returning 0, an APB hang after a
+core reset with `core_clk` stopped or slow, and a false lock of the
+adaptation from reset) and the partition's hand-off SDC. `make signoff` and
+CI now run release 1.3. Its sign-off runs (Z2, and Z3 at the commit that
+adds its record) were made on a working build whose layout stages were kept
+by their stamps, not from a fresh clone, so release 1.3 is not yet
+released or tagged.
 
 ## RTL freeze
 
@@ -341,47 +344,57 @@ byte as from 1.1's, since no block there ever repeats. The core-reset
 window after the release grows to seven `apb_pclk` cycles (*Viterbo-RX
 interface*, Core reset alone).
 
-The 1.3 layouts are not finished, and neither level of release 1.3 is
-signed off. Run X1 (`make rx_pair-release-1-3`, release 1.2's rules on the
-1.3 RTL) reached sign-off at 99.96 mW with setup -0.277 ns on 3 endpoints:
-one control counter (`u_control/cycle_count[8]`) fans out through a chain
-of small buffers and wire repeaters to the echo table's forward match. The
-ECO rounds read -0.028 ns there on the extraction of the round before and
-could not improve it, and the third round's reroute made it -0.277 ns. The
-next step is a sized fanout tree for that counter before the tree stage.
-X1's tree arrives 0.051 ns early at slow against release 1.1's mean, and
-its memory lead spreads from 0.655 to 0.882 ns. Run Y1 (`make
-viterbo_rx-release-1-3-route`, release 1.0's top flow on the 1.3 top RTL
-and release 1.0's partition views, with `constraints/viterbo_rx_release_1_3.sdc`
-for the new synchronizer) routed with setup +0.267 ns and hold +0.148 ns
-in its ECO round.
-Its sign-off on X1's partition passed crossings (the new synchronizer
-among them), frozen ports, pins and pin order against release 1.0's top,
-slack, bench and coverage, and failed `lvs` only because X1 is not signed
-off. Its gatesim, mutants and drc with the kit's extra rules had not
-ended when this README was written, after more than an hour.
+The 1.3 partition is built by release 1.2's rules from the 1.3 RTL (run
+X1, `make rx_pair-release-1-3`): tree, routing, three ECO rounds and the
+clock slew round. After them one echo-table write-data flop of lane 0
+missed setup by 0.028 ns on sign-off's extraction (run X1E). Its data come
+through the 32-bit adder's carry chain of `nand3_1` stages, which the
+library has in no larger size, from a forward-match flop whose clock comes
+0.27 ns after the capture flop's. A delay round (`eco5`,
+`flow/eco/release_1_3_skew.tcl`) gives that flop a buffer of its own
+between its clock leaf and its clock pin, which left setup at +0.018 ns and
+hold at +0.032 ns (run X2). The top is built by release 1.0's top flow from
+the 1.3 top RTL on release 1.0's final partition views, with
+`constraints/viterbo_rx_release_1_3.sdc` for the core-ready synchronizer,
+and the 1.3 partition's GDS merged in (run Y1).
 
-`make signoff` still runs release 1.2. The scripts of release 1.1's
-partition ECO and of release 1.2's merged top stay in use there, and the
-1.3 rules (`flow/eco/release_1_3.mk`) take the place of both once the 1.3
-layouts sign off.
+| Sign-off, run Z2 | Partition | Top |
+|---|---|---|
+| verdict | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| setup, hold (ns) | +0.018, +0.032 | +0.162, +0.150 |
+| power (mW) | 99.946 (goal 100) | 424.49 (goal 425) |
+| synthesized cells | 46,326 | 7,123 |
+
+Run Z2 is `RECORD=1 make signoff` on the working build of runs X1, X2 and
+Y1, whose stages its stamps kept, and it wrote the 1.3 rows of
+`runs/signoff.csv`. Both margins against the power goals are small (0.05
+and 0.51 mW). Of the own steps, the tree's two steps fail as in release 1.2
+but early rather than late (`signoff/pending`). Flat timing failed in Z2
+on release 1.0's SDC, which leaves the new synchronizer unconstrained, and
+passes on the 1.3 SDC (run Z2F, slow setup +0.046 ns, fast hold
++0.039 ns).
 
 Known limits of release 1.3:
 
 * At a release, where only the main bench counts, the partition's mutants
-  are 24 of 30 and 14 of 20 (run D2, bars 26 and 14) and the top's 23 of
-  30 and 13 of 20 (run D1, the same as release 1.2's configuration). The
-  partition's four new survivors lie in the restart logic, which no case
-  of the locked main bench reaches, and `tests/start_up` (60,000 symbols a
-  run) is beyond the 40 s that sign-off allows a bench. With the gating
-  bench the figures are 28 of 30 and 18 of 20, and 26 of 30 and 19 of 20.
+  are 24 of 30 and 14 of 20 (bars 26 and 14) and the top's 23 of 30 and 13
+  of 20 (runs Z2 and D1, the top as in release 1.2). The partition's four
+  new survivors lie in the restart logic, which no case of the locked main
+  bench reaches. The restart bench (`tests/start_up/restart_tb.sv`, an
+  extra bench of the partition's configuration) catches all four, so with
+  the extra benches the partition reaches 30 of 30 and 20 of 20 (run D5)
+  and the top 26 of 30 and 19 of 20. Sign-off does not count extra benches
+  at a release, so `make signoff` runs without `--release`.
+* The restart bench does not exercise the hold's own bar on a new restart
+  or the DFE-enable condition, nor the values of the sample threshold (run
+  D5). `tests/start_up` covers the threshold only on its channel.
 * The restart is armed only while both the FFE and DFE adapt, so a pair
   whose FFE or DFE firmware has frozen is never restarted.
 * On the closed-loop channel with interference four to eight times the
   bench's, pairs still do not converge (a timing acquisition problem), but
   `MSE` then reads 2,500 to 10,000 and no longer reports a good link.
 * The interface simulations' partition run fails 2 of its 20
-  write-against-update trials on the 1.2 and 1.3 trees (run I1).
+  write-against-update trials on the 1.2 and 1.3 trees (runs I1 and I2).
 * After the core-reset flag clears, its synchronizer's two stale samples
   are masked, so a new core reset within those two edges is reported up to
   two `apb_pclk` edges late. Where edges of the two clocks meet, a
@@ -413,36 +426,35 @@ NumPy, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
     make check
 
-runs the landing checks on release 1.2 and on release 1.3's RTL, in about
-25 minutes (run CI11):
+runs the landing checks on release 1.3, in about 23 minutes (run CI12):
 
-* the model's cases against the model, release 1.1's and 1.2's trees, and
-  the proof that the 1.2 RTL is equivalent to 1.1's
-* bench, coverage and mutants of both levels by `signoff run --only
-  lock,design,bench,coverage,mutants` on `signoff/rx_pair_low_power.toml`
-  and `signoff/viterbo_rx_low_power.toml`, and the per-pair latency check
-  on the top's workload run
-* the four-state reset simulation of both levels on the 1.2 tree
-* the 1.2 partition's own flow through placement (`make
-  rx_pair-low-power-place`), its placement check with the three 1.2
-  constraint files, its floorplan check, its scan shift simulation and
-  `signoff run --early` on the placed database
-* the top synthesized and placed on the placed 1.2 partition's views, the
-  top floorplan check, and `signoff run --early` on the placed top with
-  those views
-* release 1.3's tree, bench and coverage of its two configurations
-  (`signoff/rx_pair_release_1_3.toml`, `signoff/viterbo_rx_release_1_3.toml`),
-  and its two tests at the top's ports: `tests/core_reset/run.sh` (reads
-  and writes across a core reset, stopped and slow clocks) and
+* the model's cases against the model, the trees of releases 1.1 to 1.3,
+  and the proof that the 1.2 RTL is equivalent to 1.1's
+* bench, coverage and mutants of both 1.3 levels by `signoff run --only
+  lock,design,bench,coverage,mutants` on `signoff/rx_pair_release_1_3.toml`
+  and `signoff/viterbo_rx_release_1_3.toml`, bench and coverage of release
+  1.2's two configurations, and the per-pair latency check on the top's
+  workload run
+* the four-state reset simulation of both levels on the 1.3 tree
+* the 1.3 partition's own flow through placement (`make
+  rx_pair-release-1-3-place`), its placement check with the release's
+  three constraint files, its floorplan check, its scan shift simulation
+  and `signoff run --early` on the placed database
+* the 1.3 top synthesized and placed from its RTL and
+  `constraints/viterbo_rx_release_1_3.sdc` on the placed 1.3 partition's
+  views, the top floorplan check, and `signoff run --early` on the placed
+  top with those views
+* the two tests of release 1.3 at the top's ports: `tests/core_reset/run.sh`
+  (reads and writes across a core reset, stopped and slow clocks) and
   `tests/start_up/run.sh` (adaptation from reset on a mild channel). Both
   run again on release 1.2's tree, where they must fail on its faults
 
 Each of the project's own checks also runs once on a bad input, where it
 must fail. The output ends with a line `N passed, M failed`.
 
-The interface simulations run on release 1.1's tree, a miss of release 1.2
-(Release 1.2, Open). The configurations of releases 1.0 and 1.1 are not
-run in CI.
+The interface simulations run on release 1.1's tree, a miss since release
+1.2 (Release 1.2, Open). The configurations of releases 1.0 and 1.1 are not
+run in CI, nor are release 1.2's mutants and flow.
 
 ## Build and sign-off
 
@@ -461,21 +473,34 @@ run in CI.
     make handoff               # hand-off views of both levels, each read
                                # back, with a manifest (build/handoff)
     make rx_pair-low-power     # release 1.2's partition from its RTL:
-                               # tree, its clock check, routing, three ECO
-                               # rounds (build/rx_pair_low_power)
+                               # tree, routing, three ECO rounds and the
+                               # clock slew round (build/rx_pair_low_power)
     make viterbo_rx-low-power  # its views, and release 1.0's routed top
                                # with the 1.2 partition's GDS merged in
-    make signoff               # release 1.2 from scratch, sign-off of each
+    make rx_pair-release-1-3   # release 1.3's partition by 1.2's rules, and
+                               # its delay round (build/rx_pair_release_1_3)
+    make viterbo_rx-release-1-3
+                               # release 1.3's top from its RTL on 1.0's
+                               # final views, routed, with its ECO round
+                               # (build/viterbo_rx_release_1_3), then the 1.3
+                               # partition's views written and its GDS merged
+    make signoff               # release 1.3 from scratch, sign-off of each
                                # level and the project's own checks (hours)
 
 Release 1.0's layouts are what `make` builds from the frozen sources, and
-release 1.1 is made on them; release 1.2's partition is built afresh from
-the 1.2 RTL beside them. To sign off release 1.0 or 1.1 itself, check out
-the tag `v1.0` or `v1.1` and run `make signoff` there, since their sign-off
-configurations (`signoff/rx_pair.toml`, `signoff/viterbo_rx.toml`,
-`signoff/rx_pair_eco.toml`, `signoff/viterbo_rx_eco.toml`) stay in the
-tree but `make signoff` now signs off release 1.2's
-(`signoff/rx_pair_low_power.toml`, `signoff/viterbo_rx_low_power.toml`).
+release 1.1 is made on them. Releases 1.2 and 1.3 build their partitions
+afresh from their own RTL, and release 1.3 also its top. To sign off an
+earlier release itself, check out its tag (`v1.0`, `v1.1` or `v1.2`) and
+run `make signoff` there. Their sign-off configurations stay in the tree,
+and `make signoff` now signs off release 1.3's
+(`signoff/rx_pair_release_1_3.toml`, `signoff/viterbo_rx_release_1_3.toml`).
+The rules that only earlier releases need stay in the tree too, outside
+`make signoff` and CI: the views and merged top of release 1.1
+(`flow/eco/release.mk`, last run by `make signoff` at commit 30cb3bc, tag
+`v1.1`) and the merged top of release 1.2 (`viterbo_rx-low-power` in
+`flow/eco/low_power_top.mk`, last run at 51ebf65, tag `v1.2`). Release
+1.2's partition rules and ECO scripts are still in use, since release 1.3's
+partition runs them.
 
 The partition's memories get their early clock branch in the tree stage
 (`flow/rx_pair/memory_clock.tcl`), and the fanout splits and far clock
@@ -490,19 +515,26 @@ path, each step kept only if the flops below keep their hold and setup
 margins. It edits no other clock cell. The top's ECO buffers or sizes up
 every driver above 85% of its load limit, repairs hold with a margin of
 0.15 ns, and routes its edits with the clock nets' non-default rule taken
-off and put back before it writes the database. Each ECO round is a variant of
-its own (`eco`, `eco2`, `eco3` for the partition, `eco` for the top), and
-`signoff/*.toml` point at the last one.
+off and put back before it writes the database. Releases 1.2 and 1.3 add a clock
+slew round (`eco4`, `flow/eco/low_power_clock_slew.tcl`), which takes every
+clock driver of a flop clock pin above 0.145 ns at the typical corner one
+drive strength up. Release 1.3 adds a delay round (`eco5`,
+`flow/eco/release_1_3_skew.tcl`): a flop whose setup slack is below
+0.05 ns, with hold and launch margins to spare, gets a buffer of its own
+between its clock leaf and its clock pin. Each ECO round is a variant of
+its own (`eco`, `eco2`, `eco3`, then `eco4` and `eco5` for the partition,
+`eco` for the top), and `signoff/*.toml` point at the last one.
 
-`make signoff` (`tests/signoff.sh`) builds release 1.2's partition beside
+`make signoff` (`tests/signoff.sh`) builds release 1.3's partition beside
 release 1.0's partition and its ECO rounds, then release 1.1's functional
-ECO on the latter (the 1.2 partition's frozen check reads its outline, pins
-and pin order), while release 1.0's top is built on 1.0's final views. It
-signs off the 1.2 partition, checks its tree against release 1.1's on
-sign-off's extraction, writes its views, merges its GDS into release 1.0's
-routed top, signs off the top and runs the project's own checks below on
-release 1.2's layouts, the pictures and the hand-off. Release 1.1's own
-sign-offs are not run. Only
+ECO on the latter (the 1.3 partition's frozen check reads its outline, pins
+and pin order). From release 1.0's final partition views it builds release
+1.0's top (the 1.3 top's frozen check reads its ports, pins and pin order)
+and release 1.3's top. It signs off the 1.3 partition, checks its tree
+against release 1.1's on sign-off's extraction, writes its views, merges
+its GDS into the routed 1.3 top, signs off the top and runs the project's
+own checks below on release 1.3's layouts, the pictures and the hand-off.
+The own sign-offs of releases 1.0 to 1.2 are not run. Only
 SIGNOFF PASS at both levels signs the design off. A miss stands in
 `signoff/pending` while it is open. The partition's run must end before the
 top's, whose lvs and levels checks read it. `RELEASE=1` runs both sign-offs
