@@ -1090,3 +1090,13 @@ detailed routing. Area is standard cells and memories over the core.
      -
      -
      - 4 of 4 sessions pass, no unannotated net; slow shift setup +22.3 ns, slow hold +0.137 ns
+   * - CI13
+     - both
+     - 3b96a86
+     - CI dry run of the landing: fresh clone, empty build folder, empty HOME, ``make check``, beside run Z3
+     -
+     -
+     -
+     -
+     -
+     - 42 passed, 0 failed in 25 min 2 s; the partition's mutants with the restart bench among its extra benches
