@@ -1100,3 +1100,13 @@ detailed routing. Area is standard cells and memories over the core.
      -
      -
      - 42 passed, 0 failed in 25 min 2 s; the partition's mutants with the restart bench among its extra benches
+   * - Z3
+     - both
+     - 3b96a86
+     - ``make signoff`` (release 1.3) on Z2's working build, every layout stage kept by its stamp; 84 min beside CI13
+     - +0.018 / +0.162 (sign-off)
+     -
+     - +0.032 / +0.150 (sign-off)
+     -
+     - 0 markers
+     - partition SIGNOFF PASS (31 checks, ``record`` 20 of 20, mutants 30 of 30 and 20 of 20 with the extra benches, 80% and 70% by the main bench alone), top SIGNOFF PASS (32 checks, ``record`` 20 of 20, 424.49 mW); own steps 43 of 45, the two tree steps failing with Z1's figures; flat timing on the 1.3 SDC +0.046 ns setup, +0.039 ns fast hold; budgets 6 of 6 with 0.020 ns to spare; insertion 4.245 ns; port hold margins 0.081 ns or more; scan 4 x 1,030 and 17,783 flops on 20 chains; hand-off 22 files; strict antenna 0 markers; partition extra DRC rules pass in 49 min; check lines in ``runs/release_1_3_signoff.txt``

@@ -10,12 +10,12 @@ four copies of the hardened partition `rx_pair` and 18 two-port SRAMs.
 
 ![Viterbo-RX layout](doc/viterbo_rx.png)
 
-The picture is drawn from release 1.1's merged top GDS (run R5) by `make
+The picture is drawn from release 1.3's merged top GDS (run Z3) by `make
 viterbo_rx-gds-picture`: the four partitions along the north with their
 echo-table memories (amber), standard cells (blue) and routing, and the
 strip with its two delay-line memories along the south. Fill cells and
-TopMetal2 are left out. `runs/rx_pair_layout.png` shows the partition alone,
-with its memories, rows and pins.
+TopMetal2 are left out. `runs/rx_pair_release_1_3_layout.png` shows the 1.3
+partition alone, with its memories, rows and pins.
 
 ## Status
 
@@ -84,10 +84,11 @@ the two tree targets open** (Release 1.3 below). It mends three faults of
 release 1.2 (a read across a core reset returning 0, an APB hang after a
 core reset with `core_clk` stopped or slow, and a false lock of the
 adaptation from reset) and the partition's hand-off SDC. `make signoff` and
-CI now run release 1.3. Its sign-off runs (Z2, and Z3 at the commit that
-adds its record) were made on a working build whose layout stages were kept
-by their stamps, not from a fresh clone, so release 1.3 is not yet
-released or tagged.
+CI now run release 1.3. In run Z3 (`make signoff` at 3b96a86) both levels
+gave SIGNOFF PASS against the committed record and 43 of 45 own steps
+passed, the two tree steps failing. Z3 ran on a working build whose layout
+stages were kept by their stamps, not from a fresh clone, so release 1.3 is
+not yet released or tagged.
 
 ## RTL freeze
 
@@ -358,21 +359,43 @@ the 1.3 top RTL on release 1.0's final partition views, with
 `constraints/viterbo_rx_release_1_3.sdc` for the core-ready synchronizer,
 and the 1.3 partition's GDS merged in (run Y1).
 
-| Sign-off, run Z2 | Partition | Top |
+| Sign-off, run Z3 | Partition | Top |
 |---|---|---|
-| verdict | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| verdict | SIGNOFF PASS, 31 checks, `record` 20 of 20 | SIGNOFF PASS, 32 checks, `record` 20 of 20 |
 | setup, hold (ns) | +0.018, +0.032 | +0.162, +0.150 |
 | power (mW) | 99.946 (goal 100) | 424.49 (goal 425) |
 | synthesized cells | 46,326 | 7,123 |
 
-Run Z2 is `RECORD=1 make signoff` on the working build of runs X1, X2 and
-Y1, whose stages its stamps kept, and it wrote the 1.3 rows of
-`runs/signoff.csv`. Both margins against the power goals are small (0.05
-and 0.51 mW). Of the own steps, the tree's two steps fail as in release 1.2
-but early rather than late (`signoff/pending`). Flat timing failed in Z2
-on release 1.0's SDC, which leaves the new synchronizer unconstrained, and
-passes on the 1.3 SDC (run Z2F, slow setup +0.046 ns, fast hold
-+0.039 ns).
+Run Z2 was `RECORD=1 make signoff` on the working build of runs X1, X2
+and Y1, whose stages its stamps kept, and it wrote the 1.3 rows of
+`runs/signoff.csv`. Run Z3 is `make signoff` at 3b96a86 on the same build,
+with the restart bench among the partition's extra benches and the flat
+checks on the 1.3 SDC. Both levels gave SIGNOFF PASS with their figures
+equal to the record, and 43 of the 45 own steps passed in 84 minutes. The
+two that failed are the tree's steps (`signoff/pending`): the 1.3 tree
+arrives early where release 1.2's arrived late, with a mean of -0.051 ns
+at slow and -0.026 ns at fast against release 1.1's, and memory leads of
+0.655 to 0.881 ns and 0.285 to 0.415 ns. Both margins against the power
+goals are small (0.05 and 0.51 mW). The check lines are in
+`runs/release_1_3_signoff.txt`.
+
+| Own step, run Z3 | Result |
+|---|---|
+| flat timing, four sessions | slow `func` setup +0.046 ns, hold +0.137 ns; fast hold +0.039 ns (`runs/flat_timing/release_1_3`) |
+| partition budgets, release 1.2's lines | 6 of 6 sessions, every row with 0.020 ns or more to spare (`runs/flat_timing/budgets_1_3.rst`) |
+| clock insertion | 4.245 ns at slow against 5.1 ns |
+| partition port hold margins | 0.081 ns or more (`scan_out[0]` at fast), `runs/port_margins_1_3.txt` |
+| scan | partition 4 chains of 1,030 flops; top 20 chains, 17,783 flops |
+| reset X, latency, bus checks, skew, utilization, floorplan | pass |
+| hand-off | 22 files, both levels' verdicts PASS, 16 read-backs |
+| strict antenna deck on the merged top | 0 markers |
+| partition with the kit's extra DRC rules | pass (0 markers), 49 minutes |
+
+Z2 and Z3 ran on a working build and not from a fresh clone, and no run
+has yet made release 1.3 from an empty build folder. The 1.0 top's stamps
+there came from release run R6's build, whose inputs differ from this
+commit only in the top rules' `TOP_RTL` and `TOP_SDC` settings, with equal
+defaults.
 
 Known limits of release 1.3:
 
