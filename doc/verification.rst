@@ -1088,3 +1088,38 @@ equivalent to 1.1's, with every clock gate taken as the enable that its
 latch samples at each rising edge (run F1, 7,250 points), and the landing
 checks run it together with a copy whose zero test drops real updates, on
 which it must fail.
+
+Release 1.3
+-----------
+
+Release 1.3's three mended faults each have a test at the top's ports that
+fails on release 1.2's tree and passes on 1.3's, and CI runs each on both.
+``tests/core_reset/run.sh`` (Verilator, six cases) reads ``ID`` and a
+partition register while ``core_rst_n`` falls at every offset around the
+acknowledge, releases the core reset with ``core_clk`` stopped and with
+``core_clk`` at a third of ``apb_pclk``, and checks each access against
+*Viterbo-RX interface*, Core reset alone. It fails 6 of 6 cases on
+release 1.2 and passes 6 of 6 on 1.3 (run D3).
+
+``tests/start_up/run.sh`` plays the mild channel that locked release 1.2's
+pairs falsely, four seeds of 60,000 symbols, and four training controls.
+Every pair must converge with no decoded error in the last 10,000 symbols
+(run D4: 16 of 16 pairs lock falsely on 1.2, 16 of 16 converge on 1.3). A
+run takes about 18 s, too long for sign-off's benches, so it stands beside
+them.
+
+The restart bench (``tests/start_up/restart_tb.sv``, ``+test=restart``) is
+an extra bench of the 1.3 partition's configuration and takes under a
+second. Firmware writes the FFE of pairs A to C to zero with adaptation on,
+which is the false state, and the same to pair D with its FFE frozen. Each
+of A to C must restart at the end of a block within two blocks, keep every
+FFE and DFE coefficient at its reset value through the 32-block hold and
+adapt again after it, and pair D must keep its zeros. A quiet first block,
+whose decisions repeat with nothing on the samples, must not restart a
+pair. The bench catches the four restart-logic mutants that the other
+benches left (run D5), so the partition's mutants come to 30 of 30 and 20
+of 20 with the extra benches, while the main bench alone stays at 24 of 30
+and 14 of 20, the figure that binds at a release. Two conditions of the
+rule are not exercised: no restart during a hold, and the DFE enable. Nor
+are the threshold values (256 samples of at least 128); a scratch mutant of
+each survives the bench.
