@@ -320,9 +320,8 @@ Open, with cause:
 | mutants at a release, where only the main bench counts | run R6: the top's main bench alone catches 76.7% of all (23 of 30) and 65.0% of control (13 of 20), against bars of 26 and 14; the partition's 86.7% and 85.0% meet them | release 1.1's top caught 25 of 30 and 14 of 20 so. The four survivors in all lie in the update logic of a NEXT canceller (two) and of the far echo, and in the config bus's pair select. R6 ran without `--release` and counts the gating bench as well, with which the check passes |
 
 To build release 1.2: `make rx_pair-low-power`, then `make
-viterbo_rx-low-power` for its views and the merged top; `make signoff`
-runs the whole release. Releases 1.0 and 1.1 build as before (Build and
-sign-off).
+viterbo_rx-low-power` for its views and the merged top. `make signoff` at
+the tag `v1.2` runs the whole release; on this branch it runs release 1.3.
 
 ## Release 1.3
 
