@@ -168,12 +168,17 @@ reason = "the request, acknowledge and core-reset flag of the APB handshake, eac
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_block.core_ready"]
-reason = "the core's ready level, which rises once the core has left its reset and seen the request low and falls only with a core reset; the APB side clears its core-reset flag on it only after u_core_release_sync has seen the release, so a level from before the reset never clears the flag"
+reason = "the core's ready level, which rises once the core has left its reset and seen the request low and falls only with a core reset; its synchronizer is held in reset until u_core_release_sync has seen the release, so a level from before the reset never clears the flag"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.rearm_request", "u_register_block.rearm_done"]
+reason = "the rearm toggle that the APB side sends after an APB reset and the core returns once it is idle with the request seen low, each a level held until the other side has seen it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_slave.request_address", "u_apb_slave.request_data", "u_apb_slave.request_write"]
-reason = "held in the APB domain from before the request rises until the acknowledge is seen, and taken in the core domain only once the synchronized request is high"
+reason = "loaded in the APB domain at the edge at which the request rises and held until the acknowledge is seen, and taken in the core domain only once the synchronized request is high; after an APB reset the request rises only once the core has returned the rearm toggle, so the core no longer copies the access that the reset cut"
 
 [[crossing]]
 scheme = "qualified"
@@ -198,3 +203,10 @@ to_ns = "workload_end_ns"
 top = "viterbo_rx_gating_1_2_tb"
 files = ["build/eco/release_1_3/tb/test_channel.sv", "build/eco/release_1_3/tb/viterbo_rx_gating_1_2_tb.sv"]
 plusargs = ["+test=gating_1_2"]
+
+# APB reset across an access at several core_clk periods, with an idle bus
+# that addresses a writable register
+[[extra_bench]]
+top = "apb_reset_tb"
+files = ["tests/core_reset/apb_reset_tb.sv"]
+plusargs = ["+test=apb_reset"]

@@ -5,15 +5,22 @@ module core_reset_tb;
 
   localparam logic [11:0] ID_ADDRESS = 12'h000;
   localparam logic [31:0] ID_VALUE = 32'h5652_0001;
+  localparam logic [11:0] TIMING_ADDRESS = 12'h004;
+  localparam logic [31:0] TIMING_RESET = 32'h0000_A2F1;
+  localparam logic [31:0] TIMING_WRITTEN = 32'h0000_3471;
   localparam logic [11:0] DESKEW_ADDRESS = 12'h014;
   localparam logic [11:0] STEP_ADDRESS = 12'h804;
   localparam logic [31:0] STEP_RESET = 32'h0000_6A86;
+  localparam logic [31:0] STEP_WRITTEN = 32'h0000_5973;
   localparam int TIMEOUT_CYCLES = 2000;
   localparam int MESSAGES_SHOWN = 25;
   localparam real DRIVE = 1.0;
   localparam real MARGIN = 0.5;
   localparam real NEVER = 1.0e15;
   localparam real TIME_LIMIT = 1.0e8;
+  localparam real RATED_CORE_PERIOD = 7.5;
+  localparam real RATED_APB_PERIOD = 20.0;
+  localparam int APB_RESET_EXTRA_WAIT_STATES = 5;
 
   localparam int TIMEOUT = 0;
   localparam int WRONG_DATA = 1;
@@ -82,14 +89,39 @@ module core_reset_tb;
   end
 
   // A stretch lengthens one half cycle once, to move apb_pclk against core_clk.
+  // It is read at the end of the half cycle, because a stretch set at an edge
+  // would otherwise be cleared before it takes effect.
   initial forever begin
-    #(apb_period / 2.0 + apb_stretch);
-    apb_stretch = 0.0;
+    #(apb_period / 2.0);
+    if (apb_stretch > 0.0) begin
+      #(apb_stretch);
+      apb_stretch = 0.0;
+    end
     apb_pclk = ~apb_pclk;
   end
 
+  // apb_pclk edge at a set delay after core_clk
+  realtime core_edge_time = 0.0;
+  always @(posedge core_clk)
+    core_edge_time = $realtime;
+
+  function automatic int core_phase();
+    return int'(($realtime - core_edge_time) * 1000.0);
+  endfunction
+
+  task automatic align_apb(input real phase);
+    real position;
+    @(posedge apb_pclk);
+    position = $realtime + apb_period - core_edge_time;
+    position = phase - position + core_period * $ceil(position / core_period);
+    apb_stretch = position - core_period * $floor(position / core_period);
+    @(posedge apb_pclk);
+  endtask
+
   // reset events
   realtime fall_time = 0.0;
+  realtime rise_time = NEVER;
+  bit      stopped_at_rise = 1'b0;
   realtime apb_fall_time = 0.0;
   realtime core_release = NEVER;
   realtime apb_release = NEVER;
@@ -100,6 +132,11 @@ module core_reset_tb;
     fall_time = $realtime;
     core_pending = 1'b1;
     core_release = NEVER;
+  end
+
+  always @(posedge core_rst_n) begin
+    rise_time = $realtime;
+    stopped_at_rise = !core_running;
   end
 
   always @(negedge apb_presetn) begin
@@ -121,16 +158,25 @@ module core_reset_tb;
       apb_release = $realtime;
     end
 
-  // The window after a release is specified only for 20 ns and 7.5 ns. At
-  // any ratio we require every access whose setup phase begins 8 cycles of
-  // each clock after the later release to be performed. A release counts
-  // from the first edge that samples it, so a stopped core_clk delays it.
+  function automatic bit rated_clocks();
+    return core_period == RATED_CORE_PERIOD && apb_period == RATED_APB_PERIOD;
+  endfunction
+
+  // End of the error window after the later of the two releases. A core
+  // release counts from the rise of core_rst_n, or from the first core_clk
+  // edge after it when that clock was stopped.
   function automatic realtime settle_time();
     realtime later;
+    realtime window;
     if (core_pending || apb_pending)
       return NEVER;
-    later = core_release > apb_release ? core_release : apb_release;
-    return later + 8.0 * core_period + 8.0 * apb_period;
+    later = stopped_at_rise ? core_release : rise_time;
+    if (apb_release > later)
+      later = apb_release;
+    window = 7.0 * apb_period;
+    if (!rated_clocks())
+      window += 5.0 * core_period;
+    return later + window + MARGIN;
   endfunction
 
   // failures
@@ -152,6 +198,7 @@ module core_reset_tb;
   bit          last_write;
   logic [11:0] last_address;
   realtime     last_setup;
+  int          last_phase;
   realtime     last_finish;
   int          last_edges;
   bit          last_error;
@@ -164,6 +211,7 @@ module core_reset_tb;
   // next access follows with no idle cycle.
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data, input bit keep);
     last_setup = $realtime;
+    last_phase = core_phase();
     last_write = write;
     last_address = address;
     last_timed_out = 1'b0;
@@ -235,14 +283,28 @@ module core_reset_tb;
     return $sformatf("%0.1f", moment - last_setup);
   endfunction
 
+  function automatic string access_text();
+    string kind;
+    kind = last_write ? "write" : "read";
+    return $sformatf("%s 0x%03h with setup edge at %0.1f ns ended at edge %0d, apb_pslverr %0d, apb_prdata 0x%08h",
+                     kind, last_address, last_setup, last_edges, last_error, last_data);
+  endfunction
+
   function automatic string describe();
-    string access_text;
     string reset_text;
-    access_text = $sformatf("%s 0x%03h with setup edge at %0.1f ns ended at edge %0d, apb_pslverr %0d, apb_prdata 0x%08h",
-                            last_write ? "write" : "read", last_address, last_setup, last_edges, last_error, last_data);
     reset_text = $sformatf("core_rst_n fell at %s ns and the core saw its release at %s ns from the setup edge",
                            relative(fall_time), relative(core_release));
-    return $sformatf("%s, %s (core_clk %0.1f ns, apb_pclk %0.1f ns)", access_text, reset_text, core_period,
+    return $sformatf("%s, %s (core_clk %0.1f ns, apb_pclk %0.1f ns)", access_text(), reset_text, core_period,
+                     apb_period);
+  endfunction
+
+  function automatic string apb_reset_text();
+    return $sformatf("apb_presetn fell at %s ns and the slave saw its release at %s ns from the setup edge",
+                     relative(apb_fall_time), relative(apb_release));
+  endfunction
+
+  function automatic string describe_apb_reset();
+    return $sformatf("%s, %s (core_clk %0.1f ns, apb_pclk %0.1f ns)", access_text(), apb_reset_text(), core_period,
                      apb_period);
   endfunction
 
@@ -522,6 +584,259 @@ module core_reset_tb;
     wait_settled();
   endtask
 
+  // access with no core reset in reach
+  task automatic judge_performed(input logic [31:0] expected, input string text);
+    if (last_timed_out) begin
+      complain(TIMEOUT, {"no apb_pready in 2000 cycles, ", text});
+      recover();
+      return;
+    end
+    if (last_error)
+      complain(SPURIOUS_ERROR, {"apb_pslverr with no core reset in reach, ", text});
+    else if (!last_write && last_data !== expected)
+      complain(WRONG_DATA, {$sformatf("wrong data (0x%08h due), ", expected), text});
+  endtask
+
+  // case 7: a second core reset soon after the release of a first one
+  task automatic second_reset(input real lead, input real gap, input int later);
+    realtime second_fall;
+    bit      late_fall;
+    string   due;
+    wait_settled();
+    fall_time = NEVER;
+    @(posedge apb_pclk);
+    #(lead);
+    core_rst_n = 1'b0;
+    #(60.0);
+    core_rst_n = 1'b1;
+    #(gap);
+    core_rst_n = 1'b0;
+    second_fall = $realtime;
+
+    // The setup edge keeps MARGIN from the fall, since a fall at that very
+    // edge leaves open whether the access began in the reset.
+    fork
+      #(300.0) core_rst_n = 1'b1;
+      begin
+        do
+          @(posedge apb_pclk);
+        while ($realtime < second_fall + MARGIN);
+        repeat (later) @(posedge apb_pclk);
+        access(1'b0, ID_ADDRESS, 32'd0, 1'b0);
+      end
+    join
+
+    if (last_timed_out) begin
+      complain(TIMEOUT, {"no apb_pready in 2000 cycles, ", describe()});
+      recover();
+      return;
+    end
+    late_fall = last_setup - second_fall < apb_period + MARGIN;
+    if (!last_error)
+      complain(MISSING_ERROR, {"began in a core reset and completed without apb_pslverr, ", describe()});
+    due = late_fall ? "2 or 3" : "2";
+    if (last_edges != 2 && !(late_fall && last_edges == 3))
+      complain(LATE, {"failed access not at edge ", due, ", ", describe()});
+    read_until_settled();
+  endtask
+
+  // case 8: a core reset that ends within an APB reset
+  // The core release comes at least ten apb_pclk cycles before the APB
+  // release, so the first read after it is past the error window.
+  task automatic core_reset_in_apb_reset(input real lead, input real core_fall, input real core_width,
+                                         input int start);
+    wait_settled();
+    fall_time = NEVER;
+    idle(2);
+    #(lead);
+    fork
+      begin
+        #(40.0);
+        apb_presetn = 1'b0;
+        #(500.0);
+        apb_presetn = 1'b1;
+      end
+      begin
+        #(40.0 + core_fall);
+        core_rst_n = 1'b0;
+        #(core_width);
+        core_rst_n = 1'b1;
+      end
+    join
+
+    @(posedge apb_pclk);
+    repeat (start) @(posedge apb_pclk);
+    access(1'b0, ID_ADDRESS, 32'd0, 1'b0);
+    judge_performed(ID_VALUE, {describe(), ", ", apb_reset_text()});
+    read_until_settled();
+  endtask
+
+  // reads with no reset before them
+  // At 20 ns and 7.5 ns the two clocks line up again every three apb_pclk
+  // cycles. A read is measured in each of these phases and stored by the delay
+  // from the last core_clk edge to its setup edge, which decides its wait states.
+  localparam int PHASES = 3;
+  int reference_edges [2][int];
+
+  task automatic measure_references();
+    realtime base;
+    @(posedge apb_pclk);
+    base = $realtime;
+    for (int kind = 0; kind < 2; kind++)
+      for (int phase = 0; phase < PHASES; phase++) begin
+        idle(2);
+        while (int'(($realtime - base) / apb_period) % PHASES != phase)
+          @(posedge apb_pclk);
+        access(1'b0, kind ? STEP_ADDRESS : ID_ADDRESS, 32'd0, 1'b0);
+        judge_performed(kind ? STEP_RESET : ID_VALUE, describe());
+        reference_edges[kind][last_phase] = last_edges;
+      end
+  endtask
+
+  // extra wait states
+  task automatic judge_wait_states(input int kind, input string text, output int extra);
+    extra = 0;
+    if (!reference_edges[kind].exists(last_phase)) begin
+      complain(PROTOCOL, {"no reference read at this phase of core_clk, ", text});
+      return;
+    end
+    extra = last_edges - reference_edges[kind][last_phase];
+    if (extra > APB_RESET_EXTRA_WAIT_STATES)
+      complain(LATE, {$sformatf("%0d extra wait states, %0d allowed, ", extra, APB_RESET_EXTRA_WAIT_STATES), text});
+  endtask
+
+  // case 9: an APB reset that cuts an access to TIMING_CTRL or to STEP of pair A
+  string       target_name [2] = '{"TIMING_CTRL", "STEP"};
+  logic [11:0] target_address [2] = '{TIMING_ADDRESS, STEP_ADDRESS};
+  logic [31:0] target_reset [2] = '{TIMING_RESET, STEP_RESET};
+  logic [31:0] target_written [2] = '{TIMING_WRITTEN, STEP_WRITTEN};
+  logic [31:0] target_value [2] = '{TIMING_RESET, STEP_RESET};
+  int          most_cut_extra = 0;
+
+  // A time-out recovers through a core reset, which clears both registers.
+  function automatic bit lost_values();
+    if (last_timed_out)
+      target_value = target_reset;
+    return last_timed_out;
+  endfunction
+
+  // With stop_offset at 0 or more, core_clk stops that long after edge 1
+  // and starts again once the read of ID has begun.
+  task automatic cut_access(input int target, input bit write, input real phase, input real reset_offset,
+                            input real reset_width, input int start, input real stop_offset);
+    logic [11:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit          stop;
+    bit          cut;
+    string       setting;
+    int          extra;
+    address = target_address[target];
+    old_value = target_value[target];
+    new_value = old_value == target_written[target] ? target_reset[target] : target_written[target];
+    stop = stop_offset >= 0.0;
+    setting = write ? "a write of " : "a read of ";
+    setting = {setting, target_name[target], $sformatf(" with apb_presetn low from %0.1f ns after its edge 1 for %0.1f ns",
+                                                       reset_offset, reset_width)};
+    if (stop)
+      setting = {setting, $sformatf(" and core_clk stopped %0.1f ns after its edge 1", stop_offset)};
+    wait_settled();
+    idle(2);
+    align_apb(phase);
+    fork
+      access(write, address, new_value, 1'b0);
+      begin
+        @(posedge apb_pclk);
+        if (stop) begin
+          #(stop_offset);
+          core_running = 1'b0;
+          #(reset_offset - stop_offset);
+        end else begin
+          #(reset_offset);
+        end
+        apb_presetn = 1'b0;
+        #(reset_width);
+        apb_presetn = 1'b1;
+      end
+    join
+
+    // access that ended before the reset
+    cut = last_cut;
+    if (!cut) begin
+      judge_performed(old_value, {describe_apb_reset(), ", which was ", setting});
+      if (lost_values())
+        return;
+      if (write && !last_error)
+        target_value[target] = new_value;
+    end
+
+    // first read after the reset
+    @(posedge apb_pclk);
+    repeat (start) @(posedge apb_pclk);
+    fork
+      access(1'b0, ID_ADDRESS, 32'd0, 1'b0);
+      if (stop) begin
+        #(150.0);
+        core_running = 1'b1;
+      end
+    join
+    judge_performed(ID_VALUE, {describe_apb_reset(), ", after ", setting});
+    if (lost_values())
+      return;
+    if (rated_clocks() && !stop && !last_error) begin
+      judge_wait_states(0, {describe_apb_reset(), ", after ", setting}, extra);
+      if (extra > most_cut_extra)
+        most_cut_extra = extra;
+    end
+
+    // A cut write may have been performed or not, but must not change later.
+    idle(2);
+    access(1'b0, address, 32'd0, 1'b0);
+    if (cut && write && (last_data === old_value || last_data === new_value))
+      target_value[target] = last_data;
+    judge_performed(target_value[target], {describe_apb_reset(), ", after ", setting});
+    if (lost_values())
+      return;
+    repeat (8) @(posedge core_clk);
+    idle(2);
+    access(1'b0, address, 32'd0, 1'b0);
+    judge_performed(target_value[target], {describe_apb_reset(), ", after ", setting});
+    void'(lost_values());
+  endtask
+
+  // case 10: wait states of the first access after an APB reset
+  int most_extra [2][4];
+  int resets_measured = 0;
+
+  task automatic first_after_apb_reset(input int kind, input real reset_offset, input real reset_width,
+                                       input int start);
+    logic [11:0] address;
+    logic [31:0] expected;
+    int          extra;
+    address = kind ? STEP_ADDRESS : ID_ADDRESS;
+    expected = kind ? STEP_RESET : ID_VALUE;
+    wait_settled();
+    idle(2);
+    access(1'b0, address, 32'd0, 1'b0);
+    judge_performed(expected, describe());
+
+    #(reset_offset);
+    apb_presetn = 1'b0;
+    #(reset_width);
+    apb_presetn = 1'b1;
+
+    @(posedge apb_pclk);
+    repeat (start) @(posedge apb_pclk);
+    access(1'b0, address, 32'd0, 1'b0);
+    judge_performed(expected, describe_apb_reset());
+    if (last_timed_out || last_error)
+      return;
+    judge_wait_states(kind, describe_apb_reset(), extra);
+    if (extra > most_extra[kind][start])
+      most_extra[kind][start] = extra;
+    resets_measured++;
+  endtask
+
   task automatic set_clocks(input real core, input real apb);
     core_period = core;
     apb_period = apb;
@@ -621,9 +936,115 @@ module core_reset_tb;
                 both_resets(order, 2.3 * apb_period * fall + 0.9 * cycles + 1.7, cycles == 3 ? 5 : cycles);
         end
       end
+      7: begin
+        case_name = "second core reset soon after a release";
+        for (int phase = 0; phase < 2; phase++) begin
+          apb_stretch = 2.5 * phase + 1.3;
+          for (int lead = 0; lead < 2; lead++)
+            for (int step = 0; step <= 92; step++)
+              for (int later = 0; later < 3; later++)
+                second_reset(1.1 + 9.7 * lead, 20.0 + 1.3 * step, later);
+        end
+      end
+      8: begin
+        real core_falls [6];
+        real core_widths [3];
+        core_falls[0] = -23.1;
+        core_falls[1] = 9.7;
+        core_falls[2] = 40.0;
+        core_falls[3] = 88.3;
+        core_falls[4] = 151.9;
+        core_falls[5] = 223.1;
+        core_widths[0] = 5.1;
+        core_widths[1] = 60.0;
+        core_widths[2] = 131.3;
+        case_name = "core reset ending within an APB reset";
+        for (int phase = 0; phase < 2; phase++) begin
+          apb_stretch = 2.5 * phase + 1.3;
+          for (int lead = 0; lead < 4; lead++)
+            for (int fall = 0; fall < 6; fall++)
+              for (int width = 0; width < 3; width++)
+                if (core_falls[fall] + core_widths[width] > 0.0 && core_falls[fall] + core_widths[width] < 300.0)
+                  for (int start = 0; start < 4; start++)
+                    core_reset_in_apb_reset(0.9 + 6.1 * lead, core_falls[fall], core_widths[width], start);
+        end
+      end
+      9: begin
+        real core_periods [7];
+        real last_offset;
+        core_periods[0] = 7.5;
+        core_periods[1] = 30.0;
+        core_periods[2] = 40.0;
+        core_periods[3] = 50.0;
+        core_periods[4] = 60.0;
+        core_periods[5] = 80.0;
+        core_periods[6] = 100.0;
+        case_name = "APB reset cutting an access";
+        for (int core = 0; core < 7; core++) begin
+          set_clocks(core_periods[core], 20.0);
+          if (rated_clocks())
+            for (int phase = 0; phase < 4; phase++) begin
+              align_apb((phase + 0.37) * core_period / 4.0);
+              measure_references();
+            end
+          last_offset = 3.0 * core_period + 40.0;
+          for (int step = 0; step * core_period / 6.0 < last_offset; step++)
+            for (int phase = 0; phase < 4; phase++)
+              for (int target = 0; target < 2; target++)
+                for (int write = 0; write < 2; write++)
+                  cut_access(target, write, (phase + 0.37) * core_period / 4.0, 0.3 + step * core_period / 6.0,
+                             (step + phase) % 2 ? 1.7 * core_period + 31.9 : 20.3, (step + phase + write) % 3, -1.0);
+        end
+
+        // a read cut 50.7 ns after its edge 1, with core_clk rising 2.5 ns after that edge
+        set_clocks(40.0, 20.0);
+        cut_access(0, 1'b0, 17.5, 50.7, 20.3, 0, -1.0);
+
+        // core_clk stopped while the cut access is in the core
+        for (int core = 0; core < 2; core++) begin
+          set_clocks(core ? 40.0 : 7.5, 20.0);
+          for (int step = 0; step < 32; step++)
+            for (int phase = 0; phase < 2; phase++)
+              for (int target = 0; target < 2; target++)
+                for (int write = 0; write < 2; write++)
+                  cut_access(target, write, (phase + 0.37) * core_period / 2.0,
+                             0.3 + step * core_period / 4.0 + (phase ? 2.0 * core_period + 1.1 : 3.7), 20.3,
+                             (step + write) % 2, 0.3 + step * core_period / 4.0);
+        end
+        case_name = {case_name, $sformatf(", up to %0d extra wait states at 20 ns and 7.5 ns", most_cut_extra)};
+      end
+      10: begin
+        int most;
+        for (int kind = 0; kind < 2; kind++)
+          for (int start = 0; start < 4; start++)
+            most_extra[kind][start] = 0;
+        for (int phase = 0; phase < 3; phase++) begin
+          apb_stretch = 2.5 * phase + 0.9;
+          idle(4);
+          measure_references();
+          for (int kind = 0; kind < 2; kind++)
+            for (int step = 0; step < 60; step++)
+              for (int width = 0; width < 2; width++)
+                for (int start = 0; start < 4; start++)
+                  first_after_apb_reset(kind, step < 59 ? 0.3 + 1.7 * step : 400.0, width ? 47.9 : 20.3, start);
+        end
+        most = 0;
+        for (int kind = 0; kind < 2; kind++) begin
+          string name;
+          name = kind ? "partition" : "top";
+          $display("CORE RESET WAIT STATES %s read, setup at the 1st to 4th edge after the APB release: %0d %0d %0d %0d",
+                   name, most_extra[kind][0], most_extra[kind][1], most_extra[kind][2], most_extra[kind][3]);
+          for (int start = 0; start < 4; start++)
+            if (most_extra[kind][start] > most)
+              most = most_extra[kind][start];
+        end
+        $display("CORE RESET WAIT STATES at most %0d extra in the first access after an APB reset (%0d resets)", most,
+                 resets_measured);
+        case_name = $sformatf("first access after an APB reset, up to %0d extra wait states", most);
+      end
       default: begin
         case_name = "unknown";
-        complain(PROTOCOL, "no case given with +case=1 to +case=6");
+        complain(PROTOCOL, "no case given with +case=1 to +case=10");
       end
     endcase
     finish_case();

@@ -54,7 +54,7 @@ if ! timeout 900 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal
 fi
 
 # four cases at a time
-cases=(1 2 3 4 5 6)
+cases=(1 2 3 4 5 6 7 8 9 10)
 for number in "${cases[@]}"; do
     (timeout 600 "$out/obj/Vcore_reset_tb" "+case=$number" > "$out/case_$number.log" 2>&1
      echo $? > "$out/case_$number.status") &
