@@ -70,15 +70,9 @@ check low-power-equivalence-fails-on-bad-input tests/formal/equivalence.sh --dem
 ) > "$out/function.summary" 2>&1 &
 function_job=$!
 
-# Interface statements
-# These stay on release 1.1's tree, a listed miss of release 1.2. The locked
-# partition bench probes the NEXT canceller's update and expects one due at
-# every edge, which held while every LMS unit updated in every cycle. The
-# 1.2 RTL drops an update whose rounded step is 0, so on release 1.2's tree
-# two of its twenty write-against-update trials find none due and fail,
-# although the written value lands in all twenty.
-check interface "$tree_1_1/tests/interface/run_checks.sh"
-check interface-fails-on-bad-input "$tree_1_1/tests/interface/run_checks.sh" --demo-bad
+# Interface statements on release 1.3's tree
+check interface "$tree_1_3/tests/interface/run_checks.sh"
+check interface-fails-on-bad-input "$tree_1_3/tests/interface/run_checks.sh" --demo-bad
 
 # Four-state reset of both levels, and a copy with one reset removed
 check reset-x "$tree_1_3/tests/reset/run.sh" --out "$PWD/$out/reset"
