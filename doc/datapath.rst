@@ -330,13 +330,15 @@ settle while the FFE keeps its reset taps. A core reset clears the count and
 the hold. A pair whose FFE or DFE is frozen is never restarted, so it keeps
 the coefficients that firmware wrote.
 
+For example, with echo, NEXT and far echo about 10 dB below the signal, a
+pair usually restarts at the end of its second block (symbol 2,315) and its
+FFE adapts again from symbol 35,084. A pair that falls into the false state
+once more is restarted at the end of the first block that shows it.
+
 A far end whose symbols repeat every second symbol also gives
 ``a(n) = a(n-2)``, but its 1-D² signal is then zero, so only interference
-reaches the sample threshold and the pair is not restarted. For example,
-with echo, NEXT and far echo about 10 dB below the signal, a pair usually
-restarts at the end of its second block (symbol 2,315) and its FFE adapts
-again from symbol 35,084. A pair that falls into the false state once more
-is restarted at the end of the first block that shows it.
+reaches the sample threshold, and the pair is not restarted unless the
+interference alone reaches ``|x| >= 128`` in 256 early samples of a block.
 
 Timing detector and loop filter
 -------------------------------

@@ -436,7 +436,9 @@ core has performed the access. A partition access is acknowledged only after
 the partition has performed it, so a write to a partition register is in
 place before its ``apb_pready``. One access is in the core at a time, and the
 slave raises the request of the next one only once the core has dropped the
-acknowledge of the last. The handshake works at any ratio and phase of the
+acknowledge of the last. After an APB reset it also waits until the core has
+returned a rearm toggle from its idle state with the request seen low, so
+that no access cut by the reset is left in the core. The handshake works at any ratio and phase of the
 two clocks up to their rated frequencies, and with either clock stopped.
 The access table and the cycle windows of Core reset alone hold at the
 rated clocks, ``apb_pclk`` at 20 ns and ``core_clk`` at 7.5 ns, where
@@ -473,7 +475,7 @@ edges of the two clocks meet, a synchronizer can take its level one edge
 late, and a partition access after one idle cycle or none then takes one
 cycle more. After an access that ended with ``apb_pslverr``, the next one
 takes the count of two or more idle cycles. The first access after an APB
-reset takes up to four cycles more, whichever its outcome. ``apb_pclk`` may
+reset takes up to five cycles more, whichever its outcome. ``apb_pclk`` may
 stop between accesses, and the first access after it starts again may take
 one cycle more than the table.
 
@@ -865,13 +867,14 @@ rise and the first edge after it of each clock that was stopped then:
   ``apb_pclk`` cycles before the edge that ends it, ends with
   ``apb_pslverr`` = 1.
 * An access whose setup phase begins within seven ``apb_pclk`` cycles after
-  the release may also end with ``apb_pslverr`` = 1.
+  the release may also end with ``apb_pslverr`` = 1. At other clock ratios
+  the window is seven ``apb_pclk`` cycles plus five ``core_clk`` cycles.
 * An access that ends within four ``apb_pclk`` cycles after ``core_rst_n``
   falls may complete without error. It was then performed before the reset,
   which cleared its effect, and a read returns the value from before the
   reset.
-* An access that ended before the reset, or whose setup phase begins more
-  than seven ``apb_pclk`` cycles after the release, is performed normally.
+* An access that ended before the reset, or whose setup phase begins after
+  that window, is performed normally.
 
 An access with ``apb_pslverr`` = 1 was either not performed or performed
 before the reset and cleared by it, and never performed after the reset. A
@@ -891,8 +894,8 @@ An access in flight at an APB reset is performed in full or not at all, and
 its acknowledge never completes a later access. The slave takes its first
 access at the third ``apb_pclk`` edge that samples ``apb_presetn`` high, or
 later. An access whose setup phase begins earlier waits for that edge, and
-the first access after the reset is performed normally, with up to four
-extra wait states.
+the first access after the reset is performed normally, with up to five
+extra wait states at the rated clocks.
 
 Partition reset alone
 ~~~~~~~~~~~~~~~~~~~~~

@@ -349,15 +349,18 @@ the clocks stay unrelated in both modes.
 The only crossings between the domains are the APB request and acknowledge
 (levels through ``bit_sync``), the address, data and direction holding
 registers that the core copies on the edge where it sees the request, the
-core-reset flag in the APB domain and the core's ready level that lets the
-flag clear. The core's request synchronizer resets to 1, so after a core
-reset only a real low on the request arms the core.
+core-reset flag in the APB domain, the core's ready level that lets the
+flag clear, and the rearm toggle that the APB side sends after an APB reset
+and the core returns. The core's request synchronizer resets to 1, so after
+a core reset only a real low on the request arms the core.
 
 The core raises its ready level when it leaves ``REARM``, that is once it is
 out of reset and has seen the request low. The flag clears at an
 ``apb_pclk`` edge where the APB side's own synchronizer has seen the end of
 the reset, the ready level has passed a second synchronizer and the slave is
-idle. No request therefore reaches a core that is still in reset, whichever
+idle. The ready synchronizer is held in reset until the first of these has
+seen the release, so it never shows a level from before the reset, and an
+APB reset leaves it running. No request therefore reaches a core that is still in reset, whichever
 clock starts first. The slave ignores the two samples of the flag that its
 synchronizer still holds after the flag clears, and the core takes requests
 again once it has seen the flag low. The window is longest after a reset
@@ -367,6 +370,16 @@ before it raises the ready level. An access whose setup phase begins within
 seven ``apb_pclk`` cycles after ``core_rst_n`` rises, or after the first
 edge of a clock that was stopped then, can therefore still end with
 ``PSLVERR`` (*Viterbo-RX interface*, Core reset alone).
+
+An APB reset drops the request at once, but a slow core can have sampled it
+just before and still take the cut access, and raise its acknowledge after
+the next request has risen. The slave therefore toggles a rearm request once
+it leaves the reset, and the core returns the toggle at an edge where it is
+idle and sees the request low. The two toggles pass the same synchronizer
+depth, so a returned toggle was sampled after the reset dropped the request.
+The slave raises no request until it has seen the toggle returned and the
+acknowledge low, and it loads the holding registers only as the request
+rises. Both ends of the toggle are cleared by the core reset alone.
 
 ``core_rst_n`` and ``apb_presetn`` are asserted asynchronously and released
 through ``reset_sync`` in their own domain. Each partition releases its reset

@@ -459,8 +459,9 @@ Where the specification leaves a choice, the bench takes these readings.
 * The main bench's ``apb_core_reset`` run reads the window after a reset as
   five cycles. The flag clears after five core edges (two in the core's
   reset synchronizer, two in its request synchronizer and one to raise
-  ``core_ready``) and three ``apb_pclk`` edges (two in the ready
-  synchronizer and one to clear the flag). Seven cycles are reached only
+  ``core_ready``), or two ``apb_pclk`` edges in the APB side's release
+  synchronizer if that is later, and then three ``apb_pclk`` edges (two in
+  the ready synchronizer and one to clear the flag). Seven cycles are reached only
   after a reset shorter than an ``apb_pclk`` cycle that meets a partition
   write with the next access's request raised, and none of the run's 200
   points does so: it passes on release 1.3's RTL.
