@@ -106,13 +106,51 @@ viterbo_rx-release-1-3-route: release-1-3-tree
 	    TOP_SDC=constraints/viterbo_rx_release_1_3.sdc \
 	    RX_PAIR_ABSTRACT_SOURCE=6_final viterbo_rx-eco
 
+# After the ECO round the 1.3 top takes a long-net buffer round of its own
+# (flow/eco/release_1_3_top_wire.tcl) on sign-off's extraction of that
+# round, as variant wire of its work folder.
+.PHONY: viterbo_rx-release-1-3-wire viterbo_rx-release-1-3-wire-rules viterbo_rx-release-1-3-wire-run
+viterbo_rx-release-1-3-wire: viterbo_rx-release-1-3-route
+	+$(MAKE) --no-print-directory TOP_WORK=$(RELEASE_1_3_TOP_WORK) TOP_RTL=$(RELEASE_1_3_TREE)/rtl \
+	    TOP_SDC=constraints/viterbo_rx_release_1_3.sdc \
+	    RX_PAIR_ABSTRACT_SOURCE=6_final viterbo_rx-release-1-3-wire-rules
+
+TOP_WIRE = $(TOP_WORK)/results/ihp-sg13g2/viterbo_rx/wire
+viterbo_rx-release-1-3-wire-rules:
+	$(STAGE) $(TOP_WORK)/wire_parasitics.sha256 $(TOP_WORK)/wire_parasitics/parasitics/slow_1p08V_125C.spef \
+	    $(TOP_WORK)/eco.sha256 -- \
+	    signoff run signoff/viterbo_rx.toml --only parasitics -D variant=eco -D work=$(TOP_WORK) -j 1 \
+	    --out $(TOP_WORK)/wire_parasitics
+	$(STAGE) $(TOP_WORK)/wire.sha256 $(TOP_WIRE)/6_final.gds \
+	    $(TOP_WORK)/wire_parasitics.sha256 flow/eco/release_1_3_top_wire.tcl $(TOP_SDC) -- \
+	    $(MAKE) --no-print-directory viterbo_rx-release-1-3-wire-run
+
+viterbo_rx-release-1-3-wire-run:
+	mkdir -p $(TOP_WIRE) $(TOP_WORK)/logs/ihp-sg13g2/viterbo_rx/wire
+	LAYOUT_DB=$(TOP_ECO)/6_final.odb ECO_DB=$(TOP_WIRE)/6_1_fill.odb \
+	    SDC_FILES="$(TOP_SDC)" \
+	    SLOW_LIB_FILES="$(call top_setting,SLOW_LIB_FILES)" \
+	    FAST_LIB_FILES="$(call top_setting,FAST_LIB_FILES)" \
+	    SLOW_SPEF=$(TOP_WORK)/wire_parasitics/parasitics/slow_1p08V_125C.spef \
+	    FAST_SPEF=$(TOP_WORK)/wire_parasitics/parasitics/fast_1p32V_m40C.spef \
+	    PLATFORM_DIR="$(call top_setting,PLATFORM_DIR)" \
+	    MIN_ROUTING_LAYER="$(call top_setting,MIN_ROUTING_LAYER)" \
+	    MAX_ROUTING_LAYER="$(call top_setting,MAX_ROUTING_LAYER)" \
+	    FASTROUTE_TCL=flow/scripts/fastroute.tcl \
+	    REPORT_DIR=$(TOP_WORK)/reports/ihp-sg13g2/viterbo_rx/wire \
+	    openroad -exit -no_splash -threads $(ROUTE_CORES) flow/eco/release_1_3_top_wire.tcl 2>&1 \
+	    | tee $(TOP_WORK)/logs/ihp-sg13g2/viterbo_rx/wire/wire.log
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_WIRE)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_WIRE)/6_final.sdc
+	$(TOP_FLOW) FLOW_VARIANT=wire RX_PAIR_GDS=$(RX_PAIR_GDS) do-6_report do-gds
+
 # The routed 1.3 top as it is, streamed again with the 1.3 partition's GDS,
 # as variant release_1_3 of the top's work folder, which its sign-off reads
 TOP_RELEASE_1_3 = $(TOP_WORK)/results/ihp-sg13g2/viterbo_rx/release_1_3
-RELEASE_1_3_TOP_ECO = $(RELEASE_1_3_TOP_WORK)/results/ihp-sg13g2/viterbo_rx/eco
-viterbo_rx-release-1-3: viterbo_rx-release-1-3-route rx_pair-release-1-3-views
+RELEASE_1_3_TOP_ECO = $(RELEASE_1_3_TOP_WORK)/results/ihp-sg13g2/viterbo_rx/wire
+viterbo_rx-release-1-3: viterbo_rx-release-1-3-wire rx_pair-release-1-3-views
 	$(STAGE) $(TOP_WORK)/release_1_3.sha256 $(TOP_RELEASE_1_3)/6_final.gds \
-	    $(RELEASE_1_3_TOP_WORK)/eco.sha256 $(RELEASE_1_3_WORK)/results/ihp-sg13g2/rx_pair/views/views.sha256 \
+	    $(RELEASE_1_3_TOP_WORK)/wire.sha256 $(RELEASE_1_3_WORK)/results/ihp-sg13g2/rx_pair/views/views.sha256 \
 	    $(RELEASE_1_3_FINAL)/6_final.gds -- \
 	    $(MAKE) --no-print-directory viterbo_rx-release-1-3-run
 
