@@ -1093,14 +1093,31 @@ which it must fail.
 Release 1.3
 -----------
 
-Release 1.3's three mended faults each have a test at the top's ports that
-fails on release 1.2's tree and passes on 1.3's, and CI runs each on both.
-``tests/core_reset/run.sh`` (Verilator, six cases) reads ``ID`` and a
-partition register while ``core_rst_n`` falls at every offset around the
-acknowledge, releases the core reset with ``core_clk`` stopped and with
-``core_clk`` at a third of ``apb_pclk``, and checks each access against
-*Viterbo-RX interface*, Core reset alone. It fails 6 of 6 cases on
-release 1.2 and passes 6 of 6 on 1.3 (run D3).
+Release 1.3's mended faults each have a test at the top's ports that
+fails on the RTL before the mend and passes on 1.3's. CI runs each on
+release 1.2's tree as its bad input. ``tests/core_reset/run.sh`` (Verilator,
+ten cases, under a minute) reads ``ID`` and a partition register while
+``core_rst_n`` falls at every offset around the acknowledge, releases the
+core reset with ``core_clk`` stopped and at other clock ratios, sends a
+second core reset soon after a release, ends a core reset inside an APB
+reset, and cuts reads and writes by an APB reset at ``core_clk`` periods
+from 7.5 to 100 ns and with ``core_clk`` stopped. Each access is checked
+against *Viterbo-RX interface*, Core reset alone and APB reset alone,
+including the window after a release (seven ``apb_pclk`` cycles at the
+rated clocks, plus five ``core_clk`` cycles at other ratios) and the five
+extra wait states of the first access after an APB reset. Cases 1 to 6
+fail on release 1.2 (run D3), and cases 7 to 9 fail on the 1.3 RTL before
+its handshake was mended (run D6). The window check passes when the window
+is cut by one cycle and fails when it is cut by two, since the RTL ends
+its failed accesses 1.3 ``apb_pclk`` cycles before the window's end at the
+rated clocks.
+
+The top's extra bench ``tests/core_reset/apb_reset_tb.sv``
+(``+test=apb_reset``, under a second) cuts reads and writes by an APB
+reset at ``core_clk`` 7.5, 40 and 100 ns, while the idle bus addresses a
+writable register with a word the master never writes. It fails on the
+1.3 RTL before the mend and on a copy whose holding registers load at
+every edge (run D7).
 
 ``tests/start_up/run.sh`` plays the mild channel that locked release 1.2's
 pairs falsely, four seeds of 60,000 symbols, and four training controls.

@@ -1110,3 +1110,93 @@ detailed routing. Area is standard cells and memories over the core.
      -
      - 0 markers
      - partition SIGNOFF PASS (31 checks, ``record`` 20 of 20, mutants 30 of 30 and 20 of 20 with the extra benches, 80% and 70% by the main bench alone), top SIGNOFF PASS (32 checks, ``record`` 20 of 20, 424.49 mW); own steps 43 of 45, the two tree steps failing with Z1's figures; flat timing on the 1.3 SDC +0.046 ns setup, +0.039 ns fast hold; budgets 6 of 6 with 0.020 ns to spare; insertion 4.245 ns; port hold margins 0.081 ns or more; scan 4 x 1,030 and 17,783 flops on 20 chains; hand-off 22 files; strict antenna 0 markers; partition extra DRC rules pass in 49 min; check lines in ``runs/release_1_3_signoff.txt``
+   * - D6
+     - viterbo_rx
+     - 552d799 (bench) on the 1.3 tree before and after the handshake mend
+     - ``tests/core_reset/run.sh`` with cases 7 to 10 (second core reset after a release, core reset within an APB reset, APB reset cutting an access at ``core_clk`` 7.5 to 100 ns and stopped, wait states of the first access after an APB reset), then the window judged at seven ``apb_pclk`` cycles (plus five ``core_clk`` cycles at other ratios) and the wait states at five
+     -
+     -
+     -
+     -
+     -
+     - before the mend: 3 of 10 cases fail (case 7: 608 late completions, case 8: 512 spurious errors, case 9: 263 wrong data, among them 0x0000_A2F1 for ``ID`` at ``core_clk`` 40 ns); after it: 10 of 10 pass in 43 s; case 9 measures up to 5 extra wait states at the rated clocks after a cut partition access (3 before the mend), case 10 up to 4 with none cut; the window check passes with the window cut by one cycle and fails when cut by two (3 spurious errors in case 5), the wait-state check fails at a limit of four (6 late completions)
+   * - D7
+     - viterbo_rx
+     - 552d799 (bench)
+     - ``tests/core_reset/apb_reset_tb.sv`` (``+test=apb_reset``) in Verilator on the mended 1.3 RTL, on the 1.3 RTL before the mend, and on a copy of the mended RTL whose holding registers load at every ``apb_pclk`` edge
+     -
+     -
+     -
+     -
+     -
+     - mended: BENCH PASS, 480 points (445 accesses cut) at ``core_clk`` 7.5, 40 and 100 ns, 0.5 s; a widened copy passed 3,500 points; before the mend: 42 failures at 40 and 100 ns (33 reads completed by the cut access's acknowledge); holding registers at every edge: 350 failures, a register holding the idle bus's word
+   * - D8
+     - viterbo_rx
+     - 552d799 (RTL), scratch bench
+     - last setup phase after the release of a core reset that ends with ``apb_pslverr``, seven phases and 40 start cycles for each ratio, on the 1.3 RTL before and after the mend
+     -
+     -
+     -
+     -
+     -
+     - after the mend (before it): 79.9 (74.2) ns at ``core_clk`` 7.5 ns and ``apb_pclk`` 20 ns; 148.4 (148.4) at 25/20; 299.9 (299.9) at 60/20; 499.9 (499.9) at 100/20; 549.9 (549.9) at 100/50; 199.9 (128.4) at 7.5/50; 54.2 (54.2) at 7.5/10; all within seven ``apb_pclk`` plus five ``core_clk`` cycles
+   * - I3
+     - both
+     - 3c863fc
+     - ``tests/interface/run_checks.sh`` on the mended 1.3 tree with the specification's revised partition bench, and its bad-input run
+     -
+     -
+     -
+     -
+     -
+     - 6 of 6 runs pass, 18 of 20 writes met a NEXT update (15 required); the bad-input run fails 2 of 6 runs and catches both mutations; 1 min 5 s
+   * - D9
+     - viterbo_rx
+     - 552d799 before the extra bench
+     - ``signoff run signoff/viterbo_rx_release_1_3.toml --only lock,design,bench,coverage,mutants`` on the mended 1.3 RTL
+     -
+     -
+     -
+     -
+     -
+     - bench 16 of 16 and coverage pass; mutants 25 of 30 (bar 26): survivor ``u_apb_slave.request_rise`` stuck at 1, which loads the holding registers at every edge, beside the four survivors of earlier runs; answered by ``tests/core_reset/apb_reset_tb.sv`` as an extra bench (D7), with which the mutants check passes (Y2S)
+   * - Y2
+     - viterbo_rx
+     - 552d799
+     - release 1.3 top from the mended top RTL by release 1.0's top flow on release 1.0's final partition views, and its ECO round (``make viterbo_rx-release-1-3-route``), 32 min
+     - -0.122 (flow, ECO round)
+     -
+     - +0.142 (flow)
+     -
+     -
+     - 7,179 synthesized cells; the ECO round's resizer left two delay-line read paths at -0.310 ns on sign-off's extraction of the routed top (``Unable to repair all setup violations``)
+   * - Y2S
+     - viterbo_rx
+     - 552d799
+     - Y2 merged with the 1.3 partition's GDS (``make viterbo_rx-release-1-3``), ``signoff run signoff/viterbo_rx_release_1_3.toml``
+     - -0.289 (sign-off)
+     -
+     - +0.149 (sign-off)
+     -
+     - 0 markers
+     - 29 passed (crossings 13 of 13, mutants 2 of 2 with the extra bench, power 424.47 mW); failed: slack on 2 endpoints (``u_delay_line.pending[11]`` and ``[23]`` from the low delay-line memory's read data, through a nor2_2 and an a21oi_2 placed between the two memories that drive nets of about 500 um at slews of 0.84 to 1.13 ns), levels (the partition's sign-off report predates the tree's new top files), record
+   * - Y3
+     - viterbo_rx
+     - 25f81a5
+     - long-net buffer round on Y2's ECO database (``make viterbo_rx-release-1-3-wire``, ``flow/eco/release_1_3_top_wire.tcl``) on sign-off's extraction, then merged; ``signoff run ... --only parasitics,slack``
+     - +0.030 (sign-off)
+     - 0
+     - +0.150 (sign-off)
+     -
+     - 0 (router)
+     - 3 buf_8 added beside ``_4264_``, ``_4267_`` and ``_4800_`` (slews 0.92, 0.84 and 1.13 ns), 5 min; slack 39 of 39
+   * - CI14
+     - both
+     - dea84e2
+     - CI dry run of the landing: fresh clone, empty build folder, empty HOME, ``make check``
+     -
+     -
+     -
+     -
+     -
+     - 42 passed, 0 failed in 24 min 48 s; ``tests/core_reset`` with ten cases, the interface simulations on release 1.3's tree, the top's mutants with the APB-reset bench among its extra benches
