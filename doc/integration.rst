@@ -100,11 +100,11 @@ follows once the pair's far-echo delay plus 27 symbols have been sent, which
 is about 30 us at the largest delay of 4,000. ``pcs_rx_valid`` rises when all
 four pairs are ready. An APB access that overlaps a core reset ends with
 ``apb_pslverr`` and is not performed, and so can an access that begins within
-seven ``apb_pclk`` cycles after the release. At other clock ratios the window
-is seven ``apb_pclk`` cycles plus five ``core_clk`` cycles. The release is the later of the
-rise of ``core_rst_n`` and the first edge after it of each clock that was
-stopped then. Software should repeat such an access once the core is out of
-reset.
+seven ``apb_pclk`` cycles after the release. At other clock ratios the
+window is seven ``apb_pclk`` cycles plus five ``core_clk`` cycles. The
+release is the later of the rise of ``core_rst_n`` and the first edge after
+it of each clock that was stopped then. Software should repeat such an
+access once the core is out of reset.
 
 An APB reset alone clears only the APB slave. The receiver keeps running with
 its configuration, and an access in flight is performed in full or not at

@@ -438,8 +438,9 @@ place before its ``apb_pready``. One access is in the core at a time, and the
 slave raises the request of the next one only once the core has dropped the
 acknowledge of the last. After an APB reset it also waits until the core has
 returned a rearm toggle from its idle state with the request seen low, so
-that no access cut by the reset is left in the core. The handshake works at any ratio and phase of the
-two clocks up to their rated frequencies, and with either clock stopped.
+that no access cut by the reset is left in the core. The handshake works at
+any ratio and phase of the two clocks up to their rated frequencies, and
+with either clock stopped.
 The access table and the cycle windows of Core reset alone hold at the
 rated clocks, ``apb_pclk`` at 20 ns and ``core_clk`` at 7.5 ns, where
 ``apb_pready`` is sampled high at these edges:
@@ -895,7 +896,9 @@ its acknowledge never completes a later access. The slave takes its first
 access at the third ``apb_pclk`` edge that samples ``apb_presetn`` high, or
 later. An access whose setup phase begins earlier waits for that edge, and
 the first access after the reset is performed normally, with up to five
-extra wait states at the rated clocks.
+extra wait states at the rated clocks. Its request waits until the core has
+answered the slave's rearm toggle (APB access), so with ``core_clk``
+stopped the access waits until ``core_clk`` runs.
 
 Partition reset alone
 ~~~~~~~~~~~~~~~~~~~~~
