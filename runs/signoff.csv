@@ -130,16 +130,16 @@ viterbo_rx_release_1_3,bench_sample_to_phase_cycles,17
 viterbo_rx_release_1_3,bench_tx_arrival_spread_cycles,0
 viterbo_rx_release_1_3,bench_workload_end_ns,106320
 viterbo_rx_release_1_3,bench_workload_start_ns,38813
-viterbo_rx_release_1_3,cell_area_um2,185624
+viterbo_rx_release_1_3,cell_area_um2,186348
 viterbo_rx_release_1_3,core_area_um2,1.05515e+07
 viterbo_rx_release_1_3,die_area_um2,1.09406e+07
-viterbo_rx_release_1_3,excepted_endpoints,2642
-viterbo_rx_release_1_3,exceptions,20
-viterbo_rx_release_1_3,hold_slack_ns,0.150101
+viterbo_rx_release_1_3,excepted_endpoints,2682
+viterbo_rx_release_1_3,exceptions,24
+viterbo_rx_release_1_3,hold_slack_ns,0.149574
 viterbo_rx_release_1_3,max_delays_ns,67.5
 viterbo_rx_release_1_3,period_ns,7.5
-viterbo_rx_release_1_3,power_mw,424.486
-viterbo_rx_release_1_3,setup_slack_ns,0.161552
-viterbo_rx_release_1_3,synth_cells,7123
-viterbo_rx_release_1_3,timed_endpoints,9745
-viterbo_rx_release_1_3,wire_length_um,1.4919e+06
+viterbo_rx_release_1_3,power_mw,424.472
+viterbo_rx_release_1_3,setup_slack_ns,0.030479
+viterbo_rx_release_1_3,synth_cells,7179
+viterbo_rx_release_1_3,timed_endpoints,9794
+viterbo_rx_release_1_3,wire_length_um,1.50673e+06

@@ -80,15 +80,16 @@ those rows open the run was made without `--release`, so release 1.2 is
 not signed off in the sense of the requirements.
 
 **Release 1.3 gives SIGNOFF PASS at both levels on a working build, with
-the two tree targets open** (Release 1.3 below). It mends three faults of
+the two tree targets open** (Release 1.3 below). It mends four faults of
 release 1.2 (a read across a core reset returning 0, an APB hang after a
-core reset with `core_clk` stopped or slow, and a false lock of the
-adaptation from reset) and the partition's hand-off SDC. `make signoff` and
-CI now run release 1.3. In run Z3 (`make signoff` at 3b96a86) both levels
-gave SIGNOFF PASS against the committed record and 43 of 45 own steps
-passed, the two tree steps failing. Z3 ran on a working build whose layout
-stages were kept by their stamps, not from a fresh clone, so release 1.3 is
-not yet released or tagged.
+core reset with `core_clk` stopped or slow, an APB reset's late
+acknowledge completing the next read at a slow `core_clk`, and a false lock
+of the adaptation from reset) and the partition's hand-off SDC. `make
+signoff` and CI run release 1.3. In run Z4 (`RECORD=1 make signoff` at
+25f81a5) both levels gave SIGNOFF PASS, with the top laid out again from
+its mended RTL, and ZZZ own steps passed, the two tree steps failing. Z4
+ran on a working build whose partition stages were kept by their stamps,
+not from a fresh clone, so release 1.3 is not yet released or tagged.
 
 ## RTL freeze
 
@@ -316,7 +317,7 @@ Open, with cause:
 |---|---|---|
 | mean flop clock arrival within 25 ps of 1.1's (1.881 ns slow, 0.821 ns fast) | W4S: +0.033 ns slow, +0.008 ns fast (sign-off's extraction, `make rx_pair-low-power-clock-final`) | the 1.2 tree without a root stage is later than 1.1's, and every root stage tried made it later still (W1: +0.111 ns); CTS's balancing buffers and the ECO rounds move it by a few ps only. The top-side budget rows, which this target protects, are measured directly (below) |
 | memory clock lead as 1.1's (0.708 to 0.783 ns slow, 0.308 to 0.361 ns fast) | W4S: 0.802 to 0.901 ns and 0.366 to 0.403 ns | the memory branch's lead was raised from 0.70 to 0.78 ns after W2 read 0.627 to 0.709 ns, and the extraction of W4's branch read 0.09 ns more than the tree stage's estimate, against 0.02 ns less in W2; sign-off's setup and hold pass with it |
-| interface simulations on the 1.2 tree | 5 of 6 runs pass; the partition run fails 2 of its 20 write-against-update trials, although the written value lands in all twenty | the locked partition bench expects an LMS update of the NEXT canceller to be due at every edge, and the 1.2 RTL skips an update whose rounded step is 0. `make check` runs the simulations on release 1.1's tree |
+| interface simulations on the 1.2 tree | 5 of 6 runs pass; the partition run fails 2 of its 20 write-against-update trials, although the written value lands in all twenty | the locked partition bench expects an LMS update of the NEXT canceller to be due at every edge, and the 1.2 RTL skips an update whose rounded step is 0. The specification's revised bench allows that skip, and with it the simulations pass on release 1.3's tree (run I3) |
 | mutants at a release, where only the main bench counts | run R6: the top's main bench alone catches 76.7% of all (23 of 30) and 65.0% of control (13 of 20), against bars of 26 and 14; the partition's 86.7% and 85.0% meet them | release 1.1's top caught 25 of 30 and 14 of 20 so. The four survivors in all lie in the update logic of a NEXT canceller (two) and of the far echo, and in the config bus's pair select. R6 ran without `--release` and counts the gating bench as well, with which the check passes |
 
 To build release 1.2: `make rx_pair-low-power`, then `make
@@ -325,24 +326,27 @@ the tag `v1.2` runs the whole release; on this branch it runs release 1.3.
 
 ## Release 1.3
 
-Release 1.3 mends three faults of release 1.2 that tests at its ports
+Release 1.3 mends four faults of release 1.2 that tests at its ports
 found, and hands off the partition's SDC with the budgets it was signed
 off with. Its tree is release 1.2's series with two more changes
 (`eco/release_1_3/series`), and each fault has a test of its own that
-fails on release 1.2's tree and passes on 1.3's (runs D3 and D4, and in
-`make check`).
+fails on release 1.2's tree and passes on 1.3's (runs D3, D4, D6 and D7,
+and in `make check`).
 
 | Fault of release 1.2 | Mend | Test |
 |---|---|---|
 | a read that completes across a core reset returns 0 without `apb_pslverr` | the config read data stay out of the core reset, so such a read returns the word read before the reset (`eco/core_reset`) | `tests/core_reset`, cases 1 and 2 |
-| an APB access hangs when `core_rst_n` is released with `core_clk` stopped, or with `core_clk` slower than about a third of `apb_pclk` | the APB side clears its core-reset flag only once a `core_ready` level from the core, raised as it leaves its reset, has passed a synchronizer (`eco/core_reset`) | `tests/core_reset`, cases 3 to 6 |
+| an APB access hangs when `core_rst_n` is released with `core_clk` stopped, or with `core_clk` slower than about a third of `apb_pclk` | the APB side clears its core-reset flag only once a `core_ready` level from the core, raised as it leaves its reset, has passed a synchronizer, which only the core reset clears (`eco/core_reset`) | `tests/core_reset`, cases 3 to 8 |
+| with `core_clk` at 40 ns or slower, or stopped, an access cut by an APB reset can be taken late by the core, and its acknowledge completes the next read with the wrong data | after an APB reset the slave raises no request until the core has returned a rearm toggle from its idle state with the request seen low, and it loads the holding registers only as the request rises (`eco/core_reset`; *Viterbo-RX plan*, Clocks, resets and modes) | `tests/core_reset`, case 9, and the top's extra bench `tests/core_reset/apb_reset_tb.sv` |
 | from reset on a mild channel most pairs adapt to a false state that nulls the signal, and `MSE` reads it as a good link | a block of 1,024 ready symbols whose decisions all repeat with a(n) = a(n-2) while the input carries signal restarts the FFE and DFE and holds them for 32 blocks (`eco/start_up`; *Viterbo-RX datapath*, Restart after a false lock) | `tests/start_up` |
 | the partition's hand-off SDC carried release 1.0's budgets | `make handoff` writes each level's SDC from every file its sign-off read, and checks each against the sign-off record | `make handoff-demo` |
 
 The five cases of the locked main bench come out of the 1.3 model byte for
 byte as from 1.1's, since no block there ever repeats. The core-reset
-window after the release grows to seven `apb_pclk` cycles (*Viterbo-RX
-interface*, Core reset alone).
+window after the release grows to seven `apb_pclk` cycles at the rated
+clocks, and is seven `apb_pclk` plus five `core_clk` cycles at other
+ratios (*Viterbo-RX interface*, Core reset alone). The first access after
+an APB reset takes up to five extra wait states at the rated clocks.
 
 The 1.3 partition is built by release 1.2's rules from the 1.3 RTL (run
 X1, `make rx_pair-release-1-3`): tree, routing, three ECO rounds and the
@@ -355,8 +359,13 @@ library has in no larger size, from a forward-match flop whose clock comes
 between its clock leaf and its clock pin, which left setup at +0.018 ns and
 hold at +0.032 ns (run X2). The top is built by release 1.0's top flow from
 the 1.3 top RTL on release 1.0's final partition views, with
-`constraints/viterbo_rx_release_1_3.sdc` for the core-ready synchronizer,
-and the 1.3 partition's GDS merged in (run Y1).
+`constraints/viterbo_rx_release_1_3.sdc` for the core-ready and rearm
+synchronizers (run Y2). After its ECO round two delay-line read paths
+missed setup by 0.289 ns on sign-off's extraction (run Y2S), where read-mux
+gates placed between the two delay-line memories drive nets of about
+500 um. A long-net buffer round (`flow/eco/release_1_3_top_wire.tcl`) puts
+a buf_8 beside each such driver on the failing paths, which left setup at
++0.030 ns (run Y3), and the 1.3 partition's GDS is merged in.
 
 | Sign-off, run Z3 | Partition | Top |
 |---|---|---|
@@ -399,13 +408,14 @@ defaults.
 Known limits of release 1.3:
 
 * At a release, where only the main bench counts, the partition's mutants
-  are 24 of 30 and 14 of 20 (bars 26 and 14) and the top's 23 of 30 and 13
-  of 20 (runs Z2 and D1, the top as in release 1.2). The partition's four
+  are 24 of 30 and 14 of 20 (bars 26 and 14) and the top's 22 of 30 and 13
+  of 20 (runs Z2 and Y2S). The partition's four
   new survivors lie in the restart logic, which no case of the locked main
   bench reaches. The restart bench (`tests/start_up/restart_tb.sv`, an
   extra bench of the partition's configuration) catches all four, so with
   the extra benches the partition reaches 30 of 30 and 20 of 20 (run D5)
-  and the top 26 of 30 and 19 of 20. Sign-off does not count extra benches
+  and the top 26 of 30 and 18 of 20 (run Y2S, with the APB-reset bench
+  among its extra benches). Sign-off does not count extra benches
   at a release, so `make signoff` runs without `--release`.
 * The restart bench does not exercise the hold's own bar on a new restart
   or the DFE-enable condition, nor the values of the sample threshold (run
@@ -415,11 +425,9 @@ Known limits of release 1.3:
 * On the closed-loop channel with interference four to eight times the
   bench's, pairs still do not converge (a timing acquisition problem), but
   `MSE` then reads 2,500 to 10,000 and no longer reports a good link.
-* The interface simulations' partition run fails 2 of its 20
-  write-against-update trials on the 1.2 and 1.3 trees (runs I1 and I2).
-* After the core-reset flag clears, its synchronizer's two stale samples
-  are masked, so a new core reset within those two edges is reported up to
-  two `apb_pclk` edges late. Where edges of the two clocks meet, a
+* At the edge where the core-reset flag clears, its synchronizer's two
+  stale samples are masked, so a new core reset that falls within the next
+  two `apb_pclk` edges is reported up to two edges late. Where edges of the two clocks meet, a
   partition access can take one cycle more than the access table.
 
 ## Layout of the repository
@@ -448,7 +456,7 @@ NumPy, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
     make check
 
-runs the landing checks on release 1.3, in about 25 minutes (run CI13):
+runs the landing checks on release 1.3, in about 25 minutes (run CI14):
 
 * the model's cases against the model, the trees of releases 1.1 to 1.3,
   and the proof that the 1.2 RTL is equivalent to 1.1's
@@ -467,16 +475,17 @@ runs the landing checks on release 1.3, in about 25 minutes (run CI13):
   views, the top floorplan check, and `signoff run --early` on the placed
   top with those views
 * the two tests of release 1.3 at the top's ports: `tests/core_reset/run.sh`
-  (reads and writes across a core reset, stopped and slow clocks) and
+  (reads and writes across a core reset and an APB reset, stopped and slow
+  clocks) and
   `tests/start_up/run.sh` (adaptation from reset on a mild channel). Both
   run again on release 1.2's tree, where they must fail on its faults
 
 Each of the project's own checks also runs once on a bad input, where it
 must fail. The output ends with a line `N passed, M failed`.
 
-The interface simulations run on release 1.1's tree, a miss since release
-1.2 (Release 1.2, Open). The configurations of releases 1.0 and 1.1 are not
-run in CI, nor are release 1.2's mutants and flow.
+The interface simulations run on release 1.3's tree. The configurations of
+releases 1.0 and 1.1 are not run in CI, nor are release 1.2's mutants and
+flow.
 
 ## Build and sign-off
 
@@ -503,7 +512,8 @@ run in CI, nor are release 1.2's mutants and flow.
                                # its delay round (build/rx_pair_release_1_3)
     make viterbo_rx-release-1-3
                                # release 1.3's top from its RTL on 1.0's
-                               # final views, routed, with its ECO round
+                               # final views, routed, with its ECO round and
+                               # its long-net buffer round
                                # (build/viterbo_rx_release_1_3), then the 1.3
                                # partition's views written and its GDS merged
     make signoff               # release 1.3 from scratch, sign-off of each
@@ -543,9 +553,13 @@ clock driver of a flop clock pin above 0.145 ns at the typical corner one
 drive strength up. Release 1.3 adds a delay round (`eco5`,
 `flow/eco/release_1_3_skew.tcl`): a flop whose setup slack is below
 0.05 ns, with hold and launch margins to spare, gets a buffer of its own
-between its clock leaf and its clock pin. Each ECO round is a variant of
+between its clock leaf and its clock pin. The 1.3 top adds a long-net
+buffer round (`wire`, `flow/eco/release_1_3_top_wire.tcl`): each data
+driver above 0.5 ns of slew on a path below 0.05 ns of setup slack gets a
+buf_8 beside it that takes over its loads. Each ECO round is a variant of
 its own (`eco`, `eco2`, `eco3`, then `eco4` and `eco5` for the partition,
-`eco` for the top), and `signoff/*.toml` point at the last one.
+`eco`, then `wire` for the 1.3 top), and `signoff/*.toml` point at the
+last one.
 
 `make signoff` (`tests/signoff.sh`) builds release 1.3's partition beside
 release 1.0's partition and its ECO rounds, then release 1.1's functional
@@ -564,7 +578,11 @@ with `--release`, which compares each level's main figures with
 `runs/signoff.csv`. `RECORD=1` writes that file instead (sign-off's
 `--record`), in a run of its own, since sign-off refuses the two together.
 
-Each stage keeps a sha256 of its inputs and reruns only when they change.
+Each stage keeps a sha256 of its inputs and reruns only when they change. An
+input outside the stage's work folder counts with its path as given, and
+the top reads the partition's views by an absolute path, so a checkout at
+another path remakes the top's stages once (run Z4 did so for release
+1.0's top).
 Detailed routing of the partition runs at a pinned 8 threads, and everything
 else at `NUM_CORES` (4). Results go to `build/`, which is never committed.
 
@@ -579,7 +597,7 @@ bad input.
 | `tests/scan/run.sh` | a marker and a pattern through every scan chain of a final netlist, in Icarus | partition: 4 chains of 974 to 977 flops pass; top: all 20 chains pass, 16,919 flops |
 | `tests/reset/run.sh` | no output of either level is X or Z after reset, in four-state Icarus | pass at both levels |
 | `tests/latency/check.py` | each pair's sample-to-phase latency and transmit arrival from the workload run | 17 cycles, arrival 3, every pair |
-| `tests/interface/run_checks.sh` | the interface specification's statements on APB wait states, resets, the partition port and the delay line, in Icarus | 6 runs pass on release 1.1's tree (`make check`); 5 of 6 on 1.2's (Release 1.2, Open) |
+| `tests/interface/run_checks.sh` | the interface specification's statements on APB wait states, resets, the partition port and the delay line, in Icarus | 6 runs pass on release 1.3's tree with the specification's revised partition bench (run I3, `make check`) |
 | `tests/timing/flat.sh timing` | both levels timed flat in sta, slow and fast, `func` and `shift` | 4 of 4 pass: slow `func` setup +0.157 ns, hold +0.226 ns; fast hold +0.050 ns; no unannotated net |
 | `tests/timing/flat.sh insertion` | clock insertion to every flop and memory of both levels against 5.1 ns | 4.33 ns slow, 2.88 ns typical, 2.04 ns fast (largest, flat); passes |
 | `tests/timing/flat.sh skew` | clock skew between every bus station and the registers on both sides of it, and at the AFE, PCS and APB port registers, flat at slow and fast | stations -0.465 to +0.452 ns at slow, -0.158 to +0.152 ns at fast; AFE 0.165, PCS 0.181, APB 0.065 ns at slow (worst, flat) |
