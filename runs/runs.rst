@@ -1210,3 +1210,13 @@ detailed routing. Area is standard cells and memories over the core.
      -
      - 0 markers
      - partition SIGNOFF PASS (30 checks, rows equal to Z2's), top SIGNOFF PASS (31 checks, 424.47 mW, 7,179 synthesized cells, levels 1 of 1, mutants 26 of 30 and 18 of 20 with the extra benches); own steps 43 of 45 in 74 min 44 s, the two tree steps failing with Z3's figures; flat timing +0.030 ns setup, +0.039 ns fast hold; budgets 6 of 6 with 0.020 ns to spare; insertion 4.345 ns; scan 17,788 flops on 20 chains; hand-off 22 files; strict antenna 16 markers at 4 gates inside the high delay-line memory's outline, highest ratio 215.8 (220 may stand); partition extra DRC rules pass in 55 min
+   * - Z5
+     - both
+     - 2ef11c9
+     - ``make signoff`` (release 1.3) on Z4's working build, every layout stage kept by its stamp
+     - +0.018 / +0.030 (sign-off)
+     -
+     - +0.032 / +0.150 (sign-off)
+     -
+     - 0 markers
+     - partition SIGNOFF PASS (31 checks, ``record`` 20 of 20), top SIGNOFF PASS (32 checks, ``record`` 20 of 20); own steps 43 of 45 in 71 min 44 s with Z4's figures, the two tree steps failing; check lines in ``runs/release_1_3_signoff.txt``

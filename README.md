@@ -87,9 +87,11 @@ acknowledge completing the next read at a slow `core_clk`, and a false lock
 of the adaptation from reset) and the partition's hand-off SDC. `make
 signoff` and CI run release 1.3. In run Z4 (`RECORD=1 make signoff` at
 25f81a5) both levels gave SIGNOFF PASS, with the top laid out again from
-its mended RTL, and ZZZ own steps passed, the two tree steps failing. Z4
-ran on a working build whose partition stages were kept by their stamps,
-not from a fresh clone, so release 1.3 is not yet released or tagged.
+its mended RTL, and 43 of 45 own steps passed, the two tree steps failing.
+Run Z5 (`make signoff` at 2ef11c9) gave SIGNOFF PASS at both levels against
+that record, with the same own steps. Z4 and Z5 ran on a working build
+whose partition stages were kept by their stamps, not from a fresh clone,
+so release 1.3 is not yet released or tagged.
 
 ## RTL freeze
 
@@ -367,43 +369,42 @@ gates placed between the two delay-line memories drive nets of about
 a buf_8 beside each such driver on the failing paths, which left setup at
 +0.030 ns (run Y3), and the 1.3 partition's GDS is merged in.
 
-| Sign-off, run Z3 | Partition | Top |
+| Sign-off, run Z4 | Partition | Top |
 |---|---|---|
-| verdict | SIGNOFF PASS, 31 checks, `record` 20 of 20 | SIGNOFF PASS, 32 checks, `record` 20 of 20 |
-| setup, hold (ns) | +0.018, +0.032 | +0.162, +0.150 |
-| power (mW) | 99.946 (goal 100) | 424.49 (goal 425) |
-| synthesized cells | 46,326 | 7,123 |
+| verdict | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| setup, hold (ns) | +0.018, +0.032 | +0.030, +0.150 |
+| power (mW) | 99.946 (goal 100) | 424.47 (goal 425) |
+| synthesized cells | 46,326 | 7,179 |
 
-Run Z2 was `RECORD=1 make signoff` on the working build of runs X1, X2
-and Y1, whose stages its stamps kept, and it wrote the 1.3 rows of
-`runs/signoff.csv`. Run Z3 is `make signoff` at 3b96a86 on the same build,
-with the restart bench among the partition's extra benches and the flat
-checks on the 1.3 SDC. Both levels gave SIGNOFF PASS with their figures
-equal to the record, and 43 of the 45 own steps passed in 84 minutes. The
-two that failed are the tree's steps (`signoff/pending`): the 1.3 tree
-arrives early where release 1.2's arrived late, with a mean of -0.051 ns
-at slow and -0.026 ns at fast against release 1.1's, and memory leads of
-0.655 to 0.881 ns and 0.285 to 0.415 ns. Both margins against the power
-goals are small (0.05 and 0.51 mW). The check lines are in
+Run Z4 was `RECORD=1 make signoff` at 25f81a5 on the working build of the
+partition's runs X1 and X2 and the top's runs Y2 and Y3, and it wrote the
+top's 1.3 rows of `runs/signoff.csv` anew (the partition's came out equal).
+It remade release 1.0's top as well (run Z4's note under Build and
+sign-off). 43 of the 45 own steps passed in 75 minutes. The two that
+failed are the tree's steps (`signoff/pending`): the 1.3 tree arrives early
+where release 1.2's arrived late, with a mean of -0.051 ns at slow and
+-0.026 ns at fast against release 1.1's, and memory leads of 0.655 to
+0.881 ns and 0.285 to 0.415 ns. Both margins against the power goals are
+small (0.05 and 0.53 mW), and the top's setup margin is 0.030 ns. Run Z5
+(`make signoff` at 2ef11c9 on the same build) gave SIGNOFF PASS at both
+levels with `record` 20 of 20 each (31 and 32 checks) and the same 43 of 45
+own steps in 72 minutes. Its check lines are in
 `runs/release_1_3_signoff.txt`.
 
-| Own step, run Z3 | Result |
+| Own step, run Z4 | Result |
 |---|---|
-| flat timing, four sessions | slow `func` setup +0.046 ns, hold +0.137 ns; fast hold +0.039 ns (`runs/flat_timing/release_1_3`) |
+| flat timing, four sessions | slow `func` setup +0.030 ns, hold +0.137 ns; fast hold +0.039 ns (`runs/flat_timing/release_1_3`) |
 | partition budgets, release 1.2's lines | 6 of 6 sessions, every row with 0.020 ns or more to spare (`runs/flat_timing/budgets_1_3.rst`) |
-| clock insertion | 4.245 ns at slow against 5.1 ns |
+| clock insertion | 4.345 ns at slow against 5.1 ns |
 | partition port hold margins | 0.081 ns or more (`scan_out[0]` at fast), `runs/port_margins_1_3.txt` |
-| scan | partition 4 chains of 1,030 flops; top 20 chains, 17,783 flops |
+| scan | partition 4 chains of 1,030 flops; top 20 chains, 17,788 flops |
 | reset X, latency, bus checks, skew, utilization, floorplan | pass |
 | hand-off | 22 files, both levels' verdicts PASS, 16 read-backs |
-| strict antenna deck on the merged top | 0 markers |
-| partition with the kit's extra DRC rules | pass (0 markers), 49 minutes |
+| strict antenna deck on the merged top | 16 markers at 4 gates, highest ratio 215.8 against the 220 that may stand (Z3's layout had none) |
+| partition with the kit's extra DRC rules | pass (0 markers), 55 minutes |
 
-Z2 and Z3 ran on a working build and not from a fresh clone, and no run
-has yet made release 1.3 from an empty build folder. The 1.0 top's stamps
-there came from release run R6's build, whose inputs differ from this
-commit only in the top rules' `TOP_RTL` and `TOP_SDC` settings, with equal
-defaults.
+Z4 and Z5 ran on a working build and not from a fresh clone, and no run
+has yet made release 1.3 from an empty build folder.
 
 Known limits of release 1.3:
 
