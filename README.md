@@ -332,8 +332,10 @@ Release 1.3 mends four faults of release 1.2 that tests at its ports
 found, and hands off the partition's SDC with the budgets it was signed
 off with. Its tree is release 1.2's series with two more changes
 (`eco/release_1_3/series`), and each fault has a test of its own that
-fails on release 1.2's tree and passes on 1.3's (runs D3, D4, D6 and D7,
-and in `make check`).
+fails on release 1.2's tree (runs D3 and D4, and in `make check`) and
+passes on 1.3's. Cases 7 to 9 of `tests/core_reset` and the APB-reset bench
+also fail on the first 1.3 handshake, which they were written against
+(runs D6 and D7).
 
 | Fault of release 1.2 | Mend | Test |
 |---|---|---|
