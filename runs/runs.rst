@@ -1220,3 +1220,13 @@ detailed routing. Area is standard cells and memories over the core.
      -
      - 0 markers
      - partition SIGNOFF PASS (31 checks, ``record`` 20 of 20), top SIGNOFF PASS (32 checks, ``record`` 20 of 20); own steps 43 of 45 in 71 min 44 s with Z4's figures, the two tree steps failing; check lines in ``runs/release_1_3_signoff.txt``
+   * - CI15
+     - both
+     - c290069
+     - CI dry run of the landing: fresh clone, empty build folder, empty HOME, ``make check``
+     -
+     -
+     -
+     -
+     -
+     - 42 passed, 0 failed in 20 min 53 s

@@ -459,7 +459,7 @@ NumPy, GNU make, and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
     make check
 
-runs the landing checks on release 1.3, in about 25 minutes (run CI14):
+runs the landing checks on release 1.3, in about 21 to 25 minutes (runs CI14 and CI15):
 
 * the model's cases against the model, the trees of releases 1.1 to 1.3,
   and the proof that the 1.2 RTL is equivalent to 1.1's
